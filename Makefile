@@ -11,7 +11,7 @@ LOG_DIR := $(STAGE_DIR)/logs
 ORFS_RESULTS := $(FLOW_BUILD)/results/sky130hd/raton_rp3/base
 
 # Pin the thread count so that runs repeat exactly
-THREADS := 6
+THREADS := 5
 PLACE_DENSITY := 0.45
 
 SDC := $(ROOT)/constraints/raton_rp3.flow.sdc
@@ -30,7 +30,7 @@ export RATON_RP3_CONSTRAINTS := $(ROOT)/constraints
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: all synth floorplan pdn scan place place-report check-floorplan check-floorplan-cases \
-  cts route gds ci model clean FORCE
+  cts route eco gds handoff ci ci-bench ci-place model clean FORCE
 
 all: place-report check-floorplan
 
@@ -158,8 +158,9 @@ check-floorplan-cases: $(STAGE_DIR)/3_5_place_dp.odb $(STAGE_DIR)/2_1_floorplan.
 	  echo "case $$case: rejected as expected"; \
 	done
 
-# Clock tree, routing and GDS, on 8 threads, pinned like the stages above
-LATE_THREADS := 8
+# Clock tree on 5 threads, routing and GDS on 10, pinned like the stages above
+CTS_THREADS := 5
+LATE_THREADS := 10
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(foreach name,$(SRAMS),$(SRAM_DIR)/gds/$(name).gds)
@@ -170,34 +171,40 @@ define run_late_stage
 	@mkdir -p $(LOG_DIR)
 	@echo "stage $(1): started $$(date +%H:%M:%S)"
 	@start=$$(date +%s); \
-	THREADS=$(LATE_THREADS) openroad -exit -no_init -threads $(LATE_THREADS) $(ROOT)/flow/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(1).log | \
-	  { grep -E '^(stage|cts|grt|route|final|Error|\[ERROR)' || true; }; \
+	THREADS=$(2) openroad -exit -no_init -threads $(2) $(ROOT)/flow/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(1).log | \
+	  { grep -E '^(stage|cts|grt|route|eco|final|Error|\[ERROR)' || true; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(STAGE_DIR)/stage_times.txt
 endef
 
 $(STAGE_DIR)/cts.inputs: $(STAGE_DIR)/3_5_place_dp.odb FORCE
-	$(call stamp,$(STAGE_DIR)/3_5_place_dp.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/common.tcl $(SDC_SOURCES),$(LATE_THREADS))
+	$(call stamp,$(STAGE_DIR)/3_5_place_dp.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/common.tcl $(SDC_SOURCES),$(CTS_THREADS))
 
 $(STAGE_DIR)/4_1_cts.odb: $(STAGE_DIR)/cts.inputs
-	$(call run_late_stage,cts)
+	$(call run_late_stage,cts,$(CTS_THREADS))
 
 $(STAGE_DIR)/global_route.inputs: $(STAGE_DIR)/4_1_cts.odb FORCE
 	$(call stamp,$(STAGE_DIR)/4_1_cts.odb $(ROOT)/flow/global_route.tcl $(ROOT)/flow/common.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/global_route.inputs
-	$(call run_late_stage,global_route)
+	$(call run_late_stage,global_route,$(LATE_THREADS))
 
 $(STAGE_DIR)/detail_route.inputs: $(STAGE_DIR)/5_1_grt.odb FORCE
 	$(call stamp,$(STAGE_DIR)/5_1_grt.odb $(ROOT)/flow/detail_route.tcl $(ROOT)/flow/common.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/detail_route.inputs
-	$(call run_late_stage,detail_route)
+	$(call run_late_stage,detail_route,$(LATE_THREADS))
 
-$(STAGE_DIR)/finish.inputs: $(STAGE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_2_route.odb $(ROOT)/flow/finish.tcl $(ROOT)/flow/common.tcl $(SDC_SOURCES),$(LATE_THREADS))
+$(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/5_2_route.odb FORCE
+	$(call stamp,$(STAGE_DIR)/5_2_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/common.tcl $(SDC_SOURCES),$(LATE_THREADS))
+
+$(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/eco.inputs
+	$(call run_late_stage,eco,$(LATE_THREADS))
+
+$(STAGE_DIR)/finish.inputs: $(STAGE_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$(STAGE_DIR)/5_3_eco.odb $(ROOT)/flow/finish.tcl $(ROOT)/flow/common.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/finish.inputs
-	$(call run_late_stage,finish)
+	$(call run_late_stage,finish,$(LATE_THREADS))
 	test -s $(STAGE_DIR)/6_final.def
 	test -s $(STAGE_DIR)/6_final.v
 
@@ -219,28 +226,54 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/klayout.lyt $(RO
 	klayout -zz -r $(ROOT)/flow/layout_image.py 2>&1 | tee $(LOG_DIR)/layout_image.log
 	test -s $(STAGE_DIR)/6_final.png
 
+# Hand-off views: abstract, netlist, parasitics, GDS, and a timing model and constraints per mode and corner,
+# each corner in a session of its own
+HANDOFF_DIR := $(STAGE_DIR)/handoff
+HANDOFF_MODES := func_r4 func_r2 scan_shift
+HANDOFF_CORNERS := slow fast
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/raton_rp3_$(mode)_$(corner).lib))
+
+$(HANDOFF_DIR)/raton_rp3_%.lib: $(STAGE_DIR)/6_final.gds $(ROOT)/flow/handoff.tcl $(SDC_SOURCES)
+	@mkdir -p $(LOG_DIR)
+	HANDOFF_MODE=$$(echo $* | sed 's/_[a-z]*$$//') HANDOFF_CORNER=$$(echo $* | sed 's/.*_//') \
+	  $(OPENROAD) $(ROOT)/flow/handoff.tcl > $(LOG_DIR)/handoff_$*.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$*.log; exit 1; }
+	test -s $@
+
+$(filter-out %func_r4_slow.lib,$(HANDOFF_LIBS)): $(HANDOFF_DIR)/raton_rp3_func_r4_slow.lib
+
+handoff: $(HANDOFF_LIBS)
+	@ls -l $(HANDOFF_DIR)
+
 cts: $(STAGE_DIR)/4_1_cts.odb
 route: $(STAGE_DIR)/5_2_route.odb
+eco: $(STAGE_DIR)/5_3_eco.odb
 gds: $(STAGE_DIR)/6_final.gds
 
 # Murphi models of the pointer and slot protocol, outside CI
 model:
 	$(MAKE) -C model
 
-# Continuous integration
+# Continuous integration: the RTL checks and the placement side by side, then the checks on the placed block
 ci:
-	signoff run signoff/raton_rp3.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
-	$(MAKE) --no-print-directory place-report
-	signoff run signoff/raton_rp3.toml --early $(STAGE_DIR)/3_5_place_dp.odb --out build/signoff/ci_early
+	$(MAKE) --no-print-directory -j2 ci-bench ci-place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-cases
 
+ci-bench:
+	signoff run signoff/raton_rp3.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
+
+ci-place:
+	$(MAKE) --no-print-directory place-report
+	signoff run signoff/raton_rp3.toml --early $(STAGE_DIR)/3_5_place_dp.odb --out build/signoff/ci_early
+
 # Full build to GDS, the sign-off run and the project's own checks, outside CI
 .PHONY: signoff
-signoff: gds
+signoff: gds handoff
 	signoff run signoff/raton_rp3.toml --out build/signoff/full
 	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory scan-shift-sim xcheck-sim clock-report
+	$(MAKE) --no-print-directory scan-shift-sim SCAN_DB=$(STAGE_DIR)/6_final.odb
+	$(MAKE) --no-print-directory xcheck-sim
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(STAGE_DIR)/6_final.odb CLOCK_SPEF=$(STAGE_DIR)/6_final.spef
 
 include $(ROOT)/scripts/checks.mk
 

@@ -19,10 +19,11 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met4 0.1
 
-# Route, keeping the result even if it overflows, so that the congestion can be read
+# Route, keeping the result even if it overflows, so that the congestion can be read. Thirty rounds of overflow
+# removal bound the run: grt-1 was still removing overflow after an hour with the default.
 set congestion_report $stage_dir/5_1_grt_congestion.rpt
 file delete -force $congestion_report
-global_route -allow_congestion -congestion_report_file $congestion_report -verbose
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion_report -verbose
 stage_timer "global route done"
 
 # Count the congested gcells that the router reported

@@ -3,17 +3,20 @@
 CHECKS_DIR := $(ROOT)/build/checks
 CHECK_CASES_DIR := $(ROOT)/tests/cases
 CLOCK_DB ?= $(STAGE_DIR)/4_1_cts.odb
+CLOCK_SPEF ?=
+SCAN_DB ?= $(STAGE_DIR)/3_5_place_dp.odb
 
 .PHONY: scan-shift-sim xcheck-sim clock-report checks-cases
 
-scan-shift-sim: $(STAGE_DIR)/3_5_place_dp.odb
+scan-shift-sim: $(SCAN_DB)
 	$(ROOT)/scripts/scan_shift_sim --db $< --build $(CHECKS_DIR)/scan_shift
 
 xcheck-sim:
 	$(ROOT)/scripts/xcheck_sim --build $(CHECKS_DIR)/xcheck
 
 clock-report: $(CLOCK_DB)
-	MACRO_DIR=$(MACRO_DIR) CLOCK_REPORT_BUILD=$(CHECKS_DIR)/clock_report tclsh $(ROOT)/scripts/clock_report.tcl $<
+	MACRO_DIR=$(MACRO_DIR) CLOCK_REPORT_BUILD=$(CHECKS_DIR)/clock_report CLOCK_REPORT_SPEF=$(CLOCK_SPEF) \
+	  tclsh $(ROOT)/scripts/clock_report.tcl $<
 
 # Run a check on a bad case: it must fail, and print the case's expected line
 define expect_failure

@@ -41,7 +41,13 @@ proc measure_session {} {
   set ::env(RATON_RP3_CONSTRAINTS) $root/constraints
   read_sdc $root/constraints/raton_rp3.$mode.sdc
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+
+  # Use the extracted parasitics of a routed layout where given, else the placement estimate
+  if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
+    read_spef $::env(CLOCK_REPORT_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
 
   # Report the latency at every register and macro clock pin, per clock
   set latencies [::clock_arrival::latencies {}]

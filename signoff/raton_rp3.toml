@@ -57,6 +57,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps every flop for its scan twin and stitches eight chains from scan_in to scan_out after placement; functional modes hold scan_en and test_mode at 0."
 
+# lockup latches between chain segments on different clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Each scan chain passes through a lockup latch where it moves from one clock tree to another, so that shift holds at the skew between the trees."
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -94,6 +100,12 @@ reason = "Word FIFO entries, read only after the synchronized write pointer has 
 scheme = "qualified"
 from = ["u_timing.g_link[*].held_valid", "u_timing.g_link[*].held_figure"]
 reason = "The round-trip figure and its valid flag are held in the TX word domain and taken into core_clk only on the synchronized publish toggle."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rx_rst_n"]
+modes = ["scan_shift"]
+reason = "In scan shift test_mode bypasses every reset synchronizer and rst_n drives the registers' resets directly; the tester holds it inactive while it shifts."
 
 [[crossing]]
 scheme = "reset"
