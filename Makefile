@@ -34,10 +34,10 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 all: place-report check-floorplan
 
-# Write a stamp of the inputs' content; its date moves only when the content does.
+# Write a stamp of the inputs' content, without their paths; its date moves only when the content does.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@{ sha256sum $(1) | cut -d' ' -f1; echo "$(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
 endef
 
@@ -177,13 +177,13 @@ define run_late_stage
 endef
 
 $(STAGE_DIR)/cts.inputs: $(STAGE_DIR)/3_5_place_dp.odb FORCE
-	$(call stamp,$(STAGE_DIR)/3_5_place_dp.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/common.tcl $(SDC_SOURCES),$(CTS_THREADS))
+	$(call stamp,$(STAGE_DIR)/3_5_place_dp.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(CTS_THREADS))
 
 $(STAGE_DIR)/4_1_cts.odb: $(STAGE_DIR)/cts.inputs
 	$(call run_late_stage,cts,$(CTS_THREADS))
 
 $(STAGE_DIR)/global_route.inputs: $(STAGE_DIR)/4_1_cts.odb FORCE
-	$(call stamp,$(STAGE_DIR)/4_1_cts.odb $(ROOT)/flow/global_route.tcl $(ROOT)/flow/common.tcl $(SDC_SOURCES),$(LATE_THREADS))
+	$(call stamp,$(STAGE_DIR)/4_1_cts.odb $(ROOT)/flow/global_route.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/global_route.inputs
 	$(call run_late_stage,global_route,$(LATE_THREADS))
@@ -195,7 +195,7 @@ $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/detail_route.inputs
 	$(call run_late_stage,detail_route,$(LATE_THREADS))
 
 $(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_2_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/common.tcl $(SDC_SOURCES),$(LATE_THREADS))
+	$(call stamp,$(STAGE_DIR)/5_2_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/eco.inputs
 	$(call run_late_stage,eco,$(LATE_THREADS))

@@ -293,3 +293,8 @@ The search window was to be set within 8 to 32 slots after the first synthesis, 
      - 2,642,106
 
 W = 8 comes nearest, so the window is 8 slots and the delay cap 108 slots. The counts come from the ORFS synthesis of the run recorded in the runs folder (window trial). Synthesis maps for delay at the slow corner, which gives more and smaller cells than an area mapping. Of the count, 14,407 are flip-flops, 4,608 of them in the eight word FIFOs.
+
+RTL freeze
+----------
+
+The RTL and the testbench are frozen at commit e259c13, the last change to rtl/ (the RX framer's stall is registered off the type compare, from the placed timing of run place-3). At that commit the testbench covers 99.8% of the RTL's lines and 99.1% of its branches in the sign-off's coverage check, with no exclusion, and CI runs that check from then on. Every later change to the RTL must give its reason from a report, a review or a failing test, in the commit and in the run record that found it.

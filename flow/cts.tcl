@@ -1,6 +1,7 @@
 # raton_rp3 clock tree
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 stage_timer "clock tree start"
 
 load_stage $stage_dir/3_5_place_dp.odb
@@ -174,6 +175,32 @@ $toggle_clock connect $core_root
 insert_after [[$aclk_mux findITerm X] getNet] 1 sky130_fd_sc_hd__clkbuf_16 $root_x [expr {$root_y + [dbu 5.44]}]
 puts "cts: aclk divider clocked from [$core_root getName]"
 
+# Give the divider register's scan successor a buffered branch of its own. The register now runs about 6 ns ahead of
+# the core_clk leaves, so hold repair must add that much delay on its scan path, which it cannot do on the net that
+# also drives the aclk mux.
+set toggle_net [[$toggle findITerm Q] getNet]
+set scan_loads {}
+foreach iterm [$toggle_net getITerms] {
+  set pin [[$iterm getMTerm] getName]
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[$iterm isInputSignal] && ($pin eq "SCD" || ($pin eq "D" && [string match *dlxt* $master]))} {
+    lappend scan_loads $iterm
+  }
+}
+if {[llength $scan_loads]} {
+  set scan_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] aclk_divider_scan_buffer]
+  $scan_buffer setLocation $root_x [expr {$root_y + [dbu 8.16]}]
+  $scan_buffer setPlacementStatus PLACED
+  set scan_branch [odb::dbNet_create $block aclk_divider_scan_branch]
+  [$scan_buffer findITerm A] connect $toggle_net
+  [$scan_buffer findITerm X] connect $scan_branch
+  foreach iterm $scan_loads {
+    $iterm disconnect
+    $iterm connect $scan_branch
+  }
+  puts "cts: aclk divider's scan path buffered apart, [llength $scan_loads] load"
+}
+
 # Time with the trees
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -285,11 +312,7 @@ report_cts
 slack_table "before"
 stage_timer "timing with trees"
 
-# Leave out of hold repair the paths between aclk or a forwarded clock and another clock. In a session with both
-# corners, OpenSTA takes a generated clock's source latency from the slow corner at the fast one too, which shows
-# hold misses of several ns that sign-off, one corner at a time, does not see.
-set_false_path -hold -from [get_clocks {core_clk aclk_out}] -to [get_clocks aclk]
-set_false_path -hold -to [get_clocks {aclk_out tx_clk0_out tx_clk1_out tx_clk2_out tx_clk3_out}]
+skip_generated_clock_hold
 
 # Repair setup and hold at both corners, then legalize
 repair_timing -setup_margin 0.0 -hold_margin 0.05 -verbose

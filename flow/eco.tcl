@@ -1,6 +1,7 @@
 # raton_rp3 timing ECO on the routed database
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 stage_timer "eco start"
 
 set ::clock_tree_built 1
@@ -34,6 +35,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup, then hold, on the extracted parasitics
+skip_generated_clock_hold
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.02 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose

@@ -1,6 +1,7 @@
 # raton_rp3 global route
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 stage_timer "global route start"
 
 # Read the constraints with the trees built, so that the port budgets follow them
@@ -25,6 +26,25 @@ set congestion_report $stage_dir/5_1_grt_congestion.rpt
 file delete -force $congestion_report
 global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion_report -verbose
 stage_timer "global route done"
+
+# Repair on the global routes, which detour around the macros, and route the changed nets again: slew, capacitance
+# and fanout first, then setup and hold, each followed by legalization
+estimate_parasitics -global_routing
+skip_generated_clock_hold
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+stage_timer "design repaired"
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+check_placement -verbose
+stage_timer "timing repaired"
 
 # Count the congested gcells that the router reported
 proc overflow_count {report} {

@@ -63,6 +63,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "Each scan chain passes through a lockup latch where it moves from one clock tree to another, so that shift holds at the skew between the trees."
 
+# ports that the interface specification fixes or ignores
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[27]", "m_axis_tuser[28]", "m_axis_tuser[29]", "m_axis_tuser[30]", "m_axis_tuser[31]", "s_axil_bresp[0]", "s_axil_rresp[0]", "tx0_k[0]", "tx0_k[1]", "tx0_k[2]", "tx1_k[0]", "tx1_k[1]", "tx1_k[2]", "tx2_k[0]", "tx2_k[1]", "tx2_k[2]", "tx3_k[0]", "tx3_k[1]", "tx3_k[2]"]
+reason = "m_axis_tuser bits 31:27 are 0 by the interface specification. The slave answers only OKAY (2'b00) or SLVERR (2'b10), so bit 0 of each response is 0. TX words are group aligned and the only K character that the TX framer sends is the idle byte in lane 3, so K flags 2:0 of every TX word are 0."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb", "s_axis_tuser[24]", "s_axis_tuser[25]", "s_axis_tuser[26]", "s_axis_tuser[27]", "s_axis_tuser[28]", "s_axis_tuser[29]", "s_axis_tuser[30]", "s_axis_tuser[31]"]
+reason = "Only aligned 32-bit accesses are decoded, so address bits 1:0 are ignored, and write strobes are ignored by the interface specification. No writable register field lies above bit 12. s_axis_tuser bits 31:24 are ignored by the interface specification."
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"

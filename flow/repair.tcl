@@ -1,0 +1,9 @@
+# raton_rp3 repair settings shared by the clock tree, global route and ECO stages
+
+# Leave out of hold repair the paths between aclk or a forwarded clock and another clock. In a session with both
+# corners, OpenSTA takes a generated clock's source latency from the slow corner at the fast one too, which shows
+# hold misses of several ns that sign-off, one corner at a time, does not see.
+proc skip_generated_clock_hold {} {
+  set_false_path -hold -from [get_clocks {core_clk aclk_out}] -to [get_clocks aclk]
+  set_false_path -hold -to [get_clocks {aclk_out tx_clk0_out tx_clk1_out tx_clk2_out tx_clk3_out}]
+}

@@ -15,9 +15,9 @@ raton_rp3 is hardened as one flat block in sky130hd, with eight SRAM macros and 
 
 ## Running the flow
 
-Run `make place` for everything up to detailed placement, `make place-report` for the timing, density and congestion report and the picture, and `make check-floorplan` for the floorplan and scan check. `make ci` runs what CI runs. Each stage keeps a stamp of the content of its inputs (`*.inputs`), so a stage is redone only when a script, the RTL, the constraints or the previous database really changed. Logs are in `build/raton_rp3/logs/` and the time of each stage is appended to `build/raton_rp3/stage_times.txt`.
+Run `make place` for everything up to detailed placement, `make place-report` for the timing, density and congestion report and the picture, and `make check-floorplan` for the floorplan and scan check. `make ci` runs what CI runs. Each stage keeps a stamp of the content of its inputs (`*.inputs`, their hashes without paths), so a stage is redone only when a script, the RTL, the constraints or the previous database really changed. Logs are in `build/raton_rp3/logs/` and the time of each stage is appended to `build/raton_rp3/stage_times.txt`.
 
-OpenROAD runs on exactly 6 threads, so that two runs from the same inputs give the same database. The flow reads `constraints/raton_rp3.flow.sdc`, which leaves `scan_en` free so that hold repair also covers the shift paths.
+The thread count of each stage is pinned (5 up to placement and for the clock tree, 10 for routing and the later stages), so that two runs from the same inputs give the same database. The flow reads `constraints/raton_rp3.flow.sdc`, which leaves `scan_en` free so that hold repair also covers the shift paths.
 
 ## Synthesis
 
@@ -97,7 +97,7 @@ After global placement, `scan_stitch.tcl` sorts the flops by clock tree (traced 
 
 ## Placement
 
-Global placement is timing driven, with the flow constraints, at a target density of 0.55. After stitching, the ports are buffered, `repair_design` fixes slew, capacitance and fanout, and the cells are legalized. The report gives the setup slack per clock at the slow corner, the hold slack at the fast corner, the cell density by region and a global route for the congestion estimate. The global route uses adjustments of 0.45, 0.35 and 0.1 on met1, met2 and met3 to met4, which routed a flat sky130hd block with six SRAMs. It leaves out nets of over 500 pins (the clock nets, which have no tree yet), because with them the router stops with GRT-0229.
+Global placement is timing and routability driven, with the flow constraints, at a target density of 0.45. Placing for routability cut the placement report's congestion estimate from 3,617 to 523 overflowing routing cells (runs place-3 and place-4). After stitching, the ports are buffered, `repair_design` fixes slew, capacitance and fanout, and the cells are legalized. The report gives the setup slack per clock at the slow corner, the hold slack at the fast corner, the cell density by region and a global route for the congestion estimate. That global route uses adjustments of 0.45, 0.35 and 0.1 on met1, met2 and met3 to met4, and leaves out nets of over 500 pins (the clock nets, which have no tree yet), because with them the router stops with GRT-0229. It stops after five rounds of overflow removal, since only the map is needed.
 
 The east strip carries 300 link pins, the word FIFOs and the framers, so its density is held to 60%. That leaves at least 40% of the strip's met1 and met2 for the pin escapes and the FIFOs' wide buses.
 
@@ -120,56 +120,19 @@ The east strip carries 300 link pins, the word FIFOs and the framers, so its den
 
 `make check-floorplan-cases` applies each script in `tests/cases/` to the placed database and expects the check to fail with the message named in the script's `expect:` line.
 
-## Results of the first full run
+## Clock tree, routing, ECO, GDS and hand-off views
 
-These figures come from the RTL as it stood at 21:43 on the first full run (628,629 um2 of cells after synthesis, 14,407 flops). The RTL changed again before the report ran, so they must be renewed with `make place-report`.
-
-| stage | time |
-|---|---|
-| synthesis | 74 s |
-| floorplan | 6 s |
-| power grid | 13 s |
-| scan replacement | 5 s |
-| global placement | 1,159 s |
-| scan stitching | 5 s |
-| repair and detailed placement | 87 s |
-
-Global placement ended at a setup WNS of -0.34 ns (TNS -1.48 ns), and repair brought it to the following, with placement parasitics and ideal clocks. No endpoint failed setup, so every setup TNS is 0.
-
-| clock | setup WNS (ns) | hold WNS (ns) |
-|---|---|---|
-| core_clk | 0.07 | 0.16 |
-| aclk | 4.20 | 0.17 |
-| rx_clk0 to rx_clk3 | 3.84 to 5.14 | 0.11 to 0.17 |
-| tx_clk0 to tx_clk3 | 5.08 to 5.42 | 0.17 to 0.18 |
-| txref_r4 | 4.31 | 0.17 |
-| txref_r2 | 10.71 | 0.17 |
-
-| region | free area (um2) | density |
-|---|---|---|
-| east strip | 713,214 | 24.2% |
-| west strip | 158,063 | 14.2% |
-| ingress band | 682,180 | 46.3% |
-| egress band | 702,144 | 40.4% |
-| north channel | 269,953 | 3.1% |
-| south channel | 411,250 | 16.3% |
-| whole core | 3,482,444 | 28.6% |
-
-The eight chains hold 1,800 or 1,801 flops each, with 13 lockup latches, and `check_floorplan.tcl` passed on this database.
-
-The congestion estimate is still missing. The global route of that database was still removing overflow after 23 of its 50 extra iterations (about 10 minutes), and was stopped. The bands are packed to about 46% while the channels stay empty, so the density target or the routability mode of global placement is the first thing to try.
-
-## Clock tree, routing and GDS
-
-These stages run on exactly 8 threads. Run `make cts`, `make route` (global and detailed routing) and `make gds` (fill, final views, the GDS and its picture). Each writes its database into `build/raton_rp3/`.
+Run `make cts`, `make route` (global and detailed routing), `make eco`, `make gds` (fill, final views, the GDS and its picture) and `make handoff`. Each writes into `build/raton_rp3/`.
 
 | stage | script | writes |
 |---|---|---|
-| clock tree and timing repair | `cts.tcl` | `4_1_cts.odb` |
-| global route and antenna repair | `global_route.tcl` | `5_1_grt.odb` |
+| clock tree and timing repair | `cts.tcl`, `repair.tcl` | `4_1_cts.odb` |
+| global route, repair and antenna repair | `global_route.tcl`, `repair.tcl` | `5_1_grt.odb` |
 | detailed route | `detail_route.tcl` | `5_2_route.odb` |
+| timing ECO on the routed block | `eco.tcl`, `repair.tcl` | `5_3_eco.odb` |
 | fill and final views | `finish.tcl` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.spef` |
 | GDS | `klayout.lyt` (run-time copy), `layout_image.py` | `6_final.gds`, `6_final.png` |
+| hand-off views | `handoff.tcl`, one session per mode and corner | `handoff/`: abstract LEF, netlist, SPEF, GDS, a Liberty model and an SDC per mode and corner |
 
 ### Clock tree
 
@@ -177,42 +140,24 @@ Every clock port has its root mux placed beside its pin, followed by a `clkbuf_1
 
 The tree builder balances the clock gates' branches only roughly (from 1 ns early to 0.5 ns late at the slow corner). `cts.tcl` therefore measures the mean latency of the registers below each clock gate, and puts `clkbuf_16` delay cells ahead of each gate and of the ungated tree until every group meets the latest one.
 
-The aclk divider is clocked straight from the core_clk root mux, with its own mux beside it. aclk and core_clk exchange data every aclk cycle, so the aclk tree is delayed by `clkdlybuf4s50_2` cells after the divider's mux until its registers arrive with the core_clk mean at the slow corner. The delay is placed after the mux and not ahead of the divider, because in a session with both corners OpenSTA takes a generated clock's source latency from the slow corner at the fast one too. For the same reason, the aclk latency is measured on paths that aclk launches.
+The aclk divider is clocked straight from the core_clk root mux, with its own mux beside it. aclk and core_clk exchange data every aclk cycle, so the aclk tree is delayed by `clkdlybuf4s50_2` cells after the divider's mux until its registers arrive with the core_clk mean at the slow corner. The delay is placed after the mux and not ahead of the divider, because in a session with both corners OpenSTA takes a generated clock's source latency from the slow corner at the fast one too. For the same reason, the aclk latency is measured on paths that aclk launches. That reading still differs from the project's clock report, which loads one corner per session: on run cts-3 the stage saw aclk 0.1 ns early, and the report 0.5 ns early at the slow corner. The divider register's scan output gets a buffered branch of its own, because the register runs about 6 ns ahead of the core_clk leaves and hold repair cannot add delay on the net that also drives the aclk mux.
 
-After the tree, `::clock_tree_built` is set and the flow constraints are read again, so that the port budgets follow the tree. Setup and hold are then repaired with both corners loaded and a hold margin of 0.05 ns. Paths between core_clk or aclk_out and aclk, and paths to the forwarded clocks, are left out of hold repair in that session only, because the same OpenSTA behaviour shows hold misses there of several ns that do not exist at either corner alone.
+After the tree, `::clock_tree_built` is set and the flow constraints are read again, so that the port budgets follow the tree. Setup and hold are then repaired with both corners loaded and a hold margin of 0.05 ns. Paths between core_clk or aclk_out and aclk, and paths to the forwarded clocks, are left out of hold repair in the flow's sessions only (`repair.tcl`), because the same OpenSTA behaviour shows hold misses there of several ns that do not exist at either corner alone.
 
 ### Routing
 
 Signals are routed on met1 to met4 and clocks on met3 and met4. The global route uses adjustments of 0.45, 0.35 and 0.1 on met1, met2 and met3 to met4, set in `global_route.tcl` only, because the placer reads them too. Antennas are repaired after a global route without overflow (5 iterations, ratio margin 30), and again after detailed routing where any remain.
 
+The global route runs at most 30 rounds of overflow removal. Slew, capacitance and fanout are then repaired on the global routes' parasitics, followed by setup and hold, and each repair is legalized and its nets routed again incrementally. The routes detour round the macros, so nets that looked short at placement can carry 0.5 pF or more (run grt-2).
+
 `global_route.tcl` stops the flow before detailed routing unless the global route has no overflow and the worst setup slack is no worse than -0.54 ns (5% of the core_clk period). It then writes `5_1_grt_failed.odb` and the congestion report `5_1_grt_congestion.rpt` instead.
+
+### ECO
+
+`eco.tcl` extracts the routed block, repairs setup and then hold with both corners loaded, legalizes only what moved, takes the wires off every net of a new, resized or moved cell, and routes those nets again with the detailed router. It then extracts again and prints the slack per clock. With nothing to repair it writes the routed database unchanged.
 
 ### GDS
 
 The GDS is streamed by KLayout with `def2stream.py` of OpenROAD-flow-scripts, from `6_final.def`, the cells' GDS and the SRAMs' GDS. The platform's `.lyt` finds its LEFs relative to the DEF, so the Makefile writes a run-time copy for `build/raton_rp3/` with `generate_klayout_tech.py`. Streamed with a `.lyt` for another folder, the GDS would lose its vias with only a warning. No metal fill is added, so the `.lyt` needs no fix for the fill layers.
 
-### Results of the first clock tree
-
-These figures come from the placement of run place-3 (`cts.tcl` in 701 s, 8 threads). Latency is the mean arrival at the registers' clock pins, and skew the spread between the earliest and latest register, both in ns from the clock port. The aclk divider's own register is left out. Note that for aclk, which is a generated clock, a session with both corners mixes their values, so its rows are only a guide. Measured on the paths it launches at the slow corner, aclk arrives 0.78 ns after the core_clk mean. The divider is already clocked at the root, so the tree leaves this unbalanced.
-
-| clock | latency slow | skew slow | latency fast | skew fast |
-|---|---|---|---|---|
-| core_clk | 6.20 | 0.95 | 2.43 | 0.39 |
-| aclk | 5.19 | 0.53 | 3.97 | 0.38 |
-| rx_clk0 to rx_clk3 | 1.86 to 2.10 | 0.14 to 0.19 | 0.72 to 0.82 | 0.05 to 0.07 |
-| tx_clk0 to tx_clk3 (muxes included) | 3.19 to 3.77 | 0.15 to 0.35 | 2.27 to 2.71 | 0.27 to 0.41 |
-| txref_r4, txref_r2 | 1.59, 1.64 | 0.24, 0.23 | 0.60, 0.62 | 0.09, 0.08 |
-
-The core_clk latency is above the planned 3.5 ns, and its skew above 0.5 ns. The ungated tree alone is 7 to 8 levels of `clkbuf_16`, and the gated groups are delayed to meet it.
-
-Repair then inserted 806 hold buffers and resized 32 cells. Timing after the clock tree, with placement parasitics and both corners, is as follows. Hold on the paths into aclk and on the forwarded clocks was not repaired, as described above, and is not shown.
-
-| clock | setup WNS (ns) | setup TNS (ns) | failing endpoints | hold WNS (ns) |
-|---|---|---|---|---|
-| core_clk | -0.25 | -16.13 | 166 | 0.04 |
-| aclk | 0.56 | 0 | 0 | 0.17 |
-| rx_clk0 to rx_clk3 | 0.59 to 4.94 | 0 | 0 | 0.08 to 0.17 |
-| tx_clk0 to tx_clk3 | 3.67 to 5.33 | 0 | 0 | 0.15 to 0.18 |
-| txref_r4, txref_r2 | 4.61, 10.72 | 0 | 0 | 0.19, 0.19 |
-
-The first global route of this database had not converged after 55 minutes. The router was still removing overflow in its third round of 50 extra iterations, after taking the non-default rule off two clock nets (GRT-0273). Detailed routing, fill and the GDS have therefore not run on it yet.
+The figures of each run are in `runs/`, one record per run that decided something.
