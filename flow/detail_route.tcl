@@ -18,8 +18,9 @@ proc marker_count {report} {
 }
 
 # Route the signals on met1 to met4 along the global routes
+set_routing_layers -signal met1-met4 -clock met3-met4
 set drc_report $stage_dir/5_2_route_drc.rpt
-set route_args [list -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 \
+set route_args [list -output_drc $drc_report \
   -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 stage_timer "routed"

@@ -66,12 +66,12 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 if {[dict size $touched] > 0} {
-  detailed_route -output_drc $stage_dir/5_3_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+  detailed_route -output_drc $stage_dir/5_3_eco_drc.rpt -verbose 1
   set round 0
   while {[check_antennas] && $round < 3} {
     incr round
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route -output_drc $stage_dir/5_3_eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+    detailed_route -output_drc $stage_dir/5_3_eco_drc.rpt -verbose 1
   }
 }
 if {![design_is_routed]} {

@@ -81,14 +81,18 @@ report_worst_slack -min
 report_tns
 report_design_area
 
-# Go on to detailed routing only without overflow and within 5% of the core_clk period on setup
+# Go on to detailed routing only with at most 100 congested routing cells and within 5% of the core_clk period on
+# setup. The detailed router clears a few tens of congested cells locally, while the global router's later rounds
+# of overflow removal take 10 minutes each and converge slowly (run grt-2).
 tee -variable text -quiet {report_worst_slack -max -digits 3}
 if {![regexp {worst slack max (-?[0-9.]+)} $text -> worst_setup]} {
   error "grt: no worst setup slack in '$text'"
 }
 set setup_limit -0.54
-puts [format "grt: %d congested gcells, worst setup slack %.3f ns (limit %.2f ns)" $overflow $worst_setup $setup_limit]
-if {$overflow > 0 || $worst_setup < $setup_limit} {
+puts [format "grt: %d congested gcells (limit %d), worst setup slack %.3f ns (limit %.2f ns)" $overflow $overflow_limit \
+  $worst_setup $setup_limit]
+set overflow_limit 100
+if {$overflow > $overflow_limit || $worst_setup < $setup_limit} {
   # Write the die and macro outlines for the congestion picture (congestion_image.py)
   set outlines [open $stage_dir/5_1_grt_outlines.txt w]
   set die [$block getDieArea]
