@@ -26,7 +26,16 @@ detailed_route {*}$route_args
 stage_timer "routed"
 puts "route: [marker_count $drc_report] markers after the first route"
 
-# Repair the antennas that routing left, and route again each time
+# Keep the routed database before antenna repair
+write_db $stage_dir/5_2_route_unrepaired.odb
+
+# Repair the antennas that routing left, and route again each time. The clock nets' non-default rules come off
+# first: with them, the repair's reroute stops with GRT-0183 (heap underflow) on a clock net.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 set round 0
 while {[check_antennas] && $round < 3} {
   incr round

@@ -63,10 +63,18 @@ proc slack_table {stage} {
   }
 }
 
-# Repair antennas on the global routes, unless they overflow, since the repair reroutes every net it touches
+# Repair antennas on the global routes, unless they overflow past what detailed routing takes, since the repair
+# reroutes every net it touches. The clock nets' non-default rules come off first: with them, the repair's reroute
+# stops with GRT-0183 (heap underflow) on a clock net.
 set overflow [overflow_count $congestion_report]
+set overflow_limit 100
 puts "grt: $overflow congested gcells"
-if {$overflow == 0} {
+if {$overflow <= $overflow_limit} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   check_placement -verbose
   check_antennas -report_file $stage_dir/5_1_grt_antennas.rpt
@@ -91,7 +99,6 @@ if {![regexp {worst slack max (-?[0-9.]+)} $text -> worst_setup]} {
 set setup_limit -0.54
 puts [format "grt: %d congested gcells (limit %d), worst setup slack %.3f ns (limit %.2f ns)" $overflow $overflow_limit \
   $worst_setup $setup_limit]
-set overflow_limit 100
 if {$overflow > $overflow_limit || $worst_setup < $setup_limit} {
   # Write the die and macro outlines for the congestion picture (congestion_image.py)
   set outlines [open $stage_dir/5_1_grt_outlines.txt w]
