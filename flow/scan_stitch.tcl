@@ -146,26 +146,50 @@ foreach key [lsort -index 0 [lsort -index 1 [dict keys $domains]]] {
   }
 }
 
-# Cut the order into eight chains, moving a cut where a chain would end on a synchronizer's first stage.
+# Cut the order into eight chains. scan_out is timed on core_clk in the functional modes, so every chain takes one
+# eighth of the other domains followed by one eighth of core_clk, and ends in core_clk. A cut moves where a part would
+# end on a synchronizer's first stage.
 set chain_count 8
 proc first_stage {inst} {
   return [regexp {[./](first_stage(\[[0-9]+\])?|stages\[0\])$} [register_name $inst]]
 }
 
+proc cut_parts {flops count} {
+  set total [llength $flops]
+  set parts {}
+  set start 0
+  for {set part 0} {$part < $count} {incr part} {
+    set remaining [expr {$total - $start}]
+    set length [expr {($remaining + $count - $part - 1) / ($count - $part)}]
+    set end [expr {$start + $length - 1}]
+    while {$end < $total - 1 && [first_stage [lindex $flops $end]]} {
+      incr end
+    }
+    if {$end >= $start && [first_stage [lindex $flops $end]]} {
+      error "scan: part $part ends on a synchronizer's first stage"
+    }
+    lappend parts [lrange $flops $start $end]
+    set start [expr {$end + 1}]
+  }
+  return $parts
+}
+
+set core_key [list rise u_core_clock_root.u_mux]
+set core_order {}
+set other_order {}
+foreach inst $order {
+  if {[dict get $domain_of $inst] eq $core_key} {
+    lappend core_order $inst
+  } else {
+    lappend other_order $inst
+  }
+}
+if {![llength $core_order]} {
+  error "scan: no flop on the core_clk tree"
+}
 set chains {}
-set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set remaining [expr {$flop_count - $start}]
-  set length [expr {($remaining + $chain_count - $chain - 1) / ($chain_count - $chain)}]
-  set end [expr {$start + $length - 1}]
-  while {$end < $flop_count - 1 && [first_stage [lindex $order $end]]} {
-    incr end
-  }
-  if {[first_stage [lindex $order $end]]} {
-    error "scan: chain $chain ends on a synchronizer's first stage"
-  }
-  lappend chains [lrange $order $start $end]
-  set start [expr {$end + 1}]
+foreach other [cut_parts $other_order $chain_count] core [cut_parts $core_order $chain_count] {
+  lappend chains [concat $other $core]
 }
 
 # Stitch. A flop feeding another clock tree goes through a lockup latch, closed while its own clock is high (low for a falling-edge flop).
@@ -201,6 +225,7 @@ proc lockup_latch {previous chain} {
   return $net
 }
 
+set test_mode_net [[$block findBTerm test_mode] getNet]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lindex $chains $chain]
   set scan_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -238,7 +263,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $buffer setPlacementStatus PLACED
     [$buffer findITerm X] connect $port_net
   }
-  [$buffer findITerm A] connect [output_net $previous]
+  # Gate the chain's end with test_mode, so that scan_out stays 0 in functional use, as the RTL ties it
+  set gate [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__and2_1] "scan_out_gate_$chain"]
+  lassign [$previous getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect [output_net $previous]
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gated
+  [$buffer findITerm A] connect $gated
   puts [format "scan: chain %d, %d flops, from %s to %s" $chain [llength $flops] \
     [plain_name [lindex $flops 0]] [plain_name $previous]]
 }

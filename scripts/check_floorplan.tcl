@@ -303,6 +303,24 @@ proc scan_successors {net} {
   return $found
 }
 
+# Whether a net comes from an input port, through buffers
+proc from_port {net port} {
+  for {set depth 0} {$depth < 10} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] == $port} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![is_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Whether a net reaches an output port, through buffers and an AND gate whose other input is test_mode
 proc reaches_port {net port} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] == $port} {
@@ -311,8 +329,16 @@ proc reaches_port {net port} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [is_buffer $inst]} {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[is_buffer $inst]} {
       if {[reaches_port [[$inst findITerm X] getNet] $port]} {
+        return 1
+      }
+    } elseif {[regexp {__and2_[0-9]+$} [[$inst getMaster] getName]]} {
+      set other [$inst findITerm [expr {[[$iterm getMTerm] getName] == "A" ? "B" : "A"}]]
+      if {[from_port [$other getNet] test_mode] && [reaches_port [[$inst findITerm X] getNet] $port]} {
         return 1
       }
     }
