@@ -9,3 +9,9 @@ place-4a,d8eb7d9 with a trial island shift,detailed placement,-0.01,-0.01,0.12,3
 place-4b,d8eb7d9 with a trial region,global placement,-4.95,-297.61,,,,,TX framer registers in an east region; stopped in repair
 place-4c,d8eb7d9 with a trial island shift,detailed placement,0.16,0,0.12,2725 edges (estimate),,,island 20.7 um south; routability-driven
 place-4,d8eb7d9,detailed placement,0.59,0,0.06,523 edges (estimate),,3021546,island centred; routability-driven; kept
+cts-3a,d8eb7d9,clock tree,-0.10,-0.15,-3.01,,,3103371,core_clk 7.17 ns insertion 0.79 ns skew at ss; aclk divider scan path hold
+grt-2,d8eb7d9,global route (106 edges left),-3.49,-4559.65,-2.20,106 edges,,,no repair after the route; detours up to 0.95 pF
+cts-3,c388e63,clock tree,-0.02,-0.02,-1.75,,,,scan path fixed; hold figure from a two-corner session
+grt-3,c388e63,global route with repair,-0.34,-52.66,0.05,96 edges; 51 cells after repair,,,stopped at the old rule of no overflow
+route-1,f2296a4,detailed route (from grt-2),-4.19,-4930.54,-2.03,,0,3103371,1034 antenna nets; ECO not run; first sign-off run
+place-5,f457671,detailed placement,0.59,0,0.12,,,,chains end in core_clk; scan_out gated by test_mode

@@ -2,54 +2,80 @@
 
 raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio unit's interface chip. It receives messages on four SerDes links (R4 at 3072 Mbps or R2 at 1536 Mbps) and on a local AXI4-Stream port, looks up each message's address in a route table, holds it in a 512-entry store and sends it on its output link in the slot given by its arrival slot plus a programmed delay. It is one flat hardened block, `raton_rp3`, in sky130hd at 92.16 MHz (ss, 1.60 V, 100 C), with eight SRAM macros, in three modes (func_r4, func_r2, scan_shift) on one layout.
 
-![Placed layout, run place-3](runs/place-3.png)
+![Routed layout, run route-1](runs/route-1.png)
 
-**Status: not signed off.** The block is placed and has a first clock tree. Global routing of that tree did not converge (run grt-1: overflow in the egress band between store slice 1 and the calendars), so there is no routed layout, no GDS and no full sign-off run. Every open item is listed in `signoff/pending` and below.
+**Status: not signed off.** The whole flow has run once to GDS and through a full sign-off run in all three modes (run signoff-1 on the layout of run route-1). That layout passes DRC, LVS, routing, equivalence, the RTL comparison and the timing constraint checks, but misses setup, hold, slew, antennas and the clock targets, and its scan outputs broke the gate-level bench. The fixes found since (scan outputs gated and chains ending in core_clk, repair after global route, antenna repair in both route stages) are committed and partly run (place-5, grt-3) but not yet in a routed layout. Every open item stands in `signoff/pending` with its figure and in the table below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | bench workload (signoff, commit ece6ad1) |
-| Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | bench workload (signoff, commit ece6ad1) |
-| Testbench | twelve self-checking runs | all pass | signoff --only lock,design,bench, commit ece6ad1 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 and 18 of 20 | signoff --only design,bench,mutants, commit ece6ad1 |
+| Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | signoff-1 (bench workload) |
+| Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | signoff-1 |
+| Testbench | twelve self-checking runs on the RTL | all pass (18 of 18 items) | signoff-1 |
+| Gate-level bench | every run on both netlists | synthesized netlist passes; final netlist fails every run (scan_out in functional use) | signoff-1; fix in place-5, not yet routed |
+| Coverage | 90% of lines and branches | 99.8% and 99.1%, no exclusion | signoff-1 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 90% and 90% | signoff-1 |
 | Rate switch | no tx_clk pulse under 6.51 ns, no loss on other links | passes | bench rate_switch |
 | Round trip | within one word period | 36 for a 37-word loop at R4 and R2 | bench loopback |
 | Ingress register to calendar | at most 6 core cycles | 5 cycles by design (I0 to I4) | specification |
-| Core clock, 92.16 MHz at ss, 1.60 V, 100 C | setup met in every mode | -0.25 ns after the clock tree, placement parasitics | cts-1 |
-| Hold, 50 ps uncertainty | met | +0.04 ns after repair (806 hold buffers) | cts-1 |
-| core_clk insertion and skew | 3.5 ns, 0.5 ns | 6.72 ns, 0.95 ns at ss | cts-1 |
-| Word clock insertion and skew | 4.0 ns, 0.5 ns | RX 2.22 ns, 0.19 ns; TX 4.30 to 4.91 ns (own report) | cts-1 |
-| Starting utilization | 48% | 48.02% | place-1 |
-| Aspect ratio | 1.4:1 | 1.400 (core) | place-1 |
-| Cell count | about 38,000 (an estimate) | 61,064 after synthesis at W = 8 | window-trial |
-| Scan | eight chains, shift through every chain | 8 chains of 1,800 or 1,801 flops, 13 lockup latches; every chain shifts its pattern | place-3, scan_shift_sim |
-| No control output unknown after reset | none | none | xcheck_sim |
-| Setup and hold at both corners with extracted parasitics, every mode | met | not run: no routed layout | |
-| Static IR drop | 3% per rail | not run | |
-| DRC and LVS | clean | not run | |
+| Setup, 92.16 MHz at ss, every mode | met | -6.18 ns (func_r4, func_r2), -9.60 ns recovery (scan_shift) | signoff-1 (route-1); -0.34 ns at global route in grt-3 |
+| Hold, 50 ps uncertainty | met | -2.12 ns (func), -4.89 ns (scan_shift) | signoff-1 |
+| core_clk insertion and skew | 3.5 ns, 0.5 ns | 7.60 ns, 1.28 ns at ss; 2.99 ns, 0.54 ns at ff | clock report on route-1 |
+| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | 4.13 to 4.86 ns, up to 0.53 ns at ss | clock report on route-1 |
+| RX word clocks | 4.0 ns, 0.5 ns | 1.97 ns, 0.20 ns at ss | clock report on route-1 |
+| aclk with core_clk | one skew group within 0.5 ns | 1.52 ns at ss, 0.54 ns at ff | clock report on route-1 |
+| Clock-pin slew | 150 ps at typical | 692 ps (188 pins over) | signoff-1 |
+| Starting utilization | 48% | 47.99% at the floorplan (56.5% with taps, buffers and tree after routing) | place-4, signoff-1 |
+| Aspect ratio | 1.4:1 | 1.400 (core) | place-4 |
+| Cell count | about 38,000 (an estimate) | 60,799 after synthesis at W = 8 | signoff-1 |
+| DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-1 |
+| Antennas | clean | 1,034 nets over | signoff-1 |
+| Static IR drop | 3% per rail | not measured: the workload fails on the final netlist | signoff-1 |
+| Scan | eight chains, shift through every chain | 8 chains of 1,800 or 1,801 flops, 13 lockup latches, every chain shifts its pattern | scan shift simulation on route-1 |
+| No control output unknown after reset | none | none | four-state simulation |
+| Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-1 |
 
-The design is flat, so its own timing is the level's flat timing.
+Insertion delay, skew and the aclk balance are targets that three different attempts have missed (runs cts-1, cts-2 and cts-3). The tree has to reach 11,000 sinks over a 2.8 x 2.0 mm core behind 99 clock gates, and the stock tree with its gate balancing gives about 7 ns at ss. They stay open with their best figures.
+
+The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
+
+## RTL freeze
+
+The RTL and the testbench are frozen at commit e259c13. Coverage runs in CI from then on, and every change to the RTL needs its reason from a report, a review or a failing test. The specification says the same under its own heading.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, the flow through global placement, the early sign-off run on the placed database, and the floorplan check with its bad cases |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks beside the flow through detailed placement, then the early sign-off run on the placed database and the floorplan check with its bad cases |
 | `make place-report` | synthesis, floorplan, power grid, scan, placement and the placement report |
+| `make route`, `make eco`, `make gds` | clock tree, global and detailed routing, the timing ECO on the routed block, fill, final views, GDS and its picture |
+| `make handoff` | abstract LEF, netlist, SPEF, GDS, and a Liberty timing model and SDC for each mode and corner |
+| `make signoff` | everything above from a clean checkout, the sign-off run, and the project's own checks on the final layout (outside CI, hours) |
 | `make model` | the Murphi models of the pointer and slot protocol (outside CI, about 10 minutes) |
-| `make signoff` | the full build to GDS and the sign-off run (outside CI, hours) |
 
-The project needs the installed `signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts as signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, KLayout and the sky130A PDK in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros), and rumur for `make model`.
+The project needs the installed `signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts as signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and the sky130A PDK in `$PDK_ROOT` (sky130_fd_sc_hd and sky130_sram_macros), and rumur for `make model`.
+
+The project's own checks, which `make signoff` runs after the sign-off command:
+
+| Check | Script | What fails it |
+|---|---|---|
+| scan shift | `scripts/scan_shift_sim` | a pattern that does not come out of a chain after its traced length |
+| unknown outputs after reset | `scripts/xcheck_sim` (Icarus, four-state) | any control output that is X after reset |
+| clock insertion, skew and slew | `scripts/clock_report.tcl`, one corner per session | a clock over its insertion or skew target, or a clock pin over an SDC clock-path slew limit |
+| floorplan, utilization, aspect and scan | `scripts/check_floorplan.tcl` | utilization, aspect, macro rows, spacing and grid, pin edges, routing layers, east-strip density, chain count and lengths |
+
+Each of them is seen to fail on a bad input in `tests/cases/` (`make checks-cases`, `make check-floorplan-cases`).
 
 ## Documents
 
-- `doc/specification.rst`: the specification, with clocks, modes, resets, units, memories, floorplan and budgets
+- `doc/specification.rst`: the specification, with clocks, modes, resets, units, memories, floorplan, budgets and the RTL freeze
 - `doc/interface.rst`: ports, formats, registers and where requests meet
 - `doc/integration.rst`: integration notes
 - `doc/design_review.rst`: the review table
-- `tb/README.rst`: the testbench runs and known misses
+- `tb/README.rst`: the testbench runs, coverage and known misses
 - `model/README.rst`: the Murphi models
 - `flow/README.md`: the flow stages
-- `runs/`: the run table (`runs.csv`) and a record of each run that decided something
+- `runs/`: the run table (`runs.csv`), the sign-off record (`signoff.csv`) and a record of each run that decided something
+- `signoff/pending`: every open sign-off item with its figure

@@ -93,7 +93,7 @@ The supplies are VPWR and VGND. The cells' rails are on met1 (0.48 um), joined t
 
 Scan is inserted in two steps. `scan.tcl` swaps every flop for its scan twin of the same drive (`dfrtp` for `sdfrtp`, `edfxtp` for `sedfxtp`, and so on). OpenROAD's `scan_replace` picks the twins with an extra Q_N output, which are larger, so the script does the swap itself. The scan data and enable inputs stay open until stitching, because a 14,000-pin `scan_en` net stalls the parasitics estimate in timing-driven placement.
 
-After global placement, `scan_stitch.tcl` sorts the flops by clock tree (traced back through clock gates and buffers to the clock root mux) and by edge. Falling-edge flops come first, so that no bit is lost in shift. Within each domain the flops are ordered in serpentine bands of 100 um. The whole order is cut into eight chains of equal length, scan_in[k] to scan_out[k]. A cut that would end a chain on a synchronizer's first stage (`rp3_sync` first_stage, `rp3_reset_sync` stages[0], and the syncs in `rp3_clock_mux`) is moved by one flop. Where a chain passes from one clock tree to another, a lockup latch is inserted (`dlxtn`, closed while the launching clock is high, or `dlxtp` after a falling-edge flop). The tie on each scan_out is replaced by the last flop of the chain. `scan_en` reaches the flops through two levels of buffers, each placed at the centre of what it drives.
+After global placement, `scan_stitch.tcl` sorts the flops by clock tree (traced back through clock gates and buffers to the clock root mux) and by edge. Falling-edge flops come first, so that no bit is lost in shift. Within each domain the flops are ordered in serpentine bands of 100 um. Each chain k takes one eighth of the flops of the other clock trees followed by one eighth of core_clk, scan_in[k] to scan_out[k], so that every chain ends in core_clk, on which scan_out is timed. A cut that would end a chain on a synchronizer's first stage (`rp3_sync` first_stage, `rp3_reset_sync` stages[0], and the syncs in `rp3_clock_mux`) is moved by one flop. Where a chain passes from one clock tree to another, a lockup latch is inserted (`dlxtn`, closed while the launching clock is high, or `dlxtp` after a falling-edge flop). The tie on each scan_out is replaced by the last flop of the chain, through an AND gate with test_mode, so that scan_out stays 0 in functional use as the RTL ties it. `scan_en` reaches the flops through two levels of buffers, each placed at the centre of what it drives.
 
 ## Placement
 
