@@ -23,3 +23,5 @@ The timing ECO stage was not run on this database: with more than 4,500 failing 
 The core_clk setup misses are the detours of grt-2, which had no repair after the global route, and the hold miss of -2.03 ns is the aclk divider's scan path of cts-3a. Both were fixed in the scripts before this run ended (runs grt-2 and grt-3), but not in this database. Cell area with the macros is 3,103,371 um2, 57% of the core.
 
 .. image:: route-1.png
+
+The hand-off views of route-1 were built by the hand-off stage (`flow/handoff.tcl`, one session per mode and corner, 65 s each): the abstract LEF (126 kB), the netlist, the SPEF and the GDS, and a Liberty timing model and an SDC for each of func_r4, func_r2 and scan_shift at the slow and fast corners. The models rest on the finishing stage's SPEF, extracted once with the nominal rules, and on the SRAMs' typical views, so their delays are estimates. The timing models carry this layout's misses; they are not views of a signed-off block.
