@@ -6,6 +6,11 @@ stage_timer "detailed placement start"
 load_stage $stage_dir/3_4_place_stitched.odb
 
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# Give every constant pin a tie cell of its own. Synthesis leaves one tie high and one tie low for the whole block,
+# and route-1 drove seven calendar data bits from one far tie at a slew of 21 ns.
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 estimate_parasitics -placement
 
 # Buffer the ports, then repair slew, capacitance and fanout (scan_en reaches every flop)

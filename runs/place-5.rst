@@ -11,4 +11,6 @@ The stitching now takes, for each chain, one eighth of the flops of the other cl
 
 The chains hold 1,799 to 1,801 flops, with 20 lockup latches instead of 13, since every chain now crosses from the other trees into core_clk. On this placement the scan shift simulation passes on all eight chains (after its tracer learnt to pass the test_mode gate), the floorplan check passes (its tracer likewise) and still rejects its three bad cases, the scan shift simulation still rejects its cut chain, and the early sign-off run passes lock, placement, constrained, exceptions and sdc. Setup after detailed placement is +0.59 ns, as in place-4.
 
+The detailed placement of place-5 was then made again with a tie cell for every constant pin (run route-2 shows why): 56 tie-low and 37 tie-high cells, setup still +0.59 ns, and the early run and the floorplan check pass again.
+
 Not done in this session: the clock tree, routing and a sign-off run of this placement.

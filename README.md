@@ -4,7 +4,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 
 ![Routed layout, run route-1](runs/route-1.png)
 
-**Status: not signed off.** The whole flow has run once to GDS and through a full sign-off run in all three modes (run signoff-1 on the layout of run route-1). That layout passes DRC, LVS, routing, equivalence, the RTL comparison and the timing constraint checks, but misses setup, hold, slew, antennas and the clock targets, and its scan outputs broke the gate-level bench. The fixes found since (scan outputs gated and chains ending in core_clk, repair after global route, antenna repair in both route stages) are committed and partly run (place-5, grt-3) but not yet in a routed layout. Every open item stands in `signoff/pending` with its figure and in the table below.
+**Status: not signed off.** The whole flow has run once to GDS and through a full sign-off run in all three modes (run signoff-1 on the layout of run route-1). That layout passes DRC, LVS, routing, equivalence, the RTL comparison and the timing constraint checks, but misses setup, hold, slew, antennas and the clock targets, and its scan outputs broke the gate-level bench. The fixes found since (scan outputs gated and chains ending in core_clk, a tie cell for every constant pin, repair after global route, antenna repair in both route stages) are committed and partly run: the repaired global route (grt-3) routed in detail (route-2) at -0.73 ns of setup in the flow, against -4.19 ns for route-1, but was not finished or judged. Every open item stands in `signoff/pending` with its figure and in the table below.
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 | Rate switch | no tx_clk pulse under 6.51 ns, no loss on other links | passes | bench rate_switch |
 | Round trip | within one word period | 36 for a 37-word loop at R4 and R2 | bench loopback |
 | Ingress register to calendar | at most 6 core cycles | 5 cycles by design (I0 to I4) | specification |
-| Setup, 92.16 MHz at ss, every mode | met | -6.18 ns (func_r4, func_r2), -9.60 ns recovery (scan_shift) | signoff-1 (route-1); -0.34 ns at global route in grt-3 |
+| Setup, 92.16 MHz at ss, every mode | met | -6.18 ns (func_r4, func_r2), -9.60 ns recovery (scan_shift) | signoff-1 (route-1); -0.73 ns in the flow after route-2 |
 | Hold, 50 ps uncertainty | met | -2.12 ns (func), -4.89 ns (scan_shift) | signoff-1 |
 | core_clk insertion and skew | 3.5 ns, 0.5 ns | 7.60 ns, 1.28 ns at ss; 2.99 ns, 0.54 ns at ff | clock report on route-1 |
 | TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | 4.13 to 4.86 ns, up to 0.53 ns at ss | clock report on route-1 |

@@ -97,7 +97,7 @@ After global placement, `scan_stitch.tcl` sorts the flops by clock tree (traced 
 
 ## Placement
 
-Global placement is timing and routability driven, with the flow constraints, at a target density of 0.45. Placing for routability cut the placement report's congestion estimate from 3,617 to 523 overflowing routing cells (runs place-3 and place-4). After stitching, the ports are buffered, `repair_design` fixes slew, capacitance and fanout, and the cells are legalized. The report gives the setup slack per clock at the slow corner, the hold slack at the fast corner, the cell density by region and a global route for the congestion estimate. That global route uses adjustments of 0.45, 0.35 and 0.1 on met1, met2 and met3 to met4, and leaves out nets of over 500 pins (the clock nets, which have no tree yet), because with them the router stops with GRT-0229. It stops after five rounds of overflow removal, since only the map is needed.
+Global placement is timing and routability driven, with the flow constraints, at a target density of 0.45. Placing for routability cut the placement report's congestion estimate from 3,617 to 523 overflowing routing cells (runs place-3 and place-4). After stitching, every constant pin gets a tie cell of its own (`repair_tie_fanout`, since synthesis leaves one tie high and one tie low for the whole block), the ports are buffered, `repair_design` fixes slew, capacitance and fanout, and the cells are legalized. The report gives the setup slack per clock at the slow corner, the hold slack at the fast corner, the cell density by region and a global route for the congestion estimate. That global route uses adjustments of 0.45, 0.35 and 0.1 on met1, met2 and met3 to met4, and leaves out nets of over 500 pins (the clock nets, which have no tree yet), because with them the router stops with GRT-0229. It stops after five rounds of overflow removal, since only the map is needed.
 
 The east strip carries 300 link pins, the word FIFOs and the framers, so its density is held to 60%. That leaves at least 40% of the strip's met1 and met2 for the pin escapes and the FIFOs' wide buses.
 
