@@ -15,4 +15,4 @@ cts-3,c388e63,clock tree,-0.02,-0.02,-1.75,,,,scan path fixed; hold figure from 
 grt-3,c388e63,global route with repair,-0.34,-52.66,0.05,96 edges; 51 cells after repair,,,stopped at the old rule of no overflow
 route-1,f2296a4,detailed route (from grt-2),-4.19,-4930.54,-2.03,,0,3103371,1034 antenna nets; ECO not run; first sign-off run
 place-5,f457671,detailed placement,0.59,0,0.12,,,,chains end in core_clk; scan_out gated by test_mode
-route-2,f2296a4,detailed route (from grt-3),-0.73,-53.37,-0.08,,0,,before antenna repair; 1038 antenna nets; not finished
+route-2,f2296a4,detailed route (from grt-3),-0.73,-53.37,-0.08,,0,,timing before antenna repair; 1038 then 2 antenna nets after three rounds; not finished
