@@ -1,6 +1,7 @@
 # raton_rp3 detailed route
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 stage_timer "detailed route start"
 
 set ::clock_tree_built 1
@@ -29,13 +30,8 @@ puts "route: [marker_count $drc_report] markers after the first route"
 # Keep the routed database before antenna repair
 write_db $stage_dir/5_2_route_unrepaired.odb
 
-# Repair the antennas that routing left, and route again each time. The clock nets' non-default rules come off
-# first: with them, the repair's reroute stops with GRT-0183 (heap underflow) on a clock net.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
+# Repair the antennas that routing left, and route again each time
+clear_nondefault_rules
 set round 0
 while {[check_antennas] && $round < 3} {
   incr round

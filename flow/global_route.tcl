@@ -64,17 +64,12 @@ proc slack_table {stage} {
 }
 
 # Repair antennas on the global routes, unless they overflow past what detailed routing takes, since the repair
-# reroutes every net it touches. The clock nets' non-default rules come off first: with them, the repair's reroute
-# stops with GRT-0183 (heap underflow) on a clock net.
+# reroutes every net it touches.
 set overflow [overflow_count $congestion_report]
 set overflow_limit 100
 puts "grt: $overflow congested gcells"
 if {$overflow <= $overflow_limit} {
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-    }
-  }
+  clear_nondefault_rules
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
   check_placement -verbose
   check_antennas -report_file $stage_dir/5_1_grt_antennas.rpt

@@ -1,4 +1,4 @@
-# raton_rp3 repair settings shared by the clock tree, global route and ECO stages
+# raton_rp3 repair settings shared by the clock tree, route and ECO stages
 
 # Leave out of hold repair the paths between aclk or a forwarded clock and another clock. In a session with both
 # corners, OpenSTA takes a generated clock's source latency from the slow corner at the fast one too, which shows
@@ -6,4 +6,14 @@
 proc skip_generated_clock_hold {} {
   set_false_path -hold -from [get_clocks {core_clk aclk_out}] -to [get_clocks aclk]
   set_false_path -hold -to [get_clocks {aclk_out tx_clk0_out tx_clk1_out tx_clk2_out tx_clk3_out}]
+}
+
+# Take the non-default rules off every net before antenna repair: with them, the repair's reroute stops with
+# GRT-0183 (heap underflow) on a clock net.
+proc clear_nondefault_rules {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
 }
