@@ -1,7 +1,7 @@
 Sign-off run signoff-1
 ======================
 
-The first full sign-off run judged the routed layout of run route-1 (GDS, database and extracted views built by the stages of commit f2296a4 from the global route of grt-2) in all three modes, func_r4, func_r2 and scan_shift, at the slow, typical and fast corners. It ran ``signoff run signoff/raton_rp3.toml --record`` in 41 minutes and ended::
+The first full sign-off run judged the routed layout of run route-1 (GDS, database and extracted views built by the stages of commit f2296a4 from the global route of grt-2) in all three modes, func_r4, func_r2 and scan_shift, at the slow, typical and fast corners. It ran ``signoff run signoff/raton_rp3.toml --record`` with the sign-off configuration of commit c388e63 in 41 minutes and ended::
 
    SIGNOFF FAIL raton_rp3 (not signed off): 6 passed; failed: equiv, rtl, structure, placement, macros, grid, routing,
    drc, lvs, corners, parasitics, sdc, constrained, exceptions, rebuilt, goals, record; open: gatesim, crossings,

@@ -10,35 +10,35 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | signoff-1 (bench workload) |
-| Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | signoff-1 |
-| Testbench | twelve self-checking runs on the RTL | all pass (18 of 18 items) | signoff-1 |
-| Gate-level bench | every run on both netlists | synthesized netlist passes; final netlist fails every run (scan_out in functional use) | signoff-1; fix in place-5, not yet routed |
-| Coverage | 90% of lines and branches | 99.8% and 99.1%, no exclusion | signoff-1 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 90% and 90% | signoff-1 |
+| Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | signoff-1, configuration of c388e63 (bench workload) |
+| Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | signoff-1 (c388e63) |
+| Testbench | twelve self-checking runs on the RTL | all pass (18 of 18 items) | signoff-1 (c388e63) |
+| Gate-level bench | every run on both netlists | synthesized netlist passes; final netlist fails every run (scan_out in functional use) | signoff-1; fix in place-5 (f457671), not yet routed |
+| Coverage | 90% of lines and branches | 99.8% and 99.1%, no exclusion | signoff-1 (c388e63) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 90% and 90% | signoff-1 (c388e63) |
 | Rate switch | no tx_clk pulse under 6.51 ns, no loss on other links | passes | bench rate_switch |
 | Round trip | within one word period | 36 for a 37-word loop at R4 and R2 | bench loopback |
 | Ingress register to calendar | at most 6 core cycles | 5 cycles by design (I0 to I4) | specification |
-| Setup, 92.16 MHz at ss, every mode | met | -6.18 ns (func_r4, func_r2), -9.60 ns recovery (scan_shift) | signoff-1 (route-1); -0.73 ns in the flow after route-2 |
-| Hold, 50 ps uncertainty | met | -2.12 ns (func), -4.89 ns (scan_shift) | signoff-1 |
-| core_clk insertion and skew | 3.5 ns, 0.5 ns | 7.60 ns, 1.28 ns at ss; 2.99 ns, 0.54 ns at ff | clock report on route-1 |
-| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | 4.13 to 4.86 ns, up to 0.53 ns at ss | clock report on route-1 |
-| RX word clocks | 4.0 ns, 0.5 ns | 1.97 ns, 0.20 ns at ss | clock report on route-1 |
-| aclk with core_clk | one skew group within 0.5 ns | 1.52 ns at ss, 0.54 ns at ff | clock report on route-1 |
-| Clock-pin slew | 150 ps at typical | 692 ps (188 pins over) | signoff-1 |
-| Starting utilization | 48% | 47.99% at the floorplan (56.5% with taps, buffers and tree after routing) | place-4, signoff-1 |
-| Aspect ratio | 1.4:1 | 1.400 (core) | place-4 |
-| Cell count | about 38,000 (an estimate) | 60,799 after synthesis at W = 8 | signoff-1 |
-| DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-1 |
-| Antennas | clean | 1,034 nets over | signoff-1 |
-| Static IR drop | 3% per rail | not measured: the workload fails on the final netlist | signoff-1 |
-| Scan | eight chains, shift through every chain | 8 chains of 1,800 or 1,801 flops, 13 lockup latches, every chain shifts its pattern | scan shift simulation on route-1 |
+| Setup, 92.16 MHz at ss, every mode | met | -6.18 ns (func_r4, func_r2), -9.60 ns recovery (scan_shift) | signoff-1 on route-1 (f2296a4); -0.73 ns in the flow after route-2 (f2296a4) |
+| Hold, 50 ps uncertainty | met | -2.12 ns (func), -4.89 ns (scan_shift) | signoff-1 (c388e63) |
+| core_clk insertion and skew | 3.5 ns, 0.5 ns | 7.60 ns, 1.28 ns at ss; 2.99 ns, 0.54 ns at ff | clock report on route-1 (f2296a4) |
+| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | 4.13 to 4.86 ns, up to 0.53 ns at ss | clock report on route-1 (f2296a4) |
+| RX word clocks | 4.0 ns, 0.5 ns | 1.97 ns, 0.20 ns at ss | clock report on route-1 (f2296a4) |
+| aclk with core_clk | one skew group within 0.5 ns | 1.52 ns at ss, 0.54 ns at ff | clock report on route-1 (f2296a4) |
+| Clock-pin slew | 150 ps at typical | 692 ps (188 pins over) | signoff-1 (c388e63) |
+| Starting utilization | 48% | 47.99% at the floorplan (56.5% with taps, buffers and tree after routing) | place-4 (d8eb7d9), signoff-1 |
+| Aspect ratio | 1.4:1 | 1.400 (core) | place-4 (d8eb7d9) |
+| Cell count | about 38,000 (an estimate) | 60,799 after synthesis at W = 8 | signoff-1 (c388e63) |
+| DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-1 (c388e63) |
+| Antennas | clean | 1,034 nets over | signoff-1 (c388e63) |
+| Static IR drop | 3% per rail | not measured: the workload fails on the final netlist | signoff-1 (c388e63) |
+| Scan | eight chains, shift through every chain | 8 chains of 1,800 or 1,801 flops, 13 lockup latches, every chain shifts its pattern | scan shift simulation on route-1 (f2296a4) |
 | No control output unknown after reset | none | none | four-state simulation |
-| Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-1 |
+| Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-1 (c388e63) |
 
 Insertion delay, skew and the aclk balance are targets that three different attempts have missed (runs cts-1, cts-2 and cts-3). The tree has to reach 11,000 sinks over a 2.8 x 2.0 mm core behind 99 clock gates, and the stock tree with its gate balancing gives about 7 ns at ss. They stay open with their best figures.
 
-The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
+The sign-off run signoff-1 judged the layout of route-1 with the sign-off configuration of commit c388e63 (unchanged since) and the pending list of that time; route-1 itself was built by the stage scripts of commit f2296a4 from the global route of grt-2 (d8eb7d9). `runs/runs.csv` gives the commit of every run. The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
 
 ## RTL freeze
 
