@@ -30,7 +30,7 @@ export RATON_RP3_CONSTRAINTS := $(ROOT)/constraints
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: all synth floorplan pdn scan place place-report check-floorplan check-floorplan-cases \
-  cts route eco gds handoff ci ci-bench ci-place model clean FORCE
+  cts scan-balance route eco gds handoff ci ci-bench ci-place model clean FORCE
 
 all: place-report check-floorplan
 
@@ -172,7 +172,7 @@ define run_late_stage
 	@echo "stage $(1): started $$(date +%H:%M:%S)"
 	@start=$$(date +%s); \
 	THREADS=$(2) openroad -exit -no_init -threads $(2) $(ROOT)/flow/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(1).log | \
-	  { grep -E '^(stage|cts|grt|route|eco|final|Error|\[ERROR)' || true; }; \
+	  { grep -E '^(stage|cts|scan|grt|route|eco|final|Error|\[ERROR)' || true; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(STAGE_DIR)/stage_times.txt
 endef
 
@@ -182,8 +182,17 @@ $(STAGE_DIR)/cts.inputs: $(STAGE_DIR)/3_5_place_dp.odb FORCE
 $(STAGE_DIR)/4_1_cts.odb: $(STAGE_DIR)/cts.inputs
 	$(call run_late_stage,cts,$(CTS_THREADS))
 
-$(STAGE_DIR)/global_route.inputs: $(STAGE_DIR)/4_1_cts.odb FORCE
-	$(call stamp,$(STAGE_DIR)/4_1_cts.odb $(ROOT)/flow/global_route.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(LATE_THREADS))
+# Balance the clock roots for scan shift, on the scan_shift constraints
+export SCAN_SDC_FILE := $(ROOT)/constraints/raton_rp3.scan_shift.sdc
+
+$(STAGE_DIR)/scan_balance.inputs: $(STAGE_DIR)/4_1_cts.odb FORCE
+	$(call stamp,$(STAGE_DIR)/4_1_cts.odb $(ROOT)/flow/scan_balance.tcl $(ROOT)/flow/common.tcl $(SCAN_SDC_FILE) $(SDC_SOURCES),$(CTS_THREADS))
+
+$(STAGE_DIR)/4_2_scan_balance.odb: $(STAGE_DIR)/scan_balance.inputs
+	$(call run_late_stage,scan_balance,$(CTS_THREADS))
+
+$(STAGE_DIR)/global_route.inputs: $(STAGE_DIR)/4_2_scan_balance.odb FORCE
+	$(call stamp,$(STAGE_DIR)/4_2_scan_balance.odb $(ROOT)/flow/global_route.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/global_route.inputs
 	$(call run_late_stage,global_route,$(LATE_THREADS))
@@ -245,6 +254,7 @@ handoff: $(HANDOFF_LIBS)
 	@ls -l $(HANDOFF_DIR)
 
 cts: $(STAGE_DIR)/4_1_cts.odb
+scan-balance: $(STAGE_DIR)/4_2_scan_balance.odb
 route: $(STAGE_DIR)/5_2_route.odb
 eco: $(STAGE_DIR)/5_3_eco.odb
 gds: $(STAGE_DIR)/6_final.gds
