@@ -171,9 +171,9 @@ define run_late_stage
 	@mkdir -p $(LOG_DIR)
 	@echo "stage $(1): started $$(date +%H:%M:%S)"
 	@start=$$(date +%s); \
-	THREADS=$(2) openroad -exit -no_init -threads $(2) $(ROOT)/flow/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(1).log | \
+	THREADS=$(2) $(3) openroad -exit -no_init -threads $(2) $(ROOT)/flow/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(or $(4),$(1)).log | \
 	  { grep -E '^(stage|cts|scan|grt|route|eco|final|Error|\[ERROR)' || true; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(STAGE_DIR)/stage_times.txt
+	echo "$(or $(4),$(1)) $$(( $$(date +%s) - start )) s" | tee -a $(STAGE_DIR)/stage_times.txt
 endef
 
 $(STAGE_DIR)/cts.inputs: $(STAGE_DIR)/3_5_place_dp.odb FORCE
@@ -209,8 +209,17 @@ $(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/5_2_route.odb FORCE
 $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/eco.inputs
 	$(call run_late_stage,eco,$(LATE_THREADS))
 
-$(STAGE_DIR)/finish.inputs: $(STAGE_DIR)/5_3_eco.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_3_eco.odb $(ROOT)/flow/finish.tcl $(ROOT)/flow/common.tcl $(SDC_SOURCES),$(LATE_THREADS))
+# The second ECO pass: hold in scan_shift, on its own constraints
+ECO_SCAN_SETTINGS := SDC_FILE=$(SCAN_SDC_FILE) ECO_NAME=eco_scan ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco_scan.odb ECO_SETUP=0
+
+$(STAGE_DIR)/eco_scan.inputs: $(STAGE_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$(STAGE_DIR)/5_3_eco.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SCAN_SDC_FILE) $(SDC_SOURCES),$(LATE_THREADS))
+
+$(STAGE_DIR)/5_4_eco_scan.odb: $(STAGE_DIR)/eco_scan.inputs
+	$(call run_late_stage,eco,$(LATE_THREADS),$(ECO_SCAN_SETTINGS),eco_scan)
+
+$(STAGE_DIR)/finish.inputs: $(STAGE_DIR)/5_4_eco_scan.odb FORCE
+	$(call stamp,$(STAGE_DIR)/5_4_eco_scan.odb $(ROOT)/flow/finish.tcl $(ROOT)/flow/common.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/finish.inputs
 	$(call run_late_stage,finish,$(LATE_THREADS))
@@ -256,7 +265,7 @@ handoff: $(HANDOFF_LIBS)
 cts: $(STAGE_DIR)/4_1_cts.odb
 scan-balance: $(STAGE_DIR)/4_2_scan_balance.odb
 route: $(STAGE_DIR)/5_2_route.odb
-eco: $(STAGE_DIR)/5_3_eco.odb
+eco: $(STAGE_DIR)/5_4_eco_scan.odb
 gds: $(STAGE_DIR)/6_final.gds
 
 # Murphi models of the pointer and slot protocol, outside CI

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 stage_timer "finish start"
 
 set ::clock_tree_built 1
-load_stage $stage_dir/5_3_eco.odb
+load_stage $stage_dir/5_4_eco_scan.odb
 set_propagated_clock [all_clocks]
 
 # Fill the rows

@@ -122,14 +122,16 @@ The east strip carries 300 link pins, the word FIFOs and the framers, so its den
 
 ## Clock tree, routing, ECO, GDS and hand-off views
 
-Run `make cts`, `make route` (global and detailed routing), `make eco`, `make gds` (fill, final views, the GDS and its picture) and `make handoff`. Each writes into `build/raton_rp3/`.
+Run `make cts`, `make scan-balance`, `make route` (global and detailed routing), `make eco` (both ECO passes), `make gds` (fill, final views, the GDS and its picture) and `make handoff`. Each writes into `build/raton_rp3/`.
 
 | stage | script | writes |
 |---|---|---|
 | clock tree and timing repair | `cts.tcl`, `repair.tcl` | `4_1_cts.odb` |
+| scan clock balance | `scan_balance.tcl`, the scan_shift constraints | `4_2_scan_balance.odb` |
 | global route, repair and antenna repair | `global_route.tcl`, `repair.tcl` | `5_1_grt.odb` |
 | detailed route | `detail_route.tcl` | `5_2_route.odb` |
-| timing ECO on the routed block | `eco.tcl`, `repair.tcl` | `5_3_eco.odb` |
+| timing ECO on the routed block, functional pass | `eco.tcl`, `repair.tcl` | `5_3_eco.odb` |
+| timing ECO on the routed block, scan_shift hold pass | `eco.tcl`, the scan_shift constraints | `5_4_eco_scan.odb` |
 | fill and final views | `finish.tcl` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.spef` |
 | GDS | `klayout.lyt` (run-time copy), `layout_image.py` | `6_final.gds`, `6_final.png` |
 | hand-off views | `handoff.tcl`, one session per mode and corner | `handoff/`: abstract LEF, netlist, SPEF, GDS, a Liberty model and an SDC per mode and corner |
@@ -144,6 +146,18 @@ The aclk divider is clocked straight from the core_clk root mux, with its own mu
 
 After the tree, `::clock_tree_built` is set and the flow constraints are read again, so that the port budgets follow the tree. Setup and hold are then repaired with both corners loaded and a hold margin of 0.05 ns. Paths between core_clk or aclk_out and aclk, and paths to the forwarded clocks, are left out of hold repair in the flow's sessions only (`repair.tcl`), because the same OpenSTA behaviour shows hold misses there of several ns that do not exist at either corner alone.
 
+### Scan clock balance
+
+In scan_shift, scan_clk reaches every register through the test mux at each of the twelve clock roots (core_clk, txref_r4, txref_r2, the aclk divider, four TX word clock muxes and four RX word clocks). The trees behind them are built for functional clocks that are mutually asynchronous, so nothing balances them against each other: on route-1 their insertion differed by up to 7.5 ns at the slow corner, and sign-off found hold misses in scan_shift on every path from one tree into another (signoff-1, 781 endpoints at ss). The port also drove all twelve roots on one unbuffered net, with 4 ns of slew.
+
+`scan_balance.tcl` reads the clock tree stage's database with the scan_shift constraints, and
+
+- gives each root a branch of its own from the port, with a `clkbuf_8` every 600 um of the Manhattan distance;
+- measures each root's mean register arrival at the slow corner, traced from the root mux's output through buffers and clock gates;
+- puts `clkbuf_2` delay cells ahead of each early root's test input (its A1 pin), one measured step at a time, until its mean meets the latest root's, then measures again and corrects once.
+
+The functional modes hold scan_clk at 0, so this changes none of their timing. The stage prints each root's arrival at both corners before and after, and the hold slack in scan_shift.
+
 ### Routing
 
 Signals are routed on met1 to met4 and clocks on met3 and met4. The global route uses adjustments of 0.45, 0.35 and 0.1 on met1, met2 and met3 to met4, set in `global_route.tcl` only, because the placer reads them too. Antennas are repaired after a global route without overflow (5 iterations, ratio margin 30), and again after detailed routing where any remain.
@@ -155,6 +169,8 @@ The global route runs at most 30 rounds of overflow removal. Slew, capacitance a
 ### ECO
 
 `eco.tcl` extracts the routed block, repairs setup and then hold with both corners loaded, legalizes only what moved, takes the wires off every net of a new, resized or moved cell, and routes those nets again with the detailed router. It then extracts again and prints the slack per clock. With nothing to repair it writes the routed database unchanged.
+
+It runs twice. The functional pass (stage `eco`) works on the flow constraints. The scan pass (stage `eco_scan`, settings `ECO_SCAN_SETTINGS` in the Makefile) reads the scan_shift constraints and repairs hold only, since scan_shift has a 40 ns period; what is left there after the scan clock balance are paths between trees and port paths, which the functional modes time as asynchronous or against another clock. The scan pass cannot see the functional modes, so a hold cell that it adds on a functional path is judged only by the sign-off run.
 
 ### GDS
 
