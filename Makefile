@@ -204,7 +204,7 @@ $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/detail_route.inputs
 	$(call run_late_stage,detail_route,$(LATE_THREADS))
 
 $(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_2_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(LATE_THREADS))
+	$(call stamp,$(STAGE_DIR)/5_2_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/eco.inputs
 	$(call run_late_stage,eco,$(LATE_THREADS))
@@ -213,7 +213,7 @@ $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/eco.inputs
 ECO_SCAN_SETTINGS := SDC_FILE=$(SCAN_SDC_FILE) ECO_NAME=eco_scan ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco_scan.odb ECO_SETUP=0
 
 $(STAGE_DIR)/eco_scan.inputs: $(STAGE_DIR)/5_3_eco.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_3_eco.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SCAN_SDC_FILE) $(SDC_SOURCES),$(LATE_THREADS))
+	$(call stamp,$(STAGE_DIR)/5_3_eco.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SCAN_SDC_FILE) $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/5_4_eco_scan.odb: $(STAGE_DIR)/eco_scan.inputs
 	$(call run_late_stage,eco,$(LATE_THREADS),$(ECO_SCAN_SETTINGS),eco_scan)

@@ -5,8 +5,9 @@
 # 40 ns period, and its hold misses are paths between clock trees, which the functional modes time as asynchronous.
 # ECO_NAME, ECO_INPUT, ECO_OUTPUT and ECO_SETUP choose the pass; their defaults are the functional one.
 
-source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] repair.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir common.tcl]
+source [file join $flow_dir repair.tcl]
 
 proc eco_setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -27,25 +28,57 @@ set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-proc extract_and_read {} {
-  global platform_dir stage_dir eco_stem
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $stage_dir/${eco_stem}_before.spef
-  read_spef -corner slow $stage_dir/${eco_stem}_before.spef
-  read_spef -corner fast $stage_dir/${eco_stem}_before.spef
+# Extract a database in a child session (see extract.tcl), and time with the result. The placement estimate is made
+# first so that the resizer estimates the nets that it changes from their placement: with global routes it stops on
+# nets whose stored guides do not reach every pin (RSZ-0074, GRT-0703 on route-2's database).
+proc extract_and_read {db spef} {
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $spef
+  exec -ignorestderr openroad -exit -no_init -threads $::env(THREADS) [file join $::flow_dir extract.tcl] \
+    > $spef.log 2>@1
+  if {![file exists $spef]} {
+    error "eco: no parasitics from $db, see $spef.log"
+  }
+  estimate_parasitics -placement
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 }
 
 # Time the routed block with extracted parasitics
-extract_and_read
+file delete -force $stage_dir/${eco_stem}_before.spef $stage_dir/${eco_stem}_after.spef
+extract_and_read $stage_dir/$eco_input $stage_dir/${eco_stem}_before.spef
 foreach row [slack_rows "eco: $eco_name before"] {
   puts $row
 }
 
-# Note every cell's master and place, to find what the repair touches
+# Note every cell's master and place, to find what the repair touches, and its signal nets, to find the nets of the
+# buffers that the repair removes
+proc signal_nets {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
 set before {}
+set before_nets {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before_nets [$inst getName] [signal_nets $inst]
+}
+
+# Note the size of every net's wire too: the resizer edits the wires of routed nets that it buffers, and one that it
+# buffers and unbuffers again keeps its pins but not its wire (DRT-1010, non-orthogonal wire, on route-2's database)
+proc wire_signature {net} {
+  set wire [$net getWire]
+  return [expr {$wire eq "NULL" ? "" : "[$wire length] [$wire count]"}]
+}
+set before_wires {}
+foreach net [$block getNets] {
+  dict set before_wires [$net getName] [wire_signature $net]
 }
 
 # Repair setup (functional pass only), then hold, on the extracted parasitics. The scan_shift constraints have only the
@@ -55,28 +88,73 @@ if {[llength [get_clocks -quiet aclk]]} {
 } else {
   set_false_path -hold -to [get_clocks {aclk_out tx_clk0_out tx_clk1_out tx_clk2_out tx_clk3_out}]
 }
-global_route -start_incremental
+
 if {$eco_setup} {
+  # The clock tree stage moved the aclk divider's register to the core_clk root, and its feedback inverter stayed where
+  # placement had put it, about 1 mm away (1.48 ns of slew at tt on the register's output, aclk's source, in the
+  # balanced tree of run sb-1). Put the inverter beside the register.
+  set toggle [$block findInst {u_aclk_divider.toggle$_DFF_PN0_}]
+  foreach iterm [[[$toggle findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feedback [$iterm getInst]
+      lassign [$toggle getLocation] toggle_x toggle_y
+      $feedback setLocation [expr {$toggle_x + [[$toggle getMaster] getWidth]}] $toggle_y
+      puts "eco: [plain_name $feedback] moved beside the aclk divider's register"
+    }
+  }
+
+  # Repair slew, capacitance and fanout with test_mode free for once. Held at 0, its net and the scan_out gates'
+  # outputs are constant, so no repair buffers them, and they cross the die (6 ns of slew at tt on test_mode in sb-1).
+  unset_case_analysis [get_ports test_mode]
+  repair_design -verbose
+  set_case_analysis 0 [get_ports test_mode]
+
   repair_timing -setup -setup_margin 0.02 -verbose
 }
 repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
 check_placement -verbose
 
-# Take the wires off every net of a new, resized or moved cell, so that the router routes them again
+# Take the wires off every net of a new, resized or moved cell, off the nets that a removed buffer joined, and off every
+# net whose wire changed, so that the router routes them again
 set touched {}
+set present {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  dict set present $name 1
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  foreach net_name [signal_nets $inst] {
+    dict set touched $net_name [$block findNet $net_name]
+  }
+}
+set removed 0
+dict for {name net_names} $before_nets {
+  if {[dict exists $present $name]} {
+    continue
+  }
+  incr removed
+  foreach net_name $net_names {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set touched $net_name $net
     }
   }
 }
+puts "eco: $eco_name, $removed cells removed"
+set rewired 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set signature [wire_signature $net]
+  if {$signature ne "" && (![dict exists $before_wires $name] || [dict get $before_wires $name] ne $signature)} {
+    if {![dict exists $touched $name]} {
+      incr rewired
+    }
+    dict set touched $name $net
+  }
+}
+puts "eco: $eco_name, $rewired more nets whose wire the repair changed"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -84,6 +162,18 @@ dict for {name net} $touched {
   }
 }
 puts "eco: $eco_name, [dict size $touched] nets to route again"
+
+# Give the touched nets new global routes: the incremental router reroutes the nets whose connections change while it
+# runs, so each touched net's first pin is disconnected and connected again inside it.
+global_route -start_incremental
+dict for {name net} $touched {
+  set iterms [$net getITerms]
+  if {[llength $iterms]} {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
 global_route -end_incremental
 
 if {[dict size $touched] > 0} {
@@ -103,7 +193,7 @@ write_db $stage_dir/$eco_output
 stage_timer "$eco_name routed"
 
 # Time the result with fresh parasitics
-extract_and_read
+extract_and_read $stage_dir/$eco_output $stage_dir/${eco_stem}_after.spef
 foreach row [slack_rows "eco: $eco_name after"] {
   puts $row
 }
