@@ -51,7 +51,7 @@ foreach row [slack_rows "eco: $eco_name before"] {
   puts $row
 }
 
-# Note every cell's master and place, to find what the repair touches, and its signal nets, to find the nets of the
+# Note every cell's master, place and orientation, to find what the repair touches, and its signal nets, to find the nets of the
 # buffers that the repair removes
 proc signal_nets {inst} {
   set names {}
@@ -63,10 +63,13 @@ proc signal_nets {inst} {
   }
   return $names
 }
+proc cell_signature {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
 set before {}
 set before_nets {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [cell_signature $inst]
   dict set before_nets [$inst getName] [signal_nets $inst]
 }
 
@@ -115,14 +118,16 @@ repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
 check_placement -verbose
 
-# Take the wires off every net of a new, resized or moved cell, off the nets that a removed buffer joined, and off every
-# net whose wire changed, so that the router routes them again
+# Take the wires off every net of a new, resized, moved or flipped cell and of a cell whose pins were swapped or
+# reconnected (a pin swap left two nets unconnected in the router's check, DRT-0206, on route-2's database), off the
+# nets that a removed buffer joined, and off every net whose wire changed, so that the router routes them again
 set touched {}
 set present {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set present $name 1
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_signature $inst] &&
+      [dict get $before_nets $name] eq [signal_nets $inst]} {
     continue
   }
   foreach net_name [signal_nets $inst] {
