@@ -34,6 +34,11 @@ name = [
 ]
 reason = "The SRAMs' typical Liberty limits the address and mask pins to 0.04 ns, the end of its own input slew tables, which no sky130_fd_sc_hd driver reaches at the slow corner. They are held to the SDC's 0.5 ns, the default limit that the same Liberty sets on the macros' other inputs."
 
+# A register clocked apart on purpose
+[[timing.offset]]
+name = ["u_aclk_divider.toggle*"]
+reason = "The aclk divider's register is clocked straight from the core_clk root mux, about 6 ns ahead of the core_clk leaves at ss, because it is aclk's source and the aclk tree after it must end among the core_clk leaves (aclk and core_clk form one skew group). In scan_shift its reset comes from rst_n like every register's, which makes it a port register there; its recovery and removal against rst_n are still timed."
+
 # SRAMs from the kit
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
