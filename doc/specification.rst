@@ -64,6 +64,8 @@ The three modes share one routed database.
 
 Mixed link rates need no mode of their own, because every link domain is asynchronous to the core and to the other links. Every clock root has a test mux (``rp3_clock_root``) that selects scan_clk when test_mode is 1.
 
+In scan_shift all twelve clock roots (core_clk, txref_r4, txref_r2, the aclk divider, four TX word clock muxes and four RX word clocks) carry scan_clk, so their trees must end together in that mode, although the functional clocks are asynchronous to each other. The layout gives each root a buffered branch of scan_clk from the port and delays the branches of the earlier roots ahead of their test muxes until the mean register arrival of every root meets the latest one at the slow corner (flow stage ``scan_balance``). This touches no functional clock path, since scan_clk is held at 0 outside scan_shift.
+
 Each TX word clock comes from a glitch-free mux of txref_r4 and txref_r2 (``rp3_clock_mux``). The select, LINK_RATE[N], is synchronized into both reference domains. Each side's enable changes on the falling edge of its own clock and only after the other side's enable is seen low, so the output stops for a few cycles and never carries a pulse shorter than the shorter half period of the two references (6.51 ns). A test mux to scan_clk follows the mux, and one clock tree after it serves both rates. The targets for each TX and RX word clock, muxes included, are 4.0 ns insertion and 0.5 ns skew at both rates. core_clk is held to 3.5 ns and 0.5 ns.
 
 aclk is core_clk divided by two. The toggle register is clocked from the core_clk root, and the aclk clock is defined on the output of its root mux, after the register. aclk and core_clk sinks form one skew group with leaves within 0.5 ns, because the two domains exchange data on every aclk cycle. The SRAM clock pins are balanced with the core registers.

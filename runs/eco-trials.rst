@@ -1,0 +1,11 @@
+ECO stage trials on route-2
+===========================
+
+The timing ECO stage (``flow/eco.tcl``) had never run on a routed database. It was tried on the routed database of run route-2 (global route grt-3, detailed route of commit f2296a4, place-5's placement before the scan clock balance), functional pass, 4 or 5 threads, outside the Makefile, before the new layout reached that stage. Each trial stopped at a fault of the stage, which was fixed before the next:
+
+1. ``RSZ-0074`` in ``repair_timing -setup``: inside ``global_route -start_incremental`` the resizer estimated changed nets from global routes, and the stored guides of some nets do not reach every pin (``_14719_``, "found route to 1 pins, expected 2"). Fix: estimate changed nets from placement and keep the extracted parasitics of the rest; start the incremental global route only after the repair.
+2. ``GRT-0703`` (no routing segment at a pin) for the same reason, in the second trial, which still started the incremental route before the repair.
+3. ``DRT-1010``, non-orthogonal wires on 133 nets that the repair had not touched. A decoder of the stored wires found no such segment before the router ran, and a detailed route of the unchanged database in a fresh session ran clean. The difference was extraction in the same session: OpenRCX reorders the wires of the database that it extracts. Fix: extraction runs in a child session (``flow/extract.tcl``).
+4. ``DRT-0206``, two nets with a pin not reached (``_38384_``, ``_38410_``): ``repair_timing`` had swapped the A and C pins of a ``nand3_4``, which kept its master and place, so the nets kept their old wires. Fix: a cell counts as touched when its master, place, orientation or the nets on its pins change; the nets of removed buffers, and any net whose wire changed, are routed again too.
+
+In these trials the functional pass found 88 setup endpoints at -0.50 ns on extracted parasitics (core_clk), removed 14 to 15 buffers, resized and swapped a few cells and added about 66 hold buffers; repair_design, run once with test_mode free, resized 306 cells and added 93 buffers. The fifth trial (commit 9fb1026) routed 2,965 touched nets again; its outcome is in the record of the run that follows it, or below if it is not.

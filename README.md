@@ -4,7 +4,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 
 ![Routed layout, run route-1](runs/route-1.png)
 
-**Status: not signed off.** The whole flow has run once to GDS and through a full sign-off run in all three modes (run signoff-1 on the layout of run route-1). That layout passes DRC, LVS, routing, equivalence, the RTL comparison and the timing constraint checks, but misses setup, hold, slew, antennas and the clock targets, and its scan outputs broke the gate-level bench. The fixes found since (scan outputs gated and chains ending in core_clk, a tie cell for every constant pin, repair after global route, antenna repair in both route stages) are committed and partly run: the repaired global route (grt-3) routed in detail (route-2) at -0.73 ns of setup in the flow, against -4.19 ns for route-1, but was not finished or judged. Every open item stands in `signoff/pending` with its figure and in the table below.
+**Status: not signed off.** The whole flow has run once to GDS and through a full sign-off run in all three modes (run signoff-1 on the layout of run route-1). That layout passes DRC, LVS, routing, equivalence, the RTL comparison and the timing constraint checks, but misses setup, hold, slew, antennas and the clock targets, and its scan outputs broke the gate-level bench. The fixes found since are committed but none is in a finished layout yet: scan outputs gated and chains ending in core_clk, a tie cell for every constant pin, repair after global route, antenna repair in both route stages, a scan clock balance stage that ends the twelve clock trees together in scan_shift (run sb-1), and a timing ECO stage that now runs on a routed database (trials on route-2's database, `runs/eco-trials.rst`). The global route of the newest tree (grt-4) ended its setup repair at -1.00 ns, against the flow's gate of -0.54 ns, after its repair stopped converging on the scheduler's slot search, so it was not routed. Every open item stands in `signoff/pending` with its figure and in the table below; the sign-off figures are still those of signoff-1.
 
 ## Targets and results
 
@@ -19,8 +19,8 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 | Rate switch | no tx_clk pulse under 6.51 ns, no loss on other links | passes | bench rate_switch |
 | Round trip | within one word period | 36 for a 37-word loop at R4 and R2 | bench loopback |
 | Ingress register to calendar | at most 6 core cycles | 5 cycles by design (I0 to I4) | specification |
-| Setup, 92.16 MHz at ss, every mode | met | -6.18 ns (func_r4, func_r2), -9.60 ns recovery (scan_shift) | signoff-1 on route-1 (f2296a4); -0.73 ns in the flow after route-2 (f2296a4) |
-| Hold, 50 ps uncertainty | met | -2.12 ns (func), -4.89 ns (scan_shift) | signoff-1 (c388e63) |
+| Setup, 92.16 MHz at ss, every mode | met | -6.18 ns (func_r4, func_r2), -9.60 ns recovery (scan_shift) | signoff-1 on route-1 (f2296a4); -0.73 ns in the flow after route-2 (f2296a4); -1.00 ns at global route in grt-4 (2ba6c47), not routed |
+| Hold, 50 ps uncertainty | met | -2.12 ns (func), -4.89 ns (scan_shift) | signoff-1 (c388e63); scan_shift -1.10 ns at ss in the scan clock balance stage, placement parasitics (sb-1, 2ba6c47) |
 | core_clk insertion and skew | 3.5 ns, 0.5 ns | 7.60 ns, 1.28 ns at ss; 2.99 ns, 0.54 ns at ff | clock report on route-1 (f2296a4) |
 | TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | 4.13 to 4.86 ns, up to 0.53 ns at ss | clock report on route-1 (f2296a4) |
 | RX word clocks | 4.0 ns, 0.5 ns | 1.97 ns, 0.20 ns at ss | clock report on route-1 (f2296a4) |
@@ -36,6 +36,8 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 | No control output unknown after reset | none | none | four-state simulation |
 | Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-1 (c388e63) |
 
+Setup is limited by the scheduler's slot search at I3 (`rp3_scheduler`): from `i3_link_select` through a buffer tree of seven stages (2.6 ns at ss) and about twenty logic levels to `group_state`, 9 ns of a 10.85 ns period, +0.35 ns at placement and -1.00 ns on global routes in grt-4, where the repair oscillated for an hour without gaining. No RTL change has been made for it yet; the report of grt-4 is the reason that RTL freeze asks for.
+
 Insertion delay, skew and the aclk balance are targets that three different attempts have missed (runs cts-1, cts-2 and cts-3). The tree has to reach 11,000 sinks over a 2.8 x 2.0 mm core behind 99 clock gates, and the stock tree with its gate balancing gives about 7 ns at ss. They stay open with their best figures.
 
 The sign-off run signoff-1 judged the layout of route-1 with the sign-off configuration of commit c388e63 (unchanged since) and the pending list of that time; route-1 itself was built by the stage scripts of commit f2296a4 from the global route of grt-2 (d8eb7d9). `runs/runs.csv` gives the commit of every run. The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
@@ -50,7 +52,7 @@ The RTL and the testbench are frozen at commit e259c13. Coverage runs in CI from
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks beside the flow through detailed placement, then the early sign-off run on the placed database and the floorplan check with its bad cases |
 | `make place-report` | synthesis, floorplan, power grid, scan, placement and the placement report |
-| `make route`, `make eco`, `make gds` | clock tree, global and detailed routing, the timing ECO on the routed block, fill, final views, GDS and its picture |
+| `make route`, `make eco`, `make gds` | clock tree, scan clock balance, global and detailed routing, the two timing ECO passes on the routed block (functional, then scan_shift hold), fill, final views, GDS and its picture |
 | `make handoff` | abstract LEF, netlist, SPEF, GDS, and a Liberty timing model and SDC for each mode and corner |
 | `make signoff` | everything above from a clean checkout, the sign-off run, and the project's own checks on the final layout (outside CI, hours) |
 | `make model` | the Murphi models of the pointer and slot protocol (outside CI, about 10 minutes) |
