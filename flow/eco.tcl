@@ -26,7 +26,7 @@ set block [ord::get_db_block]
 
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_routing_layers -signal met1-met4 -clock met3-met4
+set_route_layers
 
 # Extract a database in a child session (see extract.tcl), and time with the result. The placement estimate is made
 # first so that the resizer estimates the nets that it changes from their placement: with global routes it stops on
@@ -168,18 +168,11 @@ dict for {name net} $touched {
 }
 puts "eco: $eco_name, [dict size $touched] nets to route again"
 
-# Give the touched nets new global routes: the incremental router reroutes the nets whose connections change while it
-# runs, so each touched net's first pin is disconnected and connected again inside it.
-global_route -start_incremental
-dict for {name net} $touched {
-  set iterms [$net getITerms]
-  if {[llength $iterms]} {
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-global_route -end_incremental
+# Give every net new global routes. The incremental global router kept the old guides of some touched nets (run
+# eco-trials, trial 5: net59754 kept 53 guides to a load that the repair had replaced, and the detailed router then
+# shorted it across an SRAM), so the whole block is routed globally again, with five rounds of overflow removal. The
+# untouched nets keep their wires.
+global_route -allow_congestion -congestion_iterations 5 -verbose
 
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1

@@ -13,12 +13,8 @@ set block [ord::get_db_block]
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Reserve routing space for the detailed router. These are set here only, because the placer reads them too and
-# then inflates the cells.
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3-met4 0.1
+# Reserve routing space for the detailed router (repair.tcl)
+set_route_layers
 
 # Route, keeping the result even if it overflows, so that the congestion can be read. Thirty rounds of overflow
 # removal bound the run: grt-1 was still removing overflow after an hour with the default.

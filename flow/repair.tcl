@@ -17,3 +17,12 @@ proc clear_nondefault_rules {} {
     }
   }
 }
+
+# Routing layers, and the space that the global router leaves for the detailed router. These are set in the route and
+# ECO stages only, because the placer reads the adjustments too and then inflates the cells.
+proc set_route_layers {} {
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3-met4 0.1
+}

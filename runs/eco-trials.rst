@@ -8,4 +8,6 @@ The timing ECO stage (``flow/eco.tcl``) had never run on a routed database. It w
 3. ``DRT-1010``, non-orthogonal wires on 133 nets that the repair had not touched. A decoder of the stored wires found no such segment before the router ran, and a detailed route of the unchanged database in a fresh session ran clean. The difference was extraction in the same session: OpenRCX reorders the wires of the database that it extracts. Fix: extraction runs in a child session (``flow/extract.tcl``).
 4. ``DRT-0206``, two nets with a pin not reached (``_38384_``, ``_38410_``): ``repair_timing`` had swapped the A and C pins of a ``nand3_4``, which kept its master and place, so the nets kept their old wires. Fix: a cell counts as touched when its master, place, orientation or the nets on its pins change; the nets of removed buffers, and any net whose wire changed, are routed again too.
 
-In these trials the functional pass found 88 setup endpoints at -0.50 ns on extracted parasitics (core_clk), removed 14 to 15 buffers, resized and swapped a few cells and added about 66 hold buffers; repair_design, run once with test_mode free, resized 306 cells and added 93 buffers. The fifth trial (commit 9fb1026) routed 2,965 touched nets again; its outcome is in the record of the run that follows it, or below if it is not.
+In these trials the functional pass found 88 setup endpoints at -0.50 ns on extracted parasitics (core_clk), removed 14 to 15 buffers, resized and swapped a few cells and added about 66 hold buffers; repair_design, run once with test_mode free, resized 306 cells and added 93 buffers. 5. The fifth trial (commit 9fb1026) routed 2,965 touched nets again and ran to the end of its detailed route and antenna rounds (0 antenna nets), but 15 short markers stayed through 60 rounds of the router, and the stage stopped because some nets were not routed. The markers lie on two nets, each shorted across an SRAM (``net59754`` across ``u_store.u_slice4``, ``net40180`` across ``u_scheduler.u_calendar1``). ``net59754`` had been touched (its driver resized, a repair buffer inserted) but still had its old 53 guides, to a load that the repair had replaced: the incremental global router, started after the repair, had not rerouted it. Fix: after the touched wires are taken off, the whole block is routed globally again with five rounds of overflow removal; the untouched nets keep their wires.
+
+A sixth trial with that fix was started on the same database; its outcome is added here when it ends.
