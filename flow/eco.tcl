@@ -176,11 +176,11 @@ global_route -allow_congestion -congestion_iterations 5 -verbose
 
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1
-  set round 0
-  while {[check_antennas] && $round < 3} {
-    incr round
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1
+  # Report antenna violations on the rerouted nets without repairing them: the repair's own incremental global route
+  # left the guides congested, and the detailed router then refused them (DRT-0352, run eco-trials, trial 6). The
+  # sign-off's antenna check judges what is left.
+  if {[check_antennas -report_file $stage_dir/${eco_stem}_antennas.rpt]} {
+    puts "eco: $eco_name, antenna violations remain, see ${eco_stem}_antennas.rpt"
   }
 }
 if {![design_is_routed]} {

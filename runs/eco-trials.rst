@@ -10,4 +10,16 @@ The timing ECO stage (``flow/eco.tcl``) had never run on a routed database. It w
 
 In these trials the functional pass found 88 setup endpoints at -0.50 ns on extracted parasitics (core_clk), removed 14 to 15 buffers, resized and swapped a few cells and added about 66 hold buffers; repair_design, run once with test_mode free, resized 306 cells and added 93 buffers. 5. The fifth trial (commit 9fb1026) routed 2,965 touched nets again and ran to the end of its detailed route and antenna rounds (0 antenna nets), but 15 short markers stayed through 60 rounds of the router, and the stage stopped because some nets were not routed. The markers lie on two nets, each shorted across an SRAM (``net59754`` across ``u_store.u_slice4``, ``net40180`` across ``u_scheduler.u_calendar1``). ``net59754`` had been touched (its driver resized, a repair buffer inserted) but still had its old 53 guides, to a load that the repair had replaced: the incremental global router, started after the repair, had not rerouted it. Fix: after the touched wires are taken off, the whole block is routed globally again with five rounds of overflow removal; the untouched nets keep their wires.
 
-A sixth trial with that fix was started on the same database; its outcome is added here when it ends.
+6. The sixth trial (commit a53f4d5) routed the block globally again after the repair. Existing wires take part of the capacity, so the global route ended with a total overflow of 238; the detailed route then went from 15,450 markers in its first round to 0. The check found 75 nets over an antenna rule; the antenna repair inserted 447 diodes with its own incremental global route, and the next detailed route refused the guides as congested (``DRT-0352``). Fix: the ECO stage reports antenna violations on the rerouted nets and leaves them to the sign-off's antenna check, instead of repairing them.
+
+7. The seventh trial (commit of this record, 8 threads) ran to the end in 17 minutes: 2,965 nets routed again, the detailed route at 0 markers, 75 nets over an antenna rule reported, ``5_3_eco.odb`` written and timed again on a fresh extraction. Slack per clock before and after, as the stage prints it (ns; both corners loaded, so the forwarded clocks' hold figures before are the mixed-corner readings that ``repair.tcl`` leaves out)::
+
+      clock      setup WNS   setup TNS  failing   hold WNS
+      before
+      core_clk     -0.500     -10.030       83      -0.19
+      aclk          0.370       0.000        0      -3.64
+      after
+      core_clk     -0.330     -15.800      219       0.01
+      aclk          0.350       0.000        0       0.16
+
+   The worst setup slack improved and hold is met in the stage's view, but the total negative slack and the count of failing endpoints grew, because the 2,965 rerouted nets have new parasitics that the repair did not see. The result was not judged by the sign-off. A pass that repairs on the rerouted parasitics again, or that touches fewer nets, is the next thing to try.
