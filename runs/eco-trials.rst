@@ -12,7 +12,7 @@ In these trials the functional pass found 88 setup endpoints at -0.50 ns on extr
 
 6. The sixth trial (commit a53f4d5) routed the block globally again after the repair. Existing wires take part of the capacity, so the global route ended with a total overflow of 238; the detailed route then went from 15,450 markers in its first round to 0. The check found 75 nets over an antenna rule; the antenna repair inserted 447 diodes with its own incremental global route, and the next detailed route refused the guides as congested (``DRT-0352``). Fix: the ECO stage reports antenna violations on the rerouted nets and leaves them to the sign-off's antenna check, instead of repairing them.
 
-7. The seventh trial (commit of this record, 8 threads) ran to the end in 17 minutes: 2,965 nets routed again, the detailed route at 0 markers, 75 nets over an antenna rule reported, ``5_3_eco.odb`` written and timed again on a fresh extraction. Slack per clock before and after, as the stage prints it (ns; both corners loaded, so the forwarded clocks' hold figures before are the mixed-corner readings that ``repair.tcl`` leaves out)::
+7. The seventh trial (the stage of commit 3f87cd8, 8 threads) ran to the end in 17 minutes: 2,965 nets routed again, the detailed route at 0 markers, 75 nets over an antenna rule reported, ``5_3_eco.odb`` written and timed again on a fresh extraction. Slack per clock before and after, as the stage prints it (ns; both corners loaded, so the forwarded clocks' hold figures before are the mixed-corner readings that ``repair.tcl`` leaves out)::
 
       clock      setup WNS   setup TNS  failing   hold WNS
       before
