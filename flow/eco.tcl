@@ -73,8 +73,9 @@ foreach inst [$block getInsts] {
   dict set before_nets [$inst getName] [signal_nets $inst]
 }
 
-# Note the size of every net's wire too: the resizer edits the wires of routed nets that it buffers, and one that it
-# buffers and unbuffers again keeps its pins but not its wire (DRT-1010, non-orthogonal wire, on route-2's database)
+# Note the size of every net's wire too, so that a net whose wire changes without a change of its cells is routed
+# again as well. In the trials on route-2's database no such net was found; the non-orthogonal wires that stopped the
+# router there (DRT-1010) came from extraction in the same session (see extract.tcl).
 proc wire_signature {net} {
   set wire [$net getWire]
   return [expr {$wire eq "NULL" ? "" : "[$wire length] [$wire count]"}]

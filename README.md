@@ -4,7 +4,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 
 ![Routed layout, run route-1](runs/route-1.png)
 
-**Status: not signed off.** The whole flow has run once to GDS and through a full sign-off run in all three modes (run signoff-1 on the layout of run route-1). That layout passes DRC, LVS, routing, equivalence, the RTL comparison and the timing constraint checks, but misses setup, hold, slew, antennas and the clock targets, and its scan outputs broke the gate-level bench. The fixes found since are committed but none is in a finished layout yet: scan outputs gated and chains ending in core_clk, a tie cell for every constant pin, repair after global route, antenna repair in both route stages, a scan clock balance stage that ends the twelve clock trees together in scan_shift (run sb-1), and a timing ECO stage that now runs on a routed database (trials on route-2's database, `runs/eco-trials.rst`). The global route of the newest tree (grt-4) ended its setup repair at -1.00 ns, against the flow's gate of -0.54 ns, after its repair stopped converging on the scheduler's slot search, so it was not routed. Every open item stands in `signoff/pending` with its figure and in the table below; the sign-off figures are still those of signoff-1.
+**Status: not signed off.** The whole flow has run once to GDS and through a full sign-off run in all three modes (run signoff-1 on the layout of run route-1). That layout passes DRC, LVS, routing, equivalence, the RTL comparison and the timing constraint checks, but misses setup, hold, slew, antennas and the clock targets, and its scan outputs broke the gate-level bench. The fixes found since are committed but none is in a finished layout yet: scan outputs gated and chains ending in core_clk, a tie cell for every constant pin, repair after global route, antenna repair in both route stages, a scan clock balance stage that ends the twelve clock trees together in scan_shift (run sb-1), and a timing ECO stage that now runs end to end on a routed database (seven trials on route-2's database, `runs/eco-trials.rst`; the last improved the worst setup slack from -0.50 to -0.33 ns but left more failing endpoints and 75 antenna nets, and was not judged by the sign-off). The global route of the newest tree (grt-4) ended its setup repair at -1.00 ns, against the flow's gate of -0.54 ns, after its repair stopped converging on the scheduler's slot search, so it was not routed. Every open item stands in `signoff/pending` with its figure and in the table below; the sign-off figures are still those of signoff-1.
 
 ## Targets and results
 
