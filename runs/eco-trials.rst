@@ -23,3 +23,5 @@ In these trials the functional pass found 88 setup endpoints at -0.50 ns on extr
       aclk          0.350       0.000        0       0.16
 
    The worst setup slack improved and hold is met in the stage's view, but the total negative slack and the count of failing endpoints grew, because the 2,965 rerouted nets have new parasitics that the repair did not see. The result was not judged by the sign-off. A pass that repairs on the rerouted parasitics again, or that touches fewer nets, is the next thing to try.
+
+   A slew report of the trial's database at the typical corner (flow constraints, placement parasitics, 208 pins over 0.5 ns) lists none of test_mode's loads and no scan_out gate, so the repair with test_mode free buffered them. The worst pins there are SRAM data inputs held constant by route-2's two shared tie cells (9.5 ns), which place-5's tie cell for every constant pin replaces.
