@@ -36,7 +36,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 | No control output unknown after reset | none | none | four-state simulation |
 | Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-1 (c388e63) |
 
-Setup is limited by the scheduler's slot search at I3 (`rp3_scheduler`): from `i3_link_select` through a buffer tree of seven stages (2.6 ns at ss) and about twenty logic levels to `group_state`, 9 ns of a 10.85 ns period, +0.35 ns at placement and -1.00 ns on global routes in grt-4, where the repair oscillated for an hour without gaining. No RTL change has been made for it yet; the report of grt-4 is the reason that RTL freeze asks for.
+Setup is limited by the scheduler's slot search at I3 (`rp3_scheduler`): from `i3_link_select` through a buffer tree of seven stages (2.6 ns at ss) and about twenty logic levels to `group_state`, 9 ns of a 10.85 ns period, +0.35 ns at placement and -1.00 ns on global routes in grt-4, where the repair oscillated for an hour without gaining. A change that selects the link's occupancy a stage earlier (run place-6) passes the bench, coverage and mutant checks with the same throughput figures, but at placement it gains nothing in worst slack (+0.43 ns against +0.59 ns) and was not judged on global routes, so it is kept as a patch in `runs/` and not in the RTL. The bench does not observe one of its terms (the clear of a slot in the cycle before a search of the same link), which a new bench run would have to cover first.
 
 Insertion delay, skew and the aclk balance are targets that three different attempts have missed (runs cts-1, cts-2 and cts-3). The tree has to reach 11,000 sinks over a 2.8 x 2.0 mm core behind 99 clock gates, and the stock tree with its gate balancing gives about 7 ns at ss. They stay open with their best figures.
 
