@@ -21,3 +21,5 @@ Congestion: after repair_design's incremental reroute the congestion report list
 What would change the next run: the slot search needs an RTL change. Replicating ``i3_link_select`` per link group is the small one, but flat synthesis merges equal registers (a four-copy test in Yosys kept one copy even with ``keep`` on the signal), so the copies would have to be held apart in synthesis. The larger one forms the link's group bits a stage earlier, at I2, with a correction for the set and the clears of the cycle in between, which takes the four-way select and its 2.6 ns buffer tree off the I3 path. Worked out from the RTL, not yet written or simulated: register ``group_bits[i2_link]`` at the I2 to I3 edge (256 flops); at I3 the bitmap that the search reads today is that register, OR the slot that the message ahead found when it is for the same link (it is then in I4, so ``i4_valid``, ``i4_link`` and ``i4_slot`` give it from registers), AND NOT the clears of the I2 cycle for that link (register ``clear_valid``, ``clear_link`` and ``clear_slot`` at the same edge). Clear before set, as in ``group_state``. The decodes come from registers, so the I3 path would start with two gate levels instead of the select's buffer tree and a four-way AND-OR. Cycle-exact equality with today's RTL is what the bench would have to show.
 
 Hold before global route: on the balanced database with placement parasitics (a report of the flow constraints, both corners, after the clock tree stage's repair), 7 endpoints still miss hold, which that stage's repair left (``RSZ-0064``): four address pins of the route table SRAM (``u_router.u_route_table.u_macro/addr0[7]`` at -1.78 ns, and bits 8, 3 and 2), ``g_link[1].u_tx_framer.frame_last[2]`` (-0.44 ns), the aclk divider's scan successor ``u_regs.g_counter[17].count[10]/SCD`` (-0.29 ns) and ``g_link[1].u_tx_engine.state[0]`` (-0.03 ns).
+
+End of the run: after the hold repair (54 hold buffers, worst hold -0.122 ns on ``g_link[1].u_tx_framer.frame_last[2]``) and the incremental reroute, 50 gcells were congested, within the gate's 100, so the stage went on to antenna repair. That inserted 4,499 diodes (grt-3: far fewer) and was still rerouting them 1 hour 24 minutes later, when the run was stopped by hand: its setup slack of about -1.0 ns would fail the gate in any case, and the session had to end. No database of the stage was written.

@@ -17,6 +17,6 @@ route-1,f2296a4,detailed route (from grt-2),-4.19,-4930.54,-2.03,,0,3103371,1034
 place-5,f457671,detailed placement,0.59,0,0.12,,,,chains end in core_clk; scan_out gated by test_mode
 route-2,f2296a4,detailed route (from grt-3),-0.73,-53.37,-0.08,,0,,timing before antenna repair; 1038 then 2 antenna nets after three rounds; not finished
 sb-1,2ba6c47,scan clock balance (tree of db93b3e),-0.03,-0.03,-1.75,,,,func figures from the tree stage; scan_shift hold -4.09 to -1.10 ns at ss and -1.43 to -0.32 ns at ff; root means 8.50 to 9.05 ns at ss
-grt-4,2ba6c47,global route repair (not routed),-1.00,-522.1,,186 (total overflow before repair),,,setup repair did not converge on the scheduler slot search; gate -0.54 ns; 3460 hold endpoints at hold repair start
+grt-4,2ba6c47,global route repair (stopped in antenna repair; not routed),-1.00,-522.1,,186 (total overflow before repair),,,setup repair did not converge on the scheduler slot search; gate -0.54 ns; 3460 hold endpoints at hold repair start
 eco-trial-7,3f87cd8,ECO functional pass on route-2 (trial),-0.33,-15.80,0.01,,0,,2965 nets rerouted; 75 antenna nets reported; before -0.50/-10.03 (83 endpoints) and hold -0.19
 place-6,882edb2 (+ runs/place-6-slot-search.patch),detailed placement (RTL trial),0.43,0,0.12,,,,slot search change kept as a patch: bench 18/18 and same goals; +0.43 vs +0.59 ns at placement; first form -0.48 ns; bench misses the clear-correction term
