@@ -22,4 +22,4 @@ What would change the next run: the slot search needs an RTL change. Replicating
 
 Hold before global route: on the balanced database with placement parasitics (a report of the flow constraints, both corners, after the clock tree stage's repair), 7 endpoints still miss hold, which that stage's repair left (``RSZ-0064``): four address pins of the route table SRAM (``u_router.u_route_table.u_macro/addr0[7]`` at -1.78 ns, and bits 8, 3 and 2), ``g_link[1].u_tx_framer.frame_last[2]`` (-0.44 ns), the aclk divider's scan successor ``u_regs.g_counter[17].count[10]/SCD`` (-0.29 ns) and ``g_link[1].u_tx_engine.state[0]`` (-0.03 ns).
 
-End of the run: after the hold repair (54 hold buffers, worst hold -0.122 ns on ``g_link[1].u_tx_framer.frame_last[2]``) and the incremental reroute, 50 gcells were congested, within the gate's 100, so the stage went on to antenna repair. That inserted 4,499 diodes (grt-3: far fewer) and was still rerouting them 1 hour 24 minutes later, when the run was stopped by hand: its setup slack of about -1.0 ns would fail the gate in any case, and the session had to end. No database of the stage was written.
+End of the run: after the hold repair (54 hold buffers, worst hold -0.122 ns on ``g_link[1].u_tx_framer.frame_last[2]``) and the incremental reroute, 50 gcells were congested, within the gate's 100, so the stage went on to antenna repair. That inserted 4,499 diodes (the first run of antenna repair in this stage; grt-3 ran before the stage had it) and was still rerouting them 1 hour 24 minutes later, when the run was stopped by hand: its setup slack of about -1.0 ns would fail the gate in any case, and the session had to end. No database of the stage was written.
