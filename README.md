@@ -36,11 +36,11 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 | No control output unknown after reset | none | none | four-state simulation |
 | Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-1 (c388e63) |
 
-Setup is limited by the scheduler's slot search at I3 (`rp3_scheduler`): from `i3_link_select` through a buffer tree of seven stages (2.6 ns at ss) and about twenty logic levels to `group_state`, 9 ns of a 10.85 ns period, +0.35 ns at placement and -1.00 ns on global routes in grt-4, where the repair oscillated for an hour without gaining. A change that selects the link's occupancy a stage earlier (run place-6) passes the bench, coverage and mutant checks with the same throughput figures, but at placement it gains nothing in worst slack (+0.43 ns against +0.59 ns) and was not judged on global routes, so it is kept as a patch in `runs/` and not in the RTL. The bench does not observe one of its terms (the clear of a slot in the cycle before a search of the same link), which a new bench run would have to cover first.
+Setup is limited by the scheduler's slot search at I3 (`rp3_scheduler`): from `i3_link_select` through a buffer tree of seven stages (2.6 ns at ss) and about twenty logic levels to `group_state`, 9 ns of a 10.85 ns period, +0.35 ns with the built clock tree on placement parasitics and -1.00 ns on global routes in grt-4, where the repair oscillated for an hour without gaining. A change that selects the link's occupancy a stage earlier (run place-6) passes the bench, coverage and mutant checks with the same throughput figures, but at detailed placement (ideal clocks) it gains nothing in worst slack (+0.43 ns against +0.59 ns) and was not judged on global routes, so it is kept as a patch in `runs/` and not in the RTL. The bench does not observe one of its terms (the clear of a slot in the cycle before a search of the same link), which a new bench run would have to cover first.
 
 Insertion delay, skew and the aclk balance are targets that three different attempts have missed (runs cts-1, cts-2 and cts-3). The tree has to reach 11,000 sinks over a 2.8 x 2.0 mm core behind 99 clock gates, and the stock tree with its gate balancing gives about 7 ns at ss. They stay open with their best figures.
 
-The sign-off run signoff-1 judged the layout of route-1 with the sign-off configuration of commit c388e63 (unchanged since) and the pending list of that time; route-1 itself was built by the stage scripts of commit f2296a4 from the global route of grt-2 (d8eb7d9). `runs/runs.csv` gives the commit of every run. The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
+The sign-off run signoff-1 judged the layout of route-1 with the sign-off configuration of commit c388e63 (changed since only by the `[[timing.offset]]` entry of commit ce86e0a for the aclk divider's register) and the pending list of that time; route-1 itself was built by the stage scripts of commit f2296a4 from the global route of grt-2 (d8eb7d9). `runs/runs.csv` gives the commit of every run. The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
 
 ## RTL freeze
 
