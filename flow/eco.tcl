@@ -169,13 +169,12 @@ dict for {name net} $touched {
 }
 puts "eco: $eco_name, [dict size $touched] nets to route again"
 
-# Give every net new global routes. The incremental global router kept the old guides of some touched nets (run
-# eco-trials, trial 5: net59754 kept 53 guides to a load that the repair had replaced, and the detailed router then
-# shorted it across an SRAM), so the whole block is routed globally again, with five rounds of overflow removal. The
-# untouched nets keep their wires.
-global_route -allow_congestion -congestion_iterations 5 -verbose
-
 if {[dict size $touched] > 0} {
+  # Give every net new global routes. The incremental global router kept the old guides of some touched nets (run
+  # eco-trials, trial 5: net59754 kept 53 guides to a load that the repair had replaced, and the detailed router then
+  # shorted it across an SRAM), so the whole block is routed globally again, with five rounds of overflow removal. The
+  # untouched nets keep their wires.
+  global_route -allow_congestion -congestion_iterations 5 -verbose
   detailed_route -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1
   # Report antenna violations on the rerouted nets without repairing them: the repair's own incremental global route
   # left the guides congested, and the detailed router then refused them (DRT-0352, run eco-trials, trial 6). The
