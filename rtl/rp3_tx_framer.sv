@@ -25,6 +25,8 @@ module rp3_tx_framer (
   localparam logic [6:0] LAST_WORD = 7'(GROUP_WORDS - 1);
 
   // Slot entries: entry 0 is being sent, entries 1 and 2 are queued. Valid entries are always packed from entry 0.
+  logic              delivery_valid;
+  logic [151:0]      delivery_data;
   logic [2:0]        entry_valid;
   logic [2:0]        entry_message;
   logic [2:0]        entry_ready;
@@ -112,6 +114,24 @@ module rp3_tx_framer (
     end
   end
 
+  // Register the store's read data at the framer before the queue takes it. The read data comes from five
+  // slices along the die, and without this stage the placer spread each framer's entry registers towards them,
+  // so that the queue's control reached its entries over 1 to 2 mm (global routes of grt-5 and grt-6). The
+  // register loads only this link's reads, which also keeps synthesis from merging the four links' copies into one.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      delivery_valid <= 1'b0;
+    end else begin
+      delivery_valid <= read_data_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_data_valid) begin
+      delivery_data <= read_data;
+    end
+  end
+
   // queue update: shift, push, then data arrival
   always_comb begin
     logic placed;
@@ -144,10 +164,10 @@ module rp3_tx_framer (
 
     delivered = 1'b0;
     for (int index = 0; index < 3; index++) begin
-      if (read_data_valid && !delivered && next_valid[index] && next_message[index] && !next_ready[index]) begin
+      if (delivery_valid && !delivered && next_valid[index] && next_message[index] && !next_ready[index]) begin
         delivered = 1'b1;
         next_ready[index] = 1'b1;
-        next_data[index] = read_data;
+        next_data[index] = delivery_data;
       end
     end
   end
@@ -254,7 +274,7 @@ module rp3_tx_framer (
   always_ff @(posedge clock) begin
     if (!tx_reset) begin
       assert (!(slot_push && (&entry_valid) && !advance)) else $error("slot pushed into a full framer queue");
-      assert (!(read_data_valid && ((entry_valid & entry_message & ~entry_ready) == 3'b000))) else $error("read data without a waiting message slot");
+      assert (!(delivery_valid && ((entry_valid & entry_message & ~entry_ready) == 3'b000))) else $error("read data without a waiting message slot");
     end
   end
 
