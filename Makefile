@@ -30,7 +30,7 @@ export RATON_RP3_CONSTRAINTS := $(ROOT)/constraints
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: all synth floorplan pdn scan place place-report check-floorplan check-floorplan-cases \
-  cts scan-balance route eco gds handoff ci ci-bench ci-place model formal clean FORCE
+  cts scan-balance input-hold route eco gds handoff ci ci-bench ci-place model formal clean FORCE
 
 all: place-report check-floorplan
 
@@ -172,7 +172,7 @@ define run_late_stage
 	@echo "stage $(1): started $$(date +%H:%M:%S)"
 	@start=$$(date +%s); \
 	THREADS=$(2) $(3) openroad -exit -no_init -threads $(2) $(ROOT)/flow/$(1).tcl 2>&1 | tee $(LOG_DIR)/$(or $(4),$(1)).log | \
-	  { grep -E '^(stage|cts|scan|grt|route|eco|final|Error|\[ERROR)' || true; }; \
+	  { grep -E '^(stage|cts|scan|input|grt|route|eco|final|Error|\[ERROR)' || true; }; \
 	echo "$(or $(4),$(1)) $$(( $$(date +%s) - start )) s" | tee -a $(STAGE_DIR)/stage_times.txt
 endef
 
@@ -191,8 +191,16 @@ $(STAGE_DIR)/scan_balance.inputs: $(STAGE_DIR)/4_1_cts.odb FORCE
 $(STAGE_DIR)/4_2_scan_balance.odb: $(STAGE_DIR)/scan_balance.inputs
 	$(call run_late_stage,scan_balance,$(CTS_THREADS))
 
-$(STAGE_DIR)/global_route.inputs: $(STAGE_DIR)/4_2_scan_balance.odb FORCE
-	$(call stamp,$(STAGE_DIR)/4_2_scan_balance.odb $(ROOT)/flow/global_route.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(LATE_THREADS))
+# Hold repair at each corner alone, for the paths that the two-corner stages leave out (input_hold.tcl)
+$(STAGE_DIR)/input_hold.inputs: $(STAGE_DIR)/4_2_scan_balance.odb FORCE
+	$(call stamp,$(STAGE_DIR)/4_2_scan_balance.odb $(ROOT)/flow/input_hold.tcl $(ROOT)/flow/common.tcl $(SDC_SOURCES),$(CTS_THREADS))
+
+$(STAGE_DIR)/4_3_input_hold.odb: $(STAGE_DIR)/input_hold.inputs
+	$(call run_late_stage,input_hold,$(CTS_THREADS),HOLD_CORNER=slow HOLD_INPUT=4_2_scan_balance.odb HOLD_OUTPUT=4_3_input_hold_slow.odb,input_hold_slow)
+	$(call run_late_stage,input_hold,$(CTS_THREADS),HOLD_CORNER=fast HOLD_INPUT=4_3_input_hold_slow.odb HOLD_OUTPUT=4_3_input_hold.odb,input_hold_fast)
+
+$(STAGE_DIR)/global_route.inputs: $(STAGE_DIR)/4_3_input_hold.odb FORCE
+	$(call stamp,$(STAGE_DIR)/4_3_input_hold.odb $(ROOT)/flow/global_route.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/global_route.inputs
 	$(call run_late_stage,global_route,$(LATE_THREADS))
@@ -270,6 +278,7 @@ handoff: $(HANDOFF_LIBS)
 
 cts: $(STAGE_DIR)/4_1_cts.odb
 scan-balance: $(STAGE_DIR)/4_2_scan_balance.odb
+input-hold: $(STAGE_DIR)/4_3_input_hold.odb
 route: $(STAGE_DIR)/5_2_route.odb
 eco: $(STAGE_DIR)/5_4_eco_scan.odb
 gds: $(STAGE_DIR)/6_final.gds

@@ -25,6 +25,17 @@ proc read_views {} {
   }
 }
 
+# Read one corner alone, for the hold repair of the paths that the two-corner sessions leave out (input_hold.tcl)
+proc read_corner_views {corner} {
+  global cell_lib_dir macro_dir macro_masters
+  set cell_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $corner]
+  define_corners $corner
+  read_liberty -corner $corner $cell_lib_dir/$cell_lib
+  foreach master $macro_masters {
+    read_liberty -corner $corner $macro_dir/${master}_TT_1p8V_25C.lib
+  }
+}
+
 proc read_physical {} {
   global platform_dir macro_dir macro_masters
   read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef

@@ -6,7 +6,7 @@ stage_timer "global route start"
 
 # Read the constraints with the trees built, so that the port budgets follow them
 set ::clock_tree_built 1
-load_stage $stage_dir/4_2_scan_balance.odb
+load_stage $stage_dir/4_3_input_hold.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 

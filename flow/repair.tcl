@@ -49,3 +49,37 @@ proc repair_antenna_rounds {prefix rounds route_args drc_report} {
     puts "$prefix antenna round $round, [marker_count $drc_report] markers"
   }
 }
+
+# The nets of the detailed router's short markers against a macro (an SRAM's own shapes), from its violation report
+proc macro_short_nets {report} {
+  if {![file exists $report]} {
+    error "$report was not written"
+  }
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {- sources} [regexp -all -inline -line {^violation type: Short\s*\n\s*srcs: (.*)$} $text] {
+    set macro 0
+    set names {}
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^inst:(.*)$} $source -> inst_name]} {
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && [is_macro $inst]} {
+          set macro 1
+        }
+      } elseif {[regexp {^net:(.*)$} $source -> net_name]} {
+        lappend names $net_name
+      }
+    }
+    if {$macro} {
+      foreach name $names {
+        if {[lsearch -exact $nets $name] < 0} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  return $nets
+}

@@ -122,12 +122,13 @@ The east strip carries 300 link pins, the word FIFOs and the framers, so its den
 
 ## Clock tree, routing, ECO, GDS and hand-off views
 
-Run `make cts`, `make scan-balance`, `make route` (global and detailed routing), `make eco` (both ECO passes), `make gds` (fill, final views, the GDS and its picture) and `make handoff`. Each writes into `build/raton_rp3/`.
+Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and detailed routing), `make eco` (both ECO passes), `make gds` (fill, final views, the GDS and its picture) and `make handoff`. Each writes into `build/raton_rp3/`.
 
 | stage | script | writes |
 |---|---|---|
 | clock tree and timing repair | `cts.tcl`, `repair.tcl` | `4_1_cts.odb` |
 | scan clock balance | `scan_balance.tcl`, the scan_shift constraints | `4_2_scan_balance.odb` |
+| hold repair at each corner alone, for the paths into aclk that the two-corner stages leave out (the AXI4-Lite inputs) | `input_hold.tcl`, run at the slow corner and then at the fast one | `4_3_input_hold_slow.odb`, `4_3_input_hold.odb` |
 | global route and repair | `global_route.tcl`, `repair.tcl` | `5_1_grt.odb` |
 | detailed route and antenna repair | `detail_route.tcl`, `repair.tcl` | `5_2_route.odb` |
 | timing ECO on the routed block, functional pass | `eco.tcl`, `repair.tcl` | `5_3_eco.odb` |
