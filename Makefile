@@ -211,8 +211,11 @@ $(STAGE_DIR)/detail_route.inputs: $(STAGE_DIR)/5_1_grt.odb FORCE
 $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/detail_route.inputs
 	$(call run_late_stage,detail_route,$(LATE_THREADS))
 
+# The sign-off's configuration and limits are inputs too, since the ECO passes time on the sign-off's parasitics
+SIGNOFF_CONFIG := $(ROOT)/signoff/raton_rp3.toml $(ROOT)/signoff/raton_rp3.limits.toml
+
 $(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_2_route.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(LATE_THREADS))
+	$(call stamp,$(STAGE_DIR)/5_2_route.odb $(SIGNOFF_CONFIG) $(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 # Each ECO pass times the routed block on the sign-off's parasitics of its input database, one file per corner
 ECO_PARASITICS := $(ROOT)/build/signoff/eco_parasitics
@@ -226,7 +229,7 @@ $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/eco.inputs
 ECO_SCAN_SETTINGS := SDC_FILE=$(SCAN_SDC_FILE) ECO_NAME=eco_scan ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco_scan.odb ECO_SETUP=0
 
 $(STAGE_DIR)/eco_scan.inputs: $(STAGE_DIR)/5_3_eco.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_3_eco.odb $(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SCAN_SDC_FILE) $(SDC_SOURCES),$(LATE_THREADS))
+	$(call stamp,$(STAGE_DIR)/5_3_eco.odb $(SIGNOFF_CONFIG) $(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SCAN_SDC_FILE) $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/5_4_eco_scan.odb: $(STAGE_DIR)/eco_scan.inputs
 	signoff run signoff/raton_rp3.toml --only parasitics -D odb=$(STAGE_DIR)/5_3_eco.odb --out $(ECO_SCAN_PARASITICS)
