@@ -162,7 +162,7 @@ The search window W is 8 slots. The delay registers saturate at 116 - W slots (1
 Egress
 ~~~~~~
 
-Each TX engine runs two slots ahead of its TX framer. Per slot it checks the occupancy bit, reads the calendar on port 1, requests the store read port, and the message reaches the framer through the store's distribution register. The pointer is released, and the bit cleared, once the read data has been captured. Store read data is captured next to the macros after the falling edge and distributed in the following cycle to the four TX framers and the local egress. Four R4 links need 0.70 store reads per cycle, so the local egress gets at least 0.30 per cycle.
+Each TX engine runs two slots ahead of its TX framer. Per slot it checks the occupancy bit, reads the calendar on port 1, requests the store read port, and the message reaches the framer through the store's distribution register. The pointer is released, and the bit cleared, once the read data has been captured. Store read data is captured next to the macros after the falling edge and distributed in the following cycle to the four TX framers and the local egress. Each TX framer registers its own link's read data once more, in the cycle after, before its queue takes it: without that register the placer spread each framer's queue along the five slices and its control paths crossed 1 to 2 mm (global routes of runs grt-5 and grt-6). The two-slot lead covers the extra cycle, and the time at which a slot is sent does not change. Four R4 links need 0.70 store reads per cycle, so the local egress gets at least 0.30 per cycle.
 
 The delay seen on the wire is the arrival slot, plus the delay, plus the two-slot lead, plus the TX FIFO latency. THROUGH_DELAY_R4 and THROUGH_DELAY_R2 report the fixed part.
 
@@ -300,3 +300,13 @@ RTL freeze
 ----------
 
 The RTL and the testbench are frozen at commit e259c13, the last change to rtl/ (the RX framer's stall is registered off the type compare, from the placed timing of run place-3). At that commit the testbench covers 99.8% of the RTL's lines and 99.1% of its branches in the sign-off's coverage check, with no exclusion, and CI runs that check from then on. Every later change to the RTL must give its reason from a report, a review or a failing test, in the commit and in the run record that found it.
+
+Changes to the RTL after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Each TX framer registers its link's store read data before its queue (``delivery_data``, ``delivery_valid``), loaded only by its own link's reads
+     - The global routes of runs grt-5 and grt-6 missed setup by 2.7 to 4 ns on the TX framers' control paths, whose entry registers the placement spread towards the five store slices (record grt-5, section "What limits the global routes")
