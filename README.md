@@ -44,7 +44,7 @@ The sign-off run signoff-1 judged the layout of route-1 with the sign-off config
 
 ## RTL freeze
 
-The RTL and the testbench are frozen at commit e259c13. Coverage runs in CI from then on, and every change to the RTL needs its reason from a report, a review or a failing test. The specification says the same under its own heading.
+The RTL and the testbench are frozen at commit e259c13. Coverage runs in CI from then on, and every change to the RTL needs its reason from a report, a review or a failing test. The specification says the same under its own heading. Since the freeze the RTL has changed once: each TX framer registers its link's store read data before its queue, for the reason that the global routes of grt-5 and grt-6 give (the specification lists the change and its reason). On that RTL the bench passed all 18 runs, coverage reached 99.6% of lines and 98.8% of branches, and the mutant check caught 90% of both draws (sign-off checks bench, coverage and mutants, run at commit 9107369).
 
 ## Using the repository
 
