@@ -95,7 +95,7 @@ Units and pipeline
      - input registers, frame-marker detect, write side of the RX word FIFO (16 x 36 bits)
    * - rp3_rx_framer (x4)
      - core_clk
-     - byte alignment, group and frame lock, 19-byte message cut, message register
+     - byte alignment, group and frame lock, 19-byte message cut, message register and a spare message register
    * - rp3_local_ingress
      - core_clk
      - AXI4-Stream slave skid buffer
@@ -310,3 +310,5 @@ Changes to the RTL after the freeze:
      - Reason
    * - Each TX framer registers its link's store read data before its queue (``delivery_data``, ``delivery_valid``), loaded only by its own link's reads
      - The global routes of runs grt-5 and grt-6 missed setup by 2.7 to 4 ns on the TX framers' control paths, whose entry registers the placement spread towards the five store slices (record grt-5, section "What limits the global routes")
+   * - Each RX framer holds a cut that completes while its message register is still offered in a spare message register, and stalls only when the spare is full, so that its stall depends on its own registers and not on the arbiter's answer
+     - The global route of run grt-7 missed setup by 2.11 ns (1.42 ns after repair) on the RX framers' paths from the framer through the arbiter, 1.5 mm west, and back to every framer enable (record place-8)

@@ -55,9 +55,17 @@ module rp3_rx_framer (
   logic         cut_nonempty;
   logic         offer;
   logic         stall;
+  logic         offer_free;
+  logic         spare_valid;
+  logic [151:0] spare_message;
 
-  // Hold on any completed cut while the offer register is full, empty messages too: the type compare is too deep to sit ahead of the enables of the whole history.
-  assign stall = raw_valid && complete && message_valid && !message_taken;
+  // A cut that completes while the offer register holds a message waits in the spare register, so that the stall
+  // depends on registers of the framer alone. With the arbiter's answer in it, the stall reached every enable of the
+  // framer and its FIFO's read side from the arbiter, across the die and back (global route of grt-7). Hold on any
+  // completed cut while the spare register is full, empty messages too: the type compare is too deep to sit ahead of
+  // the enables of the whole history.
+  assign stall = raw_valid && complete && spare_valid;
+  assign offer_free = !message_valid || message_taken;
   assign advance = !stall;
   assign fifo_pop = !fifo_empty && advance && !link_reset;
 
@@ -235,8 +243,11 @@ module rp3_rx_framer (
     if (raw_valid && advance) begin
       history <= history_next[143:0];
     end
+    if (offer_free && (spare_valid || offer)) begin
+      message <= spare_valid ? spare_message : cut_message;
+    end
     if (offer) begin
-      message <= cut_message;
+      spare_message <= cut_message;
     end
   end
 
@@ -244,14 +255,25 @@ module rp3_rx_framer (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       message_valid <= 1'b0;
+      spare_valid <= 1'b0;
       message_received <= 1'b0;
     end else if (link_reset) begin
       message_valid <= 1'b0;
+      spare_valid <= 1'b0;
       message_received <= 1'b0;
     end else begin
       message_received <= offer;
-      if (offer) begin
-        message_valid <= 1'b1;
+      if (spare_valid) begin
+        if (offer_free) begin
+          message_valid <= 1'b1;
+          spare_valid <= 1'b0;
+        end
+      end else if (offer) begin
+        if (offer_free) begin
+          message_valid <= 1'b1;
+        end else begin
+          spare_valid <= 1'b1;
+        end
       end else if (message_taken) begin
         message_valid <= 1'b0;
       end
