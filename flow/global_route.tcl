@@ -40,13 +40,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 stage_timer "design repaired"
+# Keep the database with the design repaired and its global routes, so that a setup repair that does not end can be
+# stopped and the stage judged from here
+write_db $stage_dir/5_1_grt_design_repaired.odb
 
 estimate_parasitics -global_routing
-# Repair setup without removing buffers. In grt-4 and grt-5 the repair cycled on one endpoint for thousands of
-# iterations, removing buffers and inserting them again (grt-5: between -1.54 and -2.64 ns every 51 iterations, past
-# the -max_iterations 600 that it was given). Without buffer removal grt-6 stalled at -2.70 ns instead, so neither
-# bounds the time that the repair takes.
-repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -verbose
+# Repair setup without removing buffers, for at most 300 iterations and without the last-gasp phase. In grt-4 and
+# grt-5 the repair cycled on one endpoint for thousands of iterations, removing buffers and inserting them again
+# (grt-5: between -1.54 and -2.64 ns every 51 iterations, to iteration 730 with -max_iterations 600, which the last
+# gasp phase may have continued). Without buffer removal grt-6 and grt-7 stalled on their first endpoint (grt-7: at
+# -1.42 ns from iteration 220 to 705), so the limit bounds a repair that no longer gains.
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_last_gasp -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement
