@@ -27,3 +27,6 @@ grt-6,b1231cc,global route repair (stopped in setup repair; not routed),-2.70,-2
 eco-trial-9,977dd6d,ECO functional pass on route-2 with the sign-off's parasitics (trial),-0.68,-173.4,-1.02,,18,,sign-off slack check on the result; 4410 nets rerouted; 18 short markers on two nets into the calendars
 place-7,4f844d7 (+ runs/place-7-framer-fence.patch),detailed placement (placement trial),-10.00,-16488.5,0.06,,,,TX framers and engines fenced in the band above the calendars (form 4, FIFO halves left out; form 3 -17.20 ns); regions per link stopped GPL-0307
 place-7e,a79bc35 (trial script on place-5's global placement),clock tree (global route stopped in overflow removal),-1.28,-106.3,0.04,,,,TX framer groups moved into the band above the calendars without regions; -2.97 ns at placement; global route not done after 71 min
+place-8,9107369,detailed placement,0.67,0,0.12,,,,TX framer read-data register (RTL 92ee74b); TX framers beside their FIFOs; RX framers and arbiter moved west
+grt-7,9107369 (flow 8932793),global route repair (stopped in setup repair; not routed),-1.42,-444.6,,121 (total overflow before repair),,,setup at the start -2.11 ns (1021 endpoints); stalled on g_link[2].u_rx_framer.word_count from iteration 220 to 705
+place-9,9107369 (+ net weights 4x at five overflows; not kept),detailed placement (placement trial),0.26,0,0.12,,,,RX framers stayed west; rejected
