@@ -124,7 +124,9 @@ if {$eco_setup} {
   repair_design -verbose
   set_case_analysis 0 [get_ports test_mode]
 
-  repair_timing -setup -setup_margin 0.02 -verbose
+  # At most 300 iterations and no last gasp: on global routes the same repair stalled on its first endpoint for
+  # hundreds of iterations (grt-7), see global_route.tcl
+  repair_timing -setup -setup_margin 0.02 -skip_last_gasp -max_iterations 300 -verbose
 }
 repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
