@@ -30,3 +30,5 @@ place-7e,a79bc35 (trial script on place-5's global placement),clock tree (global
 place-8,9107369,detailed placement,0.67,0,0.12,,,,TX framer read-data register (RTL 92ee74b); TX framers beside their FIFOs; RX framers and arbiter moved west
 grt-7,9107369 (flow 8932793),global route repair (stopped in setup repair; not routed),-1.42,-444.6,,121 (total overflow before repair),,,setup at the start -2.11 ns (1021 endpoints); stalled on g_link[2].u_rx_framer.word_count from iteration 220 to 705
 place-9,9107369 (+ net weights 4x at five overflows; not kept),detailed placement (placement trial),0.26,0,0.12,,,,RX framers stayed west; rejected
+place-10,0d66138,detailed placement,0.29,0,0.12,,,,RX framer spare register and TX framer read-data register; worst paths the scheduler's slot search
+grt-8,68f29e6,global route repair,-1.67,-163.1,0.05,99 (total overflow before repair); 1 congested gcell after,,,setup repair bounded at 300 iterations (-2.78 to -1.54 ns); worst paths routed round the calendar island; stopped by the stage's setup gate and routed on (f673035)
