@@ -47,3 +47,8 @@ The worst paths on the global routes were read on the stage's database with plac
 The SRAMs block met1 to met4, which are all the signal layers, so the calendar island (about 1,000 x 400 um in the middle of the core) and the two macro rows leave only the bands and the channels for wires across the die. Placement estimates wires as if the island were not there. A unit whose cells the placer splits across the island (an RX framer between its FIFO in the east strip and the arbiter in the west) then pays the detour on every path between its halves, which is how paths that met by 0.3 to 0.7 ns at placement miss by 1.5 to 2.8 ns on global routes, in grt-5 to grt-8 alike.
 
 The next change belongs in the floorplan or the placement: keep each link's RX framer, and the TX engines' query paths, on one side of the island (the east strip and the bands north and south of the island), for example by soft blockages or a region that holds the ingress arbiter east of the island, instead of the further RTL stages that place-8 and place-10 added.
+
+place-11, a first try
+~~~~~~~~~~~~~~~~~~~~~
+
+place-11 tried the simplest form of that change on place-10's scan database: one inclusive region east of the island (x = 1,850 to 2,780 um, y = 530 to 1,520 um) holding each RX framer's cells but its message and spare registers, with every gate that feeds only them (1,413 to 1,508 cells a link), in the global placement stage of commit f673035 otherwise unchanged. The placer accepted the region (target density 0.45 in it), but ended global placement at -3.23 ns (-166 ns total), against -0.47 ns without it, and detailed placement then failed (``DPL-0036``) on 58 wire buffers that the placer's timing repair had inserted, which join no group. The trial stops there; the region is not in the flow, and the script is not kept.
