@@ -4,7 +4,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 
 ![Routed layout of run signoff-2 (route-2 after the ECO and finish stages)](runs/signoff-2.png)
 
-**Status: not signed off.** Two full sign-off runs in all three modes exist. signoff-1 judged route-1, the first layout. signoff-2 judged route-2 (the same placement, with repair after global route) after the timing ECO stage and the finish stage's antenna repair: it passes DRC, LVS, routing, equivalence, the RTL comparison, the bench, coverage, mutants and the timing constraint checks, and misses setup by 1.00 ns (0.68 ns after an ECO pass that times on the sign-off's own parasitics, trial 9) and hold by 1.00 ns at ss, 2 antenna nets, slew, the clock targets and, because route-2 still has the old scan stitching, the gate-level bench, crossings, power and IR drop. Neither layout is one that `make` rebuilds at this commit. The flow's later fixes (scan outputs gated and chains ending in core_clk, a tie cell for every constant pin, the scan clock balance) are in the placement of place-5, whose global routes miss setup by 2.7 ns after repair on the TX framers' control paths (runs grt-5 and grt-6, `runs/grt-5.rst`): placement spreads each framer's registers over the die. That is the open problem, and no layout of place-5 was routed. Every open item stands in `signoff/pending` with its figure and in the table below.
+**Status: not signed off.** Two full sign-off runs in all three modes exist. signoff-1 judged route-1, the first layout. signoff-2 judged route-2 (the same placement, with repair after global route) after the timing ECO stage and the finish stage's antenna repair: it passes DRC, LVS, routing, equivalence, the RTL comparison, the bench, coverage, mutants and the timing constraint checks, and misses setup by 1.00 ns and hold by 1.00 ns at ss, 2 antenna nets, slew, the clock targets and, because route-2 still has the old scan stitching, the gate-level bench, crossings, power and IR drop. Neither layout is one that `make` rebuilds at this commit. Two RTL changes since the freeze, each with its reason from a global route (the TX framer's read-data register, runs place-8 and grt-7; the RX framer's spare message register, runs place-10 and grt-8), took the TX and RX framers' control paths off the worst list; the global routes of place-10 still miss setup by 1.67 ns after repair (grt-8, `runs/grt-8.rst`), on paths that cross the calendar island, which blocks every signal layer, and detour over the die's edges. place-10 is being routed through the ECO, finish and GDS stages for a sign-off run of a layout that `make` rebuilds. Every open item stands in `signoff/pending` with its figure and in the table below.
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 | No control output unknown after reset | none | none | four-state simulation |
 | Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-1 (c388e63) |
 
-On global routes, setup is limited by the TX framers. Each framer's entry registers load from the store's read data, which comes from five SRAM slices along the north and south rows, so placement spreads a framer's registers from x = 260 to 2,730 um, and its control paths (the entry enables, and the offset into the TX engine's slot_is_message) cross 1 to 2 mm. At placement they meet with 0.3 to 0.6 ns to spare; on the global routes of place-5 they miss by 2.7 to 4 ns, and the repair there cycles (grt-5) or stalls (grt-6, -2.70 ns). The same paths limit signoff-2 at -1.00 ns. A first try at keeping the framers and engines together in one fenced band (run place-7, kept as a patch) made placement far worse (-10.0 ns at best, with the TX word FIFOs left at the ports), because one band holds them only in y and the placer refused a region per link; the change remains open. The scheduler's slot search at I3, which limited grt-4, is the next path behind them. A change that selects the link's occupancy a stage earlier (run place-6) passes the bench, coverage and mutant checks with the same throughput figures, and `make formal` proves it equal to the frozen scheduler at its ports, including the one term that the bench cannot observe; but its global route overflowed ten times as much as the frozen RTL's (grt-5s), so it stays a patch in `runs/` and out of the RTL.
+On global routes, setup was first limited by the TX framers: each framer's entry registers loaded from the store's read data, which comes from five SRAM slices along the north and south rows, so placement spread a framer's registers over the die and its control paths missed by 2.7 to 4 ns on the global routes of place-5 (grt-5, grt-6). A fenced band (place-7) made placement far worse. A register of the read data in each framer put each TX framer beside its FIFO (place-8), and the RX framers then limited (grt-7, -1.42 ns after repair): their stall waited for the arbiter's answer from 1.5 mm west. A spare message register took that answer out of the stall (place-10). On place-10's global routes (grt-8, -1.67 ns after a repair bounded at 300 iterations) the worst paths cross the calendar island: the SRAMs block met1 to met4, which are all the signal layers, and the router takes a path between an RX framer's halves round the island over the north edge, about 3.5 mm of wire for 1.4 mm of distance. Placement does not see the detour. Keeping each unit on one side of the island is the next change; a first region for the RX framers east of the island failed in legalization (place-11). The scheduler's slot search at I3 is the next path behind them at placement. A change that selects the link's occupancy a stage earlier (run place-6) passes the bench, coverage and mutant checks with the same throughput figures, and `make formal` proves it equal to the frozen scheduler at its ports, including the one term that the bench cannot observe; but its global route overflowed ten times as much as the frozen RTL's (grt-5s), so it stays a patch in `runs/` and out of the RTL.
 
 Insertion delay, skew and the aclk balance are targets that three different attempts have missed (runs cts-1, cts-2 and cts-3). The tree has to reach 11,000 sinks over a 2.8 x 2.0 mm core behind 99 clock gates, and the stock tree with its gate balancing gives about 7 ns at ss. They stay open with their best figures.
 
