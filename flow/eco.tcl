@@ -182,54 +182,13 @@ dict for {name net} $touched {
 }
 puts "eco: $eco_name, [dict size $touched] nets to route again"
 
-# Detailed route, and where the router stops on a pin without an access point (DRT-1231, in the first functional
-# pass on place-10's routed database: u_scheduler...group_state[5]/RESET_B, on a net that the repair had not touched),
-# take the wires off every signal net of that pin's cell, route those nets globally again and try once more, up to three
-# times. The router's output goes to a log of its own as well, where the pin is read.
-proc eco_detailed_route {drc_report route_log} {
-  global eco_name
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} {
-      return
-    }
-    set channel [open $route_log]
-    set text [read $channel]
-    close $channel
-    set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
-    if {![llength $pins] || $attempt > 3} {
-      error "eco: $eco_name, detailed route failed: $message"
-    }
-    puts "eco: $eco_name, pins without an access point, attempt $attempt: [join $pins { }]"
-    global_route -start_incremental
-    foreach pin $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: $eco_name, no cell for pin $pin"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-          continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-        puts "eco: $eco_name, routing [$net getName] again"
-      }
-    }
-    global_route -end_incremental -allow_congestion -verbose
-  }
-}
-
 if {[dict size $touched] > 0} {
   # Give every net new global routes. The incremental global router kept the old guides of some touched nets (run
   # eco-trials, trial 5: net59754 kept 53 guides to a load that the repair had replaced, and the detailed router then
   # shorted it across an SRAM), so the whole block is routed globally again, with five rounds of overflow removal. The
   # untouched nets keep their wires.
   global_route -allow_congestion -congestion_iterations 5 -verbose
-  eco_detailed_route $stage_dir/${eco_stem}_drc.rpt $stage_dir/${eco_stem}_route.log
+  detailed_route_with_access_retry [list -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1] $stage_dir/${eco_stem}_route.log
 
   # Route again, up to twice, the nets that the detailed router left shorted into a macro. In trial 9 of run eco-trials
   # two rerouted nets had global routes over a calendar SRAM on met1 and met2 (18 short markers), where the global
@@ -253,7 +212,7 @@ if {[dict size $touched] > 0} {
       $net clearGuides
     }
     global_route -end_incremental -allow_congestion -verbose
-    eco_detailed_route $stage_dir/${eco_stem}_drc.rpt $stage_dir/${eco_stem}_route.log
+    detailed_route_with_access_retry [list -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1] $stage_dir/${eco_stem}_route.log
   }
   # Report antenna violations on the rerouted nets without repairing them: the repair's own incremental global route
   # left the guides congested, and the detailed router then refused them (DRT-0352, run eco-trials, trial 6). The

@@ -27,6 +27,47 @@ proc set_route_layers {} {
   set_global_routing_layer_adjustment met3-met4 0.1
 }
 
+# Detailed route, and where the router stops on a pin without an access point (DRT-1231: in the first functional ECO
+# pass on place-10's routed database and again in its finish stage's first antenna round, both on
+# u_scheduler.g_link[2].g_group[8].group_state[5]/RESET_B), take the wires off every signal net of that pin's cell, route
+# those nets globally again and try once more, up to three times. The router's output goes to a log of its own as well,
+# where the pin is read.
+proc detailed_route_with_access_retry {route_args route_log} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+      return
+    }
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+    if {![llength $pins] || $attempt > 3} {
+      error "detailed route failed: $message"
+    }
+    puts "route: pins without an access point, attempt $attempt: [join $pins { }]"
+    global_route -start_incremental
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no cell for pin $pin"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        puts "route: routing [$net getName] again"
+      }
+    }
+    global_route -end_incremental -allow_congestion -verbose
+  }
+}
+
 # Count the markers in a detailed router's violation report
 proc marker_count {report} {
   if {![file exists $report]} {
@@ -45,7 +86,7 @@ proc repair_antenna_rounds {prefix rounds route_args drc_report} {
   while {[check_antennas] && $round < $rounds} {
     incr round
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route {*}$route_args
+    detailed_route_with_access_retry $route_args [file rootname $drc_report]_antenna_round$round.log
     puts "$prefix antenna round $round, [marker_count $drc_report] markers"
   }
 }
