@@ -31,3 +31,11 @@ Finish stage
 ------------
 
 The finish stage (commit b458522, 7 threads, started by hand with ``5_2_route.odb`` copied to its input name) found 4 nets over the antenna rule and repaired them, and its first detailed route stopped after about a minute with ``DRT-1231`` on the same pin as the ECO pass, ``u_scheduler.g_link[2].g_group[8].group_state[5]/RESET_B``. Commit b166508 moved the ECO pass's retry into a procedure that every antenna round uses too, and the stage was started again at 01:38 on the same input.
+
+The retry got past pin access in the finish stage too: it took the wires off the cell's six signal nets (``_03313_``, its output net, ``net48173``, ``u_scheduler.g_link[0].g_group[8].group_state[1]``, ``net56642`` and the clock leaf net) and routed them globally again. The detailed route after it, which had only those nets and the four antenna nets' diodes to route, then started with 61,576 violations in its first iteration, as the ECO pass's second detailed route had started with 71,166 and stalled at 12,798. So a detailed route that follows a failed one in the same session does not start from the routed database's clean state, and the retry as written does not give a usable layout. The stage was still in its second iteration when this record was written, and no sign-off run of route-3 was made in this session.
+
+What is open from route-3:
+
+- setup on the detailed route: -2.13 ns at ss on the sign-off's parasitics, 693 endpoints, before any ECO;
+- an ECO reroute that leaves the layout clean: trial 9 on route-2 ended with 18 markers, route-3's pass with 12,798;
+- DRT-1231 on ``group_state[5]/RESET_B`` once antenna diodes or ECO cells are legalized beside it: the retry in the same session is not the answer; taking the cell's wires off before the first detailed route of the session, or a fresh session, is the next thing to try.

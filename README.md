@@ -4,7 +4,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 
 ![Routed layout of run signoff-2 (route-2 after the ECO and finish stages)](runs/signoff-2.png)
 
-**Status: not signed off.** Two full sign-off runs in all three modes exist. signoff-1 judged route-1, the first layout. signoff-2 judged route-2 (the same placement, with repair after global route) after the timing ECO stage and the finish stage's antenna repair: it passes DRC, LVS, routing, equivalence, the RTL comparison, the bench, coverage, mutants and the timing constraint checks, and misses setup by 1.00 ns and hold by 1.00 ns at ss, 2 antenna nets, slew, the clock targets and, because route-2 still has the old scan stitching, the gate-level bench, crossings, power and IR drop. Neither layout is one that `make` rebuilds at this commit. Two RTL changes since the freeze, each with its reason from a global route (the TX framer's read-data register, runs place-8 and grt-7; the RX framer's spare message register, runs place-10 and grt-8), took the TX and RX framers' control paths off the worst list; the global routes of place-10 still miss setup by 1.67 ns after repair (grt-8, `runs/grt-8.rst`), on paths that cross the calendar island, which blocks every signal layer, and detour over the die's edges. place-10 was routed (route-3, `runs/route-3.rst`): the detailed route ended with 0 markers and 4 nets over the antenna rule, at -2.13 ns of setup on the sign-off's parasitics at ss, but its functional ECO pass rerouted 4,187 nets into 12,798 DRC violations, and the finish stage on the detailed route stopped on a pin without an access point (DRT-1231), for which the flow now retries; no sign-off run of route-3 has ended yet. Every open item stands in `signoff/pending` with its figure and in the table below.
+**Status: not signed off.** Two full sign-off runs in all three modes exist. signoff-1 judged route-1, the first layout. signoff-2 judged route-2 (the same placement, with repair after global route) after the timing ECO stage and the finish stage's antenna repair: it passes DRC, LVS, routing, equivalence, the RTL comparison, the bench, coverage, mutants and the timing constraint checks, and misses setup by 1.00 ns and hold by 1.00 ns at ss, 2 antenna nets, slew, the clock targets and, because route-2 still has the old scan stitching, the gate-level bench, crossings, power and IR drop. Neither layout is one that `make` rebuilds at this commit. Two RTL changes since the freeze, each with its reason from a global route (the TX framer's read-data register, runs place-8 and grt-7; the RX framer's spare message register, runs place-10 and grt-8), took the TX and RX framers' control paths off the worst list; the global routes of place-10 still miss setup by 1.67 ns after repair (grt-8, `runs/grt-8.rst`), on paths that cross the calendar island, which blocks every signal layer, and detour over the die's edges. place-10 was routed (route-3, `runs/route-3.rst`): the detailed route ended with 0 markers and 4 nets over the antenna rule, at -2.13 ns of setup on the sign-off's parasitics at ss, but its functional ECO pass rerouted 4,187 nets into 12,798 DRC violations, and the finish stage on the detailed route stopped on a pin without an access point (DRT-1231); the flow's retry in the same session gets past pin access but its detailed route then starts with tens of thousands of violations, so no sign-off run of route-3 was made. Every open item stands in `signoff/pending` with its figure and in the table below.
 
 ## Targets and results
 
