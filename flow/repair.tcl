@@ -31,7 +31,9 @@ proc set_route_layers {} {
 # pass on place-10's routed database and again in its finish stage's first antenna round, both on
 # u_scheduler.g_link[2].g_group[8].group_state[5]/RESET_B), take the wires off every signal net of that pin's cell, route
 # those nets globally again and try once more, up to three times. The router's output goes to a log of its own as well,
-# where the pin is read.
+# where the pin is read. Known weakness: the detailed route after a retry started with 61,576 violations in the finish
+# stage and with 71,166 (ending at 12,798) in the ECO pass on route-3, so a route that follows a failed one in the same
+# session does not start from the routed state, and the retry does not yet give a usable layout (runs/route-3.rst).
 proc detailed_route_with_access_retry {route_args route_log} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {

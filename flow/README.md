@@ -131,7 +131,7 @@ Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and
 | hold repair at each corner alone, for the paths into aclk that the two-corner stages leave out (the AXI4-Lite inputs) | `input_hold.tcl`, run at the slow corner and then at the fast one | `4_3_input_hold_slow.odb`, `4_3_input_hold.odb` |
 | global route and repair | `global_route.tcl`, `repair.tcl` | `5_1_grt.odb` |
 | detailed route and antenna repair | `detail_route.tcl`, `repair.tcl` | `5_2_route.odb` |
-| timing ECO on the routed block, functional pass | `eco.tcl`, `repair.tcl` | `5_3_eco.odb` |
+| timing ECO on the routed block, functional pass (on route-3 its reroute left 12,798 DRC violations, see `runs/route-3.rst`) | `eco.tcl`, `repair.tcl` | `5_3_eco.odb` |
 | timing ECO on the routed block, scan_shift hold pass | `eco.tcl`, the scan_shift constraints | `5_4_eco_scan.odb` |
 | antenna repair, fill and final views | `finish.tcl`, `repair.tcl` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.spef` |
 | GDS | `klayout.lyt` (run-time copy), `layout_image.py` | `6_final.gds`, `6_final.png` |
