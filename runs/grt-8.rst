@@ -52,3 +52,5 @@ place-11, a first try
 ~~~~~~~~~~~~~~~~~~~~~
 
 place-11 tried the simplest form of that change on place-10's scan database: one inclusive region east of the island (x = 1,850 to 2,780 um, y = 530 to 1,520 um) holding each RX framer's cells but its message and spare registers, with every gate that feeds only them (1,413 to 1,508 cells a link), in the global placement stage of commit f673035 otherwise unchanged. The placer accepted the region (target density 0.45 in it), but ended global placement at -3.23 ns (-166 ns total), against -0.47 ns without it, and detailed placement then failed (``DPL-0036``) on 58 wire buffers that the placer's timing repair had inserted, which join no group. The trial stops there; the region is not in the flow, and the script is not kept.
+
+``runs/place-10.png`` is place-10's placed block, drawn by ``flow/place_image.py`` in the placement report stage of commit 0d66138.
