@@ -62,18 +62,8 @@ foreach row [slack_rows "eco: $eco_name before"] {
   puts $row
 }
 
-# Note every cell's master, place and orientation, to find what the repair touches, and its signal nets, to find the nets of the
-# buffers that the repair removes
-proc signal_nets {inst} {
-  set names {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
+# Note every cell's master, place and orientation, to find what the repair touches, and its signal nets (signal_nets,
+# repair.tcl), to find the nets of the buffers that the repair removes
 proc cell_signature {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
@@ -124,8 +114,8 @@ if {$eco_setup} {
   repair_design -verbose
   set_case_analysis 0 [get_ports test_mode]
 
-  # At most 300 iterations and no last gasp: on global routes the same repair stalled on its first endpoint for
-  # hundreds of iterations (grt-7), see global_route.tcl
+  # Asked for at most 300 iterations and no last gasp, as in global_route.tcl. The limit does not bound the repair:
+  # in the functional pass on route-3 it ran 962 iterations (-2.13 to -1.00 ns) before it ended (runs/route-3.rst).
   repair_timing -setup -setup_margin 0.02 -skip_last_gasp -max_iterations 300 -verbose
 }
 repair_timing -hold -hold_margin 0.03 -verbose

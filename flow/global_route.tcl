@@ -49,7 +49,8 @@ estimate_parasitics -global_routing
 # grt-5 the repair cycled on one endpoint for thousands of iterations, removing buffers and inserting them again
 # (grt-5: between -1.54 and -2.64 ns every 51 iterations, to iteration 730 with -max_iterations 600, which the last
 # gasp phase may have continued). Without buffer removal grt-6 and grt-7 stalled on their first endpoint (grt-7: at
-# -1.42 ns from iteration 220 to 705), so the limit bounds a repair that no longer gains.
+# -1.42 ns from iteration 220 to 705). The limit does not hold exactly: grt-8's repair went past iteration 340 and then
+# ended, and the ECO pass on route-3 ran 962 iterations with the same options.
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal -skip_last_gasp -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental

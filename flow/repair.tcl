@@ -27,6 +27,18 @@ proc set_route_layers {} {
   set_global_routing_layer_adjustment met3-met4 0.1
 }
 
+# The names of a cell's signal nets, supplies left out
+proc signal_nets {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # Detailed route, and where the router stops on a pin without an access point (DRT-1231: in the first functional ECO
 # pass on place-10's routed database and again in its finish stage's first antenna round, both on
 # u_scheduler.g_link[2].g_group[8].group_state[5]/RESET_B), take the wires off every signal net of that pin's cell, route
@@ -54,16 +66,12 @@ proc detailed_route_with_access_retry {route_args route_log} {
       if {$inst eq "NULL"} {
         error "no cell for pin $pin"
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-          continue
-        }
-        set wire [$net getWire]
+      foreach net_name [signal_nets $inst] {
+        set wire [[$block findNet $net_name] getWire]
         if {$wire ne "NULL"} {
           odb::dbWire_destroy $wire
         }
-        puts "route: routing [$net getName] again"
+        puts "route: routing $net_name again"
       }
     }
     global_route -end_incremental -allow_congestion -verbose
