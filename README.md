@@ -19,8 +19,8 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 | Rate switch | no tx_clk pulse under 6.51 ns, no loss on other links | passes | bench rate_switch |
 | Round trip | within one word period | 36 for a 37-word loop at R4 and R2 | bench loopback |
 | Ingress register to calendar | at most 6 core cycles | 5 cycles by design (I0 to I4) | specification |
-| Setup, 92.16 MHz at ss, every mode | met | -1.00 ns (func_r4; func_r2 -3.78 ns on old scan paths), -7.23 ns (scan_shift) | signoff-2 on route-2 after its ECO; -0.68 ns in the sign-off's slack check after an ECO pass on the sign-off's parasitics (eco-trials, trial 9, 977dd6d), not finished; -2.70 ns at global route on place-5 (grt-6, b1231cc), not routed |
-| Hold, 50 ps uncertainty | met | -1.00 ns (func, AXI4-Lite inputs at ss), -4.49 ns (scan_shift) | signoff-2; scan_shift -1.10 ns at ss in the scan clock balance stage, placement parasitics (sb-1, 2ba6c47) |
+| Setup, 92.16 MHz at ss, every mode | met | -1.00 ns (func_r4; func_r2 -3.78 ns on old scan paths), -7.23 ns (scan_shift) | signoff-2 on route-2 after its ECO; -0.68 ns in the sign-off's slack check after an ECO pass on the sign-off's parasitics (eco-trials, trial 9, 977dd6d), not finished; -2.70 ns at global route on place-5 (grt-6, b1231cc), not routed; -1.67 ns at global route on place-10 (grt-8, 68f29e6) and -2.13 ns on the sign-off's parasitics of its detailed route (route-3, f673035), before any ECO |
+| Hold, 50 ps uncertainty | met | -1.00 ns (func, AXI4-Lite inputs at ss), -4.49 ns (scan_shift) | signoff-2; scan_shift -1.10 ns at ss in the scan clock balance stage, placement parasitics (sb-1, 2ba6c47); AXI4-Lite inputs +0.21 ns at ss after the hold stage at one corner, placement parasitics (grt-8, 68f29e6), not yet in a judged layout |
 | core_clk insertion and skew | 3.5 ns, 0.5 ns | 7.60 ns, 1.28 ns at ss; 2.99 ns, 0.54 ns at ff | clock report on route-1 (f2296a4) |
 | TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | 4.13 to 4.86 ns, up to 0.53 ns at ss | clock report on route-1 (f2296a4) |
 | RX word clocks | 4.0 ns, 0.5 ns | 1.97 ns, 0.20 ns at ss | clock report on route-1 (f2296a4) |
