@@ -176,6 +176,26 @@ define run_late_stage
 	echo "$(or $(4),$(1)) $$(( $$(date +%s) - start )) s" | tee -a $(STAGE_DIR)/stage_times.txt
 endef
 
+# A stage that routes a routed database may stop on a pin without an access point (DRT-1231) with exit code 3, after
+# listing the pin (flow/route.tcl); it is then run again in a new session, at most three times in all. The list is
+# deleted before the first attempt, so that every make run starts from the stage's inputs alone.
+define run_restartable_stage
+	@rm -f $(STAGE_DIR)/$(5)_no_access_pins.txt
+	@for attempt in 1 2 3; do \
+	  status=0; \
+	  $(MAKE) --no-print-directory -f $(ROOT)/Makefile run-one-stage STAGE_SCRIPT=$(1) STAGE_THREADS=$(2) \
+	    STAGE_SETTINGS="$(3)" STAGE_LOG=$(or $(4),$(1)) || status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if ! grep -q 'the stage is to be run again in a new session' $(LOG_DIR)/$(or $(4),$(1)).log; then exit 1; fi; \
+	  cp $(LOG_DIR)/$(or $(4),$(1)).log $(LOG_DIR)/$(or $(4),$(1))_attempt$$attempt.log; \
+	  echo "stage $(or $(4),$(1)): attempt $$attempt stopped on a pin without an access point"; \
+	done; exit 1
+endef
+
+.PHONY: run-one-stage
+run-one-stage:
+	$(call run_late_stage,$(STAGE_SCRIPT),$(STAGE_THREADS),$(STAGE_SETTINGS),$(STAGE_LOG))
+
 $(STAGE_DIR)/cts.inputs: $(STAGE_DIR)/3_5_place_dp.odb FORCE
 	$(call stamp,$(STAGE_DIR)/3_5_place_dp.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(CTS_THREADS))
 
@@ -215,7 +235,7 @@ $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/detail_route.inputs
 SIGNOFF_CONFIG := $(ROOT)/signoff/raton_rp3.toml $(ROOT)/signoff/raton_rp3.limits.toml
 
 $(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/5_2_route.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_2_route.odb $(SIGNOFF_CONFIG) $(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(LATE_THREADS))
+	$(call stamp,$(STAGE_DIR)/5_2_route.odb $(SIGNOFF_CONFIG) $(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 # Each ECO pass times the routed block on the sign-off's parasitics of its input database, one file per corner
 ECO_PARASITICS := $(ROOT)/build/signoff/eco_parasitics
@@ -223,23 +243,23 @@ ECO_SCAN_PARASITICS := $(ROOT)/build/signoff/eco_scan_parasitics
 
 $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/eco.inputs
 	signoff run signoff/raton_rp3.toml --only parasitics -D odb=$(STAGE_DIR)/5_2_route.odb --out $(ECO_PARASITICS)
-	$(call run_late_stage,eco,$(LATE_THREADS),ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics)
+	$(call run_restartable_stage,eco,$(LATE_THREADS),ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics,,5_3_eco)
 
 # The second ECO pass: hold in scan_shift, on its own constraints
 ECO_SCAN_SETTINGS := SDC_FILE=$(SCAN_SDC_FILE) ECO_NAME=eco_scan ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco_scan.odb ECO_SETUP=0
 
 $(STAGE_DIR)/eco_scan.inputs: $(STAGE_DIR)/5_3_eco.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_3_eco.odb $(SIGNOFF_CONFIG) $(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SCAN_SDC_FILE) $(SDC_SOURCES),$(LATE_THREADS))
+	$(call stamp,$(STAGE_DIR)/5_3_eco.odb $(SIGNOFF_CONFIG) $(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SCAN_SDC_FILE) $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/5_4_eco_scan.odb: $(STAGE_DIR)/eco_scan.inputs
 	signoff run signoff/raton_rp3.toml --only parasitics -D odb=$(STAGE_DIR)/5_3_eco.odb --out $(ECO_SCAN_PARASITICS)
-	$(call run_late_stage,eco,$(LATE_THREADS),$(ECO_SCAN_SETTINGS) ECO_SPEF_DIR=$(ECO_SCAN_PARASITICS)/parasitics,eco_scan)
+	$(call run_restartable_stage,eco,$(LATE_THREADS),$(ECO_SCAN_SETTINGS) ECO_SPEF_DIR=$(ECO_SCAN_PARASITICS)/parasitics,eco_scan,5_4_eco_scan)
 
 $(STAGE_DIR)/finish.inputs: $(STAGE_DIR)/5_4_eco_scan.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_4_eco_scan.odb $(ROOT)/flow/finish.tcl $(ROOT)/flow/common.tcl $(SDC_SOURCES),$(LATE_THREADS))
+	$(call stamp,$(STAGE_DIR)/5_4_eco_scan.odb $(ROOT)/flow/finish.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/finish.inputs
-	$(call run_late_stage,finish,$(LATE_THREADS))
+	$(call run_restartable_stage,finish,$(LATE_THREADS),,,6_final)
 	test -s $(STAGE_DIR)/6_final.def
 	test -s $(STAGE_DIR)/6_final.v
 

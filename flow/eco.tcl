@@ -8,6 +8,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir common.tcl]
 source [file join $flow_dir repair.tcl]
+source [file join $flow_dir route.tcl]
 
 proc eco_setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -164,6 +165,10 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $eco_name, $rewired more nets whose wire the repair changed"
+# and the nets of cells whose pins an earlier attempt of this pass found without an access point (route.tcl)
+foreach name [no_access_nets $eco_stem] {
+  dict set touched $name [$block findNet $name]
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -178,7 +183,7 @@ if {[dict size $touched] > 0} {
   # shorted it across an SRAM), so the whole block is routed globally again, with five rounds of overflow removal. The
   # untouched nets keep their wires.
   global_route -allow_congestion -congestion_iterations 5 -verbose
-  detailed_route_with_access_retry [list -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1] $stage_dir/${eco_stem}_route.log
+  detailed_route_or_restart $eco_stem [list -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1] $stage_dir/${eco_stem}_route.log
 
   # Route again, up to twice, the nets that the detailed router left shorted into a macro. In trial 9 of run eco-trials
   # two rerouted nets had global routes over a calendar SRAM on met1 and met2 (18 short markers), where the global
@@ -202,7 +207,7 @@ if {[dict size $touched] > 0} {
       $net clearGuides
     }
     global_route -end_incremental -allow_congestion -verbose
-    detailed_route_with_access_retry [list -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1] $stage_dir/${eco_stem}_route.log
+    detailed_route_or_restart $eco_stem [list -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1] $stage_dir/${eco_stem}_route.log
   }
   # Report antenna violations on the rerouted nets without repairing them: the repair's own incremental global route
   # left the guides congested, and the detailed router then refused them (DRT-0352, run eco-trials, trial 6). The
@@ -210,6 +215,10 @@ if {[dict size $touched] > 0} {
   if {[check_antennas -report_file $stage_dir/${eco_stem}_antennas.rpt]} {
     puts "eco: $eco_name, antenna violations remain, see ${eco_stem}_antennas.rpt"
   }
+}
+if {[dict size $touched] > 0 && [catch {check_marker_count "eco: $eco_name," $stage_dir/${eco_stem}_drc.rpt 50} message]} {
+  write_db $stage_dir/${eco_stem}_failed.odb
+  error "$message; database in ${eco_stem}_failed.odb"
 }
 if {![design_is_routed]} {
   write_db $stage_dir/${eco_stem}_failed.odb

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] route.tcl]
 stage_timer "finish start"
 
 set ::clock_tree_built 1
@@ -15,7 +16,19 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set drc_report $stage_dir/6_final_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
-repair_antenna_rounds finish: 5 $route_args $drc_report
+
+# Route whole again the nets of cells whose pins an earlier attempt found without an access point (route.tcl)
+set again [no_access_nets 6_final]
+if {[llength $again]} {
+  global_route -start_incremental
+  take_wires_off $again
+  global_route -end_incremental -allow_congestion -verbose
+  detailed_route_or_restart 6_final $route_args $stage_dir/6_final_route.log
+}
+antenna_rounds 6_final finish: 5 $route_args $drc_report
+if {[file exists $drc_report]} {
+  check_marker_count finish: $drc_report 50
+}
 
 # Fill the rows
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

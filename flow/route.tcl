@@ -1,0 +1,102 @@
+# raton_rp3 detailed routing on a routed database, for the ECO and finish stages
+#
+# The detailed router can stop on a pin without an access point (DRT-1231) when it routes a database that is already
+# routed: in the functional ECO pass on route-3 and in its finish stage's first antenna round, both times on
+# u_scheduler.g_link[2].g_group[8].group_state[5]/RESET_B, a cell that neither run had moved. A second detailed route
+# in the same session, with that cell's wires taken off, started from a broken state (61,576 and 71,166 violations,
+# runs/route-3.rst). So the stage stops instead: it adds the pins to a list in the stage folder and leaves with exit
+# code 3, and the Makefile runs the stage again in a new session (run_restartable_stage, at most three attempts),
+# which takes the wires off every signal net of those pins' cells before its global route, so that they are routed
+# again whole.
+
+# The list of pins without an access point, one per line, for a stage's output stem. The Makefile deletes it before
+# the first attempt of a stage.
+proc no_access_file {stem} {
+  return $::stage_dir/${stem}_no_access_pins.txt
+}
+
+# The signal nets of the cells whose pins an earlier attempt of this stage found without an access point
+proc no_access_nets {stem} {
+  set file [no_access_file $stem]
+  if {![file exists $file]} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set channel [open $file]
+  set pins [split [string trim [read $channel]] \n]
+  close $channel
+  set names {}
+  foreach pin $pins {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "route: no cell $inst_name for pin $pin, listed in $file"
+    }
+    foreach name [signal_nets $inst] {
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  puts "route: [llength $pins] pins without an access point in an earlier attempt, [llength $names] nets to route whole"
+  return $names
+}
+
+# Take the wires off nets, given by name
+proc take_wires_off {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "route: no net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Detailed route with the router's output in a log of its own as well. On DRT-1231, add the pins to the list and
+# leave with exit code 3 so that the stage is run again; on any other failure, stop with the error.
+proc detailed_route_or_restart {stem route_args route_log} {
+  if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+    return
+  }
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  set pins [lmap {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+  if {![llength $pins]} {
+    error "detailed route failed: $message"
+  }
+  set channel [open [no_access_file $stem] a]
+  foreach pin $pins {
+    puts $channel $pin
+  }
+  close $channel
+  puts "route: pins without an access point: [join $pins { }]; the stage is to be run again in a new session"
+  exit 3
+}
+
+# Stop when the router's last report has more markers than the stage may pass on. Clean routes of this block ended at
+# 0 (route-3); a route that ends in the thousands (route-3's ECO pass: 12,798) is not a layout to stream or to time.
+proc check_marker_count {prefix report limit} {
+  set count [marker_count $report]
+  puts "$prefix $count markers in the router's last report"
+  if {$count > $limit} {
+    error "$prefix $count markers, more than $limit; see $report"
+  }
+}
+
+# Repair the antennas that routing left, with a detailed route after each round, for at most the given rounds
+proc antenna_rounds {stem prefix rounds route_args drc_report} {
+  clear_nondefault_rules
+  set round 0
+  while {[check_antennas] && $round < $rounds} {
+    incr round
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route_or_restart $stem $route_args [file rootname $drc_report]_antenna_round$round.log
+    puts "$prefix antenna round $round, [marker_count $drc_report] markers"
+  }
+}
