@@ -34,3 +34,4 @@ place-10,0d66138,detailed placement,0.29,0,0.12,,,,RX framer spare register and 
 grt-8,68f29e6,global route repair,-1.67,-163.1,0.05,99 (total overflow before repair); 1 congested gcell after,,,setup repair bounded at 300 iterations (-2.78 to -1.54 ns); worst paths routed round the calendar island; stopped by the stage's setup gate and routed on (f673035)
 route-3,f673035,detailed route,-2.13,-257.6,-0.15,,0,3196424,place-10 after grt-8; 0 markers; antennas 1139 -> 4 nets in three rounds; slack from the sign-off's parasitics in the ECO session (ss)
 eco-route-3,b458522,ECO functional pass on route-3 (failed),-0.73,-8.3,-0.09,254 (ECO global route),12798,,setup repair -2.13 to -1.00 ns on the sign-off's parasitics; detailed route of 4187 nets stalled at 12798 violations; DRT-1231 retried once
+place-12,705afdf (+ runs/place-12-regions.patch; not kept),detailed placement (placement trial),-2.17,-886.1,0.06,,,3208000,regions for the RX framers and arbiter east of the island; the placer kept all other cells out of them; rejected

@@ -131,9 +131,9 @@ Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and
 | hold repair at each corner alone, for the paths into aclk that the two-corner stages leave out (the AXI4-Lite inputs) | `input_hold.tcl`, run at the slow corner and then at the fast one | `4_3_input_hold_slow.odb`, `4_3_input_hold.odb` |
 | global route and repair | `global_route.tcl`, `repair.tcl` | `5_1_grt.odb` |
 | detailed route and antenna repair | `detail_route.tcl`, `repair.tcl` | `5_2_route.odb` |
-| timing ECO on the routed block, functional pass (on route-3 its reroute left 12,798 DRC violations, see `runs/route-3.rst`) | `eco.tcl`, `repair.tcl` | `5_3_eco.odb` |
-| timing ECO on the routed block, scan_shift hold pass | `eco.tcl`, the scan_shift constraints | `5_4_eco_scan.odb` |
-| antenna repair, fill and final views | `finish.tcl`, `repair.tcl` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.spef` |
+| timing ECO on the routed block, functional pass | `eco.tcl`, `repair.tcl`, `route.tcl` | `5_3_eco.odb` |
+| timing ECO on the routed block, scan_shift hold pass | `eco.tcl`, `route.tcl`, the scan_shift constraints | `5_4_eco_scan.odb` |
+| antenna repair, fill and final views | `finish.tcl`, `repair.tcl`, `route.tcl` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.spef` |
 | GDS | `klayout.lyt` (run-time copy), `layout_image.py` | `6_final.gds`, `6_final.png` |
 | hand-off views | `handoff.tcl`, one session per mode and corner | `handoff/`: abstract LEF, netlist, SPEF, GDS, a Liberty model and an SDC per mode and corner |
 
@@ -178,6 +178,12 @@ Before its repairs, the functional pass puts the aclk divider's feedback inverte
 The resizer estimates the nets that it changes from their placement and keeps the extracted parasitics of the rest: estimating from global routes, it stopped on route-2's database at nets whose stored guides do not reach every pin (RSZ-0074, GRT-0703). Extraction runs in a child session (`extract.tcl`), because OpenRCX reorders the wires of the database that it extracts, and the detailed router in the same session then read them as non-orthogonal and stopped (DRT-1010). The nets routed again are those of every new, resized, moved or flipped cell, of every cell whose pins were swapped or reconnected, those that a removed buffer joined, and any net whose wire changed otherwise. The whole block is then routed globally again (five rounds of overflow removal), because the incremental global router, started after the repair, kept the old guides of some touched nets, which the detailed router then followed across an SRAM; the untouched nets keep their wires. Antenna violations on the rerouted nets are reported in `5_3_eco_antennas.rpt` (`5_4_eco_scan_antennas.rpt`) and not repaired there: the repair's own global route left the guides congested, and the detailed router refused them (DRT-0352). The finish stage repairs them in a session of its own, where the repair works as after the first detailed route (on route-2's ECO database, 75 nets fell to 6, 4, 2, 1 and 0 in five rounds with no router marker, so the finish stage runs up to five).
 
 It runs twice. The functional pass (stage `eco`) works on the flow constraints. The scan pass (stage `eco_scan`, settings `ECO_SCAN_SETTINGS` in the Makefile) reads the scan_shift constraints and repairs hold only, since scan_shift has a 40 ns period; what is left there after the scan clock balance are paths between trees and port paths, which the functional modes time as asynchronous or against another clock. The scan pass cannot see the functional modes, so a hold cell that it adds on a functional path is judged only by the sign-off run.
+
+### Pins without an access point
+
+On a database that is already routed, the detailed router can stop on a pin without an access point (DRT-1231), on a cell that the stage did not touch: route-3's ECO pass and its finish stage both stopped on `u_scheduler.g_link[2].g_group[8].group_state[5]/RESET_B`. A second detailed route in the same session, with that cell's wires taken off, started from a broken state (tens of thousands of violations, `runs/route-3.rst`). The ECO and finish stages therefore route through `route.tcl`, which on DRT-1231 adds the pin to `<output>_no_access_pins.txt` in the stage folder and leaves with exit code 3. The Makefile (`run_restartable_stage`) then runs the stage again in a new session, up to three attempts in all, and that session takes the wires off every signal net of the listed pins' cells before its global route, so that they are routed whole. The list is deleted before a stage's first attempt, so every make run starts from the stage's inputs alone. On route-3 the finish stage's second attempt began its route at 30 violations and ended at 0 (run signoff-3).
+
+A stage whose router ends with more than 50 markers stops there instead of passing the layout on (the ECO pass writes its database as `*_failed.odb`). Clean routes of this block end at 0.
 
 ### GDS
 
