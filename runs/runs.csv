@@ -35,3 +35,6 @@ grt-8,68f29e6,global route repair,-1.67,-163.1,0.05,99 (total overflow before re
 route-3,f673035,detailed route,-2.13,-257.6,-0.15,,0,3196424,place-10 after grt-8; 0 markers; antennas 1139 -> 4 nets in three rounds; slack from the sign-off's parasitics in the ECO session (ss)
 eco-route-3,b458522,ECO functional pass on route-3 (failed),-0.73,-8.3,-0.09,254 (ECO global route),12798,,setup repair -2.13 to -1.00 ns on the sign-off's parasitics; detailed route of 4187 nets stalled at 12798 violations; DRT-1231 retried once
 place-12,705afdf (+ runs/place-12-regions.patch; not kept),detailed placement (placement trial),-2.17,-886.1,0.06,,,3208000,regions for the RX framers and arbiter east of the island; the placer kept all other cells out of them; rejected
+signoff-3,705afdf,sign-off run on route-3 finished without the ECO passes,-2.13,-259.5,-0.47,,0,3196774,setup at ss in func_r4 from the sign-off; hold figure is scan_shift (functional hold met); gatesim crossings antenna power and IR pass; electrical clocks and slack open
+route-4,705afdf,finish and GDS (make gds from place-10),-0.85,-11.4,-0.01,255 (functional ECO global route),0,3204813,route-3 rebuilt exactly; both ECO passes (functional pass in a second session after DRT-1231); slack from the finish stage's own extraction
+eco-split,a2a01f2 (+ runs/eco-clock-split.patch; not kept),functional ECO pass (trial),-1.12,-222.7,-0.24,,0,,598 clock buffers for sinks over 150 um from their driver; setup TNS -11.5 to -222.7 ns; stopped; rejected
