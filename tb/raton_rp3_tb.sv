@@ -915,6 +915,34 @@ module raton_rp3_tb;
     drain(2000);
     #4000;
     model.finish("loopback");
+    loop_other_links('{delay_words, 23, 52, 64});
+  endtask
+
+  // Loop back links 1 to 3 as well, each with its own delay, and check every figure
+  task automatic loop_other_links(input int delays [4]);
+    bit [31:0] data = 0;
+    $display("[%0.3f ns] loopback: links 1 to 3 looped back with delays of %0d, %0d and %0d words", $realtime,
+             delays[1], delays[2], delays[3]);
+
+    // Discard what the loops return, then switch each RX side while it is held in reset
+    for (int n = 1; n < 4; n++) set_route(16 * n, 6, 0);
+    rx_rst_n[3:1] = 3'b000;
+    #(10 * 13.0208);
+    for (int n = 1; n < 4; n++) begin
+      driving[n] = 0;
+      loop_pipe[n].delete();
+      loop_delay[n] = delays[n];
+      rx_mode[n] = 1;
+    end
+    #(10 * 13.0208);
+    write_reg(REG_IRQ_STATUS, 32'h1FF);
+    rx_rst_n[3:1] = 3'b111;
+    wait_lock(4'hF, "loopback on every link");
+
+    // Every link reports its own loop
+    for (int n = 0; n < 4; n++) wait_rtt(n, delays[n], $sformatf("loopback link %0d", n));
+    read_reg(REG_IRQ_STATUS, data);
+    if (data[7:5] != 3'b111) fail($sformatf("loopback: IRQ_STATUS %h does not record a figure on each of links 1 to 3", data));
   endtask
 
   // resets: rst_n and rx_rst_n alone and together in mid-traffic
@@ -1787,6 +1815,59 @@ module raton_rp3_tb;
     if (data[8 + link] && !extra) fail($sformatf("frames: frame lock on link %0d kept after a missing K28.7", link));
   endtask
 
+  // Miss the idle byte after the first one of the hunt, which restarts the count
+  task automatic miss_during_hunt(input int link, input int unsigned losses);
+    int unsigned idles = 0;
+    while (sources[link].lock_losses == losses) @(negedge rx_clock[link]);
+    idles = sources[link].idle_count;
+    while (sources[link].idle_count == idles) @(negedge rx_clock[link]);
+    sources[link].missed_idles = 1;
+  endtask
+
+  // Four missed idle bytes on every link at once, then lock again
+  task automatic lock_loss_every_link();
+    bit [31:0] data = 0;
+    int unsigned losses [4];
+    bit [3:0] unlocked = 0;
+    bit [3:0] relocked = 0;
+    realtime started = $realtime;
+    write_reg(REG_IRQ_STATUS, 32'h00F);
+    for (int n = 0; n < 4; n++) begin
+      losses[n] = sources[n].lock_losses;
+      sources[n].missed_idles = 4;
+    end
+    fork
+      miss_during_hunt(1, losses[1]);
+      miss_during_hunt(3, losses[3]);
+    join_none
+
+    // Poll STATUS until each link has been seen out of lock and back in it
+    while (relocked != 4'hF && $realtime < started + 40000.0) begin
+      read_reg(REG_STATUS, data);
+      for (int n = 0; n < 4; n++) begin
+        if (sources[n].lock_losses == losses[n]) continue;
+        if (!data[4 + n]) begin
+          unlocked[n] = 1;
+        end else if (unlocked[n]) begin
+          relocked[n] = 1;
+          if (sources[n].run_high < 3)
+            fail($sformatf("frames: link %0d locked again after %0d idle bytes in a row", n, sources[n].run_high));
+        end
+      end
+    end
+    for (int n = 0; n < 4; n++) begin
+      if (sources[n].lock_losses != losses[n] + 1)
+        fail($sformatf("frames: the link %0d model counted %0d lock losses, expected 1", n, sources[n].lock_losses - losses[n]));
+      if (!unlocked[n]) fail($sformatf("frames: STATUS never showed link %0d out of group lock after four missed idle bytes", n));
+      else if (!relocked[n]) fail($sformatf("frames: link %0d did not lock again after losing group lock", n));
+      expect_reg(REG_LOCK_LOSS + 13'(4 * n), sources[n].lock_losses, $sformatf("frames: LOCK_LOSS[%0d] after four misses", n));
+    end
+    read_reg(REG_IRQ_STATUS, data);
+    if (data[3:0] != 4'hF) fail($sformatf("frames: IRQ_STATUS %h after a lock loss on every link", data));
+    write_reg(REG_IRQ_STATUS, 32'h00F);
+    $display("[%0.3f ns] frames: every link lost group lock and locked again in %0.1f ns", $realtime, $realtime - started);
+  endtask
+
   task automatic test_frames();
     bit [31:0] data = 0;
     realtime middle = 0;
@@ -1811,6 +1892,9 @@ module raton_rp3_tb;
     for (int n = 0; n < 4; n++) frame_marker_case(n, 0);
     #(2 * 4 * 1302.08);
     check_frame_lock(4'hF, "frames after a missing K28.7");
+    lock_loss_every_link();
+    #(2 * 4 * 1302.08);
+    check_frame_lock(4'hF, "frames after the lock losses");
 
     // A wrong burst is ignored
     for (int n = 0; n < 4; n++) markers[n] = sinks[n].k28_7_count;
@@ -1954,7 +2038,7 @@ module raton_rp3_tb;
       "loopback": watchdog_ns = 150_000;
       "resets": watchdog_ns = 200_000;
       "tx_resets": watchdog_ns = 250_000;
-      "frames": watchdog_ns = 200_000;
+      "frames": watchdog_ns = 250_000;
       default: watchdog_ns = 120_000;
     endcase
     #(watchdog_ns);
