@@ -24,3 +24,46 @@ The pass's own extraction then read core_clk -0.83 ns (65 endpoints after the fi
 The scan pass (scan_shift constraints, hold only) found scan_clk hold at -0.50 ns, inserted 151 buffers for 176 endpoints, and routed 850 nets from 978 violations to 0 (-0.07 ns on its own extraction afterwards). The finish stage needed no second attempt: five antenna rounds (0 markers after each) left 1 net over the rule in the flow's check, and 6,455,611 um of wire with 807,144 vias.
 
 Stage times: the functional pass 10 minutes in its first attempt and 19 in its second, the scan pass 9 minutes (each ECO pass after a 3-minute parasitics run of the sign-off), the finish stage 38 minutes.
+
+Sign-off run signoff-4
+----------------------
+
+``signoff run signoff/raton_rp3.toml --record -j 7`` judged route-4 with the configuration and pending list of commit a2a01f2 in about 52 minutes::
+
+   SIGNOFF FAIL raton_rp3 (not signed off): 25 passed; failed: antenna; open: slack, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-3 (route-3, no ECO)
+     - signoff-4 (route-4, both ECO passes)
+   * - setup, func_r4 at ss
+     - -2.13 ns, 701 endpoints, -259.5 ns
+     - -1.20 ns, 313 endpoints, -57.2 ns (``g_link[1].u_rx_framer.raw_valid`` to ``g_link[1].u_rx_port.u_fifo.empty``)
+   * - setup, func_r2 at ss
+     - -3.55 ns
+     - -3.49 ns, ``scan_lockup_0_1`` to ``g_link[0].u_rx_reset.stages[0]/SCD``
+   * - hold, every mode and corner
+     - scan_shift -0.47 ns at ss (42 endpoints)
+     - met everywhere (scan_shift included)
+   * - scan_shift at ss
+     - setup -0.53 ns, recovery -3.04 ns, removal -0.86 ns
+     - setup -0.42 ns (1 endpoint), recovery -1.57 ns (8, ``rst_n`` into the TX clock muxes' enable registers), removal met
+   * - antenna
+     - 0 nets
+     - 1 net, ``net49674`` on met4 at ``u_store.u_slice1.u_macro/din0[16]`` (ratio 16,205 against 12,189)
+   * - slew and capacitance at ss
+     - 3,022 and 8 pins
+     - 1,020 and 6 pins (worst slew 1.74 ns on ``g_link[2].u_rx_framer.history[17]/D``; SRAM ``dout1`` pins up to 30.41 fF against 27.56 fF)
+   * - clock-pin slew at tt
+     - 1,102 ps, 256 pins over 150 ps
+     - 1,081 ps on ``u_store.capture_entry[71]/CLK``, 254 pins over
+   * - gate-level bench, crossings, power, IR drop, DRC, LVS
+     - pass
+     - pass (246.0 mW on the workload at tt)
+
+The ECO passes halved the setup miss and cleared every hold miss, the test_mode net's slew and scan_shift removal. The antenna net is one that the finish stage's five rounds left (the flow's own check counted 1 net after the fifth round); its gate is an SRAM data pin, whose run-time LEF gives a gate area of 0.06 um2, so one diode on a long met4 wire does not meet the ratio.
+
+The project's own checks on route-4 (``make check-floorplan``, ``scan-shift-sim``, ``xcheck-sim`` and ``clock-report`` on the final database, run by hand after the sign-off run since ``make signoff`` would run the sign-off again): the floorplan check and the scan shift simulation of all 8 chains pass, no control output is unknown after reset, and the clock report fails 16 targets at ss (core_clk 6.17 ns of insertion and 0.89 ns of skew against 3.5 and 0.5 ns, the TX word clocks 4.21 to 4.78 ns against 4.0 ns, aclk 2.54 ns from core_clk against 0.5 ns). ``make handoff`` wrote the hand-off views of route-4: abstract, netlist, SPEF, GDS, and a Liberty model and SDC for each mode and corner. ``runs/signoff-4.png`` is route-4's layout picture from its GDS stage.

@@ -38,3 +38,4 @@ place-12,705afdf (+ runs/place-12-regions.patch; not kept),detailed placement (p
 signoff-3,705afdf,sign-off run on route-3 finished without the ECO passes,-2.13,-259.5,-0.47,,0,3196774,setup at ss in func_r4 from the sign-off; hold figure is scan_shift (functional hold met); gatesim crossings antenna power and IR pass; electrical clocks and slack open
 route-4,705afdf,finish and GDS (make gds from place-10),-0.85,-11.4,-0.01,255 (functional ECO global route),0,3204813,route-3 rebuilt exactly; both ECO passes (functional pass in a second session after DRT-1231); slack from the finish stage's own extraction
 eco-split,a2a01f2 (+ runs/eco-clock-split.patch; not kept),functional ECO pass (trial),-1.12,-222.7,-0.24,,0,,598 clock buffers for sinks over 150 um from their driver; setup TNS -11.5 to -222.7 ns; stopped; rejected
+signoff-4,a2a01f2,sign-off run on route-4 (make-built with both ECO passes),-1.20,-57.2,0.03,,0,3204813,func_r2 -3.49 ns on a lockup latch into a reset synchronizer; hold met in every mode; 1 antenna net; electrical clocks and slack open; 25 checks pass
