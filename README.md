@@ -2,50 +2,52 @@
 
 raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio unit's interface chip. It receives messages on four SerDes links (R4 at 3072 Mbps or R2 at 1536 Mbps) and on a local AXI4-Stream port, looks up each message's address in a route table, holds it in a 512-entry store and sends it on its output link in the slot given by its arrival slot plus a programmed delay. It is one flat hardened block, `raton_rp3`, in sky130hd at 92.16 MHz (ss, 1.60 V, 100 C), with eight SRAM macros, in three modes (func_r4, func_r2, scan_shift) on one layout.
 
-![Routed layout of run signoff-3 (route-3, finished without the ECO passes)](runs/signoff-3.png)
+![Routed layout of run signoff-4 (route-4, built by make with both ECO passes)](runs/signoff-4.png)
 
-**Status: not signed off.** The latest full sign-off run, signoff-3 (`runs/signoff-3.rst`), judged route-3, the detailed route of place-10, after the finish stage and without the ECO passes, in all three modes. It passes DRC, LVS, routing, antennas, equivalence, the RTL and gate-level benches, coverage, mutants, crossings, power and IR drop, port skew and the constraint checks. It misses setup (-2.13 ns at ss in func_r4, 701 endpoints; -3.55 ns in func_r2 on a lockup latch path), the reset and hold paths of scan_shift, clock-pin slew at the typical corner, and slew and capacitance at ss. The setup misses lie on paths that the router takes round the calendar island, which blocks every signal layer, and global placement does not see that detour (`runs/grt-8.rst`). Five placement and RTL changes (runs place-8 to place-12) have not met setup, so it stays open with its best figure, -1.00 ns on route-2 after its ECO (signoff-2). The clock insertion and skew targets stay open in the same way (runs cts-1 to cts-3). Every open item stands in `signoff/pending` with its figure and in the table below.
+**Status: not signed off.** The latest full sign-off run, signoff-4 (`runs/route-4.rst`), judged route-4 in all three modes: the layout that `make gds` builds from place-10, with both timing ECO passes and the finish stage, and nothing started by hand. It passes 25 checks, among them DRC, LVS, routing, equivalence, the RTL and gate-level benches, coverage, mutants, crossings, power and IR drop, port skew and hold in every mode. It fails the antenna check on one SRAM data net, and misses setup (-1.20 ns at ss in func_r4, 313 endpoints; -3.49 ns in func_r2 on a lockup latch path), scan_shift setup and recovery on two input ports, clock-pin slew at the typical corner, and slew and capacitance at ss. The setup misses lie on paths that the router takes round the calendar island, which blocks every signal layer, and global placement does not see that detour (`runs/grt-8.rst`). Five placement and RTL changes (runs place-8 to place-12) have not met setup, so it stays open with its best figure, which is signoff-4's. The clock insertion and skew targets stay open in the same way (runs cts-1 to cts-3). Every open item stands in `signoff/pending` with its figure and in the table below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | signoff-3 (705afdf, bench workload) |
-| Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | signoff-3 (705afdf) |
-| Testbench | twelve self-checking runs on the RTL | all pass (18 of 18 items) | signoff-3 (705afdf) |
-| Gate-level bench | every run on both netlists | every run passes on the synthesized and the final netlist, from four start states | signoff-3 (705afdf) |
-| Coverage | 90% of lines and branches | 99.06% and 97.95%, no exclusion | signoff-3 (705afdf) |
-| Mutants | 85%, and 70% in control logic | 27 of 30 (90%), 18 of 20 (90%); five survivors listed in `tb/README.rst` | signoff-3 (705afdf) |
+| Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | signoff-4 (a2a01f2, bench workload) |
+| Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | signoff-4 (a2a01f2) |
+| Testbench | twelve self-checking runs on the RTL | all pass (18 of 18 items), also with the checks of 3e87996 | signoff-4 (a2a01f2); bench, coverage and mutants only at 3e87996 |
+| Gate-level bench | every run on both netlists | every run passes on the synthesized and the final netlist, from four start states (not yet run with the bench checks of 3e87996) | signoff-4 (a2a01f2) |
+| Coverage | 90% of lines and branches | 99.25% and 98.17%, no exclusion | bench, coverage and mutant checks at 3e87996; 99.06% and 97.95% in signoff-4 |
+| Mutants | 85%, and 70% in control logic | 27 of 30 (90%), 19 of 20 (95%); four survivors listed in `tb/README.rst` | bench, coverage and mutant checks at 3e87996; 18 of 20 in signoff-4 |
 | Rate switch | no tx_clk pulse under 6.51 ns, no loss on other links | passes | bench rate_switch |
 | Round trip | within one word period | 36 for a 37-word loop at R4 and R2 | bench loopback |
 | Ingress register to calendar | at most 6 core cycles | 5 cycles by design (I0 to I4) | specification |
-| Setup, 92.16 MHz at ss, every mode | met | -2.13 ns (func_r4, 701 endpoints), -3.55 ns (func_r2, a lockup latch into a reset synchronizer), -0.53 ns (scan_shift) | signoff-3 on route-3 without ECO (705afdf); best -1.00 ns in func_r4 on route-2 after its ECO (signoff-2); -1.67 ns at global route on place-10 (grt-8) |
-| Hold, 50 ps uncertainty | met | met in func_r4 and func_r2 at every corner (+0.004 ns at ff); scan_shift -0.47 ns at ss (42 endpoints), with removal -0.86 ns and recovery -3.04 ns on the reset ports | signoff-3 (705afdf) |
-| core_clk insertion and skew | 3.5 ns, 0.5 ns | 6.19 ns, 0.89 ns at ss; 2.68 ns, 0.60 ns at ff | clock report on route-3's final layout (705afdf) |
-| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | 4.23 to 4.81 ns, up to 0.48 ns at ss; within both at ff | clock report on route-3 (705afdf) |
-| RX word clocks | 4.0 ns, 0.5 ns | 2.06 ns, 0.21 ns at ss | clock report on route-3 (705afdf) |
-| aclk with core_clk | one skew group within 0.5 ns | 2.51 ns at ss, 1.35 ns at ff (aclk leaves early) | clock report on route-3 (705afdf) |
-| Clock-pin slew | 150 ps at typical | 1,102 ps (256 of 15,648 pins over) | signoff-3 (705afdf) |
-| Starting utilization | 48% | 47.99% at the floorplan (57% with taps, scan, buffers and tree after routing) | place-4 (d8eb7d9), route-3 |
+| Setup, 92.16 MHz at ss, every mode | met | -1.20 ns (func_r4, 313 endpoints), -3.49 ns (func_r2, a lockup latch into a reset synchronizer), -0.42 ns (scan_shift, one input port) | signoff-4 on route-4 (a2a01f2); -2.13 ns on route-3 before the ECO passes (signoff-3) |
+| Hold, 50 ps uncertainty | met | met in every mode and corner (+0.03 ns); scan_shift recovery -1.57 ns on rst_n | signoff-4 (a2a01f2) |
+| core_clk insertion and skew | 3.5 ns, 0.5 ns | 6.17 ns, 0.89 ns at ss; 2.65 ns, 0.57 ns at ff | clock report on route-4's final layout (64cd0c7) |
+| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | 4.21 to 4.78 ns, up to 0.49 ns at ss; within both at ff | clock report on route-4 (64cd0c7) |
+| RX word clocks | 4.0 ns, 0.5 ns | within both at ss and ff (about 2.0 ns and 0.2 ns at ss) | clock report on route-4 (64cd0c7) |
+| aclk with core_clk | one skew group within 0.5 ns | 2.54 ns at ss, 1.34 ns at ff (aclk leaves early) | clock report on route-4 (64cd0c7) |
+| Clock-pin slew | 150 ps at typical | 1,081 ps (254 of 15,648 pins over) | signoff-4 (a2a01f2) |
+| Starting utilization | 48% | 47.99% at the floorplan (57% with taps, scan, buffers and tree after routing) | place-4 (d8eb7d9), route-4 |
 | Aspect ratio | 1.4:1 | 1.400 (core) | place-4 (d8eb7d9) |
-| Cell count | about 38,000 (an estimate) | 64,118 after synthesis at W = 8 (60,225 without buffers and ties) | signoff-3 (705afdf) |
-| DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-3 (705afdf) |
-| Antennas | clean | 0 nets over | signoff-3 (705afdf) |
-| Static IR drop | 3% per rail | 0.05% on VPWR and VGND, an estimate (typical-only SRAM models, 245.7 mW on the workload at tt) | signoff-3 (705afdf) |
-| Slew and capacitance | the SDC's 0.5 ns and the cells' limits | 3,022 pins over the slew limit and 8 over capacitance at ss | signoff-3 (705afdf) |
-| Scan | eight chains, shift through every chain | 8 chains of 1,952 to 1,955 elements with 20 lockup latches, every chain shifts its pattern | scan shift simulation on route-3's final layout (705afdf) |
-| No control output unknown after reset | none | none in 5,000 ns after reset | four-state simulation (705afdf) |
+| Cell count | about 38,000 (an estimate) | 64,118 after synthesis at W = 8 (60,225 without buffers and ties) | signoff-4 (a2a01f2) |
+| DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-4 (a2a01f2) |
+| Antennas | clean | 1 net over (an SRAM data pin, ratio 16,205 against 12,189) | signoff-4 (a2a01f2); 0 on route-3 (signoff-3) |
+| Static IR drop | 3% per rail | 0.05% on VPWR and VGND, an estimate (typical-only SRAM models, 246.0 mW on the workload at tt) | signoff-4 (a2a01f2) |
+| Slew and capacitance | the SDC's 0.5 ns and the cells' limits | 1,020 pins over the slew limit and 6 over capacitance at ss | signoff-4 (a2a01f2) |
+| Scan | eight chains, shift through every chain | 8 chains of 1,952 to 1,955 elements with 20 lockup latches, every chain shifts its pattern | scan shift simulation on route-4's final layout (64cd0c7) |
+| No control output unknown after reset | none | none in 5,000 ns after reset | four-state simulation (64cd0c7) |
 | Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-1 (c388e63) |
 
 On global routes, setup was first limited by the TX framers: each framer's entry registers loaded from the store's read data, which comes from five SRAM slices along the north and south rows, so placement spread a framer's registers over the die and its control paths missed by 2.7 to 4 ns on the global routes of place-5 (grt-5, grt-6). A fenced band (place-7) made placement far worse. A register of the read data in each framer put each TX framer beside its FIFO (place-8), and the RX framers then limited (grt-7, -1.42 ns after repair): their stall waited for the arbiter's answer from 1.5 mm west. A spare message register took that answer out of the stall (place-10). On place-10's global routes (grt-8, -1.67 ns after a repair bounded at 300 iterations) the worst paths cross the calendar island: the SRAMs block met1 to met4, which are all the signal layers, and the router takes a path between an RX framer's halves round the island over the north edge, about 3.5 mm of wire for 1.4 mm of distance. Placement does not see the detour. Keeping each unit on one side of the island was tried with placement regions: one for the RX framers east of the island failed in legalization (place-11), and regions for the RX framers and the ingress arbiter (place-12) made the placer keep every other cell out of the east of the die, the RX ports and TX framers included, which left -2.17 ns after detailed placement. The global placer treats a region as a fence both ways, so such a region would have to hold every unit that belongs in it. The scheduler's slot search at I3 is the next path behind them at placement. A change that selects the link's occupancy a stage earlier (run place-6) passes the bench, coverage and mutant checks with the same throughput figures, and `make formal` proves it equal to the frozen scheduler at its ports, including the one term that the bench cannot observe; but its global route overflowed ten times as much as the frozen RTL's (grt-5s), so it stays a patch in `runs/` and out of the RTL.
 
 Insertion delay, skew and the aclk balance are targets that three different attempts have missed (runs cts-1, cts-2 and cts-3). The tree has to reach 11,000 sinks over a 2.8 x 2.0 mm core behind 99 clock gates, and the stock tree with its gate balancing gives about 7 ns at ss. They stay open with their best figures.
 
-signoff-3 judged route-3 with the sign-off configuration and pending list of commit 705afdf; its finish stage was that commit's, run by `make -o 5_4_eco_scan.odb gds` on a copy of the detailed route, so that the ECO passes were left out. The sign-off run signoff-1 judged the layout of route-1 with the sign-off configuration of commit c388e63 and the pending list of that time; route-1 itself was built by the stage scripts of commit f2296a4 from the global route of grt-2 (d8eb7d9). signoff-2 judged route-2 after the ECO stage of commit 3f87cd8 and the finish stage of 4f844d7, with the configuration of 4f844d7 (changed since c388e63 only by the `[[timing.offset]]` entry for the aclk divider's register), and did not replace the recorded figures of signoff-1 in `runs/signoff.csv`, so its check `record` failed. `runs/runs.csv` gives the commit of every run. The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
+signoff-4 judged route-4, which `make gds` built at commit 705afdf (the flow has not changed since), with the sign-off configuration and pending list of commit a2a01f2, and wrote its figures to `runs/signoff.csv`. signoff-3 judged route-3 with the sign-off configuration and pending list of commit 705afdf; its finish stage was that commit's, run by `make -o 5_4_eco_scan.odb gds` on a copy of the detailed route, so that the ECO passes were left out. The sign-off run signoff-1 judged the layout of route-1 with the sign-off configuration of commit c388e63 and the pending list of that time; route-1 itself was built by the stage scripts of commit f2296a4 from the global route of grt-2 (d8eb7d9). signoff-2 judged route-2 after the ECO stage of commit 3f87cd8 and the finish stage of 4f844d7, with the configuration of 4f844d7 (changed since c388e63 only by the `[[timing.offset]]` entry for the aclk divider's register), and did not replace the recorded figures of signoff-1 in `runs/signoff.csv`, so its check `record` failed. `runs/runs.csv` gives the commit of every run. The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
 
 ## RTL freeze
 
-The RTL and the testbench are frozen at commit e259c13. Coverage runs in CI from then on, and every change to the RTL needs its reason from a report, a review or a failing test. The specification says the same under its own heading. Since the freeze the RTL has changed once: each TX framer registers its link's store read data before its queue, for the reason that the global routes of grt-5 and grt-6 give (the specification lists the change and its reason). On that RTL the bench passed all 18 runs, coverage reached 99.6% of lines and 98.8% of branches, and the mutant check caught 90% of both draws (sign-off checks bench, coverage and mutants, run at commit 9107369).
+The RTL and the testbench are frozen at commit e259c13. Coverage runs in CI from then on, and every change to the RTL needs its reason from a report, a review or a failing test. The specification says the same under its own heading. Since the freeze the RTL has changed twice, each time for the reason that a global route gave (the specification lists both): each TX framer registers its link's store read data before its queue (grt-5 and grt-6), and each RX framer holds a spare message register so that its stall no longer waits for the arbiter's answer (grt-7). On the RTL of both changes (commit 0d66138) the bench passed all 18 runs, coverage reached 99.06% of lines and 97.95% of branches, and the mutant check caught 90% of both draws (signoff-3 and signoff-4).
+
+The testbench gained checks after the freeze for the mutants that survived signoff-3 (commit 3e87996): the loopback run loops back and checks every link, and the frames run makes every link lose group lock and lock again. That caught one more mutant in control logic. The gate-level bench has not yet run with these checks.
 
 ## Using the repository
 
