@@ -181,7 +181,7 @@ It runs twice. The functional pass (stage `eco`) works on the flow constraints. 
 
 ### Pins without an access point
 
-On a database that is already routed, the detailed router can stop on a pin without an access point (DRT-1231), on a cell that the stage did not touch: route-3's ECO pass and its finish stage both stopped on `u_scheduler.g_link[2].g_group[8].group_state[5]/RESET_B`. A second detailed route in the same session, with that cell's wires taken off, started from a broken state (tens of thousands of violations, `runs/route-3.rst`). The ECO and finish stages therefore route through `route.tcl`, which on DRT-1231 adds the pin to `<output>_no_access_pins.txt` in the stage folder and leaves with exit code 3. The Makefile (`run_restartable_stage`) then runs the stage again in a new session, up to three attempts in all, and that session takes the wires off every signal net of the listed pins' cells before its global route, so that they are routed whole. The list is deleted before a stage's first attempt, so every make run starts from the stage's inputs alone. On route-3 the finish stage's second attempt began its route at 30 violations and ended at 0 (run signoff-3).
+On a database that is already routed, the detailed router can stop on a pin without an access point (DRT-1231), on a cell that the stage did not touch: route-3's ECO pass and its finish stage both stopped on `u_scheduler.g_link[2].g_group[8].group_state[5]/RESET_B`. A second detailed route in the same session, with that cell's wires taken off, started from a broken state (tens of thousands of violations, `runs/route-3.rst`). The ECO and finish stages therefore route through `route.tcl`, which on DRT-1231 adds the pin to `<output>_no_access_pins.txt` in the stage folder and leaves with exit code 3. The Makefile (`run_restartable_stage`) then runs the stage again in a new session, up to three attempts in all, and that session takes the wires off every signal net of the listed pins' cells before its global route, so that they are routed whole. The list is deleted before a stage's first attempt, so every make run starts from the stage's inputs alone. On route-3 the finish stage's second attempt began its route at 30 violations and ended at 0 (run signoff-3), and on route-4 the functional ECO pass's second attempt routed its 4,193 nets from 19,015 violations to 0 (`runs/route-4.rst`).
 
 A stage whose router ends with more than 50 markers stops there instead of passing the layout on (the ECO pass writes its database as `*_failed.odb`). Clean routes of this block end at 0.
 
