@@ -12,6 +12,10 @@ set_case_analysis 0 [get_ports {core_clk txref_r4 txref_r2 rx_clk[*]}]
 # Hold the scan flops and clock gates in shift
 set_case_analysis 1 [get_ports scan_en]
 
+# Hold every reset released. With test_mode set the reset synchronizers pass rst_n and rx_rst_n straight to the
+# registers, so a reset during shift would clear the chains, and the tester keeps them released.
+set_case_analysis 1 [get_ports {rst_n rx_rst_n[*]}]
+
 # Forward scan_clk on aclk and the TX word clock ports
 create_generated_clock -name aclk_out -source [get_ports scan_clk] -divide_by 1 -combinational [get_ports aclk]
 

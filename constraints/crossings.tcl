@@ -13,13 +13,17 @@ if {$word_reference eq "txref_r4"} {
   set idle_reference [get_clocks txref_r4]
 }
 
-# List the crossings: the link FIFOs, resets and frame markers, and the rate select and enable handshake of the TX clock muxes
+# List the crossings: the link FIFOs, resets and frame markers, the rate select and enable handshake of the TX clock muxes,
+# and the scan chains' lockup latches from the TX word clocks into RX and core registers
 set crossings [list \
   $core_side $word_side \
   $word_side $core_side \
   $core_side $rx_side \
   $rx_side $core_side \
   $rx_side $word_side \
+  $word_side $rx_side \
+  $idle_reference $rx_side \
+  $idle_reference $core_side \
   $core_side $idle_reference \
   $word_side $idle_reference \
   $idle_reference $word_side]

@@ -59,10 +59,10 @@ The three modes share one routed database.
      - test_mode = 0, scan_en = 0, every TX clock mux on txref_r2
      - functional clocks, word clocks at 26.0417 ns
    * - scan_shift
-     - test_mode = 1, scan_en = 1
+     - test_mode = 1, scan_en = 1, rst_n = 1, rx_rst_n = 1
      - scan_clk at 40 ns at every clock root
 
-Mixed link rates need no mode of their own, because every link domain is asynchronous to the core and to the other links. Every clock root has a test mux (``rp3_clock_root``) that selects scan_clk when test_mode is 1.
+Mixed link rates need no mode of their own, because every link domain is asynchronous to the core and to the other links. In scan_shift the reset synchronizers pass rst_n and rx_rst_n straight to the registers, so the tester must hold both released while it shifts, or the chains are cleared. Every clock root has a test mux (``rp3_clock_root``) that selects scan_clk when test_mode is 1.
 
 In scan_shift all twelve clock roots (core_clk, txref_r4, txref_r2, the aclk divider, four TX word clock muxes and four RX word clocks) carry scan_clk, so their trees must end together in that mode, although the functional clocks are asynchronous to each other. The layout gives each root a buffered branch of scan_clk from the port and delays the branches of the earlier roots ahead of their test muxes until the mean register arrival of every root meets the latest one at the slow corner (flow stage ``scan_balance``). This touches no functional clock path, since scan_clk is held at 0 outside scan_shift.
 

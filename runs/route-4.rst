@@ -67,3 +67,24 @@ Sign-off run signoff-4
 The ECO passes halved the setup miss and cleared every hold miss, the test_mode net's slew and scan_shift removal. The antenna net is one that the finish stage's five rounds left (the flow's own check counted 1 net after the fifth round); its gate is an SRAM data pin, whose run-time LEF gives a gate area of 0.06 um2, so one diode on a long met4 wire does not meet the ratio.
 
 The project's own checks on route-4 (``make check-floorplan``, ``scan-shift-sim``, ``xcheck-sim`` and ``clock-report`` on the final database, run by hand after the sign-off run since ``make signoff`` would run the sign-off again): the floorplan check and the scan shift simulation of all 8 chains pass, no control output is unknown after reset, and the clock report fails 16 targets at ss (core_clk 6.17 ns of insertion and 0.89 ns of skew against 3.5 and 0.5 ns, the TX word clocks 4.21 to 4.78 ns against 4.0 ns, aclk 2.54 ns from core_clk against 0.5 ns). ``make handoff`` wrote the hand-off views of route-4: abstract, netlist, SPEF, GDS, and a Liberty model and SDC for each mode and corner. ``runs/signoff-4.png`` is route-4's layout picture from its GDS stage.
+
+Constraints after signoff-4: run sdc-1
+--------------------------------------
+
+Two misses of signoff-4 came from the constraints, not the layout:
+
+- func_r2, -3.49 ns: ``scan_lockup_0_1``, a lockup latch on txref_r4, into ``g_link[0].u_rx_reset.stages[0]/SCD`` on rx_clk0. In func_r2, txref_r4 is the idle TX reference, and its crossings into the RX domains were not listed, so the timer took the two clocks as synchronous; both edges fall at 26.04 ns there, which leaves no time at all. The TX word clocks into the RX domains were missing from the list as well (those paths met only because the periods are equal in func_r4).
+- scan_shift recovery, -1.57 ns: ``rst_n`` into the TX clock muxes' falling-edge enable registers. With test_mode set the reset synchronizers pass the resets straight through, and the scan_shift constraints timed them as inputs at 40% of the scan_clk period, although the tester holds them released while it shifts.
+
+The crossing list now bounds the TX word clocks and the idle reference into the RX domains, and the idle reference into core_clk (where a lockup latch, ``scan_lockup_7_19``, into ``u_local_egress.spare_beat[446]/SCD`` missed by 0.02 ns at ff once the first path was bounded), by one core_clk period without clock latency and with hold unchecked, as every other crossing. The scan_shift constraints hold rst_n and rx_rst_n at 1, and the sign-off configuration's ``other`` crossing entry for those resets in scan_shift, which nothing matched any more, was removed.
+
+``signoff run --only slack,constrained,exceptions,sdc,crossings`` on route-4's database with these constraints::
+
+   PASS  crossings    14 of 14 items passed
+   OPEN  slack        69 of 72 items passed
+         setup/func_r4/ss_100C_1v60    -1.1972 ns, 313 endpoints
+         setup/func_r2/ss_100C_1v60    -1.1972 ns, 313 endpoints
+         setup/scan_shift/ss_100C_1v60 -0.42455 ns, 1 endpoint (scan_in[0] into g_link[3].u_tx_clock_mux.slow_enable/SCD)
+   PASS  exceptions, constrained, sdc
+
+The constraints are inputs of every stage, so ``make`` rebuilds from synthesis with them; route-4 and signoff-4 were built and judged with the constraints before this change, and no layout has been built with them yet. A first attempt of this run was started while the crossing list was being edited, and its exception check read line numbers from the edited file (two exceptions "without a reason"); it was discarded and run again.

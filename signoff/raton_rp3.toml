@@ -118,12 +118,6 @@ from = ["u_timing.g_link[*].held_valid", "u_timing.g_link[*].held_figure"]
 reason = "The round-trip figure and its valid flag are held in the TX word domain and taken into core_clk only on the synchronized publish toggle."
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "rx_rst_n"]
-modes = ["scan_shift"]
-reason = "In scan shift test_mode bypasses every reset synchronizer and rst_n drives the registers' resets directly; the tester holds it inactive while it shifts."
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "The block reset is asserted asynchronously and released through a reset synchronizer in each domain."
