@@ -39,4 +39,4 @@ signoff-3,705afdf,sign-off run on route-3 finished without the ECO passes,-2.13,
 route-4,705afdf,finish and GDS (make gds from place-10),-0.85,-11.4,-0.01,255 (functional ECO global route),0,3204813,route-3 rebuilt exactly; both ECO passes (functional pass in a second session after DRT-1231); slack from the finish stage's own extraction
 eco-split,a2a01f2 (+ runs/eco-clock-split.patch; not kept),functional ECO pass (trial),-1.12,-222.7,-0.24,,0,,598 clock buffers for sinks over 150 um from their driver; setup TNS -11.5 to -222.7 ns; stopped; rejected
 signoff-4,a2a01f2,sign-off run on route-4 (make-built with both ECO passes),-1.20,-57.2,0.03,,0,3204813,func_r2 -3.49 ns on a lockup latch into a reset synchronizer; hold met in every mode; 1 antenna net; electrical clocks and slack open; 25 checks pass
-sdc-1,(this commit),sign-off slack and constraint checks on route-4 with the crossing list and scan_shift reset holds changed,-1.20,-57.2,,,,,func_r2 -3.49 to -1.20 ns (the lockup path is now a bounded crossing); scan_shift recovery misses gone; scan_shift setup -0.42 ns remains; crossings exceptions constrained and sdc pass
+sdc-1,0f592be,sign-off slack and constraint checks on route-4 with the crossing list and scan_shift reset holds changed,-1.20,-57.2,,,,,func_r2 -3.49 to -1.20 ns (the lockup path is now a bounded crossing); scan_shift recovery misses gone; scan_shift setup -0.42 ns remains; crossings exceptions constrained and sdc pass

@@ -4,7 +4,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 
 ![Routed layout of run signoff-4 (route-4, built by make with both ECO passes)](runs/signoff-4.png)
 
-**Status: not signed off.** The latest full sign-off run, signoff-4 (`runs/route-4.rst`), judged route-4 in all three modes: the layout that `make gds` builds from place-10, with both timing ECO passes and the finish stage, and nothing started by hand. It passes 25 checks, among them DRC, LVS, routing, equivalence, the RTL and gate-level benches, coverage, mutants, crossings, power and IR drop, port skew and hold in every mode. It fails the antenna check on one SRAM data net, and misses setup (-1.20 ns at ss in func_r4, 313 endpoints; -3.49 ns in func_r2 on a lockup latch path), scan_shift setup and recovery on two input ports, clock-pin slew at the typical corner, and slew and capacitance at ss. The setup misses lie on paths that the router takes round the calendar island, which blocks every signal layer, and global placement does not see that detour (`runs/grt-8.rst`). Five placement and RTL changes (runs place-8 to place-12) have not met setup, so it stays open with its best figure, which is signoff-4's. The clock insertion and skew targets stay open in the same way (runs cts-1 to cts-3). Every open item stands in `signoff/pending` with its figure and in the table below.
+**Status: not signed off.** The latest full sign-off run, signoff-4 (`runs/route-4.rst`), judged route-4 in all three modes: the layout that `make gds` builds from place-10, with both timing ECO passes and the finish stage, and nothing started by hand. It passes 25 checks, among them DRC, LVS, routing, equivalence, the RTL and gate-level benches, coverage, mutants, crossings, power and IR drop, port skew and hold in every mode. It fails the antenna check on one SRAM data net, and misses setup (-1.20 ns at ss in func_r4, 313 endpoints; -3.49 ns in func_r2 on a lockup latch path), scan_shift setup and recovery on two input ports, clock-pin slew at the typical corner, and slew and capacitance at ss. The func_r2 lockup path and the scan_shift recovery misses came from the constraints: with the crossing list and the scan_shift reset holds of commit 0f592be, the sign-off's timing of the same database reads -1.20 ns in both functional modes and leaves one scan_shift setup miss of -0.42 ns (run sdc-1). Since the constraints feed every stage, `make` rebuilds from synthesis with them, and no layout has been built with them yet. The setup misses lie on paths that the router takes round the calendar island, which blocks every signal layer, and global placement does not see that detour (`runs/grt-8.rst`). Five placement and RTL changes (runs place-8 to place-12) have not met setup, so it stays open with its best figure, which is signoff-4's. The clock insertion and skew targets stay open in the same way (runs cts-1 to cts-3). Every open item stands in `signoff/pending` with its figure and in the table below.
 
 ## Targets and results
 
@@ -19,8 +19,8 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 | Rate switch | no tx_clk pulse under 6.51 ns, no loss on other links | passes | bench rate_switch |
 | Round trip | within one word period | 36 for a 37-word loop at R4 and R2 | bench loopback |
 | Ingress register to calendar | at most 6 core cycles | 5 cycles by design (I0 to I4) | specification |
-| Setup, 92.16 MHz at ss, every mode | met | -1.20 ns (func_r4, 313 endpoints), -3.49 ns (func_r2, a lockup latch into a reset synchronizer), -0.42 ns (scan_shift, one input port) | signoff-4 on route-4 (a2a01f2); -2.13 ns on route-3 before the ECO passes (signoff-3) |
-| Hold, 50 ps uncertainty | met | met in every mode and corner (+0.03 ns); scan_shift recovery -1.57 ns on rst_n | signoff-4 (a2a01f2) |
+| Setup, 92.16 MHz at ss, every mode | met | -1.20 ns (func_r4 and func_r2, 313 endpoints), -0.42 ns (scan_shift, scan_in[0] into a falling-edge register) | signoff-4 on route-4 (a2a01f2) and run sdc-1 with the constraints of 0f592be (func_r2 -3.49 ns before); -2.13 ns on route-3 before the ECO passes (signoff-3) |
+| Hold, 50 ps uncertainty | met | met in every mode and corner (+0.03 ns) | signoff-4 (a2a01f2); scan_shift recovery, -1.57 ns on rst_n there, is gone with the resets held released in shift (sdc-1, 0f592be) |
 | core_clk insertion and skew | 3.5 ns, 0.5 ns | 6.17 ns, 0.89 ns at ss; 2.65 ns, 0.57 ns at ff | clock report on route-4's final layout (64cd0c7) |
 | TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | 4.21 to 4.78 ns, up to 0.49 ns at ss; within both at ff | clock report on route-4 (64cd0c7) |
 | RX word clocks | 4.0 ns, 0.5 ns | within both at ss and ff (about 2.0 ns and 0.2 ns at ss) | clock report on route-4 (64cd0c7) |
@@ -41,7 +41,7 @@ On global routes, setup was first limited by the TX framers: each framer's entry
 
 Insertion delay, skew and the aclk balance are targets that three different attempts have missed (runs cts-1, cts-2 and cts-3). The tree has to reach 11,000 sinks over a 2.8 x 2.0 mm core behind 99 clock gates, and the stock tree with its gate balancing gives about 7 ns at ss. They stay open with their best figures.
 
-signoff-4 judged route-4, which `make gds` built at commit 705afdf (the flow has not changed since), with the sign-off configuration and pending list of commit a2a01f2, and wrote its figures to `runs/signoff.csv`. signoff-3 judged route-3 with the sign-off configuration and pending list of commit 705afdf; its finish stage was that commit's, run by `make -o 5_4_eco_scan.odb gds` on a copy of the detailed route, so that the ECO passes were left out. The sign-off run signoff-1 judged the layout of route-1 with the sign-off configuration of commit c388e63 and the pending list of that time; route-1 itself was built by the stage scripts of commit f2296a4 from the global route of grt-2 (d8eb7d9). signoff-2 judged route-2 after the ECO stage of commit 3f87cd8 and the finish stage of 4f844d7, with the configuration of 4f844d7 (changed since c388e63 only by the `[[timing.offset]]` entry for the aclk divider's register), and did not replace the recorded figures of signoff-1 in `runs/signoff.csv`, so its check `record` failed. `runs/runs.csv` gives the commit of every run. The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
+signoff-4 judged route-4, which `make gds` built at commit 705afdf (the flow scripts have not changed since, the constraints have, in 0f592be), with the sign-off configuration and pending list of commit a2a01f2, and wrote its figures to `runs/signoff.csv`. signoff-3 judged route-3 with the sign-off configuration and pending list of commit 705afdf; its finish stage was that commit's, run by `make -o 5_4_eco_scan.odb gds` on a copy of the detailed route, so that the ECO passes were left out. The sign-off run signoff-1 judged the layout of route-1 with the sign-off configuration of commit c388e63 and the pending list of that time; route-1 itself was built by the stage scripts of commit f2296a4 from the global route of grt-2 (d8eb7d9). signoff-2 judged route-2 after the ECO stage of commit 3f87cd8 and the finish stage of 4f844d7, with the configuration of 4f844d7 (changed since c388e63 only by the `[[timing.offset]]` entry for the aclk divider's register), and did not replace the recorded figures of signoff-1 in `runs/signoff.csv`, so its check `record` failed. `runs/runs.csv` gives the commit of every run. The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
 
 ## RTL freeze
 
