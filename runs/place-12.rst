@@ -33,6 +33,6 @@ The RX ports, whose pins are on the east edge, and the TX framers moved west of 
 Diagnosis and what follows
 --------------------------
 
-The global placer treats a region as a fence in both directions: cells outside the group are kept out of it. A region therefore works only if it holds everything that belongs inside, which here is each link's RX port, TX port, TX framer and clock mux, the register file and the timing unit as well; that is a complete assignment of units to areas, not a guide for two units. place-11 (a region east of the island for the RX framers alone) failed the same way (-3.23 ns after global placement). The regions are not in the flow; the patch is kept with this record.
+The global placer kept the cells outside the groups out of the regions, as it would for fences. A region therefore works only if it holds everything that belongs inside, which here is each link's RX port, TX port, TX framer and clock mux, the register file and the timing unit as well; that is a complete assignment of units to areas, not a guide for two units. place-11 (a region east of the island for the RX framers alone) failed the same way (-3.23 ns after global placement). The regions are not in the flow; the patch is kept with this record.
 
 Setup on the global routes has now been attempted by the TX framer register (place-8), stronger net weights (place-9), the RX framer spare register (place-10) and by regions (place-11, place-12). None met it; the best routed figure stays route-3's, and the cause stands as found in grt-8: the calendar island and the macro rows block every signal layer, and global placement does not see that cost.

@@ -35,11 +35,11 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 | Slew and capacitance | the SDC's 0.5 ns and the cells' limits | 1,020 pins over the slew limit and 6 over capacitance at ss | signoff-4 (a2a01f2) |
 | Scan | eight chains, shift through every chain | 8 chains of 1,952 to 1,955 elements with 20 lockup latches, every chain shifts its pattern | scan shift simulation on route-4's final layout (64cd0c7) |
 | No control output unknown after reset | none | none in 5,000 ns after reset | four-state simulation (64cd0c7) |
-| Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-1 (c388e63) |
+| Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks, and port skew passes in every mode and corner | signoff-4 (a2a01f2), sdc-1 (0f592be) |
 
-On global routes, setup was first limited by the TX framers: each framer's entry registers loaded from the store's read data, which comes from five SRAM slices along the north and south rows, so placement spread a framer's registers over the die and its control paths missed by 2.7 to 4 ns on the global routes of place-5 (grt-5, grt-6). A fenced band (place-7) made placement far worse. A register of the read data in each framer put each TX framer beside its FIFO (place-8), and the RX framers then limited (grt-7, -1.42 ns after repair): their stall waited for the arbiter's answer from 1.5 mm west. A spare message register took that answer out of the stall (place-10). On place-10's global routes (grt-8, -1.67 ns after a repair bounded at 300 iterations) the worst paths cross the calendar island: the SRAMs block met1 to met4, which are all the signal layers, and the router takes a path between an RX framer's halves round the island over the north edge, about 3.5 mm of wire for 1.4 mm of distance. Placement does not see the detour. Keeping each unit on one side of the island was tried with placement regions: one for the RX framers east of the island failed in legalization (place-11), and regions for the RX framers and the ingress arbiter (place-12) made the placer keep every other cell out of the east of the die, the RX ports and TX framers included, which left -2.17 ns after detailed placement. The global placer treats a region as a fence both ways, so such a region would have to hold every unit that belongs in it. The scheduler's slot search at I3 is the next path behind them at placement. A change that selects the link's occupancy a stage earlier (run place-6) passes the bench, coverage and mutant checks with the same throughput figures, and `make formal` proves it equal to the frozen scheduler at its ports, including the one term that the bench cannot observe; but its global route overflowed ten times as much as the frozen RTL's (grt-5s), so it stays a patch in `runs/` and out of the RTL.
+On global routes, setup was first limited by the TX framers: each framer's entry registers loaded from the store's read data, which comes from five SRAM slices along the north and south rows, so placement spread a framer's registers over the die and its control paths missed by 2.7 to 4 ns on the global routes of place-5 (grt-5, grt-6). A fenced band (place-7) made placement far worse. A register of the read data in each framer put each TX framer beside its FIFO (place-8), and the RX framers then limited (grt-7, -1.42 ns after repair): their stall waited for the arbiter's answer from 1.5 mm west. A spare message register took that answer out of the stall (place-10). On place-10's global routes (grt-8, -1.67 ns after a repair bounded at 300 iterations) the worst paths cross the calendar island: the SRAMs block met1 to met4, which are all the signal layers, and the router takes a path between an RX framer's halves round the island over the north edge, about 3.5 mm of wire for 1.4 mm of distance. Placement does not see the detour. Keeping each unit on one side of the island was tried with placement regions: one for the RX framers east of the island failed in legalization (place-11), and regions for the RX framers and the ingress arbiter (place-12) made the placer keep every other cell out of the east of the die, the RX ports and TX framers included, which left -2.17 ns after detailed placement. The global placer kept every cell outside a region's group out of the region, so such a region would have to hold every unit that belongs in it. The scheduler's slot search at I3 is the next path behind them at placement. A change that selects the link's occupancy a stage earlier (run place-6) passes the bench, coverage and mutant checks with the same throughput figures, and `make formal` proves it equal to the frozen scheduler at its ports, including the one term that the bench cannot observe; but its global route overflowed ten times as much as the frozen RTL's (grt-5s), so it stays a patch in `runs/` and out of the RTL.
 
-Insertion delay, skew and the aclk balance are targets that three different attempts have missed (runs cts-1, cts-2 and cts-3). The tree has to reach 11,000 sinks over a 2.8 x 2.0 mm core behind 99 clock gates, and the stock tree with its gate balancing gives about 7 ns at ss. They stay open with their best figures.
+Insertion delay, skew and the aclk balance are targets that three different attempts have missed (runs cts-1, cts-2 and cts-3). The tree has to reach 12,400 core_clk sinks over a 2.8 x 2.0 mm core behind 99 clock gates, and the stock tree with its gate balancing gives about 6.2 ns at ss (route-4). Clock-pin slew is open too: the tree builder stretched leaf nets across the calendar island, and a buffer for the far sinks of each long leaf in the ECO pass (run eco-split) made setup far worse, so it is not in the flow. They stay open with their best figures.
 
 signoff-4 judged route-4, which `make gds` built at commit 705afdf (the flow scripts have not changed since, the constraints have, in 0f592be), with the sign-off configuration and pending list of commit a2a01f2, and wrote its figures to `runs/signoff.csv`. signoff-3 judged route-3 with the sign-off configuration and pending list of commit 705afdf; its finish stage was that commit's, run by `make -o 5_4_eco_scan.odb gds` on a copy of the detailed route, so that the ECO passes were left out. The sign-off run signoff-1 judged the layout of route-1 with the sign-off configuration of commit c388e63 and the pending list of that time; route-1 itself was built by the stage scripts of commit f2296a4 from the global route of grt-2 (d8eb7d9). signoff-2 judged route-2 after the ECO stage of commit 3f87cd8 and the finish stage of 4f844d7, with the configuration of 4f844d7 (changed since c388e63 only by the `[[timing.offset]]` entry for the aclk divider's register), and did not replace the recorded figures of signoff-1 in `runs/signoff.csv`, so its check `record` failed. `runs/runs.csv` gives the commit of every run. The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
 
