@@ -42,7 +42,7 @@ core_clk comes from the radio's synthesizer at 92.16 MHz. The block divides it b
 
 txref_r4 (76.8 MHz) and txref_r2 (38.4 MHz) are asynchronous to core_clk. Each link's tx_clk output is one of them through a glitch-free mux, and the TX words are launched from it. The PCS must sample txN_data against tx_clk[N] as it leaves the block, and it gets 60% of the word period (the block takes 40%). The RX words are sampled on rx_clk[N] with the same split.
 
-rp1_fcb, rst_n and rx_rst_n are asynchronous and synchronized inside.
+rp1_fcb, rst_n and rx_rst_n are asynchronous and synchronized inside. During scan shift you must hold rst_n and rx_rst_n high, because test_mode passes them straight to the registers' resets, and the scan_shift constraints time the block with both held.
 
 Bring-up
 --------
