@@ -226,7 +226,7 @@ $(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/global_route.inputs
 	$(call run_late_stage,global_route,$(LATE_THREADS))
 
 $(STAGE_DIR)/detail_route.inputs: $(STAGE_DIR)/5_1_grt.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_1_grt.odb $(ROOT)/flow/detail_route.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(LATE_THREADS))
+	$(call stamp,$(STAGE_DIR)/5_1_grt.odb $(ROOT)/flow/detail_route.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/detail_route.inputs
 	$(call run_late_stage,detail_route,$(LATE_THREADS))

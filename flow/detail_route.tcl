@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] route.tcl]
 stage_timer "detailed route start"
 
 set ::clock_tree_built 1
@@ -21,7 +22,7 @@ puts "route: [marker_count $drc_report] markers after the first route"
 write_db $stage_dir/5_2_route_unrepaired.odb
 
 # Repair the antennas that routing left
-repair_antenna_rounds route: 3 $route_args $drc_report
+antenna_rounds 5_2_route route: 3 $route_args $drc_report
 check_antennas -report_file $stage_dir/5_2_route_antennas.rpt
 
 if {![design_is_routed]} {

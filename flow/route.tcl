@@ -7,7 +7,8 @@
 # runs/route-3.rst). So the stage stops instead: it adds the pins to a list in the stage folder and leaves with exit
 # code 3, and the Makefile runs the stage again in a new session (run_restartable_stage, at most three attempts),
 # which takes the wires off every signal net of those pins' cells before its global route, so that they are routed
-# again whole.
+# again whole. The detailed route stage uses the same antenna rounds without a second attempt, since its first route
+# starts from no wires and a new session would repeat it; there DRT-1231 has not been met.
 
 # The list of pins without an access point, one per line, for a stage's output stem. The Makefile deletes it before
 # the first attempt of a stage.

@@ -130,7 +130,7 @@ Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and
 | scan clock balance | `scan_balance.tcl`, the scan_shift constraints | `4_2_scan_balance.odb` |
 | hold repair at each corner alone, for the paths into aclk that the two-corner stages leave out (the AXI4-Lite inputs) | `input_hold.tcl`, run at the slow corner and then at the fast one | `4_3_input_hold_slow.odb`, `4_3_input_hold.odb` |
 | global route and repair | `global_route.tcl`, `repair.tcl` | `5_1_grt.odb` |
-| detailed route and antenna repair | `detail_route.tcl`, `repair.tcl` | `5_2_route.odb` |
+| detailed route and antenna repair | `detail_route.tcl`, `repair.tcl`, `route.tcl` | `5_2_route.odb` |
 | timing ECO on the routed block, functional pass | `eco.tcl`, `repair.tcl`, `route.tcl` | `5_3_eco.odb` |
 | timing ECO on the routed block, scan_shift hold pass | `eco.tcl`, `route.tcl`, the scan_shift constraints | `5_4_eco_scan.odb` |
 | antenna repair, fill and final views | `finish.tcl`, `repair.tcl`, `route.tcl` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.spef` |
@@ -181,7 +181,7 @@ It runs twice. The functional pass (stage `eco`) works on the flow constraints. 
 
 ### Pins without an access point
 
-On a database that is already routed, the detailed router can stop on a pin without an access point (DRT-1231), on a cell that the stage did not touch: route-3's ECO pass and its finish stage both stopped on `u_scheduler.g_link[2].g_group[8].group_state[5]/RESET_B`. A second detailed route in the same session, with that cell's wires taken off, started from a broken state (tens of thousands of violations, `runs/route-3.rst`). The ECO and finish stages therefore route through `route.tcl`, which on DRT-1231 adds the pin to `<output>_no_access_pins.txt` in the stage folder and leaves with exit code 3. The Makefile (`run_restartable_stage`) then runs the stage again in a new session, up to three attempts in all, and that session takes the wires off every signal net of the listed pins' cells before its global route, so that they are routed whole. The list is deleted before a stage's first attempt, so every make run starts from the stage's inputs alone. On route-3 the finish stage's second attempt began its route at 30 violations and ended at 0 (run signoff-3), and on route-4 the functional ECO pass's second attempt routed its 4,193 nets from 19,015 violations to 0 (`runs/route-4.rst`).
+On a database that is already routed, the detailed router can stop on a pin without an access point (DRT-1231), on a cell that the stage did not touch: route-3's ECO pass and its finish stage both stopped on `u_scheduler.g_link[2].g_group[8].group_state[5]/RESET_B`. A second detailed route in the same session, with that cell's wires taken off, started from a broken state (tens of thousands of violations, `runs/route-3.rst`). The ECO and finish stages therefore route through `route.tcl`, which on DRT-1231 adds the pin to `<output>_no_access_pins.txt` in the stage folder and leaves with exit code 3. The Makefile (`run_restartable_stage`) then runs the stage again in a new session, up to three attempts in all, and that session takes the wires off every signal net of the listed pins' cells before its global route, so that they are routed whole. The list is deleted before a stage's first attempt, so every make run starts from the stage's inputs alone. The detailed route stage runs its antenna rounds through `route.tcl` as well, but gets no second attempt, because its first route starts from no wires and a new session would repeat it; DRT-1231 has not been met there. On route-3 the finish stage's second attempt began its route at 30 violations and ended at 0 (run signoff-3), and on route-4 the functional ECO pass's second attempt routed its 4,193 nets from 19,015 violations to 0 (`runs/route-4.rst`).
 
 A stage whose router ends with more than 50 markers stops there instead of passing the layout on (the ECO pass writes its database as `*_failed.odb`). Clean routes of this block end at 0.
 
