@@ -186,7 +186,7 @@ define run_restartable_stage
 	  $(MAKE) --no-print-directory -f $(ROOT)/Makefile run-one-stage STAGE_SCRIPT=$(1) STAGE_THREADS=$(2) \
 	    STAGE_SETTINGS="$(3)" STAGE_LOG=$(or $(4),$(1)) || status=$$?; \
 	  if [ $$status -eq 0 ]; then exit 0; fi; \
-	  if ! grep -q 'the stage is to be run again in a new session' $(LOG_DIR)/$(or $(4),$(1)).log; then exit 1; fi; \
+	  if ! grep -q 'stage stopped for a new session (exit code 3)' $(LOG_DIR)/$(or $(4),$(1)).log; then exit 1; fi; \
 	  cp $(LOG_DIR)/$(or $(4),$(1)).log $(LOG_DIR)/$(or $(4),$(1))_attempt$$attempt.log; \
 	  echo "stage $(or $(4),$(1)): attempt $$attempt stopped on a pin without an access point"; \
 	done; exit 1

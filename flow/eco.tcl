@@ -169,12 +169,7 @@ puts "eco: $eco_name, $rewired more nets whose wire the repair changed"
 foreach name [no_access_nets $eco_stem] {
   dict set touched $name [$block findNet $name]
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+take_wires_off [dict keys $touched]
 puts "eco: $eco_name, [dict size $touched] nets to route again"
 
 if {[dict size $touched] > 0} {

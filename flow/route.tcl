@@ -76,7 +76,7 @@ proc detailed_route_or_restart {stem route_args route_log} {
     puts $channel $pin
   }
   close $channel
-  puts "route: pins without an access point: [join $pins { }]; the stage is to be run again in a new session"
+  puts "route: pins without an access point: [join $pins { }]; stage stopped for a new session (exit code 3)"
   exit 3
 }
 
