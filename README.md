@@ -41,7 +41,7 @@ On global routes, setup was first limited by the TX framers: each framer's entry
 
 Insertion delay, skew and the aclk balance are targets that three different attempts have missed (runs cts-1, cts-2 and cts-3). The tree has to reach 12,400 core_clk sinks over a 2.8 x 2.0 mm core behind 99 clock gates, and the stock tree with its gate balancing gives about 6.2 ns at ss (route-4). Clock-pin slew is open too: the tree builder stretched leaf nets across the calendar island, and a buffer for the far sinks of each long leaf in the ECO pass (run eco-split) made setup far worse, so it is not in the flow. They stay open with their best figures.
 
-signoff-4 judged route-4, which `make gds` built at commit 705afdf (the flow scripts have not changed since, the constraints have, in 0f592be), with the sign-off configuration and pending list of commit a2a01f2, and wrote its figures to `runs/signoff.csv`. signoff-3 judged route-3 with the sign-off configuration and pending list of commit 705afdf; its finish stage was that commit's, run by `make -o 5_4_eco_scan.odb gds` on a copy of the detailed route, so that the ECO passes were left out. The sign-off run signoff-1 judged the layout of route-1 with the sign-off configuration of commit c388e63 and the pending list of that time; route-1 itself was built by the stage scripts of commit f2296a4 from the global route of grt-2 (d8eb7d9). signoff-2 judged route-2 after the ECO stage of commit 3f87cd8 and the finish stage of 4f844d7, with the configuration of 4f844d7 (changed since c388e63 only by the `[[timing.offset]]` entry for the aclk divider's register), and did not replace the recorded figures of signoff-1 in `runs/signoff.csv`, so its check `record` failed. `runs/runs.csv` gives the commit of every run. The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
+signoff-4 judged route-4, which `make gds` built at commit 705afdf (since then the constraints changed in 0f592be and the routing stages' scripts in e2cbfa0 and 25c41f2, and no layout has been built with them), with the sign-off configuration and pending list of commit a2a01f2, and wrote its figures to `runs/signoff.csv`. signoff-3 judged route-3 with the sign-off configuration and pending list of commit 705afdf; its finish stage was that commit's, run by `make -o 5_4_eco_scan.odb gds` on a copy of the detailed route, so that the ECO passes were left out. The sign-off run signoff-1 judged the layout of route-1 with the sign-off configuration of commit c388e63 and the pending list of that time; route-1 itself was built by the stage scripts of commit f2296a4 from the global route of grt-2 (d8eb7d9). signoff-2 judged route-2 after the ECO stage of commit 3f87cd8 and the finish stage of 4f844d7, with the configuration of 4f844d7 (changed since c388e63 only by the `[[timing.offset]]` entry for the aclk divider's register), and did not replace the recorded figures of signoff-1 in `runs/signoff.csv`, so its check `record` failed. `runs/runs.csv` gives the commit of every run. The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
 
 ## RTL freeze
 
