@@ -11,7 +11,7 @@ LOG_DIR := $(STAGE_DIR)/logs
 ORFS_RESULTS := $(FLOW_BUILD)/results/sky130hd/raton_rp3/base
 
 # Pin the thread count so that runs repeat exactly
-THREADS := 5
+THREADS := 8
 PLACE_DENSITY := 0.45
 
 SDC := $(ROOT)/constraints/raton_rp3.flow.sdc
@@ -158,9 +158,10 @@ check-floorplan-cases: $(STAGE_DIR)/3_5_place_dp.odb $(STAGE_DIR)/2_1_floorplan.
 	  echo "case $$case: rejected as expected"; \
 	done
 
-# Clock tree on 5 threads, routing and GDS on 7 (two runs side by side on 15 cores), pinned like the stages above
-CTS_THREADS := 5
-LATE_THREADS := 7
+# Clock tree on 8 threads, routing and GDS on 10, which leaves cores for the bench beside a build, pinned like the
+# stages above
+CTS_THREADS := 8
+LATE_THREADS := 10
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS := $(foreach name,$(SRAMS),$(SRAM_DIR)/gds/$(name).gds)

@@ -111,8 +111,11 @@ if {$eco_setup} {
 
   # Repair slew, capacitance and fanout with test_mode free for once. Held at 0, its net and the scan_out gates'
   # outputs are constant, so no repair buffers them, and they cross the die (6 ns of slew at tt on test_mode in sb-1).
+  # Repair to 20% inside the limits, because the sign-off's parasitics read slower than this extraction: on route-4,
+  # 765 of the 1,020 pins that signoff-4 found over 0.5 ns at ss were within 20% of it, and its 6 SRAM output pins
+  # over capacitance within 11%.
   unset_case_analysis [get_ports test_mode]
-  repair_design -verbose
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
   set_case_analysis 0 [get_ports test_mode]
 
   # Asked for at most 300 iterations and no last gasp, as in global_route.tcl. The limit does not bound the repair:

@@ -265,12 +265,17 @@ spread_pins [port_names s_axis_*] west $edge_margin [expr {$half - 5}]
 spread_pins [port_names m_axis_*] west [expr {$half + 5}] [expr {$die_height - $edge_margin}]
 
 # South edge: test pins west, core_clk in the middle, control towards the route table, word clocks east
-spread_pins [port_names scan_clk test_mode scan_en rst_n scan_in* scan_out*] south \
+spread_pins [port_names scan_clk test_mode scan_en rst_n {scan_in\[[1-7]\]} scan_out*] south \
   [expr {0.05 * $die_width}] [expr {0.30 * $die_width}]
 spread_pins [port_names core_clk] south [expr {0.49 * $die_width}] [expr {0.51 * $die_width}]
 spread_pins [port_names aclk s_axil_* irq rp1_fcb] south \
   [expr {0.56 * $die_width}] [expr {0.80 * $die_width}]
 spread_pins [port_names txref_r4 txref_r2] south [expr {0.86 * $die_width}] [expr {0.92 * $die_width}]
+
+# Put scan_in[0] beside the word clock pins. Chain 0 begins on the TX clock muxes' falling-edge enable registers
+# (scan_stitch.tcl), which leave the port half a scan_clk period, and from the west end of the edge the path to
+# link 3's mux took 0.42 ns more than that in scan_shift (signoff-4).
+spread_pins [port_names {scan_in\[0\]}] south [expr {0.93 * $die_width}] [expr {0.94 * $die_width}]
 
 # Check that every signal port is placed
 foreach bterm [$block getBTerms] {
