@@ -17,7 +17,7 @@ raton_rp3 is hardened as one flat block in sky130hd, with eight SRAM macros and 
 
 Run `make place` for everything up to detailed placement, `make place-report` for the timing, density and congestion report and the picture, and `make check-floorplan` for the floorplan and scan check. `make ci` runs what CI runs. Each stage keeps a stamp of the content of its inputs (`*.inputs`, their hashes without paths), so a stage is redone only when a script, the RTL, the constraints or the previous database really changed. Logs are in `build/raton_rp3/logs/` and the time of each stage is appended to `build/raton_rp3/stage_times.txt`.
 
-The thread count of each stage is pinned (5 up to placement and for the clock tree, 7 for routing and the later stages, so that two runs fit side by side on the 15 cores of the build machine), so that two runs from the same inputs give the same database. The flow reads `constraints/raton_rp3.flow.sdc`, which leaves `scan_en` free so that hold repair also covers the shift paths.
+The thread count of each stage is pinned (8 up to placement and for the clock tree, 10 for routing and the later stages, which leaves cores of the 15-core build machine for the bench beside a build), so that two runs from the same inputs give the same database. Runs up to route-4 used 5 and 7. The flow reads `constraints/raton_rp3.flow.sdc`, which leaves `scan_en` free so that hold repair also covers the shift paths.
 
 ## Synthesis
 
@@ -78,7 +78,8 @@ Pins are placed by `floorplan.tcl`, evenly along each edge segment, on the met3 
 | east | link N: rxN_data, rxN_k, rx_clk[N], rx_rst_n[N], txN_data, txN_k, tx_clk[N] | one quarter of the edge per link, link 0 in the north |
 | west | s_axis_* | lower half |
 | west | m_axis_* | upper half |
-| south | scan_clk, test_mode, scan_en, rst_n, scan_in, scan_out | 5 to 30% of the width from the west |
+| south | scan_clk, test_mode, scan_en, rst_n, scan_in[7:1], scan_out | 5 to 30% of the width from the west |
+| south | scan_in[0] | 93 to 94% of the width, east of the word clocks |
 | south | core_clk | the middle |
 | south | aclk, s_axil_*, irq, rp1_fcb | 56 to 80% of the width, towards the route table |
 | south | txref_r4, txref_r2 | 86 to 92% of the width |
@@ -93,7 +94,7 @@ The supplies are VPWR and VGND. The cells' rails are on met1 (0.48 um), joined t
 
 Scan is inserted in two steps. `scan.tcl` swaps every flop for its scan twin of the same drive (`dfrtp` for `sdfrtp`, `edfxtp` for `sedfxtp`, and so on). OpenROAD's `scan_replace` picks the twins with an extra Q_N output, which are larger, so the script does the swap itself. The scan data and enable inputs stay open until stitching, because a 14,000-pin `scan_en` net stalls the parasitics estimate in timing-driven placement.
 
-After global placement, `scan_stitch.tcl` sorts the flops by clock tree (traced back through clock gates and buffers to the clock root mux) and by edge. Falling-edge flops come first, so that no bit is lost in shift. Within each domain the flops are ordered in serpentine bands of 100 um. Each chain k takes one eighth of the flops of the other clock trees followed by one eighth of core_clk, scan_in[k] to scan_out[k], so that every chain ends in core_clk, on which scan_out is timed. A cut that would end a chain on a synchronizer's first stage (`rp3_sync` first_stage, `rp3_reset_sync` stages[0], and the syncs in `rp3_clock_mux`) is moved by one flop. Where a chain passes from one clock tree to another, a lockup latch is inserted (`dlxtn`, closed while the launching clock is high, or `dlxtp` after a falling-edge flop). The tie on each scan_out is replaced by the last flop of the chain, through an AND gate with test_mode, so that scan_out stays 0 in functional use as the RTL ties it. `scan_en` reaches the flops through two levels of buffers, each placed at the centre of what it drives.
+After global placement, `scan_stitch.tcl` sorts the flops by clock tree (traced back through clock gates and buffers to the clock root mux) and by edge. Falling-edge flops come first, so that no bit is lost in shift. They are the eight enable registers of the TX clock muxes, which all fall into chain 0, and their data from scan_in[0] has half a scan_clk period, so the floorplan puts that pin near them, east of the word clock pins. Within each domain the flops are ordered in serpentine bands of 100 um. Each chain k takes one eighth of the flops of the other clock trees followed by one eighth of core_clk, scan_in[k] to scan_out[k], so that every chain ends in core_clk, on which scan_out is timed. A cut that would end a chain on a synchronizer's first stage (`rp3_sync` first_stage, `rp3_reset_sync` stages[0], and the syncs in `rp3_clock_mux`) is moved by one flop. Where a chain passes from one clock tree to another, a lockup latch is inserted (`dlxtn`, closed while the launching clock is high, or `dlxtp` after a falling-edge flop). The tie on each scan_out is replaced by the last flop of the chain, through an AND gate with test_mode, so that scan_out stays 0 in functional use as the RTL ties it. `scan_en` reaches the flops through two levels of buffers, each placed at the centre of what it drives.
 
 ## Placement
 
@@ -173,7 +174,7 @@ The global route runs at most 30 rounds of overflow removal. Slew, capacitance a
 
 `eco.tcl` times the routed block on the sign-off's own parasitics of it (the Makefile runs `signoff run --only parasitics` on the pass's input database first, about 3 minutes, and passes the folder in `ECO_SPEF_DIR`), repairs setup and then hold with both corners loaded, legalizes only what moved, takes the wires off every net of a new, resized or moved cell, and routes those nets again with the detailed router. It then extracts again with the flow's own rules and prints the slack per clock. Those rules are one nominal set for both corners, and on route-2's database they read setup 0.36 ns kinder than the sign-off's parasitics did (run eco-trials, trial 9), so the figures after the pass are an estimate, and the sign-off's slack check is the judge. With nothing to repair it writes the routed database unchanged.
 
-Before its repairs, the functional pass puts the aclk divider's feedback inverter back beside the divider's register, which the clock tree stage moves to the core_clk root (it stayed about 1 mm away, with 1.48 ns of slew at tt on the register's output, aclk's source), and repairs slew, capacitance and fanout once with test_mode free: held at 0 by the flow's constraints, the test_mode net and the scan_out gates' outputs are constant, so no earlier repair buffers them, and they cross the die (6 ns of slew at tt on test_mode after the scan clock balance of run sb-1).
+Before its repairs, the functional pass puts the aclk divider's feedback inverter back beside the divider's register, which the clock tree stage moves to the core_clk root (it stayed about 1 mm away, with 1.48 ns of slew at tt on the register's output, aclk's source), and repairs slew, capacitance and fanout once with test_mode free, to 20% inside the limits because the sign-off's parasitics read slower than the flow's (765 of the 1,020 pins that signoff-4 found over 0.5 ns at ss were within 20% of it): held at 0 by the flow's constraints, the test_mode net and the scan_out gates' outputs are constant, so no earlier repair buffers them, and they cross the die (6 ns of slew at tt on test_mode after the scan clock balance of run sb-1).
 
 The resizer estimates the nets that it changes from their placement and keeps the extracted parasitics of the rest: estimating from global routes, it stopped on route-2's database at nets whose stored guides do not reach every pin (RSZ-0074, GRT-0703). Extraction runs in a child session (`extract.tcl`), because OpenRCX reorders the wires of the database that it extracts, and the detailed router in the same session then read them as non-orthogonal and stopped (DRT-1010). The nets routed again are those of every new, resized, moved or flipped cell, of every cell whose pins were swapped or reconnected, those that a removed buffer joined, and any net whose wire changed otherwise. The whole block is then routed globally again (five rounds of overflow removal), because the incremental global router, started after the repair, kept the old guides of some touched nets, which the detailed router then followed across an SRAM; the untouched nets keep their wires. Antenna violations on the rerouted nets are reported in `5_3_eco_antennas.rpt` (`5_4_eco_scan_antennas.rpt`) and not repaired there: the repair's own global route left the guides congested, and the detailed router refused them (DRT-0352). The finish stage repairs them in a session of its own, where the repair works as after the first detailed route (on route-2's ECO database, 75 nets fell to 6, 4, 2, 1 and 0 in five rounds with no router marker, so the finish stage runs up to five).
 
