@@ -180,32 +180,21 @@ if {[dict size $touched] > 0} {
   # eco-trials, trial 5: net59754 kept 53 guides to a load that the repair had replaced, and the detailed router then
   # shorted it across an SRAM), so the whole block is routed globally again, with five rounds of overflow removal. The
   # untouched nets keep their wires.
+  close_macros_to_global_router
   global_route -allow_congestion -congestion_iterations 5 -verbose
   detailed_route_or_restart $eco_stem [list -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1] $stage_dir/${eco_stem}_route.log
 
-  # Route again, up to twice, the nets that the detailed router left shorted into a macro. In trial 9 of run eco-trials
-  # two rerouted nets had global routes over a calendar SRAM on met1 and met2 (18 short markers), where the global
-  # route of this stage, which may leave overflow, had put them. Their wires and guides are taken off and they are
-  # routed alone, globally and then in detail, with the rest of the block's wiring in place.
+  # Route again, up to twice, the nets that the detailed router left shorted into a macro (route.tcl). In trial 9 of
+  # run eco-trials two rerouted nets had global routes over a calendar SRAM on met1 and met2 (18 short markers).
   for {set round 1} {$round <= 2} {incr round} {
     set shorted [macro_short_nets $stage_dir/${eco_stem}_drc.rpt]
     puts "eco: $eco_name, [llength $shorted] nets shorted into a macro after detailed route round $round"
     if {![llength $shorted]} {
       break
     }
-    puts "eco: $eco_name, routing again: [join $shorted { }]"
     file copy -force $stage_dir/${eco_stem}_drc.rpt $stage_dir/${eco_stem}_drc_round$round.rpt
-    global_route -start_incremental
-    foreach name $shorted {
-      set net [$block findNet $name]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      $net clearGuides
-    }
-    global_route -end_incremental -allow_congestion -verbose
-    detailed_route_or_restart $eco_stem [list -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1] $stage_dir/${eco_stem}_route.log
+    reroute_macro_shorts $shorted $eco_stem [list -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1] \
+      $stage_dir/${eco_stem}_route.log
   }
   # Report antenna violations on the rerouted nets without repairing them: the repair's own incremental global route
   # left the guides congested, and the detailed router then refused them (DRT-0352, run eco-trials, trial 6). The

@@ -17,13 +17,8 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set drc_report $stage_dir/6_final_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
 
-# Route again the nets that the ECO passes left shorted into an SRAM. Under congestion their global route takes a few
-# repeater nets straight across the calendar island on met1 and met2, where it counts free tracks over the macros, and
-# the detailed router follows and shorts them into the macro: on route-5 two nets, through all three routes of the
-# functional ECO pass. Their wires are taken off, and the global router, which routes only the nets without wires,
-# routes them with the macros closed to it, less a gcell at each edge, where the macros' pins are. In a new session the
-# incremental global router routed nothing (GRT-0009, 0 nets), so the full one is used.
-set block [ord::get_db_block]
+# Route again the nets that the ECO passes left shorted into a macro (route.tcl): on route-5, two repeater nets across
+# the calendar island, which the ECO passes' own rounds did not move
 set shorted {}
 foreach report [list $stage_dir/5_3_eco_drc.rpt $stage_dir/5_4_eco_scan_drc.rpt] {
   if {[file exists $report]} {
@@ -34,30 +29,9 @@ foreach report [list $stage_dir/5_3_eco_drc.rpt $stage_dir/5_4_eco_scan_drc.rpt]
     }
   }
 }
-puts "finish: [llength $shorted] nets shorted into a macro by the ECO passes: [join $shorted { }]"
 if {[llength $shorted]} {
-  set per_um [$block getDbUnitsPerMicron]
-  foreach inst [$block getInsts] {
-    if {![is_macro $inst]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] / double($per_um) + 7.0}] [expr {[$box yMin] / double($per_um) + 7.0}] \
-      [expr {[$box xMax] / double($per_um) - 7.0}] [expr {[$box yMax] / double($per_um) - 7.0}]]
-    foreach layer {met1 met2 met3 met4} {
-      set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
-    }
-  }
-  foreach name $shorted {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -allow_congestion -congestion_iterations 5 -verbose
-  detailed_route_or_restart 6_final $route_args $stage_dir/6_final_route.log
-  set still [macro_short_nets $drc_report]
-  puts "finish: [llength $still] nets shorted into a macro after their new route"
+  reroute_macro_shorts $shorted 6_final $route_args $stage_dir/6_final_route.log
+  puts "finish: [llength [macro_short_nets $drc_report]] nets shorted into a macro after their new route"
 }
 
 # Route whole again the nets of cells whose pins an earlier attempt found without an access point (route.tcl)

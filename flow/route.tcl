@@ -80,6 +80,45 @@ proc detailed_route_or_restart {stem route_args route_log} {
   exit 3
 }
 
+# Close the macros to the global router on every signal layer, less a gcell at each edge, where their pins are. Under
+# congestion it otherwise counts free tracks over an SRAM and takes a few nets straight across the calendar island on
+# met1 and met2, and the detailed router follows it into the macro: on route-5, two repeater nets through all three
+# routes of the functional ECO pass.
+proc close_macros_to_global_router {} {
+  set block [ord::get_db_block]
+  set per_um [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![is_macro $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] / double($per_um) + 7.0}] [expr {[$box yMin] / double($per_um) + 7.0}] \
+      [expr {[$box xMax] / double($per_um) - 7.0}] [expr {[$box yMax] / double($per_um) - 7.0}]]
+    foreach layer {met1 met2 met3 met4} {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+    }
+  }
+}
+
+# Route again the nets that the detailed router left shorted into a macro. Their wires are taken off, and the global
+# router, which routes only the nets without wires, routes them with the macros closed to it. The incremental global
+# router is not used: in a new session it routed nothing (GRT-0009, 0 nets), and with the guides cleared the detailed
+# router then left the nets open (route-5's scan ECO pass).
+proc reroute_macro_shorts {names stem route_args route_log} {
+  set block [ord::get_db_block]
+  set present {}
+  foreach name $names {
+    if {[$block findNet $name] ne "NULL"} {
+      lappend present $name
+    }
+  }
+  puts "route: routing again [llength $present] nets shorted into a macro: [join $present { }]"
+  close_macros_to_global_router
+  take_wires_off $present
+  global_route -allow_congestion -congestion_iterations 5 -verbose
+  detailed_route_or_restart $stem $route_args $route_log
+}
+
 # Stop when the router's last report has more markers than the stage may pass on. Clean routes of this block ended at
 # 0 (route-3); a route that ends in the thousands (route-3's ECO pass: 12,798) is not a layout to stream or to time.
 proc check_marker_count {prefix report limit} {
