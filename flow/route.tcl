@@ -80,10 +80,11 @@ proc detailed_route_or_restart {stem route_args route_log} {
   exit 3
 }
 
-# Close the macros to the global router on every signal layer, less a gcell at each edge, where their pins are. Under
+# Close the macros to the global router on every signal layer, less two gcells at each edge, where their pins are. Under
 # congestion it otherwise counts free tracks over an SRAM and takes a few nets straight across the calendar island on
 # met1 and met2, and the detailed router follows it into the macro: on route-5, two repeater nets through all three
-# routes of the functional ECO pass.
+# routes of the functional ECO pass. With one gcell left open, the finish stage's second antenna round on route-5
+# stopped on GRT-0232 (congestion too high), most likely at the gcells of pins just inside a macro's edge.
 proc close_macros_to_global_router {} {
   set block [ord::get_db_block]
   set per_um [$block getDbUnitsPerMicron]
@@ -92,8 +93,8 @@ proc close_macros_to_global_router {} {
       continue
     }
     set box [$inst getBBox]
-    set area [list [expr {[$box xMin] / double($per_um) + 7.0}] [expr {[$box yMin] / double($per_um) + 7.0}] \
-      [expr {[$box xMax] / double($per_um) - 7.0}] [expr {[$box yMax] / double($per_um) - 7.0}]]
+    set area [list [expr {[$box xMin] / double($per_um) + 14.0}] [expr {[$box yMin] / double($per_um) + 14.0}] \
+      [expr {[$box xMax] / double($per_um) - 14.0}] [expr {[$box yMax] / double($per_um) - 14.0}]]
     foreach layer {met1 met2 met3 met4} {
       set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
     }
