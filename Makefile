@@ -257,7 +257,7 @@ $(STAGE_DIR)/5_4_eco_scan.odb: $(STAGE_DIR)/eco_scan.inputs
 	$(call run_restartable_stage,eco,$(LATE_THREADS),$(ECO_SCAN_SETTINGS) ECO_SPEF_DIR=$(ECO_SCAN_PARASITICS)/parasitics,eco_scan,5_4_eco_scan)
 
 $(STAGE_DIR)/finish.inputs: $(STAGE_DIR)/5_4_eco_scan.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_4_eco_scan.odb $(ROOT)/flow/finish.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SDC_SOURCES),$(LATE_THREADS))
+	$(call stamp,$(STAGE_DIR)/5_4_eco_scan.odb $(ROOT)/flow/finish.tcl $(ROOT)/flow/macro_shorts.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/finish.inputs
 	$(call run_restartable_stage,finish,$(LATE_THREADS),,,6_final)

@@ -5,8 +5,28 @@ source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] route.tcl]
 stage_timer "finish start"
 
+# Route again, in a child session, the nets that the ECO passes left shorted into a macro (macro_shorts.tcl). A
+# restart that it asks for on DRT-1231 is passed on to the Makefile.
+set shorts_db $stage_dir/6_0_macro_shorts.odb
+file delete -force $shorts_db
+set ::env(MACRO_SHORTS_INPUT) $stage_dir/5_4_eco_scan.odb
+set ::env(MACRO_SHORTS_OUTPUT) $shorts_db
+if {[catch {exec -ignorestderr openroad -exit -no_init -threads $::env(THREADS) \
+    [file join [file dirname [file normalize [info script]]] macro_shorts.tcl] > $stage_dir/6_0_macro_shorts.log 2>@1} \
+    message options]} {
+  set code [dict get $options -errorcode]
+  if {[lindex $code 0] eq "CHILDSTATUS" && [lindex $code 2] == 3} {
+    puts "finish: the macro shorts' route found a pin without an access point; stage stopped for a new session (exit code 3)"
+    exit 3
+  }
+  error "finish: the macro shorts' route failed, see 6_0_macro_shorts.log: $message"
+}
+foreach line [split [exec grep {^finish:} $stage_dir/6_0_macro_shorts.log] \n] {
+  puts $line
+}
+
 set ::clock_tree_built 1
-load_stage $stage_dir/5_4_eco_scan.odb
+load_stage [expr {[file exists $shorts_db] ? $shorts_db : "$stage_dir/5_4_eco_scan.odb"}]
 set_propagated_clock [all_clocks]
 
 # Repair the antennas on the nets that the ECO passes routed again. The ECO stage leaves them, because its own
@@ -16,23 +36,6 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set drc_report $stage_dir/6_final_drc.rpt
 set route_args [list -output_drc $drc_report -verbose 1]
-
-# Route again the nets that the ECO passes left shorted into a macro (route.tcl): on route-5, two repeater nets across
-# the calendar island, which the ECO passes' own rounds did not move
-set shorted {}
-foreach report [list $stage_dir/5_3_eco_drc.rpt $stage_dir/5_4_eco_scan_drc.rpt] {
-  if {[file exists $report]} {
-    foreach name [macro_short_nets $report] {
-      if {$name ni $shorted} {
-        lappend shorted $name
-      }
-    }
-  }
-}
-if {[llength $shorted]} {
-  reroute_macro_shorts $shorted 6_final $route_args $stage_dir/6_final_route.log
-  puts "finish: [llength [macro_short_nets $drc_report]] nets shorted into a macro after their new route"
-}
 
 # Route whole again the nets of cells whose pins an earlier attempt found without an access point (route.tcl)
 set again [no_access_nets 6_final]
