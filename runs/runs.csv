@@ -40,3 +40,6 @@ route-4,705afdf,finish and GDS (make gds from place-10),-0.85,-11.4,-0.01,255 (f
 eco-split,a2a01f2 (+ runs/eco-clock-split.patch; not kept),functional ECO pass (trial),-1.12,-222.7,-0.24,,0,,598 clock buffers for sinks over 150 um from their driver; setup TNS -11.5 to -222.7 ns; stopped; rejected
 signoff-4,a2a01f2,sign-off run on route-4 (make-built with both ECO passes),-1.20,-57.2,0.03,,0,3204813,func_r2 -3.49 ns on a lockup latch into a reset synchronizer; hold met in every mode; 1 antenna net; electrical clocks and slack open; 25 checks pass
 sdc-1,0f592be,sign-off slack and constraint checks on route-4 with the crossing list and scan_shift reset holds changed,-1.20,-57.2,,,,,func_r2 -3.49 to -1.20 ns (the lockup path is now a bounded crossing); scan_shift recovery misses gone; scan_shift setup -0.42 ns remains; crossings exceptions constrained and sdc pass
+route-5,d7e6356 (finish stage of 3b191df),finish and GDS (make gds from synthesis; the scan ECO pass stopped on two open nets and its database went to the finish stage by hand),-0.62,-37.8,-0.10,"1,165 (functional ECO global route)",0,3221420,global route -0.53 ns (route-4 -1.67); 20% repair margin in the ECO pass; two nets shorted into calendar SRAMs rerouted in the finish stage; slack from the finish stage's own extraction
+gatesim-r4,b19d865,sign-off bench and gate-level bench checks on route-4's final netlist and a new synthesis of the same RTL,,,,,,,bench 18 of 18 and gatesim 24 of 24 with the testbench checks of 3e87996; the gate-level bench had not run with them before
+signoff-5,3b191df,sign-off run on route-5 (make-built from synthesis; scan ECO database passed to the finish stage by hand),-0.92,-170.1,-0.011,,0,3221420,"920 setup endpoints (scheduler bitmaps, links, store free-list clock gates); scan_shift met; hold -0.011 ns at tt on s_axil_araddr[9]; 0 antenna nets (failed only on the stale pending row); 570 slew and 1 capacitance pins; clock-pin slew 635 ps; 25 checks pass"
