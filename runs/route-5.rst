@@ -37,7 +37,9 @@ Sign-off run signoff-5
    SIGNOFF FAIL raton_rp3 (not signed off): 25 passed; failed: antenna; open: slack, clocks, electrical;
    not applicable: frozen, rebuilt, levels, faults, record
 
-The antenna check failed only on the pending list, whose antenna row no longer matched a miss (``nothing fails under the pending row raton_rp3:antenna: remove the row``); its layout item passed. With the row removed, ``signoff run --only antenna`` on the same layout (run antenna-5) gives the result noted in ``runs/runs.csv``.
+The antenna check failed only on the pending list, whose antenna row no longer matched a miss (``nothing fails under the pending row raton_rp3:antenna: remove the row``); its layout item passed. With the row removed, ``signoff run --only antenna`` on the same layout passes (run antenna-5, commit 18ee6c1)::
+
+   PASS  antenna      1 of 1 items passed, 105 s
 
 .. list-table::
    :header-rows: 1

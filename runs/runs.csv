@@ -43,3 +43,4 @@ sdc-1,0f592be,sign-off slack and constraint checks on route-4 with the crossing 
 route-5,d7e6356 (finish stage of 3b191df),finish and GDS (make gds from synthesis; the scan ECO pass stopped on two open nets and its database went to the finish stage by hand),-0.62,-37.8,-0.10,"1,165 (functional ECO global route)",0,3221420,global route -0.53 ns (route-4 -1.67); 20% repair margin in the ECO pass; two nets shorted into calendar SRAMs rerouted in the finish stage; slack from the finish stage's own extraction
 gatesim-r4,b19d865,sign-off bench and gate-level bench checks on route-4's final netlist and a new synthesis of the same RTL,,,,,,,bench 18 of 18 and gatesim 24 of 24 with the testbench checks of 3e87996; the gate-level bench had not run with them before
 signoff-5,3b191df,sign-off run on route-5 (make-built from synthesis; scan ECO database passed to the finish stage by hand),-0.92,-170.1,-0.011,,0,3221420,"920 setup endpoints (scheduler bitmaps, links, store free-list clock gates); scan_shift met; hold -0.011 ns at tt on s_axil_araddr[9]; 0 antenna nets (failed only on the stale pending row); 570 slew and 1 capacitance pins; clock-pin slew 635 ps; 25 checks pass"
+antenna-5,18ee6c1,sign-off antenna check on route-5 with the antenna row removed from the pending list,,,,,,,PASS (1 of 1 items); signoff-5 had failed the check only on the stale row

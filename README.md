@@ -30,7 +30,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 | Aspect ratio | 1.4:1 | 1.400 (core) | route-5 |
 | Cell count | about 38,000 (an estimate) | 64,118 after synthesis at W = 8 (60,225 without buffers and ties) | signoff-5 (3b191df) |
 | DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-5 (3b191df) |
-| Antennas | clean | clean | signoff-5 (3b191df), and run antenna-5 with the pending list of this commit; 1 net over in signoff-4 |
+| Antennas | clean | clean | signoff-5 (3b191df) and antenna-5 (18ee6c1); 1 net over in signoff-4 |
 | Static IR drop | 3% per rail | 0.05% on VPWR and VGND, an estimate (typical-only SRAM models, 247.3 mW on the workload at tt) | signoff-5 (3b191df) |
 | Slew and capacitance | the SDC's 0.5 ns and the cells' limits | 570 pins over the slew limit and 1 over capacitance at ss | signoff-5 (3b191df); 1,020 and 6 in signoff-4 |
 | Scan | eight chains, shift through every chain | 8 chains of 1,952 to 1,955 elements with 20 lockup latches, every chain shifts its pattern | scan shift simulation on route-5's final layout |
