@@ -25,7 +25,7 @@ The scan pass found scan_clk hold at -0.55 ns, and setup met by +0.53 ns. Its fi
 
 To finish the run in the session, that database was copied to ``5_4_eco_scan.odb`` by hand and ``make -o <build>/5_4_eco_scan.odb gds`` ran the finish stage of commit bac9a8a, which routes again the nets that the ECO passes' reports show shorted into a macro, with each macro closed to the global router except one gcell at each edge: the global router routed the two nets alone (1,932 um), and the detailed router went from 114 violations to 0, with no short left. The first antenna round (427 violations in the global router's check) then routed with 0 markers, but the second (27 nets, 79 diodes) stopped on ``GRT-0232`` (routing congestion too high), most likely because the closed area took the gcells of pins just inside a macro's edge. Commit 836e6f8 left two gcells (14 um) open at each edge, and the finish stage ran again from the same database: the two nets routed clean again, and the second antenna round stopped on ``GRT-0232`` again, so the edge gcells were not the cause. Since the closing lasts for the rest of a session, commit 3b191df moves the reroute into a child session of its own (``macro_shorts.tcl``), whose database the finish stage then loads, so that its antenna rounds run as in route-4's finish stage. The third finish run, from the same database, routed the two nets in the child session (0 shorts after).
 
-Commit 285d1db put the same closing into both ECO passes, before their global route and in their rounds, so the next ``make`` runs both passes again with it. route-5's ECO passes therefore ran with the ECO stage of commit d7e6356, and its finish stage with that of 3b191df. A first start of that finish run without the absolute path in ``-o`` began the detailed route stage again, since ``route.tcl`` is one of its inputs; it was stopped after a few seconds, before it wrote a database, but its log replaced the detailed route's own (the figures above were read from it before).
+Commit 285d1db put the same closing into both ECO passes, before their global route and in their rounds, so the next ``make`` runs the detailed route stage (of which ``route.tcl`` is an input) and every stage after it again. route-5's ECO passes therefore ran with the ECO stage of commit d7e6356, and its finish stage with that of 3b191df. A first start of that finish run without the absolute path in ``-o`` began the detailed route stage again, since ``route.tcl`` is one of its inputs; it was stopped after a few seconds, before it wrote a database, but its log replaced the detailed route's own (the figures above were read from it before).
 
 The finish stage then ran three antenna rounds (427, 24 and 6 nets in the global router's check, 0 router markers after each) and left no antenna violation in the flow's check. The final layout has 6,495,506 um of wire and 813,183 vias, and the flow's own extraction read core_clk -0.62 ns (271 endpoints, -37.77 ns) and aclk -0.11 ns. The finish stage took 27 minutes.
 
