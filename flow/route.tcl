@@ -83,8 +83,12 @@ proc detailed_route_or_restart {stem route_args route_log} {
 # Close the macros to the global router on every signal layer, less two gcells at each edge, where their pins are. Under
 # congestion it otherwise counts free tracks over an SRAM and takes a few nets straight across the calendar island on
 # met1 and met2, and the detailed router follows it into the macro: on route-5, two repeater nets through all three
-# routes of the functional ECO pass. The closing lasts for the rest of the session.
+# routes of the functional ECO pass. The closing lasts for the rest of the session, so it is made once.
 proc close_macros_to_global_router {} {
+  if {[info exists ::macros_closed]} {
+    return
+  }
+  set ::macros_closed 1
   set block [ord::get_db_block]
   set per_um [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
