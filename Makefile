@@ -140,8 +140,11 @@ place-report: $(STAGE_DIR)/place_report.txt
 CHECK := $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl
 CASES := $(basename $(notdir $(wildcard $(ROOT)/tests/cases/*.tcl)))
 
-check-floorplan: $(STAGE_DIR)/3_5_place_dp.odb $(STAGE_DIR)/2_1_floorplan.odb
-	FLOORPLAN_DB=$(STAGE_DIR)/2_1_floorplan.odb PLACED_DB=$(STAGE_DIR)/3_5_place_dp.odb \
+# The placed design by default; make signoff checks the final layout
+FLOORPLAN_CHECK_DB ?= $(STAGE_DIR)/3_5_place_dp.odb
+
+check-floorplan: $(FLOORPLAN_CHECK_DB) $(STAGE_DIR)/2_1_floorplan.odb
+	FLOORPLAN_DB=$(STAGE_DIR)/2_1_floorplan.odb PLACED_DB=$(FLOORPLAN_CHECK_DB) \
 	  FLOW_CONFIG=$(ROOT)/flow/config.mk $(CHECK) 2>&1 | tee $(LOG_DIR)/check_floorplan.log | grep -v '^\[INFO'
 
 check-floorplan-cases: $(STAGE_DIR)/3_5_place_dp.odb $(STAGE_DIR)/2_1_floorplan.odb
@@ -241,13 +244,14 @@ $(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/5_2_route.odb FORCE
 # Each ECO pass times the routed block on the sign-off's parasitics of its input database, one file per corner
 ECO_PARASITICS := $(ROOT)/build/signoff/eco_parasitics
 ECO_SCAN_PARASITICS := $(ROOT)/build/signoff/eco_scan_parasitics
+ECO_ELECTRICAL_PARASITICS := $(ROOT)/build/signoff/eco_electrical_parasitics
 
 $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/eco.inputs
 	signoff run signoff/raton_rp3.toml --only parasitics -D odb=$(STAGE_DIR)/5_2_route.odb --out $(ECO_PARASITICS)
 	$(call run_restartable_stage,eco,$(LATE_THREADS),ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics,,5_3_eco)
 
 # The second ECO pass: hold in scan_shift, on its own constraints
-ECO_SCAN_SETTINGS := SDC_FILE=$(SCAN_SDC_FILE) ECO_NAME=eco_scan ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco_scan.odb ECO_SETUP=0
+ECO_SCAN_SETTINGS := SDC_FILE=$(SCAN_SDC_FILE) ECO_NAME=eco_scan ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco_scan.odb ECO_REPAIR=hold
 
 $(STAGE_DIR)/eco_scan.inputs: $(STAGE_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$(STAGE_DIR)/5_3_eco.odb $(SIGNOFF_CONFIG) $(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SCAN_SDC_FILE) $(SDC_SOURCES),$(LATE_THREADS))
@@ -256,8 +260,18 @@ $(STAGE_DIR)/5_4_eco_scan.odb: $(STAGE_DIR)/eco_scan.inputs
 	signoff run signoff/raton_rp3.toml --only parasitics -D odb=$(STAGE_DIR)/5_3_eco.odb --out $(ECO_SCAN_PARASITICS)
 	$(call run_restartable_stage,eco,$(LATE_THREADS),$(ECO_SCAN_SETTINGS) ECO_SPEF_DIR=$(ECO_SCAN_PARASITICS)/parasitics,eco_scan,5_4_eco_scan)
 
-$(STAGE_DIR)/finish.inputs: $(STAGE_DIR)/5_4_eco_scan.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_4_eco_scan.odb $(ROOT)/flow/finish.tcl $(ROOT)/flow/macro_shorts.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SDC_SOURCES),$(LATE_THREADS))
+# The third ECO pass: slew, capacitance and the port paths' hold, on the routes of the first two
+ECO_ELECTRICAL_SETTINGS := ECO_NAME=eco_electrical ECO_INPUT=5_4_eco_scan.odb ECO_OUTPUT=5_5_eco_electrical.odb ECO_REPAIR=electrical
+
+$(STAGE_DIR)/eco_electrical.inputs: $(STAGE_DIR)/5_4_eco_scan.odb FORCE
+	$(call stamp,$(STAGE_DIR)/5_4_eco_scan.odb $(SIGNOFF_CONFIG) $(ROOT)/flow/eco.tcl $(ROOT)/flow/port_hold.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SDC_SOURCES),$(LATE_THREADS))
+
+$(STAGE_DIR)/5_5_eco_electrical.odb: $(STAGE_DIR)/eco_electrical.inputs
+	signoff run signoff/raton_rp3.toml --only parasitics -D odb=$(STAGE_DIR)/5_4_eco_scan.odb --out $(ECO_ELECTRICAL_PARASITICS)
+	$(call run_restartable_stage,eco,$(LATE_THREADS),$(ECO_ELECTRICAL_SETTINGS) ECO_SPEF_DIR=$(ECO_ELECTRICAL_PARASITICS)/parasitics,eco_electrical,5_5_eco_electrical)
+
+$(STAGE_DIR)/finish.inputs: $(STAGE_DIR)/5_5_eco_electrical.odb FORCE
+	$(call stamp,$(STAGE_DIR)/5_5_eco_electrical.odb $(ROOT)/flow/finish.tcl $(ROOT)/flow/macro_shorts.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/finish.inputs
 	$(call run_restartable_stage,finish,$(LATE_THREADS),,,6_final)
@@ -304,7 +318,7 @@ cts: $(STAGE_DIR)/4_1_cts.odb
 scan-balance: $(STAGE_DIR)/4_2_scan_balance.odb
 input-hold: $(STAGE_DIR)/4_3_input_hold.odb
 route: $(STAGE_DIR)/5_2_route.odb
-eco: $(STAGE_DIR)/5_4_eco_scan.odb
+eco: $(STAGE_DIR)/5_5_eco_electrical.odb
 gds: $(STAGE_DIR)/6_final.gds
 
 # Equivalence of the scheduler's slot search change (runs/place-6-slot-search.patch) with the frozen RTL, and the two
@@ -331,12 +345,17 @@ ci-place:
 
 # Full build to GDS, the sign-off run and the project's own checks, outside CI
 .PHONY: signoff
+# Every check runs, and the target fails at the end if any of them failed
 signoff: gds handoff
-	signoff run signoff/raton_rp3.toml --out build/signoff/full
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory scan-shift-sim SCAN_DB=$(STAGE_DIR)/6_final.odb
-	$(MAKE) --no-print-directory xcheck-sim
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(STAGE_DIR)/6_final.odb CLOCK_SPEF=$(STAGE_DIR)/6_final.spef
+	@failed=""; \
+	signoff run signoff/raton_rp3.toml --out build/signoff/full || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DB=$(STAGE_DIR)/6_final.odb || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory scan-shift-sim SCAN_DB=$(STAGE_DIR)/6_final.odb || failed="$$failed scan-shift-sim"; \
+	$(MAKE) --no-print-directory xcheck-sim || failed="$$failed xcheck-sim"; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(STAGE_DIR)/6_final.odb CLOCK_SPEF=$(STAGE_DIR)/6_final.spef \
+	  || failed="$$failed clock-report"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 include $(ROOT)/scripts/checks.mk
 

@@ -1,9 +1,12 @@
 # raton_rp3 timing ECO on the routed database
 #
-# One stage file for two passes. The functional pass (stage eco) repairs setup and hold on the flow's constraints. The
-# scan pass (stage eco_scan) reads the scan_shift constraints through SDC_FILE and repairs hold only: scan_shift has a
-# 40 ns period, and its hold misses are paths between clock trees, which the functional modes time as asynchronous.
-# ECO_NAME, ECO_INPUT, ECO_OUTPUT and ECO_SETUP choose the pass; their defaults are the functional one.
+# One stage file for three passes, chosen by ECO_REPAIR. The functional pass (stage eco, timing) repairs slew,
+# capacitance, setup and hold on the flow's constraints. The scan pass (stage eco_scan, hold) reads the scan_shift
+# constraints through SDC_FILE and repairs hold only: scan_shift has a 40 ns period, and its hold misses are paths
+# between clock trees, which the functional modes time as asynchronous. The electrical pass (stage eco_electrical)
+# repairs slew and capacitance again on the flow's constraints, on the sign-off's parasitics of the routes that the
+# first two passes made. ECO_NAME, ECO_INPUT, ECO_OUTPUT and ECO_REPAIR choose the pass; their defaults are the
+# functional one.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir common.tcl]
@@ -16,7 +19,10 @@ proc eco_setting {name default} {
 set eco_name [eco_setting ECO_NAME eco]
 set eco_input [eco_setting ECO_INPUT 5_2_route.odb]
 set eco_output [eco_setting ECO_OUTPUT 5_3_eco.odb]
-set eco_setup [eco_setting ECO_SETUP 1]
+set eco_repair [eco_setting ECO_REPAIR timing]
+if {$eco_repair ni {timing hold electrical}} {
+  error "eco: ECO_REPAIR must be timing, hold or electrical, not $eco_repair"
+}
 set eco_stem [file rootname $eco_output]
 stage_timer "$eco_name start"
 
@@ -53,7 +59,7 @@ proc extract_and_read {db spef} {
 # Time the routed block on the sign-off's own parasitics of it, one file per corner, where ECO_SPEF_DIR gives them. The
 # flow's extraction uses one set of nominal rules for both corners, and on route-2's routed database it read setup
 # 0.36 ns kinder than the sign-off's parasitics (run eco-trials, trial 9).
-file delete -force $stage_dir/${eco_stem}_before.spef $stage_dir/${eco_stem}_after.spef
+file delete -force $stage_dir/${eco_stem}_before.spef $stage_dir/${eco_stem}_after.spef $stage_dir/${eco_stem}_drc.rpt
 if {[info exists ::env(ECO_SPEF_DIR)]} {
   read_parasitics $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
 } else {
@@ -87,15 +93,73 @@ foreach net [$block getNets] {
   dict set before_wires [$net getName] [wire_signature $net]
 }
 
-# Repair setup (functional pass only), then hold, on the extracted parasitics. The scan_shift constraints have only the
-# forwarded clocks of the generated ones, which are left out for the reason given in repair.tcl.
+# Delay the port paths that pass hold at the fast or the typical corner by less than the margin, with a delay cell at
+# the register. The typical corner is not timed elsewhere in the flow, and there the clock's insertion delay grows
+# more than a short input path: s_axil_araddr[9] missed hold at tt by 11 ps in signoff-5. Each corner is judged in a
+# child session of its own (port_hold.tcl) on the input database and its sign-off parasitics. A register whose setup
+# slack could not take the cell is left to the sign-off's report.
+proc repair_port_hold {margin} {
+  global flow_dir stage_dir eco_input eco_stem
+  set worst {}
+  foreach {corner spef} {fast ff_n40C_1v95 typical tt_025C_1v80} {
+    set list_file $stage_dir/${eco_stem}_port_hold_$corner.txt
+    file delete -force $list_file
+    set ::env(PORT_HOLD_CORNER) $corner
+    set ::env(PORT_HOLD_MARGIN) $margin
+    set ::env(PORT_HOLD_DB) $stage_dir/$eco_input
+    set ::env(PORT_HOLD_SPEF) $::env(ECO_SPEF_DIR)/$spef.spef
+    set ::env(PORT_HOLD_LIST) $list_file
+    exec -ignorestderr openroad -exit -no_init -threads $::env(THREADS) [file join $flow_dir port_hold.tcl] \
+      > $stage_dir/${eco_stem}_port_hold_$corner.log 2>@1
+    if {![file exists $list_file]} {
+      error "eco: no port hold list at the $corner corner, see ${eco_stem}_port_hold_$corner.log"
+    }
+    set channel [open $list_file]
+    foreach {pin slack} [read $channel] {
+      if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+        dict set worst $pin $slack
+      }
+    }
+    close $channel
+  }
+
+  set count 0
+  dict for {name slack} $worst {
+    set pin [get_pins $name]
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < 2.0} {
+      puts "eco: $name, hold slack $slack ns from a port, setup slack $setup_slack ns, left as it is"
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list $pin] \
+      -location [list [um $x] [um $y]] -buffer_name port_hold_$count
+    puts "eco: $name, hold slack $slack ns from a port, delay cell added"
+    incr count
+  }
+  puts "eco: $count delay cells on port paths"
+}
+
+# Repair slew and capacitance with test_mode free for once. Held at 0, its net and the scan_out gates' outputs are
+# constant, so no repair buffers them, and they cross the die (6 ns of slew at tt on test_mode in sb-1). Repair to 20%
+# inside the limits, because the sign-off's parasitics read slower than this extraction: on route-4, 765 of the 1,020
+# pins that signoff-4 found over 0.5 ns at ss were within 20% of it, and its 6 SRAM output pins over capacitance
+# within 11%.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Repair on the extracted parasitics. The scan_shift constraints have only the forwarded clocks of the generated
+# ones, which are left out of hold repair for the reason given in repair.tcl.
 if {[llength [get_clocks -quiet aclk]]} {
   skip_generated_clock_hold
 } else {
   set_false_path -hold -to [get_clocks {aclk_out tx_clk0_out tx_clk1_out tx_clk2_out tx_clk3_out}]
 }
 
-if {$eco_setup} {
+if {$eco_repair eq "timing"} {
   # The clock tree stage moved the aclk divider's register to the core_clk root, and its feedback inverter stayed where
   # placement had put it, about 1 mm away (1.48 ns of slew at tt on the register's output, aclk's source, in the
   # balanced tree of run sb-1). Put the inverter beside the register.
@@ -109,21 +173,43 @@ if {$eco_setup} {
     }
   }
 
-  # Repair slew, capacitance and fanout with test_mode free for once. Held at 0, its net and the scan_out gates'
-  # outputs are constant, so no repair buffers them, and they cross the die (6 ns of slew at tt on test_mode in sb-1).
-  # Repair to 20% inside the limits, because the sign-off's parasitics read slower than this extraction: on route-4,
-  # 765 of the 1,020 pins that signoff-4 found over 0.5 ns at ss were within 20% of it, and its 6 SRAM output pins
-  # over capacitance within 11%.
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
-  set_case_analysis 0 [get_ports test_mode]
+  repair_electrical
 
   # Asked for at most 300 iterations and no last gasp, as in global_route.tcl. The limit does not bound the repair:
   # in the functional pass on route-3 it ran 962 iterations (-2.13 to -1.00 ns) before it ended (runs/route-3.rst).
   repair_timing -setup -setup_margin 0.02 -skip_last_gasp -max_iterations 300 -verbose
+  repair_timing -hold -hold_margin 0.03 -verbose
+} elseif {$eco_repair eq "hold"} {
+  repair_timing -hold -hold_margin 0.03 -verbose
+} else {
+  # The functional pass routes thousands of nets again, and the sign-off's parasitics of route-5's functional pass
+  # showed 573 pins over the slew and capacitance limits that it had repaired, on nets that the router had taken
+  # round the changes (net35941 from 193 to 453 fF)
+  repair_electrical
+  repair_port_hold 0.1
 }
-repair_timing -hold -hold_margin 0.03 -verbose
-detailed_placement
+
+# Place the new and changed cells with every other cell held where it is. A cell that the legalizer moves takes its
+# nets' wires with it, and every net routed again can detour round the wires that stay.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [dict get $before $name] eq [cell_signature $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set placement_failed [catch {detailed_placement} message]
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+if {$placement_failed} {
+  puts "eco: detailed placement with [llength $held] cells held stopped ($message), so every cell is placed again"
+  detailed_placement
+} else {
+  puts "eco: detailed placement with [llength $held] cells held"
+}
 check_placement -verbose
 
 # Take the wires off every net of a new, resized, moved or flipped cell and of a cell whose pins were swapped or

@@ -123,7 +123,7 @@ The east strip carries 300 link pins, the word FIFOs and the framers, so its den
 
 ## Clock tree, routing, ECO, GDS and hand-off views
 
-Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and detailed routing), `make eco` (both ECO passes), `make gds` (fill, final views, the GDS and its picture) and `make handoff`. Each writes into `build/raton_rp3/`.
+Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and detailed routing), `make eco` (the three ECO passes), `make gds` (fill, final views, the GDS and its picture) and `make handoff`. Each writes into `build/raton_rp3/`.
 
 | stage | script | writes |
 |---|---|---|
@@ -134,6 +134,7 @@ Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and
 | detailed route and antenna repair | `detail_route.tcl`, `repair.tcl`, `route.tcl` | `5_2_route.odb` |
 | timing ECO on the routed block, functional pass | `eco.tcl`, `repair.tcl`, `route.tcl` | `5_3_eco.odb` |
 | timing ECO on the routed block, scan_shift hold pass | `eco.tcl`, `route.tcl`, the scan_shift constraints | `5_4_eco_scan.odb` |
+| electrical ECO on the routed block: slew, capacitance and the port paths' hold | `eco.tcl`, `port_hold.tcl`, `route.tcl` | `5_5_eco_electrical.odb` |
 | antenna repair, fill and final views | `finish.tcl`, `repair.tcl`, `route.tcl` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.spef` |
 | GDS | `klayout.lyt` (run-time copy), `layout_image.py` | `6_final.gds`, `6_final.png` |
 | hand-off views | `handoff.tcl`, one session per mode and corner | `handoff/`: abstract LEF, netlist, SPEF, GDS, a Liberty model and an SDC per mode and corner |
@@ -172,7 +173,7 @@ The global route runs at most 30 rounds of overflow removal. Slew, capacitance a
 
 ### ECO
 
-`eco.tcl` times the routed block on the sign-off's own parasitics of it (the Makefile runs `signoff run --only parasitics` on the pass's input database first, about 3 minutes, and passes the folder in `ECO_SPEF_DIR`), repairs setup and then hold with both corners loaded, legalizes only what moved, takes the wires off every net of a new, resized or moved cell, and routes those nets again with the detailed router. It then extracts again with the flow's own rules and prints the slack per clock. Those rules are one nominal set for both corners, and on route-2's database they read setup 0.36 ns kinder than the sign-off's parasitics did (run eco-trials, trial 9), so the figures after the pass are an estimate, and the sign-off's slack check is the judge. With nothing to repair it writes the routed database unchanged.
+`eco.tcl` times the routed block on the sign-off's own parasitics of it (the Makefile runs `signoff run --only parasitics` on the pass's input database first, about 3 minutes, and passes the folder in `ECO_SPEF_DIR`), repairs setup and then hold with both corners loaded, legalizes the new and changed cells with every other cell held in place, takes the wires off every net of a new, resized or moved cell, and routes those nets again with the detailed router. It then extracts again with the flow's own rules and prints the slack per clock. Those rules are one nominal set for both corners, and on route-2's database they read setup 0.36 ns kinder than the sign-off's parasitics did (run eco-trials, trial 9), so the figures after the pass are an estimate, and the sign-off's slack check is the judge. With nothing to repair it writes the routed database unchanged.
 
 Before its repairs, the functional pass puts the aclk divider's feedback inverter back beside the divider's register, which the clock tree stage moves to the core_clk root (it stayed about 1 mm away, with 1.48 ns of slew at tt on the register's output, aclk's source), and repairs slew, capacitance and fanout once with test_mode free, to 20% inside the limits because the sign-off's parasitics read slower than the flow's (765 of the 1,020 pins that signoff-4 found over 0.5 ns at ss were within 20% of it): held at 0 by the flow's constraints, the test_mode net and the scan_out gates' outputs are constant, so no earlier repair buffers them, and they cross the die (6 ns of slew at tt on test_mode after the scan clock balance of run sb-1).
 
@@ -180,7 +181,11 @@ The resizer estimates the nets that it changes from their placement and keeps th
 
 The SRAMs are closed to the global router in the ECO passes, on met1 to met4 over each macro less 14 um (two gcells) at each edge, where the pins are (`close_macros_to_global_router` in `route.tcl`). Without that, under congestion, it counted free tracks over a calendar SRAM: route-5's functional ECO pass put two repeater nets straight across the calendar island on met1 and met2, and the detailed router shorted them into the macro. The pass then routes again, up to twice, any net that the detailed router left shorted into a macro: its wire is taken off and the global router, which routes only the nets without wires, gives it new guides (`reroute_macro_shorts`). The incremental global router served neither purpose here: in a new session it routed no net (GRT-0009), and route-5's scan ECO pass, which had cleared the two nets' guides before it, left them open and stopped. The finish stage routes again any net that the ECO passes' reports still show shorted into a macro, in the same way but in a child session of its own (`macro_shorts.tcl`), whose database it then loads. The closing lasts for the rest of a session, and route-5's finish stage, which first did this in its own session, stopped on GRT-0232 (routing congestion too high) in its second antenna round, with one gcell and with two left open at each macro edge.
 
-It runs twice. The functional pass (stage `eco`) works on the flow constraints. The scan pass (stage `eco_scan`, settings `ECO_SCAN_SETTINGS` in the Makefile) reads the scan_shift constraints and repairs hold only, since scan_shift has a 40 ns period; what is left there after the scan clock balance are paths between trees and port paths, which the functional modes time as asynchronous or against another clock. The scan pass cannot see the functional modes, so a hold cell that it adds on a functional path is judged only by the sign-off run.
+It runs three times, and `ECO_REPAIR` chooses the repairs. The functional pass (stage `eco`, `timing`) works on the flow constraints. The scan pass (stage `eco_scan`, `hold`, settings `ECO_SCAN_SETTINGS` in the Makefile) reads the scan_shift constraints and repairs hold only, since scan_shift has a 40 ns period; what is left there after the scan clock balance are paths between trees and port paths, which the functional modes time as asynchronous or against another clock. The scan pass cannot see the functional modes, so a hold cell that it adds on a functional path is judged only by the sign-off run.
+
+The electrical pass (stage `eco_electrical`, `electrical`) repairs slew and capacitance once more, on the sign-off's parasitics of the scan pass's database. The functional pass routes thousands of nets again, and the router takes some of them round the wires that stay: on route-5, the sign-off's parasitics of the functional pass's database showed 573 pins over the slew and capacitance limits that the pass had just repaired (net35941 went from 193 to 453 fF with the same cells). On that database the electrical pass's repair touched 438 nets. It also delays the port paths that pass hold by less than 0.1 ns at the fast or the typical corner, with a `dlygate4sd3_1` at the register. Each corner is judged in a child session of its own (`port_hold.tcl`), because with both corners loaded the AXI4-Lite inputs, timed against aclk_out into aclk, show hold misses of over 1 ns that neither corner has, and because no other stage times the typical corner: there, the clock's insertion delay grows more than a short input path, and signoff-5 found s_axil_araddr[9] 11 ps short of hold at tt after the functional pass had left it 30 ps inside its margin at ff. A register whose setup slack is under 2 ns gets no delay cell and is left to the sign-off's report.
+
+Every pass holds the cells that it did not change in place while it legalizes (they are set `LOCKED` around `detailed_placement`), so that only new and resized cells move and no other cell's nets lose their wires. If the legalizer cannot place the changed cells so, every cell is placed again, as before. Each pass deletes its own router report first, so that the finish stage never reads a report of an earlier build.
 
 ### Pins without an access point
 
