@@ -253,14 +253,16 @@ if {$failures == $pin_failures} {
   pass "pins on their planned edges and layers, links 0 to 3 from north to south"
 }
 
-# East strip density: cells and taps over the strip east of the macros
+# East strip density: cells and taps over the strip east of the macros. Fill and decap cells are left out, so that the
+# final layout is judged as the placement was.
 set strip_x [[box_of slice2] xMax]
 foreach name $names {
   set strip_x [expr {max($strip_x, [[box_of $name] xMax])}]
 }
 set used 0.0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] == "BLOCK"} {
+  set master [$inst getMaster]
+  if {[$master getType] == "BLOCK" || [regexp {__(fill|decap)_[0-9]+$} [$master getName]]} {
     continue
   }
   set box [$inst getBBox]
@@ -303,9 +305,10 @@ proc scan_successors {net} {
   return $found
 }
 
-# Whether a net comes from an input port, through buffers
+# Whether a net comes from an input port, through buffers. The ECO pass's repair drives test_mode across the die
+# through up to 18 repeaters (route-5), so the search goes 100 deep.
 proc from_port {net port} {
-  for {set depth 0} {$depth < 10} {incr depth} {
+  for {set depth 0} {$depth < 100} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] == $port} {
         return 1
