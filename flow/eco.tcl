@@ -190,12 +190,14 @@ if {$eco_repair eq "timing"} {
 }
 
 # Place the new and changed cells with every other cell held where it is. A cell that the legalizer moves takes its
-# nets' wires with it, and every net routed again can detour round the wires that stay.
+# nets' wires with it, and every net routed again can detour round the wires that stay. The tie cells stay free,
+# because their padding can ask for a move that nothing else needs: on route-5's detailed route database, held in
+# place, seven of them failed the padding check (DPL-0033).
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [dict get $before $name] eq [cell_signature $inst]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1" &&
+      [dict exists $before $name] && [dict get $before $name] eq [cell_signature $inst]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -204,13 +206,16 @@ set placement_failed [catch {detailed_placement} message]
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+if {!$placement_failed} {
+  set placement_failed [catch {check_placement -verbose} message]
+}
 if {$placement_failed} {
-  puts "eco: detailed placement with [llength $held] cells held stopped ($message), so every cell is placed again"
+  puts "eco: detailed placement with [llength $held] cells held failed ($message), so every cell is placed again"
   detailed_placement
+  check_placement -verbose
 } else {
   puts "eco: detailed placement with [llength $held] cells held"
 }
-check_placement -verbose
 
 # Take the wires off every net of a new, resized, moved or flipped cell and of a cell whose pins were swapped or
 # reconnected (a pin swap left two nets unconnected in the router's check, DRT-0206, on route-2's database), off the
