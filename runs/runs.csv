@@ -44,3 +44,4 @@ route-5,d7e6356 (finish stage of 3b191df),finish and GDS (make gds from synthesi
 gatesim-r4,b19d865,sign-off bench and gate-level bench checks on route-4's final netlist and a new synthesis of the same RTL,,,,,,,bench 18 of 18 and gatesim 24 of 24 with the testbench checks of 3e87996; the gate-level bench had not run with them before
 signoff-5,3b191df,sign-off run on route-5 (make-built from synthesis; scan ECO database passed to the finish stage by hand),-0.92,-170.1,-0.011,,0,3221420,"920 setup endpoints (scheduler bitmaps, links, store free-list clock gates); scan_shift met; hold -0.011 ns at tt on s_axil_araddr[9]; 0 antenna nets (failed only on the stale pending row); 570 slew and 1 capacitance pins; clock-pin slew 635 ps; 25 checks pass"
 antenna-5,18ee6c1,sign-off antenna check on route-5 with the antenna row removed from the pending list,,,,,,,PASS (1 of 1 items); signoff-5 had failed the check only on the stale row
+eco-el-1,c03ffd2,electrical ECO pass on route-5's scan pass database (scratch folder; sign-off electrical and slack checks before and after),-1.032,-189.6,0.021,,0,,"slew pins over at ss 570 to 256, at tt 55 to 32, at ff 5 to 0; hold -0.008 ns at tt to met (6 port-path delay cells); setup -0.998 to -1.032 ns; 2,913 nets rerouted"
