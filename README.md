@@ -55,7 +55,7 @@ The testbench gained checks after the freeze for the mutants that survived signo
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks beside the flow through detailed placement, then the early sign-off run on the placed database and the floorplan check with its bad cases |
 | `make place-report` | synthesis, floorplan, power grid, scan, placement and the placement report |
-| `make route`, `make eco`, `make gds` | clock tree, scan clock balance, global and detailed routing, the two timing ECO passes on the routed block (functional, then scan_shift hold, each timed on the sign-off's parasitics of its input), antenna repair, fill, final views, GDS and its picture |
+| `make route`, `make eco`, `make gds` | clock tree, scan clock balance, global and detailed routing, the three ECO passes on the routed block (functional timing, scan_shift hold, then slew, capacitance and port-path hold, each timed on the sign-off's parasitics of its input), antenna repair, fill, final views, GDS and its picture |
 | `make handoff` | abstract LEF, netlist, SPEF, GDS, and a Liberty timing model and SDC for each mode and corner |
 | `make signoff` | everything above from a clean checkout, the sign-off run, and the project's own checks on the final layout (outside CI, hours) |
 | `make model` | the Murphi models of the pointer and slot protocol (outside CI, about 10 minutes) |
@@ -72,7 +72,7 @@ The project's own checks, which `make signoff` runs after the sign-off command:
 | clock insertion, skew and slew | `scripts/clock_report.tcl`, one corner per session | a clock over its insertion or skew target, or a clock pin over an SDC clock-path slew limit |
 | floorplan, utilization, aspect and scan | `scripts/check_floorplan.tcl` | utilization, aspect, macro rows, spacing and grid, pin edges, routing layers, east-strip density, chain count and lengths |
 
-Each of them is seen to fail on a bad input in `tests/cases/` (`make checks-cases`, `make check-floorplan-cases`). The floorplan check is made for the placed database, where `make signoff` runs it. Run on route-5's final layout it fails twice: its east-strip density counts the filler cells (99.5%), and its trace of chains 1, 2, 5 and 7 ends at the chain's last flop without reaching scan_out (that flop drives its scan_out gate, which the ECO pass resized to and2_4; why the trace stops there was not found). The scan shift simulation of the same layout shifts every chain. This weakness of the check's chain trace is open.
+Each of them is seen to fail on a bad input in `tests/cases/` (`make checks-cases`, `make check-floorplan-cases`). CI runs the floorplan check on the placed database, and `make signoff` on the final layout, where fill and decap cells are left out of the east-strip density. `make signoff` runs every check even when one fails, and fails at the end if any did.
 
 ## Documents
 

@@ -185,7 +185,7 @@ It runs three times, and `ECO_REPAIR` chooses the repairs. The functional pass (
 
 The electrical pass (stage `eco_electrical`, `electrical`) repairs slew and capacitance once more, on the sign-off's parasitics of the scan pass's database. The functional pass routes thousands of nets again, and the router takes some of them round the wires that stay: on route-5, the sign-off's parasitics of the functional pass's database showed 573 pins over the slew and capacitance limits that the pass had just repaired (net35941 went from 193 to 453 fF with the same cells). On that database the electrical pass's repair touched 438 nets. It also delays the port paths that pass hold by less than 0.1 ns at the fast or the typical corner, with a `dlygate4sd3_1` at the register. Each corner is judged in a child session of its own (`port_hold.tcl`), because with both corners loaded the AXI4-Lite inputs, timed against aclk_out into aclk, show hold misses of over 1 ns that neither corner has, and because no other stage times the typical corner: there, the clock's insertion delay grows more than a short input path, and signoff-5 found s_axil_araddr[9] 11 ps short of hold at tt after the functional pass had left it 30 ps inside its margin at ff. A register whose setup slack is under 2 ns gets no delay cell and is left to the sign-off's report.
 
-Every pass holds the cells that it did not change in place while it legalizes (they are set `LOCKED` around `detailed_placement`), so that only new and resized cells move and no other cell's nets lose their wires. If the legalizer cannot place the changed cells so, every cell is placed again, as before. Each pass deletes its own router report first, so that the finish stage never reads a report of an earlier build.
+Every pass holds the cells that it did not change in place while it legalizes (they are set `LOCKED` around `detailed_placement`), so that only new and resized cells move and fewer nets lose their wires (route-6's functional pass routed 13,624 nets again, route-5's 16,524). The tie cells stay free, because their placement padding can ask for a move that nothing else needs: held in place on route-5's detailed route database, seven of them failed the padding check (DPL-0033). If the held placement fails or fails its check, every cell is placed again. Each pass deletes its own router report first, so that the finish stage never reads a report of an earlier build.
 
 ### Pins without an access point
 
