@@ -46,3 +46,5 @@ signoff-5,3b191df,sign-off run on route-5 (make-built from synthesis; scan ECO d
 antenna-5,18ee6c1,sign-off antenna check on route-5 with the antenna row removed from the pending list,,,,,,,PASS (1 of 1 items); signoff-5 had failed the check only on the stale row
 eco-el-1,c03ffd2,electrical ECO pass on route-5's scan pass database (scratch folder; sign-off electrical and slack checks before and after),-1.032,-189.6,0.021,,0,,"slew pins over at ss 570 to 256, at tt 55 to 32, at ff 5 to 0; hold -0.008 ns at tt to met (6 port-path delay cells); setup -0.998 to -1.032 ns; 2,913 nets rerouted"
 clock-split-1,78d83f3 (with runs/clock-split-1.patch),balanced clock leaf split on eco-el-1's database (scratch folder; sign-off slack clocks and electrical checks),-1.006,-121.3,-0.159,,1 short into a calendar SRAM,,"197 clock nets split with 585 buffers, 347 hold buffers; clocks check passes every item (clock-pin slew met at tt); setup endpoints 947 to 505; new misses: AXI4-Lite input hold -0.085 ns at tt, scan_shift hold -0.16 ns at ff (89 endpoints), recovery -0.55 ns into the aclk divider; not in the flow"
+route-6,78d83f3,finish and GDS (make gds from route-5's global route; every stage by make),-0.91,-42.05,0.01,,0,3225257,"detailed route identical to route-5's; three ECO passes with unchanged cells held (13,624, 614 and 2,937 nets rerouted); slack from the finish stage's own extraction"
+signoff-6,3a4e27f,sign-off run on route-6 (make-built through every stage),-1.27,-136.4,-0.014,,0,3225257,"SIGNOFF OPEN, 26 checks pass; 690 setup endpoints; functional hold met; scan_shift hold -0.014 ns on one endpoint; 286 slew and 1 capacitance pins; clock-pin slew 590 ps"

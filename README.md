@@ -2,46 +2,46 @@
 
 raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio unit's interface chip. It receives messages on four SerDes links (R4 at 3072 Mbps or R2 at 1536 Mbps) and on a local AXI4-Stream port, looks up each message's address in a route table, holds it in a 512-entry store and sends it on its output link in the slot given by its arrival slot plus a programmed delay. It is one flat hardened block, `raton_rp3`, in sky130hd at 92.16 MHz (ss, 1.60 V, 100 C), with eight SRAM macros, in three modes (func_r4, func_r2, scan_shift) on one layout.
 
-![Routed layout of run signoff-5 (route-5)](runs/signoff-5.png)
+![Routed layout of run signoff-6 (route-6)](runs/signoff-6.png)
 
-**Status: not signed off.** The latest full sign-off run, signoff-5 (`runs/route-5.rst`), judged route-5 in all three modes: the layout that `make gds` built from synthesis with the constraints of commit 0f592be, both timing ECO passes and the finish stage. Its scan ECO pass stopped with two nets open, which it had found shorted into a calendar SRAM, and its database was passed to the finish stage by hand, whose new step routed them clean; the ECO stage has since been changed so that it does not route nets over the macros (commits 285d1db to 3b191df), and no layout has been built with that yet. signoff-5 passes DRC, LVS, antennas, routing, equivalence, the RTL and gate-level benches, coverage, mutants, crossings, power and IR drop, port skew and every constraint check, and scan_shift timing. It misses setup (-0.92 ns at ss in func_r4 and func_r2, 920 endpoints), hold by 11 ps on one AXI4-Lite input at tt and ff, clock-pin slew at the typical corner, and slew and capacitance at ss. The setup misses lie on the store's free-list clock gate enables, the scheduler's slot bitmaps and link paths that the router takes round the calendar island, which blocks every signal layer (`runs/grt-8.rst`). Five placement and RTL changes (runs place-8 to place-12), the ECO passes and this rebuild have not met setup, so it stays open with its best figure, which is signoff-5's worst slack (signoff-4 had fewer failing endpoints, 313). The clock insertion and skew targets stay open in the same way (runs cts-1 to cts-3). Every open item stands in `signoff/pending` with its figure and in the table below.
+**Status: not signed off.** The latest full sign-off run, signoff-6 (`runs/route-6.rst`), judged route-6 in all three modes: the layout that `make gds` built through every stage, with the three ECO passes of commit 78d83f3, from route-5's global route (its detailed route is byte for byte route-5's). It ends SIGNOFF OPEN: every failing check is on the pending list. signoff-6 passes DRC, LVS, antennas, routing, equivalence, the RTL and gate-level benches, coverage, mutants, crossings, power and IR drop, port skew and every constraint check, scan_shift setup and functional hold in every corner. It misses setup (-1.27 ns at ss in func_r4 and func_r2, 690 endpoints), hold by 14 ps on one scan_shift path, clock-pin slew at the typical corner, and slew and capacitance at ss (286 and 1 pins). The setup misses lie on the store's free-list clock gate enables, the scheduler's slot bitmaps and link paths that the router takes round the calendar island, which blocks every signal layer (`runs/grt-8.rst`). Five placement and RTL changes (runs place-8 to place-12), the ECO passes and the rebuilds of route-5 and route-6 have not met setup, so it stays open with its best figure, signoff-5's -0.92 ns on route-5 (920 endpoints). The clock insertion and skew targets stay open in the same way (runs cts-1 to cts-3). A split of every stretched clock net (run clock-split-1, on route-5's data) met the clock-pin slew limit and halved the failing setup endpoints; it is not in the flow yet. Every open item stands in `signoff/pending` with its figure and in the table below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | signoff-5 (3b191df, bench workload) |
-| Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | signoff-5 (3b191df) |
-| Testbench | twelve self-checking runs on the RTL | all pass (18 of 18 items), with the checks of 3e87996 | signoff-5 (3b191df) |
-| Gate-level bench | every run on both netlists | every run passes on the synthesized and the final netlist, from four start states (24 of 24 items), with the checks of 3e87996 | signoff-5 (3b191df); gatesim-r4 on route-4's netlist (b19d865) |
-| Coverage | 90% of lines and branches | 99.25% and 98.17%, no exclusion | signoff-5 (3b191df) |
-| Mutants | 85%, and 70% in control logic | 27 of 30 (90%), 19 of 20 (95%); four survivors listed in `tb/README.rst` | signoff-5 (3b191df) |
+| Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | signoff-6 (3a4e27f, bench workload) |
+| Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | signoff-6 (3a4e27f) |
+| Testbench | twelve self-checking runs on the RTL | all pass (18 of 18 items), with the checks of 3e87996 | signoff-6 (3a4e27f) |
+| Gate-level bench | every run on both netlists | every run passes on the synthesized and the final netlist, from four start states (24 of 24 items), with the checks of 3e87996 | signoff-6 (3a4e27f) |
+| Coverage | 90% of lines and branches | 99.25% and 98.17%, no exclusion | signoff-6 (3a4e27f) |
+| Mutants | 85%, and 70% in control logic | 27 of 30 (90%), 19 of 20 (95%); four survivors listed in `tb/README.rst` | signoff-6 (3a4e27f) |
 | Rate switch | no tx_clk pulse under 6.51 ns, no loss on other links | passes | bench rate_switch |
 | Round trip | within one word period | 36 for a 37-word loop at R4 and R2 | bench loopback |
 | Ingress register to calendar | at most 6 core cycles | 5 cycles by design (I0 to I4) | specification |
-| Setup, 92.16 MHz at ss, every mode | met | -0.92 ns in func_r4 and func_r2 (920 endpoints, -170.1 ns); scan_shift met (+0.37 ns) | signoff-5 on route-5 (3b191df); signoff-4 on route-4: -1.20 ns, 313 endpoints, -57.2 ns |
-| Hold, 50 ps uncertainty | met | -0.011 ns at tt and -0.004 ns at ff on one AXI4-Lite input (s_axil_araddr[9]) in func_r4 and func_r2; met elsewhere | signoff-5 (3b191df); met everywhere in signoff-4 |
-| core_clk insertion and skew | 3.5 ns, 0.5 ns | 6.51 ns, 1.18 ns at ss; 2.56 ns, 0.49 ns at ff | clock report on route-5's final layout |
-| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | 4.21 to 4.76 ns, up to 0.49 ns at ss; within both at ff | clock report on route-5 |
-| RX word clocks | 4.0 ns, 0.5 ns | within both at ss and ff (about 2.0 ns and 0.2 ns at ss) | clock report on route-5 |
-| aclk with core_clk | one skew group within 0.5 ns | 2.05 ns at ss, 0.93 ns at ff (aclk leaves early) | clock report on route-5 |
-| Clock-pin slew | 150 ps at typical | 635 ps (284 of 15,648 pins over) | signoff-5 (3b191df); 1,081 ps in signoff-4 |
-| Starting utilization | 48% | 48.00% at the floorplan (57.7% with taps, scan, buffers and tree after routing) | route-5 |
-| Aspect ratio | 1.4:1 | 1.400 (core) | route-5 |
-| Cell count | about 38,000 (an estimate) | 64,118 after synthesis at W = 8 (60,225 without buffers and ties) | signoff-5 (3b191df) |
-| DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-5 (3b191df) |
-| Antennas | clean | clean | signoff-5 (3b191df) and antenna-5 (18ee6c1); 1 net over in signoff-4 |
-| Static IR drop | 3% per rail | 0.05% on VPWR and VGND, an estimate (typical-only SRAM models, 247.3 mW on the workload at tt) | signoff-5 (3b191df) |
-| Slew and capacitance | the SDC's 0.5 ns and the cells' limits | 570 pins over the slew limit and 1 over capacitance at ss | signoff-5 (3b191df); 1,020 and 6 in signoff-4 |
-| Scan | eight chains, shift through every chain | 8 chains of 1,952 to 1,955 elements with 20 lockup latches, every chain shifts its pattern | scan shift simulation on route-5's final layout |
-| No control output unknown after reset | none | none in 5,000 ns after reset | four-state simulation (route-5) |
-| Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks, and port skew passes in every mode and corner | signoff-5 (3b191df) |
+| Setup, 92.16 MHz at ss, every mode | met | -1.27 ns in func_r4 and func_r2 (690 endpoints, -136.4 ns); scan_shift met (+0.47 ns) | signoff-6 on route-6 (3a4e27f); best worst slack -0.92 ns (920 endpoints, -170.1 ns) in signoff-5 on route-5 |
+| Hold, 50 ps uncertainty | met | met in func_r4 and func_r2 at every corner; -0.014 ns at ss and -0.012 ns at tt on one scan_shift path | signoff-6 (3a4e27f); signoff-5 missed by 11 ps on s_axil_araddr[9] at tt |
+| core_clk insertion and skew | 3.5 ns, 0.5 ns | 6.51 ns, 1.20 ns at ss; 2.56 ns, 0.49 ns at ff | clock report on route-6's final layout |
+| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | 4.22 to 4.78 ns, up to 0.48 ns at ss; within both at ff | clock report on route-6 |
+| RX word clocks | 4.0 ns, 0.5 ns | within both at ss and ff (about 2.0 ns and 0.2 ns at ss) | clock report on route-6 |
+| aclk with core_clk | one skew group within 0.5 ns | 2.08 ns at ss, 0.94 ns at ff (aclk leaves early) | clock report on route-6 |
+| Clock-pin slew | 150 ps at typical | 590 ps (285 of 15,648 pins over) | signoff-6 (3a4e27f); met in run clock-split-1 on route-5's data, not in the flow |
+| Starting utilization | 48% | 48.00% at the floorplan (57.8% with taps, scan, buffers and tree after routing) | route-6 |
+| Aspect ratio | 1.4:1 | 1.400 (core) | route-6 |
+| Cell count | about 38,000 (an estimate) | 64,118 after synthesis at W = 8 (60,225 without buffers and ties) | signoff-6 (3a4e27f) |
+| DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-6 (3a4e27f) |
+| Antennas | clean | clean | signoff-6 (3a4e27f) |
+| Static IR drop | 3% per rail | 0.05% on VPWR and VGND, an estimate (typical-only SRAM models, 247.4 mW on the workload at tt) | signoff-6 (3a4e27f) |
+| Slew and capacitance | the SDC's 0.5 ns and the cells' limits | 286 pins over the slew limit and 1 over capacitance at ss, 34 over the slew limit at tt | signoff-6 (3a4e27f); 570 and 1 in signoff-5 |
+| Scan | eight chains, shift through every chain | 8 chains of 1,952 to 1,955 elements with 20 lockup latches, every chain shifts its pattern | scan shift simulation and floorplan check on route-6's final layout |
+| No control output unknown after reset | none | none in 5,000 ns after reset | four-state simulation (route-6) |
+| Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks, and port skew passes in every mode and corner | signoff-6 (3a4e27f) |
 
-On global routes, setup was first limited by the TX framers: each framer's entry registers loaded from the store's read data, which comes from five SRAM slices along the north and south rows, so placement spread a framer's registers over the die and its control paths missed by 2.7 to 4 ns on the global routes of place-5 (grt-5, grt-6). A fenced band (place-7) made placement far worse. A register of the read data in each framer put each TX framer beside its FIFO (place-8), and the RX framers then limited (grt-7, -1.42 ns after repair): their stall waited for the arbiter's answer from 1.5 mm west. A spare message register took that answer out of the stall (place-10). On place-10's global routes (grt-8, -1.67 ns after a repair bounded at 300 iterations) the worst paths cross the calendar island: the SRAMs block met1 to met4, which are all the signal layers, and the router takes a path between an RX framer's halves round the island over the north edge, about 3.5 mm of wire for 1.4 mm of distance. Placement does not see the detour. Keeping each unit on one side of the island was tried with placement regions: one for the RX framers east of the island failed in legalization (place-11), and regions for the RX framers and the ingress arbiter (place-12) made the placer keep every other cell out of the east of the die, the RX ports and TX framers included, which left -2.17 ns after detailed placement. The global placer kept every cell outside a region's group out of the region, so such a region would have to hold every unit that belongs in it. The scheduler's slot search at I3 is the next path behind them at placement. A change that selects the link's occupancy a stage earlier (run place-6) passes the bench, coverage and mutant checks with the same throughput figures, and `make formal` proves it equal to the frozen scheduler at its ports, including the one term that the bench cannot observe; but its global route overflowed ten times as much as the frozen RTL's (grt-5s), so it stays a patch in `runs/` and out of the RTL. route-5, rebuilt from synthesis with new constraints, a scan port moved and another thread count, reached -0.53 ns on its global routes where route-4 had -1.67 ns, and -0.92 ns at sign-off; its misses moved to the store's free-list clock gate enables and the scheduler's slot bitmaps, with more failing endpoints than route-4 (920 against 313).
+On global routes, setup was first limited by the TX framers: each framer's entry registers loaded from the store's read data, which comes from five SRAM slices along the north and south rows, so placement spread a framer's registers over the die and its control paths missed by 2.7 to 4 ns on the global routes of place-5 (grt-5, grt-6). A fenced band (place-7) made placement far worse. A register of the read data in each framer put each TX framer beside its FIFO (place-8), and the RX framers then limited (grt-7, -1.42 ns after repair): their stall waited for the arbiter's answer from 1.5 mm west. A spare message register took that answer out of the stall (place-10). On place-10's global routes (grt-8, -1.67 ns after a repair bounded at 300 iterations) the worst paths cross the calendar island: the SRAMs block met1 to met4, which are all the signal layers, and the router takes a path between an RX framer's halves round the island over the north edge, about 3.5 mm of wire for 1.4 mm of distance. Placement does not see the detour. Keeping each unit on one side of the island was tried with placement regions: one for the RX framers east of the island failed in legalization (place-11), and regions for the RX framers and the ingress arbiter (place-12) made the placer keep every other cell out of the east of the die, the RX ports and TX framers included, which left -2.17 ns after detailed placement. The global placer kept every cell outside a region's group out of the region, so such a region would have to hold every unit that belongs in it. The scheduler's slot search at I3 is the next path behind them at placement. A change that selects the link's occupancy a stage earlier (run place-6) passes the bench, coverage and mutant checks with the same throughput figures, and `make formal` proves it equal to the frozen scheduler at its ports, including the one term that the bench cannot observe; but its global route overflowed ten times as much as the frozen RTL's (grt-5s), so it stays a patch in `runs/` and out of the RTL. route-5, rebuilt from synthesis with new constraints, a scan port moved and another thread count, reached -0.53 ns on its global routes where route-4 had -1.67 ns, and -0.92 ns at sign-off; its misses moved to the store's free-list clock gate enables and the scheduler's slot bitmaps, with more failing endpoints than route-4 (920 against 313). route-6, from the same global route with a third ECO pass and the unchanged cells held in place during each pass's legalization, has fewer failing endpoints (690) but a worse worst path (-1.27 ns), which was already there before its electrical pass; the cause was not traced.
 
-Insertion delay, skew and the aclk balance are targets that three different attempts have missed (runs cts-1, cts-2 and cts-3). The tree has to reach 12,400 core_clk sinks over a 2.8 x 2.0 mm core behind 99 clock gates, and the stock tree with its gate balancing gives about 6.2 to 6.5 ns at ss (route-4, route-5). Clock-pin slew is open too (635 ps in signoff-5): the tree builder stretched leaf nets across the calendar island, and a buffer for the far sinks of each long leaf in the ECO pass (run eco-split) made setup far worse, so it is not in the flow. They stay open with their best figures.
+Insertion delay, skew and the aclk balance are targets that three different attempts have missed (runs cts-1, cts-2 and cts-3). The tree has to reach 12,400 core_clk sinks over a 2.8 x 2.0 mm core behind 99 clock gates, and the stock tree with its gate balancing gives about 6.2 to 6.5 ns at ss (route-4 to route-6). Clock-pin slew is open too (590 ps in signoff-6): the tree builder stretched leaf nets across the calendar island, and a buffer for the far sinks of each long leaf in the ECO pass (run eco-split) made setup far worse. A buffer for every 150 um square of each stretched net's loads, all of its loads alike (run clock-split-1), met the limit on route-5's data and halved the failing setup endpoints there, but it ran after the repair passes and left new hold and recovery misses, so it has still to be built into the functional pass. They stay open with their best figures.
 
-signoff-5 judged route-5 with the sign-off configuration and pending list of commit 3b191df and wrote its figures to `runs/signoff.csv`. route-5 was built by `make gds` from synthesis at commit d7e6356 up to the scan ECO pass, which stopped; its finish stage is that of 3b191df, run by `make -o <build>/5_4_eco_scan.odb gds` on the scan pass's database (`runs/route-5.rst`). Its antenna check failed only on the pending list's antenna row, which no longer matched a miss: with the row removed, the antenna check passes on the same layout (run antenna-5). signoff-4 judged route-4, which `make gds` built at commit 705afdf, with the configuration and pending list of a2a01f2. signoff-3 judged route-3 with the sign-off configuration and pending list of commit 705afdf; its finish stage was that commit's, run by `make -o 5_4_eco_scan.odb gds` on a copy of the detailed route, so that the ECO passes were left out. The sign-off run signoff-1 judged the layout of route-1 with the sign-off configuration of commit c388e63 and the pending list of that time; route-1 itself was built by the stage scripts of commit f2296a4 from the global route of grt-2 (d8eb7d9). signoff-2 judged route-2 after the ECO stage of commit 3f87cd8 and the finish stage of 4f844d7, with the configuration of 4f844d7 (changed since c388e63 only by the `[[timing.offset]]` entry for the aclk divider's register), and did not replace the recorded figures of signoff-1 in `runs/signoff.csv`, so its check `record` failed. `runs/runs.csv` gives the commit of every run. The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
+signoff-6 judged route-6 with the sign-off configuration and pending list of commit 3a4e27f and wrote its figures to `runs/signoff.csv`. route-6 was built by `make gds` at commit 78d83f3 from route-5's global route (the detailed route stage ran again and wrote the same database), with no step by hand (`runs/route-6.rst`); it is the layout in `make handoff`'s views. signoff-5 judged route-5 with the sign-off configuration and pending list of commit 3b191df. route-5 was built by `make gds` from synthesis at commit d7e6356 up to the scan ECO pass, which stopped; its finish stage is that of 3b191df, run by `make -o <build>/5_4_eco_scan.odb gds` on the scan pass's database (`runs/route-5.rst`). Its antenna check failed only on the pending list's antenna row, which no longer matched a miss: with the row removed, the antenna check passes on the same layout (run antenna-5). signoff-4 judged route-4, which `make gds` built at commit 705afdf, with the configuration and pending list of a2a01f2. signoff-3 judged route-3 with the sign-off configuration and pending list of commit 705afdf; its finish stage was that commit's, run by `make -o 5_4_eco_scan.odb gds` on a copy of the detailed route, so that the ECO passes were left out. The sign-off run signoff-1 judged the layout of route-1 with the sign-off configuration of commit c388e63 and the pending list of that time; route-1 itself was built by the stage scripts of commit f2296a4 from the global route of grt-2 (d8eb7d9). signoff-2 judged route-2 after the ECO stage of commit 3f87cd8 and the finish stage of 4f844d7, with the configuration of 4f844d7 (changed since c388e63 only by the `[[timing.offset]]` entry for the aclk divider's register), and did not replace the recorded figures of signoff-1 in `runs/signoff.csv`, so its check `record` failed. `runs/runs.csv` gives the commit of every run. The design is flat, so its own timing is the level's flat timing: the sign-off run times the whole block in each mode and corner from its extracted parasitics.
 
 ## RTL freeze
 

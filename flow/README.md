@@ -179,7 +179,7 @@ Before its repairs, the functional pass puts the aclk divider's feedback inverte
 
 The resizer estimates the nets that it changes from their placement and keeps the extracted parasitics of the rest: estimating from global routes, it stopped on route-2's database at nets whose stored guides do not reach every pin (RSZ-0074, GRT-0703). Extraction runs in a child session (`extract.tcl`), because OpenRCX reorders the wires of the database that it extracts, and the detailed router in the same session then read them as non-orthogonal and stopped (DRT-1010). The nets routed again are those of every new, resized, moved or flipped cell, of every cell whose pins were swapped or reconnected, those that a removed buffer joined, and any net whose wire changed otherwise. The whole block is then routed globally again (five rounds of overflow removal), because the incremental global router, started after the repair, kept the old guides of some touched nets, which the detailed router then followed across an SRAM; the untouched nets keep their wires. Antenna violations on the rerouted nets are reported in `5_3_eco_antennas.rpt` (`5_4_eco_scan_antennas.rpt`) and not repaired there: the repair's own global route left the guides congested, and the detailed router refused them (DRT-0352). The finish stage repairs them in a session of its own, where the repair works as after the first detailed route (on route-2's ECO database, 75 nets fell to 6, 4, 2, 1 and 0 in five rounds with no router marker, so the finish stage runs up to five).
 
-The SRAMs are closed to the global router in the ECO passes, on met1 to met4 over each macro less 14 um (two gcells) at each edge, where the pins are (`close_macros_to_global_router` in `route.tcl`). Without that, under congestion, it counted free tracks over a calendar SRAM: route-5's functional ECO pass put two repeater nets straight across the calendar island on met1 and met2, and the detailed router shorted them into the macro. The pass then routes again, up to twice, any net that the detailed router left shorted into a macro: its wire is taken off and the global router, which routes only the nets without wires, gives it new guides (`reroute_macro_shorts`). The incremental global router served neither purpose here: in a new session it routed no net (GRT-0009), and route-5's scan ECO pass, which had cleared the two nets' guides before it, left them open and stopped. The finish stage routes again any net that the ECO passes' reports still show shorted into a macro, in the same way but in a child session of its own (`macro_shorts.tcl`), whose database it then loads. The closing lasts for the rest of a session, and route-5's finish stage, which first did this in its own session, stopped on GRT-0232 (routing congestion too high) in its second antenna round, with one gcell and with two left open at each macro edge.
+The SRAMs are closed to the global router in the ECO passes, on met1 to met4 over each macro less 14 um (two gcells) at each edge, where the pins are (`close_macros_to_global_router` in `route.tcl`). Without that, under congestion, it counted free tracks over a calendar SRAM: route-5's functional ECO pass put two repeater nets straight across the calendar island on met1 and met2, and the detailed router shorted them into the macro. The pass then routes again, up to twice, any net that the detailed router left shorted into a macro: its wire is taken off and the global router, which routes only the nets without wires, gives it new guides (`reroute_macro_shorts`). The incremental global router served neither purpose here: in a new session it routed no net (GRT-0009), and route-5's scan ECO pass, which had cleared the two nets' guides before it, left them open and stopped. The finish stage routes again any net that the ECO passes' reports still show shorted into a macro, in the same way but in a child session of its own (`macro_shorts.tcl`), whose database it then loads. The closing lasts for the rest of a session, and route-5's finish stage, which first did this in its own session, stopped on GRT-0232 (routing congestion too high) in its second antenna round, with one gcell and with two left open at each macro edge. The closing does not keep every net off the macros: the global route runs with `-allow_congestion`, which lets it cross the closed area, and route-6's functional pass shorted three nets into the calendar SRAMs and gave them the same routes in both of its rounds. The scan pass's detailed route, which checks the whole block, ended with no short. The finish stage reads the router reports of all three passes and routed the three nets again although the last report was clean; reading only the last pass's report would be enough, and that change is still to be made.
 
 It runs three times, and `ECO_REPAIR` chooses the repairs. The functional pass (stage `eco`, `timing`) works on the flow constraints. The scan pass (stage `eco_scan`, `hold`, settings `ECO_SCAN_SETTINGS` in the Makefile) reads the scan_shift constraints and repairs hold only, since scan_shift has a 40 ns period; what is left there after the scan clock balance are paths between trees and port paths, which the functional modes time as asynchronous or against another clock. The scan pass cannot see the functional modes, so a hold cell that it adds on a functional path is judged only by the sign-off run.
 
