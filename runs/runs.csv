@@ -48,3 +48,4 @@ eco-el-1,c03ffd2,electrical ECO pass on route-5's scan pass database (scratch fo
 clock-split-1,78d83f3 (with runs/clock-split-1.patch),balanced clock leaf split on eco-el-1's database (scratch folder; sign-off slack clocks and electrical checks),-1.006,-121.3,-0.159,,1 short into a calendar SRAM,,"197 clock nets split with 585 buffers, 347 hold buffers; clocks check passes every item (clock-pin slew met at tt); setup endpoints 947 to 505; new misses: AXI4-Lite input hold -0.085 ns at tt, scan_shift hold -0.16 ns at ff (89 endpoints), recovery -0.55 ns into the aclk divider; not in the flow"
 route-6,78d83f3,finish and GDS (make gds from route-5's global route; every stage by make),-0.91,-42.05,0.01,,0,3225257,"detailed route identical to route-5's; three ECO passes with unchanged cells held (13,624, 614 and 2,937 nets rerouted); slack from the finish stage's own extraction"
 signoff-6,3a4e27f,sign-off run on route-6 (make-built through every stage),-1.27,-136.4,-0.014,,0,3225257,"SIGNOFF OPEN, 26 checks pass; 690 setup endpoints; functional hold met; scan_shift hold -0.014 ns on one endpoint; 286 slew and 1 capacitance pins; clock-pin slew 590 ps"
+route-7,76b3315 (with runs/route-7-clock-split.patch),electrical ECO pass database of a trial build with the clock split in the functional pass (sign-off slack clocks and electrical checks before the finish stage),-1.01,-111.0,-0.047,,0,,"clock-pin slew met; 530 setup endpoints; port skew 0.56 ns on core_clk port registers; scan_shift setup -0.27 ns on scan_in[0] and output hold -0.047 ns on 12 ports; functional hold -0.002 ns on one path; 234 slew pins at ss"
