@@ -90,4 +90,4 @@ Every check that failed is on the pending list. While it ran, a ``make check-flo
      - 6,495,506 um, 813,183
      - 6,488,979 um, 814,552
 
-The electrical pass halved the slew misses and met functional hold, as in run eco-el-1. Setup lost 0.35 ns at its worst endpoint, while its failing endpoints and total fell by a quarter. The sign-off's parasitics of the scan pass's database already read -1.25 ns (628 endpoints) before the electrical pass, against -1.00 ns on route-5's, so the loss came in the functional or the scan pass; which change moved the worst path (the held placement, with its longer moves for resized cells, is the first suspect) was not traced. The new scan_shift hold miss lies on a path from a TX FIFO's write pointer into its synchronizer, 14 ps short, after the scan pass had repaired scan_shift hold with its own extraction. Neither target is met, and signoff-5 keeps the best worst-setup figure; route-6 is the layout that make builds from the repository and is the one handed off.
+The electrical pass halved the slew misses and met functional hold, as in run eco-el-1. Setup lost 0.35 ns at its worst endpoint, while its failing endpoints and total fell by a quarter. Of the 690 failing endpoints (func_r4 at ss), 326 are the scheduler's slot bitmaps, 220 the store's (8 of them free-list clock gates), 99 in the links and 42 in the local egress. The sign-off's parasitics of the scan pass's database already read -1.25 ns (628 endpoints) before the electrical pass, against -1.00 ns on route-5's, so the loss came in the functional or the scan pass; which change moved the worst path (the held placement, with its longer moves for resized cells, is the first suspect) was not traced. The new scan_shift hold miss lies on a path from a TX FIFO's write pointer into its synchronizer, 14 ps short, after the scan pass had repaired scan_shift hold with its own extraction. Neither target is met, and signoff-5 keeps the best worst-setup figure; route-6 is the layout that make builds from the repository and is the one handed off.
