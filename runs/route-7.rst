@@ -62,4 +62,18 @@ Sign-off checks on the electrical pass's database
      - 1
      - 1 (``u_slice4`` ``dout1[25]``, 29.83 fF)
 
-The split met the clock-pin slew limit and improved setup (worst slack, failing endpoints and total) and slew, with small new misses: hold by 2 ps on one functional path, the scan_in[0] setup path that signoff-5 and signoff-6 met, 47 ps of output hold on 12 TX data ports in scan_shift, and 0.06 ns of port skew among the core_clk port registers. The sign-off's parasitics of the scan pass's database read core_clk -0.75 ns (332 endpoints), so the electrical pass cost 0.26 ns at the worst endpoint here, against 0.03 ns in run eco-el-1; why was not traced. A full sign-off run of route-7's final layout had not ended when this record was written, so the next step is that run and then the patch in the flow.
+The split met the clock-pin slew limit and improved setup (worst slack, failing endpoints and total) and slew, with small new misses: hold by 2 ps on one functional path, the scan_in[0] setup path that signoff-5 and signoff-6 met, 47 ps of output hold on 12 TX data ports in scan_shift, and 0.06 ns of port skew among the core_clk port registers. The sign-off's parasitics of the scan pass's database read core_clk -0.75 ns (332 endpoints), so the electrical pass cost 0.26 ns at the worst endpoint here, against 0.03 ns in run eco-el-1; why was not traced. Sign-off run signoff-7 on route-7's final layout
+------------------------------------------------
+
+``signoff run signoff/raton_rp3.toml -j 8`` judged route-7's final layout from the branch's checkout, without ``--record``, in 49 minutes::
+
+   SIGNOFF FAIL raton_rp3 (not signed off): 25 passed; failed: record; open: slack, clocks, electrical
+
+``record`` failed only because the run was not recorded: its power (252.9 mW against 247.3 mW) and excepted endpoints (2,296 against 2,268) differ from the branch's ``runs/signoff.csv``, which holds signoff-5's figures. DRC, LVS, antennas, routing, equivalence, the benches, coverage, mutants, crossings, power and IR drop pass. The open checks:
+
+- setup -0.9995 ns at ss in func_r4 and func_r2, 515 endpoints, -104.5 ns (signoff-6: -1.27 ns, 690, -136.4 ns)
+- hold -0.012 ns at ff on ``u_ingress_arbiter.i0_message[83]`` into ``u_store.write_entry[83]``; in scan_shift, setup -0.25 ns on scan_in[0], output hold -0.041 ns on 6 TX data ports and hold -0.008 ns on one synchronizer path
+- clocks: clock-pin slew met on every pin; core_clk port skew 0.558 ns at ss (135 of 1,250 port registers over 0.5 ns)
+- slew 322 pins over at ss (worst an SRAM data input, 0.75 ns), none at tt; capacitance 2 pins at ss
+
+The layout in the repository's build is still route-6, and the flow does not contain the split. The next step is to put ``runs/route-7-clock-split.patch`` into the flow with a fix for the port skew and the scan_in[0] path, and to record the sign-off run.
