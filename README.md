@@ -25,7 +25,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 | TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | 4.22 to 4.78 ns, up to 0.48 ns at ss; within both at ff | clock report on route-6 |
 | RX word clocks | 4.0 ns, 0.5 ns | within both at ss and ff (about 2.0 ns and 0.2 ns at ss) | clock report on route-6 |
 | aclk with core_clk | one skew group within 0.5 ns | 2.08 ns at ss, 0.94 ns at ff (aclk leaves early) | clock report on route-6 |
-| Clock-pin slew | 150 ps at typical | 590 ps (285 of 15,648 pins over) | signoff-6 (3a4e27f); met in run clock-split-1 on route-5's data, not in the flow |
+| Clock-pin slew | 150 ps at typical | 590 ps (285 of 15,648 pins over) | signoff-6 (3a4e27f); met in run clock-split-1 on route-5's data and in signoff-7 on the trial build route-7, not in the flow |
 | Starting utilization | 48% | 48.00% at the floorplan (57.8% with taps, scan, buffers and tree after routing) | route-6 |
 | Aspect ratio | 1.4:1 | 1.400 (core) | route-6 |
 | Cell count | about 38,000 (an estimate) | 64,118 after synthesis at W = 8 (60,225 without buffers and ties) | signoff-6 (3a4e27f) |
