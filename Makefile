@@ -264,7 +264,7 @@ $(STAGE_DIR)/5_4_eco_scan.odb: $(STAGE_DIR)/eco_scan.inputs
 ECO_ELECTRICAL_SETTINGS := ECO_NAME=eco_electrical ECO_INPUT=5_4_eco_scan.odb ECO_OUTPUT=5_5_eco_electrical.odb ECO_REPAIR=electrical
 
 $(STAGE_DIR)/eco_electrical.inputs: $(STAGE_DIR)/5_4_eco_scan.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_4_eco_scan.odb $(SIGNOFF_CONFIG) $(ROOT)/flow/eco.tcl $(ROOT)/flow/port_hold.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SDC_SOURCES),$(LATE_THREADS))
+	$(call stamp,$(STAGE_DIR)/5_4_eco_scan.odb $(SIGNOFF_CONFIG) $(ROOT)/flow/eco.tcl $(ROOT)/flow/hold_list.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/5_5_eco_electrical.odb: $(STAGE_DIR)/eco_electrical.inputs
 	signoff run signoff/raton_rp3.toml --only parasitics -D odb=$(STAGE_DIR)/5_4_eco_scan.odb --out $(ECO_ELECTRICAL_PARASITICS)

@@ -1,12 +1,13 @@
 # raton_rp3 timing ECO on the routed database
 #
-# One stage file for three passes, chosen by ECO_REPAIR. The functional pass (stage eco, timing) repairs slew,
-# capacitance, setup and hold on the flow's constraints. The scan pass (stage eco_scan, hold) reads the scan_shift
-# constraints through SDC_FILE and repairs hold only: scan_shift has a 40 ns period, and its hold misses are paths
-# between clock trees, which the functional modes time as asynchronous. The electrical pass (stage eco_electrical)
-# repairs slew and capacitance again on the flow's constraints, on the sign-off's parasitics of the routes that the
-# first two passes made. ECO_NAME, ECO_INPUT, ECO_OUTPUT and ECO_REPAIR choose the pass; their defaults are the
-# functional one.
+# One stage file for three passes, chosen by ECO_REPAIR. The functional pass (stage eco, timing) splits the clock nets
+# that the tree builder stretched over the die, then repairs slew, capacitance, setup and hold on the flow's
+# constraints. The scan pass (stage eco_scan, hold) reads the scan_shift constraints through SDC_FILE and repairs hold
+# only: scan_shift has a 40 ns period, and its hold misses are paths between clock trees, which the functional modes
+# time as asynchronous. The electrical pass (stage eco_electrical) repairs slew, capacitance and setup again on the
+# flow's constraints, on the sign-off's parasitics of the routes that the first two passes made, and then delays the
+# endpoints that are short of hold in any sign-off mode at one corner. ECO_NAME, ECO_INPUT, ECO_OUTPUT and ECO_REPAIR
+# choose the pass; their defaults are the functional one.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir common.tcl]
@@ -93,51 +94,80 @@ foreach net [$block getNets] {
   dict set before_wires [$net getName] [wire_signature $net]
 }
 
-# Delay the port paths that pass hold at the fast or the typical corner by less than the margin, with a delay cell at
-# the register. The typical corner is not timed elsewhere in the flow, and there the clock's insertion delay grows
-# more than a short input path: s_axil_araddr[9] missed hold at tt by 11 ps in signoff-5. Each corner is judged in a
-# child session of its own (port_hold.tcl) on the input database and its sign-off parasitics. A register whose setup
-# slack could not take the cell is left to the sign-off's report.
-proc repair_port_hold {margin} {
+# Delay the endpoints that pass hold by less than a margin in a sign-off mode at one of its corners: the ends of
+# port paths under port_margin, every other endpoint under margin. The functional pass repairs hold with both corners
+# loaded, and the later passes and the finish stage route nets again: signoff-5 found s_axil_araddr[9] 11 ps short of
+# hold at tt, where no stage timed it; route-7's sign-off run found one functional path 12 ps short at ff, a scan_shift
+# synchronizer path 8 ps short at ss, and six TX data ports 41 ps short of output hold in scan_shift at ff. Each mode
+# and corner is judged in a child session of its own (hold_list.tcl) on the input database, its sign-off parasitics and
+# the mode's own constraints, so that no session mixes corners (repair.tcl). A register pin gets a delay cell beside
+# it, an output port one beside its driver; an endpoint whose setup slack here is under 2 ns could not take the cell
+# and is left to the sign-off's report.
+proc repair_final_hold {port_margin margin} {
   global flow_dir stage_dir eco_input eco_stem
+  set constraints $::env(RATON_RP3_CONSTRAINTS)
+  set checks [list \
+    func_r4 fast $constraints/raton_rp3.func_r4.sdc func_r4 typical $constraints/raton_rp3.func_r4.sdc \
+    func_r2 fast $constraints/raton_rp3.func_r2.sdc func_r2 typical $constraints/raton_rp3.func_r2.sdc \
+    scan_shift fast $::env(SCAN_SDC_FILE) scan_shift typical $::env(SCAN_SDC_FILE) \
+    scan_shift slow $::env(SCAN_SDC_FILE)]
+  set spef_names {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
+
+  # Run the sessions side by side, two threads each
+  set sessions {}
+  foreach {mode corner sdc} $checks {
+    set stem $stage_dir/${eco_stem}_hold_${mode}_$corner
+    file delete -force $stem.txt
+    set settings [list HOLD_LIST_CORNER=$corner HOLD_LIST_DB=$stage_dir/$eco_input \
+      HOLD_LIST_SPEF=$::env(ECO_SPEF_DIR)/[dict get $spef_names $corner].spef HOLD_LIST_OUT=$stem.txt \
+      HOLD_LIST_PORT_MARGIN=$port_margin HOLD_LIST_MARGIN=$margin SDC_FILE=$sdc THREADS=2]
+    lappend sessions $stem [exec env {*}$settings openroad -exit -no_init -threads 2 \
+      [file join $flow_dir hold_list.tcl] > $stem.log 2>@1 &]
+  }
   set worst {}
-  foreach {corner spef} {fast ff_n40C_1v95 typical tt_025C_1v80} {
-    set list_file $stage_dir/${eco_stem}_port_hold_$corner.txt
-    file delete -force $list_file
-    set ::env(PORT_HOLD_CORNER) $corner
-    set ::env(PORT_HOLD_MARGIN) $margin
-    set ::env(PORT_HOLD_DB) $stage_dir/$eco_input
-    set ::env(PORT_HOLD_SPEF) $::env(ECO_SPEF_DIR)/$spef.spef
-    set ::env(PORT_HOLD_LIST) $list_file
-    exec -ignorestderr openroad -exit -no_init -threads $::env(THREADS) [file join $flow_dir port_hold.tcl] \
-      > $stage_dir/${eco_stem}_port_hold_$corner.log 2>@1
-    if {![file exists $list_file]} {
-      error "eco: no port hold list at the $corner corner, see ${eco_stem}_port_hold_$corner.log"
+  foreach {stem pid} $sessions {
+    while {[file exists /proc/$pid] && ![catch {exec ps -o stat= -p $pid} state] && ![string match Z* $state]} {
+      after 5000
     }
-    set channel [open $list_file]
-    foreach {pin slack} [read $channel] {
-      if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
-        dict set worst $pin $slack
+    if {![file exists $stem.txt]} {
+      error "eco: no hold list from [file tail $stem.log]"
+    }
+    set channel [open $stem.txt]
+    foreach {name slack} [read $channel] {
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+        dict set worst $name $slack
       }
     }
     close $channel
   }
 
+  set block [ord::get_db_block]
   set count 0
   dict for {name slack} $worst {
-    set pin [get_pins $name]
-    set setup_slack [get_property $pin slack_max]
+    set port [$block findBTerm $name]
+    if {$port ne "NULL"} {
+      # An output port: the cell goes after the port's driver, beside it
+      set net [$port getNet]
+      set driver [$net getFirstOutput]
+      set setup_slack [get_property [get_ports $name] slack_max]
+      set target [list -net [get_nets [$net getName]]]
+      lassign [$driver getAvgXY] found x y
+    } else {
+      set pin [get_pins $name]
+      set setup_slack [get_property $pin slack_max]
+      set target [list -load_pins [list $pin]]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    }
     if {$setup_slack < 2.0} {
-      puts "eco: $name, hold slack $slack ns from a port, setup slack $setup_slack ns, left as it is"
+      puts "eco: $name, hold slack $slack ns, setup slack $setup_slack ns, left as it is"
       continue
     }
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list $pin] \
-      -location [list [um $x] [um $y]] -buffer_name port_hold_$count
-    puts "eco: $name, hold slack $slack ns from a port, delay cell added"
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 {*}$target -location [list [um $x] [um $y]] \
+      -buffer_name final_hold_$count
+    puts "eco: $name, hold slack $slack ns, delay cell added"
     incr count
   }
-  puts "eco: $count delay cells on port paths"
+  puts "eco: $count delay cells for hold"
 }
 
 # Repair slew and capacitance with test_mode free for once. Held at 0, its net and the scan_out gates' outputs are
@@ -149,6 +179,137 @@ proc repair_electrical {} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 20 -cap_margin 20 -verbose
   set_case_analysis 0 [get_ports test_mode]
+}
+
+# Split the clock nets that the tree builder stretched over the die: each net with a register, gate or macro clock pin
+# over sink_limit of slew at ss (0.2 ns there is about 140 ps at tt, where the sign-off holds clock pins to 150 ps), or
+# with any load over load_limit. The loads are grouped by squares of the given size, and each group is driven by a new
+# clock buffer at the centre of its loads (clkbuf_16 above 12 loads, clkbuf_8 below).
+#
+# Where the net's driver is a clock buffer, the new buffers are clones of it: they are fed from the driver's own input
+# net, and the group nearest the driver stays on it, so that no load gets an extra stage. Run clock-split-1 and the
+# trial build route-7 added a stage to every load of each split net instead: that met the clock-pin slew limit, but
+# the core_clk port registers' mean clock arrival at ss grew from 5.77 to 6.83 ns in route-7 and their spread went
+# over the sign-off's port skew limit, since a stretched leaf's registers, already late, got the stage too. Where the
+# driver is a clock root mux, a gate or a register, only the loads over the limits are split off, so that the tree
+# below keeps its arrival: on route-6's detailed route database a stage after the core_clk root mux, split for the aclk
+# divider's register beside it, moved every core_clk register 0.31 ns later.
+proc timing_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_clock_buffer {master_name} {
+  return [regexp {__(clkbuf|clkinv|clkdlybuf|buf|inv)_} $master_name]
+}
+
+# The loads of a net that a split groups: every input pin but antenna diodes', each as its iterm, position and slew
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y [get_property [timing_pin $iterm] slew_max]]
+  }
+  return $loads
+}
+
+proc over_limits {load sink_limit load_limit} {
+  lassign $load iterm x y slew
+  return [expr {$slew > $load_limit ||
+    ($slew > $sink_limit && ![is_clock_buffer [[[$iterm getInst] getMaster] getName]])}]
+}
+
+set clock_split_count 0
+
+# Split one net. Returns the number of new buffers.
+proc split_net {net sink_limit load_limit square} {
+  set driver_iterm [$net getFirstOutput]
+  set driver [$driver_iterm getInst]
+  set loads [net_loads $net]
+  set input_net NULL
+  if {[regexp {__clkbuf_} [[$driver getMaster] getName]]} {
+    set input_net [[$driver findITerm A] getNet]
+  } else {
+    set over {}
+    foreach load $loads {
+      if {[over_limits $load $sink_limit $load_limit]} {
+        lappend over $load
+      }
+    }
+    set loads $over
+  }
+  set groups {}
+  set centres {}
+  foreach load $loads {
+    lassign $load iterm x y
+    dict lappend groups [list [expr {int([um $x] / $square)}] [expr {int([um $y] / $square)}]] $load
+  }
+  lassign [$driver_iterm getAvgXY] found driver_x driver_y
+  set nearest ""
+  set nearest_distance Inf
+  dict for {key members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach load $members {
+      incr sum_x [lindex $load 1]
+      incr sum_y [lindex $load 2]
+    }
+    set size [llength $members]
+    dict set centres $key [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+    set distance [expr {abs($sum_x / $size - $driver_x) + abs($sum_y / $size - $driver_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest $key
+    }
+  }
+  set count 0
+  dict for {key members} $groups {
+    if {$input_net ne "NULL" && $key eq $nearest} {
+      continue
+    }
+    lassign [dict get $centres $key] x y
+    set size [llength $members]
+    set cell [expr {$size > 12 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
+    insert_buffer -buffer_cell $cell -load_pins [lmap load $members {timing_pin [lindex $load 0]}] \
+      -location [list [um $x] [um $y]] -buffer_name clock_split_$::clock_split_count
+    incr ::clock_split_count
+    incr count
+    if {$input_net ne "NULL"} {
+      # The new buffer, found from its first load, takes its input from the driver's input net
+      set buffer [[[[lindex $members 0 0] getNet] getFirstOutput] getInst]
+      set buffer_input [get_pins "[$buffer getName]/A"]
+      disconnect_pin [get_nets [$net getName]] $buffer_input
+      connect_pin [get_nets [$input_net getName]] $buffer_input
+    }
+  }
+  return $count
+}
+
+proc split_clock_nets {sink_limit load_limit square} {
+  set block [ord::get_db_block]
+  set stretched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads [net_loads $net]
+    if {[llength $loads] < 2} {
+      continue
+    }
+    foreach load $loads {
+      if {[over_limits $load $sink_limit $load_limit]} {
+        lappend stretched $net
+        break
+      }
+    }
+  }
+  set count 0
+  foreach net $stretched {
+    incr count [split_net $net $sink_limit $load_limit $square]
+  }
+  puts "eco: [llength $stretched] clock nets split with $count buffers"
 }
 
 # Repair on the extracted parasitics. The scan_shift constraints have only the forwarded clocks of the generated
@@ -173,6 +334,7 @@ if {$eco_repair eq "timing"} {
     }
   }
 
+  split_clock_nets 0.2 0.4 150.0
   repair_electrical
 
   # Asked for at most 300 iterations and no last gasp, as in global_route.tcl. The limit does not bound the repair:
@@ -186,7 +348,11 @@ if {$eco_repair eq "timing"} {
   # showed 573 pins over the slew and capacitance limits that it had repaired, on nets that the router had taken
   # round the changes (net35941 from 193 to 453 fF)
   repair_electrical
-  repair_port_hold 0.1
+  # The electrical pass cost 0.26 ns of setup at the worst endpoint in the trial build route-7 (-0.75 ns on the
+  # sign-off's parasitics of the scan pass's database, -1.01 ns on those of its own), so setup is repaired once more
+  # here, on the same parasitics, before the hold cells, whose endpoints need 2 ns of setup slack.
+  repair_timing -setup -setup_margin 0.02 -skip_last_gasp -max_iterations 100 -verbose
+  repair_final_hold 0.05 0.02
 }
 
 # Place the new and changed cells with every other cell held where it is. A cell that the legalizer moves takes its
