@@ -312,6 +312,108 @@ proc split_clock_nets {sink_limit load_limit square} {
   puts "eco: [llength $stretched] clock nets split with $count buffers"
 }
 
+# Useful skew at the clock gates. In signoff-7 the worst setup paths ended on the scheduler's slot bitmap registers,
+# each group of 16 or 17 behind a clock gate, and their capture clock arrived about 1 ns before the launch clock:
+# u_scheduler.i3_link_select[0] (launched at 7.27 ns) into g_link[0].g_group[13] (gated clock at 6.23 ns) missed by
+# 1.00 ns, while every path that the group's registers launched passed by 1.47 ns or more. Delay the clock of each
+# gate whose registers' worst capture slack, or the slack of its own enable, is under capture_margin, by what they
+# miss plus the margin, but by no more than their worst launch slack less launch_margin, nor than max_delay: clock
+# buffers are added one at a time ahead of the gate's clock pin, beside it, until its clock arrives late enough.
+# Gates are taken worst first, and each is judged on the timing that the earlier ones left. Hold is repaired
+# afterwards with the rest of the pass.
+proc gated_registers {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[is_clock_buffer $master_name]} {
+      set output [$inst findITerm [expr {[string match *inv* $master_name] ? "Y" : "X"}]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend registers {*}[gated_registers [$output getNet]]
+      }
+    } elseif {![string match *__diode_* $master_name]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+proc worst_slack {pins} {
+  set worst Inf
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc gate_slacks {gate} {
+  set data [get_pins -quiet "[$gate getName]/GATE"]
+  set outputs {}
+  foreach register [gated_registers [[$gate findITerm GCLK] getNet]] {
+    foreach name {D DE SCD SCE} {
+      lappend data {*}[get_pins -quiet "[$register getName]/$name"]
+    }
+    foreach name {Q Q_N} {
+      lappend outputs {*}[get_pins -quiet "[$register getName]/$name"]
+    }
+  }
+  return [list [worst_slack $data] [worst_slack $outputs]]
+}
+
+proc skew_clock_gates {capture_margin launch_margin max_delay} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      lassign [gate_slacks $inst] capture launch
+      if {$capture < $capture_margin && $launch > $launch_margin} {
+        lappend candidates [list $inst $capture]
+      }
+    }
+  }
+  set skewed 0
+  set cells 0
+  foreach candidate [lsort -real -index 1 $candidates] {
+    set gate [lindex $candidate 0]
+    lassign [gate_slacks $gate] capture launch
+    set target [expr {min($capture_margin - $capture, $launch - $launch_margin, $max_delay)}]
+    if {$target < 0.05} {
+      continue
+    }
+    set clock_pin [get_pins "[$gate getName]/CLK"]
+    set start [get_property $clock_pin arrival_max_rise]
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    set added 0
+    for {set count 0} {$count < 8} {incr count} {
+      set remaining [expr {$target - ([get_property $clock_pin arrival_max_rise] - $start)}]
+      if {$remaining < 0.1} {
+        break
+      }
+      # about 0.84 ns and 0.16 ns at ss on route-6's detailed route database
+      set cell [expr {$remaining > 0.85 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" : "sky130_fd_sc_hd__clkbuf_1"}]
+      insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] -location [list [um $x] [um $y]] \
+        -buffer_name clock_skew_$::clock_split_count
+      incr ::clock_split_count
+      incr added
+    }
+    if {$added} {
+      lassign [gate_slacks $gate] new_capture new_launch
+      puts [format "eco: %s delayed %.3f ns with %d cells for a target of %.3f ns: capture slack %.3f to %.3f ns, launch slack %.3f to %.3f ns" \
+        [$gate getName] [expr {[get_property $clock_pin arrival_max_rise] - $start}] $added $target $capture \
+        $new_capture $launch $new_launch]
+      incr skewed
+      incr cells $added
+    }
+  }
+  puts "eco: [llength $candidates] clock gates short of setup on their registers, $skewed delayed with $cells cells"
+}
+
 # Repair on the extracted parasitics. The scan_shift constraints have only the forwarded clocks of the generated
 # ones, which are left out of hold repair for the reason given in repair.tcl.
 if {[llength [get_clocks -quiet aclk]]} {
@@ -335,6 +437,7 @@ if {$eco_repair eq "timing"} {
   }
 
   split_clock_nets 0.2 0.4 150.0
+  skew_clock_gates 0.1 0.15 1.5
   repair_electrical
 
   # Asked for at most 300 iterations and no last gasp, as in global_route.tcl. The limit does not bound the repair:
