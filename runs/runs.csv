@@ -50,3 +50,4 @@ route-6,78d83f3,finish and GDS (make gds from route-5's global route; every stag
 signoff-6,3a4e27f,sign-off run on route-6 (make-built through every stage),-1.27,-136.4,-0.014,,0,3225257,"SIGNOFF OPEN, 26 checks pass; 690 setup endpoints; functional hold met; scan_shift hold -0.014 ns on one endpoint; 286 slew and 1 capacitance pins; clock-pin slew 590 ps"
 route-7,76b3315 (with runs/route-7-clock-split.patch),electrical ECO pass database of a trial build with the clock split in the functional pass (sign-off slack clocks and electrical checks before the finish stage),-1.01,-111.0,-0.047,,0,,"clock-pin slew met; 530 setup endpoints; port skew 0.56 ns on core_clk port registers; scan_shift setup -0.27 ns on scan_in[0] and output hold -0.047 ns on 12 ports; functional hold -0.002 ns on one path; 234 slew pins at ss"
 signoff-7,76b3315 (with runs/route-7-clock-split.patch),sign-off run on route-7's final layout from the branch checkout (not recorded),-0.9995,-104.5,-0.041,,0,,"SIGNOFF FAIL only on record (run not recorded); 25 checks pass; 515 setup endpoints; clock-pin slew met; core_clk port skew 0.558 ns; hold -0.012 ns on one path; scan_shift setup -0.25 ns on scan_in[0]; 322 slew pins at ss"
+eco-skew-1,3bd8f49 (script runs/eco-skew-1.tcl committed with its record),clock split and clock gate skew on route-6's detailed route database (no legalization or routing; scratch folder),-0.62,-21.45,-0.84,,,,"split: 56 nets, 156 buffers, core_clk -0.78 to -1.02 ns (200 to 1,075 endpoints) on estimated wires; skew: 74 gates, 220 cells, -0.62 ns on 139 endpoints; core_clk port registers within 0.23 ns of their mean"

@@ -183,7 +183,9 @@ The SRAMs are closed to the global router in the ECO passes, on met1 to met4 ove
 
 It runs three times, and `ECO_REPAIR` chooses the repairs. The functional pass (stage `eco`, `timing`) works on the flow constraints. The scan pass (stage `eco_scan`, `hold`, settings `ECO_SCAN_SETTINGS` in the Makefile) reads the scan_shift constraints and repairs hold only, since scan_shift has a 40 ns period; what is left there after the scan clock balance are paths between trees and port paths, which the functional modes time as asynchronous or against another clock. The scan pass cannot see the functional modes, so a hold cell that it adds on a functional path is judged only by the sign-off run.
 
-The functional pass first splits the clock nets that the tree builder stretched over the die (`split_clock_nets`): every clock net with a register, clock gate, mux or macro clock pin over 0.2 ns of slew at ss (about 140 ps at tt, where the sign-off holds clock pins to 150 ps), or with any load over 0.4 ns (inside the 0.5 ns slew limit by the electrical repair's 20% margin). The loads are grouped by 150 um squares, and each group is driven by a new `clkbuf_8` (`clkbuf_16` above 12 loads) at the centre of its loads. Where the net's driver is a clock buffer, the new buffers are its clones: they take their input from the driver's own input net, and the group nearest the driver stays on it, so that no load gets an extra stage. Where the driver is a clock root mux, a gate or a register, only the loads over the limits are split off and the rest of the tree keeps its arrival. Run clock-split-1 and the trial build route-7 put a stage after every split net instead, on all its loads alike (a buffer for only the far loads of each long net, run eco-split, had made setup far worse). That met the clock-pin slew limit, but in route-7 431 of the 580 new buffers went on nets that drive only clock buffers, the mean clock arrival of the core_clk port registers at ss grew from 5.77 to 6.83 ns, and their spread went 0.06 ns over the sign-off's port skew limit: a stretched leaf's registers were late already and got the stage as well. On route-6's detailed route database, with the flow's extraction of the split nets, a stage on every split net left 93 core_clk port registers more than 0.5 ns after their mean, and the clones left none (worst 0.23 ns), with one stage fewer after the core_clk root mux, where the aclk divider's register had asked for a split.
+The functional pass first splits the clock nets that the tree builder stretched over the die (`split_clock_nets`): every clock net with a register, clock gate, mux or macro clock pin over 0.2 ns of slew at ss (about 140 ps at tt, where the sign-off holds clock pins to 150 ps), or with any load over 0.4 ns (inside the 0.5 ns slew limit by the electrical repair's 20% margin). The loads are grouped by 150 um squares, and each group is driven by a new `clkbuf_8` (`clkbuf_16` above 12 loads) at the centre of its loads. Where the net's driver is a clock buffer, the new buffers are its clones: they take their input from the driver's own input net, and the group nearest the driver stays on it, so that no load gets an extra stage. Where the driver is a clock root mux, a gate or a register, only the loads over the limits are split off and the rest of the tree keeps its arrival. Run clock-split-1 and the trial build route-7 put a stage after every split net instead, on all its loads alike (a buffer for only the far loads of each long net, run eco-split, had made setup far worse). That met the clock-pin slew limit, but in route-7 431 of the 580 new buffers went on nets that drive only clock buffers, the mean clock arrival of the core_clk port registers at ss grew from 5.77 to 6.83 ns, and their spread went 0.06 ns over the sign-off's port skew limit: a stretched leaf's registers were late already and got the stage as well. On route-6's detailed route database, timed on the sign-off's parasitics with placement estimates for the changed nets (run eco-skew-1, `runs/eco-skew-1.rst`), a stage on every split net left 93 core_clk port registers more than 0.5 ns after their mean, and the clones left none (worst 0.23 ns), with one stage fewer after the core_clk root mux, where the aclk divider's register had asked for a split. In the same estimate the split took core_clk setup from -0.78 ns on 200 endpoints to -1.02 ns on 1,075; the cloned buffers' input nets are longer than before, and only the routed result's sign-off run judges that.
+
+Then the pass skews the clock gates (`skew_clock_gates`). In signoff-7 the worst setup paths ended on the scheduler's slot bitmap registers, which sit in groups of 16 or 17 behind a clock gate each, and their gated clock arrived about 1 ns before the launch clock: `u_scheduler.i3_link_select[0]`, clocked at 7.27 ns, into `g_link[0].g_group[13]`, clocked at 6.23 ns, missed by 1.00 ns, while every path that the group launched passed by 1.47 ns or more. For each clock gate whose registers' worst capture slack, or its own enable's slack, is under 0.1 ns while the paths that its registers launch pass by more than 0.15 ns, the pass adds clock buffers ahead of the gate's clock pin (a `clkdlybuf4s50_1` of about 0.84 ns at ss, or `clkbuf_1` cells of about 0.16 ns), one at a time, until the gate's clock arrives later by the capture miss plus 0.1 ns, by no more than the launch slack less 0.15 ns and by 1.5 ns at most. Gates are taken worst first, each on the timing that the earlier ones left. In run eco-skew-1 it delayed 74 gates (the scheduler's slot bitmap groups and the store's free-list groups) with 220 cells and took core_clk setup from -1.02 ns on 1,075 endpoints (-430.6 ns) to -0.62 ns on 139 endpoints (-21.5 ns), before the pass's own repairs, and hold at the two-corner session from -0.38 to -0.84 ns. The later capture takes hold margin from the paths into those registers, which the pass's hold repair then restores.
 
 The electrical pass (stage `eco_electrical`, `electrical`) repairs slew and capacitance once more, on the sign-off's parasitics of the scan pass's database. The functional pass routes thousands of nets again, and the router takes some of them round the wires that stay: on route-5, the sign-off's parasitics of the functional pass's database showed 573 pins over the slew and capacitance limits that the pass had just repaired (net35941 went from 193 to 453 fF with the same cells). On that database the electrical pass's repair touched 438 nets. It then repairs setup once more, bounded at 100 iterations, because in the trial build route-7 the pass cost 0.26 ns at the worst endpoint (-0.75 ns on the sign-off's parasitics of the scan pass's database, -1.01 ns on its own). Last, it delays the endpoints that pass hold by less than a margin in a sign-off mode at one corner: 0.05 ns on port paths, 0.02 ns elsewhere, in func_r4 and func_r2 at the fast and typical corners and in scan_shift at the fast, typical and slow corners, with a `dlygate4sd3_1` beside the register pin, or beside the driver of an output port. Each mode and corner is judged in a child session of its own (`hold_list.tcl`, seven of them side by side with two threads each) on the input database, the sign-off's parasitics of that corner and the mode's own constraints, because with both corners loaded the AXI4-Lite inputs, timed against aclk_out into aclk, show hold misses of over 1 ns that neither corner has, and because no other stage times the typical corner: there, the clock's insertion delay grows more than a short input path, and signoff-5 found s_axil_araddr[9] 11 ps short of hold at tt after the functional pass had left it 30 ps inside its margin at ff. The sign-off run of route-7 found the other cases: one functional path 12 ps short at ff, a scan_shift synchronizer path 8 ps short at ss, and six TX data ports 41 ps short of output hold in scan_shift at ff. An endpoint whose setup slack in the flow's constraints is under 2 ns gets no delay cell and is left to the sign-off's report.
 
