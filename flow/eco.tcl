@@ -101,14 +101,16 @@ foreach net [$block getNets] {
 # synchronizer path 8 ps short at ss, and six TX data ports 41 ps short of output hold in scan_shift at ff. Each mode
 # and corner is judged in a child session of its own (hold_list.tcl) on the input database, its sign-off parasitics and
 # the mode's own constraints, so that no session mixes corners (repair.tcl). A register pin gets a delay cell beside
-# it, an output port one beside its driver; an endpoint whose setup slack here is under 2 ns could not take the cell
-# and is left to the sign-off's report.
+# it, an output port one beside its driver: dlygate4sd3_1 where the endpoint's setup slack here is at least 2 ns,
+# dlygate4sd1_1 where it is at least 1 ns; an endpoint with less is left to the sign-off's report.
 proc repair_final_hold {port_margin margin} {
   global flow_dir stage_dir eco_input eco_stem
   set constraints $::env(RATON_RP3_CONSTRAINTS)
   set checks [list \
     func_r4 fast $constraints/raton_rp3.func_r4.sdc func_r4 typical $constraints/raton_rp3.func_r4.sdc \
+    func_r4 slow $constraints/raton_rp3.func_r4.sdc \
     func_r2 fast $constraints/raton_rp3.func_r2.sdc func_r2 typical $constraints/raton_rp3.func_r2.sdc \
+    func_r2 slow $constraints/raton_rp3.func_r2.sdc \
     scan_shift fast $::env(SCAN_SDC_FILE) scan_shift typical $::env(SCAN_SDC_FILE) \
     scan_shift slow $::env(SCAN_SDC_FILE)]
   set spef_names {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
@@ -158,13 +160,17 @@ proc repair_final_hold {port_margin margin} {
       set target [list -load_pins [list $pin]]
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     }
-    if {$setup_slack < 2.0} {
+    # The longer delay cell where setup can take it, else the shorter one
+    if {$setup_slack >= 2.0} {
+      set cell sky130_fd_sc_hd__dlygate4sd3_1
+    } elseif {$setup_slack >= 1.0} {
+      set cell sky130_fd_sc_hd__dlygate4sd1_1
+    } else {
       puts "eco: $name, hold slack $slack ns, setup slack $setup_slack ns, left as it is"
       continue
     }
-    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 {*}$target -location [list [um $x] [um $y]] \
-      -buffer_name final_hold_$count
-    puts "eco: $name, hold slack $slack ns, delay cell added"
+    insert_buffer -buffer_cell $cell {*}$target -location [list [um $x] [um $y]] -buffer_name final_hold_$count
+    puts "eco: $name, hold slack $slack ns, setup slack $setup_slack ns, $cell added"
     incr count
   }
   puts "eco: $count delay cells for hold"

@@ -187,7 +187,7 @@ The functional pass first splits the clock nets that the tree builder stretched 
 
 Then the pass skews the clock gates (`skew_clock_gates`). In signoff-7 the worst setup paths ended on the scheduler's slot bitmap registers, which sit in groups of 16 or 17 behind a clock gate each, and their gated clock arrived about 1 ns before the launch clock: `u_scheduler.i3_link_select[0]`, clocked at 7.27 ns, into `g_link[0].g_group[13]`, clocked at 6.23 ns, missed by 1.00 ns, while every path that the group launched passed by 1.47 ns or more. For each clock gate whose registers' worst capture slack, or its own enable's slack, is under 0.1 ns while the paths that its registers launch pass by more than 0.15 ns, the pass adds clock buffers ahead of the gate's clock pin (a `clkdlybuf4s50_1` of about 0.84 ns at ss, or `clkbuf_1` cells of about 0.16 ns), one at a time, until the gate's clock arrives later by the capture miss plus 0.1 ns, by no more than the launch slack less 0.15 ns and by 1.5 ns at most. Gates are taken worst first, each on the timing that the earlier ones left. In run eco-skew-1 it delayed 74 gates (the scheduler's slot bitmap groups and the store's free-list groups) with 220 cells and took core_clk setup from -1.02 ns on 1,075 endpoints (-430.6 ns) to -0.62 ns on 139 endpoints (-21.5 ns), before the pass's own repairs, and hold at the two-corner session from -0.38 to -0.84 ns. The later capture takes hold margin from the paths into those registers, which the pass's hold repair then restores.
 
-The electrical pass (stage `eco_electrical`, `electrical`) repairs slew and capacitance once more, on the sign-off's parasitics of the scan pass's database. The functional pass routes thousands of nets again, and the router takes some of them round the wires that stay: on route-5, the sign-off's parasitics of the functional pass's database showed 573 pins over the slew and capacitance limits that the pass had just repaired (net35941 went from 193 to 453 fF with the same cells). On that database the electrical pass's repair touched 438 nets. It then repairs setup once more, bounded at 100 iterations, because in the trial build route-7 the pass cost 0.26 ns at the worst endpoint (-0.75 ns on the sign-off's parasitics of the scan pass's database, -1.01 ns on its own). Last, it delays the endpoints that pass hold by less than a margin in a sign-off mode at one corner: 0.05 ns on port paths, 0.02 ns elsewhere, in func_r4 and func_r2 at the fast and typical corners and in scan_shift at the fast, typical and slow corners, with a `dlygate4sd3_1` beside the register pin, or beside the driver of an output port. Each mode and corner is judged in a child session of its own (`hold_list.tcl`, seven of them side by side with two threads each) on the input database, the sign-off's parasitics of that corner and the mode's own constraints, because with both corners loaded the AXI4-Lite inputs, timed against aclk_out into aclk, show hold misses of over 1 ns that neither corner has, and because no other stage times the typical corner: there, the clock's insertion delay grows more than a short input path, and signoff-5 found s_axil_araddr[9] 11 ps short of hold at tt after the functional pass had left it 30 ps inside its margin at ff. The sign-off run of route-7 found the other cases: one functional path 12 ps short at ff, a scan_shift synchronizer path 8 ps short at ss, and six TX data ports 41 ps short of output hold in scan_shift at ff. An endpoint whose setup slack in the flow's constraints is under 2 ns gets no delay cell and is left to the sign-off's report.
+The electrical pass (stage `eco_electrical`, `electrical`) repairs slew and capacitance once more, on the sign-off's parasitics of the scan pass's database. The functional pass routes thousands of nets again, and the router takes some of them round the wires that stay: on route-5, the sign-off's parasitics of the functional pass's database showed 573 pins over the slew and capacitance limits that the pass had just repaired (net35941 went from 193 to 453 fF with the same cells). On that database the electrical pass's repair touched 438 nets. It then repairs setup once more, bounded at 100 iterations, because in the trial build route-7 the pass cost 0.26 ns at the worst endpoint (-0.75 ns on the sign-off's parasitics of the scan pass's database, -1.01 ns on its own). Last, it delays the endpoints that pass hold by less than a margin in a sign-off mode at one corner: 0.05 ns on port paths, 0.02 ns elsewhere, in func_r4, func_r2 and scan_shift at each of the slow, typical and fast corners, with a delay cell beside the register pin, or beside the driver of an output port: a `dlygate4sd3_1` where the endpoint's setup slack in the flow's constraints is at least 2 ns, a `dlygate4sd1_1` where it is at least 1 ns. The endpoints include the reset pins' removal checks: the clock gate skew of the functional pass moves a group's clock later while its reset still comes from the same synchronizer, and on route-8's functional pass database the sign-off's parasitics showed 49 removal misses at ss (worst -0.82 ns on `u_scheduler.g_link[3].g_group[5]`), which the stock hold repair does not take. Each mode and corner is judged in a child session of its own (`hold_list.tcl`, nine of them side by side with two threads each) on the input database, the sign-off's parasitics of that corner and the mode's own constraints, because with both corners loaded the AXI4-Lite inputs, timed against aclk_out into aclk, show hold misses of over 1 ns that neither corner has, and because no other stage times the typical corner: there, the clock's insertion delay grows more than a short input path, and signoff-5 found s_axil_araddr[9] 11 ps short of hold at tt after the functional pass had left it 30 ps inside its margin at ff. The sign-off run of route-7 found the other cases: one functional path 12 ps short at ff, a scan_shift synchronizer path 8 ps short at ss, and six TX data ports 41 ps short of output hold in scan_shift at ff. An endpoint whose setup slack is under 1 ns gets no delay cell and is left to the sign-off's report.
 
 Every pass holds the cells that it did not change in place while it legalizes (they are set `LOCKED` around `detailed_placement`), so that only new and resized cells move and fewer nets lose their wires (route-6's functional pass routed 13,624 nets again, route-5's 16,524). The tie cells stay free, because their placement padding can ask for a move that nothing else needs: held in place on route-5's detailed route database, seven of them failed the padding check (DPL-0033). If the held placement fails or fails its check, every cell is placed again. Each pass deletes its own router report first, so that the finish stage never reads a report of an earlier build.
 
