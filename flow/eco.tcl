@@ -99,12 +99,13 @@ foreach net [$block getNets] {
 # loaded, and the later passes and the finish stage route nets again: signoff-5 found s_axil_araddr[9] 11 ps short of
 # hold at tt, where no stage timed it; route-7's sign-off run found one functional path 12 ps short at ff, a scan_shift
 # synchronizer path 8 ps short at ss, and six TX data ports 41 ps short of output hold in scan_shift at ff. Each mode
-# and corner is judged in a child session of its own (hold_list.tcl) on the input database, its sign-off parasitics and
-# the mode's own constraints, so that no session mixes corners (repair.tcl). A register pin gets a delay cell beside
-# it, an output port one beside its driver: dlygate4sd3_1 where the endpoint's setup slack here is at least 2 ns,
-# dlygate4sd1_1 where it is at least 1 ns; an endpoint with less is left to the sign-off's report.
-proc repair_final_hold {port_margin margin} {
-  global flow_dir stage_dir eco_input eco_stem
+# and corner is judged in a child session of its own (hold_list.tcl) on the given database, with the sign-off's
+# parasitics of the pass's input and the flow's estimates for the nets that are new since, and with the mode's own
+# constraints, so that no session mixes corners (repair.tcl). A register pin gets a delay cell beside it, an output
+# port one beside its driver: dlygate4sd3_1 where the endpoint's setup slack here is at least 2 ns, dlygate4sd1_1
+# where it is at least 1 ns; an endpoint with less is left to the sign-off's report.
+proc repair_final_hold {port_margin margin database} {
+  global flow_dir stage_dir eco_stem
   set constraints $::env(RATON_RP3_CONSTRAINTS)
   set checks [list \
     func_r4 fast $constraints/raton_rp3.func_r4.sdc func_r4 typical $constraints/raton_rp3.func_r4.sdc \
@@ -120,7 +121,7 @@ proc repair_final_hold {port_margin margin} {
   foreach {mode corner sdc} $checks {
     set stem $stage_dir/${eco_stem}_hold_${mode}_$corner
     file delete -force $stem.txt
-    set settings [list HOLD_LIST_CORNER=$corner HOLD_LIST_DB=$stage_dir/$eco_input \
+    set settings [list HOLD_LIST_CORNER=$corner HOLD_LIST_DB=$database \
       HOLD_LIST_SPEF=$::env(ECO_SPEF_DIR)/[dict get $spef_names $corner].spef HOLD_LIST_OUT=$stem.txt \
       HOLD_LIST_PORT_MARGIN=$port_margin HOLD_LIST_MARGIN=$margin SDC_FILE=$sdc THREADS=2]
     lappend sessions $stem [exec env {*}$settings openroad -exit -no_init -threads 2 \
@@ -460,8 +461,13 @@ if {$eco_repair eq "timing"} {
   # The electrical pass cost 0.26 ns of setup at the worst endpoint in the trial build route-7 (-0.75 ns on the
   # sign-off's parasitics of the scan pass's database, -1.01 ns on those of its own), so setup is repaired once more
   # here, on the same parasitics, before the hold cells, whose endpoints need 2 ns of setup slack.
-  repair_timing -setup -setup_margin 0.02 -skip_last_gasp -max_iterations 100 -verbose
-  repair_final_hold 0.05 0.02
+  # Without buffer removal: in route-8 this repair took out buffers on u_scheduler.i3_link_select[3]'s nets, and
+  # signoff-8 found its scan path into g_link[3].g_group[6] 0.54 ns short of hold at ss, an endpoint that the hold
+  # lists of the pass's input database had not listed.
+  repair_timing -setup -setup_margin 0.02 -skip_last_gasp -skip_buffer_removal -max_iterations 100 -verbose
+  # The hold lists judge the database as these repairs left it
+  write_db $stage_dir/${eco_stem}_repaired.odb
+  repair_final_hold 0.05 0.02 $stage_dir/${eco_stem}_repaired.odb
 }
 
 # Place the new and changed cells with every other cell held where it is. A cell that the legalizer moves takes its
@@ -506,6 +512,16 @@ foreach inst [$block getInsts] {
   }
   foreach net_name [signal_nets $inst] {
     dict set touched $net_name [$block findNet $net_name]
+  }
+  # and the nets that the cell was on before: a load that the clock split moved to a clone left the wire of its old
+  # net at its pin, and route-8's layout failed LVS on a short between three core_clk tree nets
+  if {[dict exists $before_nets $name]} {
+    foreach net_name [dict get $before_nets $name] {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set touched $net_name $net
+      }
+    }
   }
 }
 set removed 0
