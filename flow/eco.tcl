@@ -461,9 +461,9 @@ if {$eco_repair eq "timing"} {
   # The electrical pass cost 0.26 ns of setup at the worst endpoint in the trial build route-7 (-0.75 ns on the
   # sign-off's parasitics of the scan pass's database, -1.01 ns on those of its own), so setup is repaired once more
   # here, on the same parasitics, before the hold cells, whose endpoints need 2 ns of setup slack.
-  # Without buffer removal: in route-8 this repair took out buffers on u_scheduler.i3_link_select[3]'s nets, and
-  # signoff-8 found its scan path into g_link[3].g_group[6] 0.54 ns short of hold at ss, an endpoint that the hold
-  # lists of the pass's input database had not listed.
+  # Without buffer removal: in route-8 this repair took out the scan pass's hold cell hold60264 between
+  # u_scheduler.i3_link_select[3] and the scan input of g_link[3].g_group[6].group_state[3], and signoff-8 found that
+  # path 0.54 ns short of hold at ss; the hold lists, read on the pass's input database, had not listed it.
   repair_timing -setup -setup_margin 0.02 -skip_last_gasp -skip_buffer_removal -max_iterations 100 -verbose
   # The hold lists judge the database as these repairs left it
   write_db $stage_dir/${eco_stem}_repaired.odb
