@@ -25,7 +25,7 @@ grt-5s,4f844d7 (+ runs/place-6-slot-search.patch),global route (stopped in repai
 signoff-2,4f844d7 (configuration),sign-off of route-2 after the ECO trial 7 and the finish stage,-1.00,,-1.00,,0,1084254,func_r4 at ss; 2 antenna nets; scan_shift -7.23/-4.49 ns; not a layout that make rebuilds
 grt-6,b1231cc,global route repair (stopped in setup repair; not routed),-2.70,-2372.1,,293 (total overflow before repair),,,setup repair without buffer removal stuck at -2.70 ns on g_link[3].u_tx_engine.slot_is_message from its 33rd iteration
 eco-trial-9,977dd6d,ECO functional pass on route-2 with the sign-off's parasitics (trial),-0.68,-173.4,-1.02,,18,,sign-off slack check on the result; 4410 nets rerouted; 18 short markers on two nets into the calendars
-place-7,4f844d7 (+ runs/place-7-framer-fence.patch),detailed placement (placement trial),-10.00,-16488.5,0.06,,,,TX framers and engines fenced in the band above the calendars (form 4, FIFO halves left out; form 3 -17.20 ns); regions per link stopped GPL-0307
+place-7,4f844d7 (+ runs/place-7-framer-fence.patch),detailed placement (placement trial),-10.00,-16488.5,0.06,,,,"TX framers and engines fenced in the band above the calendars (form 4, FIFO halves left out; form 3 -17.20 ns); regions per link stopped GPL-0307"
 place-7e,a79bc35 (trial script on place-5's global placement),clock tree (global route stopped in overflow removal),-1.28,-106.3,0.04,,,,TX framer groups moved into the band above the calendars without regions; -2.97 ns at placement; global route not done after 71 min
 place-8,9107369,detailed placement,0.67,0,0.12,,,,TX framer read-data register (RTL 92ee74b); TX framers beside their FIFOs; RX framers and arbiter moved west
 grt-7,9107369 (flow 8932793),global route repair (stopped in setup repair; not routed),-1.42,-444.6,,121 (total overflow before repair),,,setup at the start -2.11 ns (1021 endpoints); stalled on g_link[2].u_rx_framer.word_count from iteration 220 to 705
@@ -51,3 +51,5 @@ signoff-6,3a4e27f,sign-off run on route-6 (make-built through every stage),-1.27
 route-7,76b3315 (with runs/route-7-clock-split.patch),electrical ECO pass database of a trial build with the clock split in the functional pass (sign-off slack clocks and electrical checks before the finish stage),-1.01,-111.0,-0.047,,0,,"clock-pin slew met; 530 setup endpoints; port skew 0.56 ns on core_clk port registers; scan_shift setup -0.27 ns on scan_in[0] and output hold -0.047 ns on 12 ports; functional hold -0.002 ns on one path; 234 slew pins at ss"
 signoff-7,76b3315 (with runs/route-7-clock-split.patch),sign-off run on route-7's final layout from the branch checkout (not recorded),-0.9995,-104.5,-0.041,,0,,"SIGNOFF FAIL only on record (run not recorded); 25 checks pass; 515 setup endpoints; clock-pin slew met; core_clk port skew 0.558 ns; hold -0.012 ns on one path; scan_shift setup -0.25 ns on scan_in[0]; 322 slew pins at ss"
 eco-skew-1,3bd8f49 (script runs/eco-skew-1.tcl committed with its record),clock split and clock gate skew on route-6's detailed route database (no legalization or routing; scratch folder),-0.62,-21.45,-0.84,,,,"split: 56 nets, 156 buffers, core_clk -0.78 to -1.02 ns (200 to 1,075 endpoints) on estimated wires; skew: 74 gates, 220 cells, -0.62 ns on 139 endpoints; core_clk port registers within 0.23 ns of their mean"
+route-8,3bd8f49 (functional and scan passes) and 724af32 (electrical pass and finish),finish and GDS (make gds from route-6's detailed route database; clock split with clones and clock gate skew in the functional pass; setup repair and hold lists at every corner in the electrical pass),-0.37,-8.46,-0.63,,0,3236721,"slack from the finish stage's own extraction; 56 clock nets split (156 buffers), 74 clock gates delayed (220 cells); electrical pass setup repair -1.34 to -0.17 ns in its own timing, 126 hold delay cells; the scan pass's first run was stopped by an edit of eco.tcl and ran again"
+signoff-8,724af32,sign-off run on route-8 (--record),-0.636,-33.71,-0.539,,0,,"SIGNOFF FAIL: 24 pass; failed lvs and routing on one short (clock_delay_net_4 with net58750 at delaybuf_32_core_clk/A, a load moved to a clone whose old wire stayed); setup 171 endpoints (RX framers, local ingress, store); hold -0.54 ns at ss on two scan inputs of u_scheduler group 6 after the electrical setup repair removed hold60264; port skew met; clock-pin slew 469 ps on 44 pins; 471 slew pins at ss; not the hand-off layout"

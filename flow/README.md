@@ -177,7 +177,7 @@ The global route runs at most 30 rounds of overflow removal. Slew, capacitance a
 
 Before its repairs, the functional pass puts the aclk divider's feedback inverter back beside the divider's register, which the clock tree stage moves to the core_clk root (it stayed about 1 mm away, with 1.48 ns of slew at tt on the register's output, aclk's source), and repairs slew, capacitance and fanout once with test_mode free, to 20% inside the limits because the sign-off's parasitics read slower than the flow's (765 of the 1,020 pins that signoff-4 found over 0.5 ns at ss were within 20% of it): held at 0 by the flow's constraints, the test_mode net and the scan_out gates' outputs are constant, so no earlier repair buffers them, and they cross the die (6 ns of slew at tt on test_mode after the scan clock balance of run sb-1).
 
-The resizer estimates the nets that it changes from their placement and keeps the extracted parasitics of the rest: estimating from global routes, it stopped on route-2's database at nets whose stored guides do not reach every pin (RSZ-0074, GRT-0703). Extraction runs in a child session (`extract.tcl`), because OpenRCX reorders the wires of the database that it extracts, and the detailed router in the same session then read them as non-orthogonal and stopped (DRT-1010). The nets routed again are those of every new, resized, moved or flipped cell, of every cell whose pins were swapped or reconnected, those that a removed buffer joined, and any net whose wire changed otherwise. The whole block is then routed globally again (five rounds of overflow removal), because the incremental global router, started after the repair, kept the old guides of some touched nets, which the detailed router then followed across an SRAM; the untouched nets keep their wires. Antenna violations on the rerouted nets are reported in `5_3_eco_antennas.rpt` (`5_4_eco_scan_antennas.rpt`) and not repaired there: the repair's own global route left the guides congested, and the detailed router refused them (DRT-0352). The finish stage repairs them in a session of its own, where the repair works as after the first detailed route (on route-2's ECO database, 75 nets fell to 6, 4, 2, 1 and 0 in five rounds with no router marker, so the finish stage runs up to five).
+The resizer estimates the nets that it changes from their placement and keeps the extracted parasitics of the rest: estimating from global routes, it stopped on route-2's database at nets whose stored guides do not reach every pin (RSZ-0074, GRT-0703). Extraction runs in a child session (`extract.tcl`), because OpenRCX reorders the wires of the database that it extracts, and the detailed router in the same session then read them as non-orthogonal and stopped (DRT-1010). The nets routed again are those of every new, resized, moved or flipped cell, of every cell whose pins were swapped or reconnected, both the nets that such a cell is on now and those that it was on before, those that a removed buffer joined, and any net whose wire changed otherwise. The nets that a cell was on before were added after route-8: its clock split moved the load `delaybuf_32_core_clk` from `clock_delay_net_4` to a clone, `clock_delay_net_4` kept its wire up to the load's pin, and signoff-8 found the short in its LVS and routing checks. The flow with that change has not been built yet. The whole block is then routed globally again (five rounds of overflow removal), because the incremental global router, started after the repair, kept the old guides of some touched nets, which the detailed router then followed across an SRAM; the untouched nets keep their wires. Antenna violations on the rerouted nets are reported in `5_3_eco_antennas.rpt` (`5_4_eco_scan_antennas.rpt`) and not repaired there: the repair's own global route left the guides congested, and the detailed router refused them (DRT-0352). The finish stage repairs them in a session of its own, where the repair works as after the first detailed route (on route-2's ECO database, 75 nets fell to 6, 4, 2, 1 and 0 in five rounds with no router marker, so the finish stage runs up to five).
 
 The SRAMs are closed to the global router in the ECO passes, on met1 to met4 over each macro less 14 um (two gcells) at each edge, where the pins are (`close_macros_to_global_router` in `route.tcl`). Without that, under congestion, it counted free tracks over a calendar SRAM: route-5's functional ECO pass put two repeater nets straight across the calendar island on met1 and met2, and the detailed router shorted them into the macro. The pass then routes again, up to twice, any net that the detailed router left shorted into a macro: its wire is taken off and the global router, which routes only the nets without wires, gives it new guides (`reroute_macro_shorts`). The incremental global router served neither purpose here: in a new session it routed no net (GRT-0009), and route-5's scan ECO pass, which had cleared the two nets' guides before it, left them open and stopped. The finish stage routes again any net that the ECO passes' reports still show shorted into a macro, in the same way but in a child session of its own (`macro_shorts.tcl`), whose database it then loads. The closing lasts for the rest of a session, and route-5's finish stage, which first did this in its own session, stopped on GRT-0232 (routing congestion too high) in its second antenna round, with one gcell and with two left open at each macro edge. The closing does not keep every net off the macros: the global route runs with `-allow_congestion`, which lets it cross the closed area, and route-6's functional pass shorted three nets into the calendar SRAMs and gave them the same routes in both of its rounds. The scan pass's detailed route, which checks the whole block, ended with no short. The finish stage reads the router reports of all three passes and routed the three nets again although the last report was clean; reading only the last pass's report would be enough, and that change is still to be made.
 
@@ -187,7 +187,7 @@ The functional pass first splits the clock nets that the tree builder stretched 
 
 Then the pass skews the clock gates (`skew_clock_gates`). In signoff-7 the worst setup paths ended on the scheduler's slot bitmap registers, which sit in groups of 16 or 17 behind a clock gate each, and their gated clock arrived about 1 ns before the launch clock: `u_scheduler.i3_link_select[0]`, clocked at 7.27 ns, into `g_link[0].g_group[13]`, clocked at 6.23 ns, missed by 1.00 ns, while every path that the group launched passed by 1.47 ns or more. For each clock gate whose registers' worst capture slack, or its own enable's slack, is under 0.1 ns while the paths that its registers launch pass by more than 0.15 ns, the pass adds clock buffers ahead of the gate's clock pin (a `clkdlybuf4s50_1` of about 0.84 ns at ss, or `clkbuf_1` cells of about 0.16 ns), one at a time, until the gate's clock arrives later by the capture miss plus 0.1 ns, by no more than the launch slack less 0.15 ns and by 1.5 ns at most. Gates are taken worst first, each on the timing that the earlier ones left. In run eco-skew-1 it delayed 74 gates (the scheduler's slot bitmap groups and the store's free-list groups) with 220 cells and took core_clk setup from -1.02 ns on 1,075 endpoints (-430.6 ns) to -0.62 ns on 139 endpoints (-21.5 ns), before the pass's own repairs, and hold at the two-corner session from -0.38 to -0.84 ns. The later capture takes hold margin from the paths into those registers, which the pass's hold repair then restores.
 
-The electrical pass (stage `eco_electrical`, `electrical`) repairs slew and capacitance once more, on the sign-off's parasitics of the scan pass's database. The functional pass routes thousands of nets again, and the router takes some of them round the wires that stay: on route-5, the sign-off's parasitics of the functional pass's database showed 573 pins over the slew and capacitance limits that the pass had just repaired (net35941 went from 193 to 453 fF with the same cells). On that database the electrical pass's repair touched 438 nets. It then repairs setup once more, bounded at 100 iterations, because in the trial build route-7 the pass cost 0.26 ns at the worst endpoint (-0.75 ns on the sign-off's parasitics of the scan pass's database, -1.01 ns on its own). Last, it delays the endpoints that pass hold by less than a margin in a sign-off mode at one corner: 0.05 ns on port paths, 0.02 ns elsewhere, in func_r4, func_r2 and scan_shift at each of the slow, typical and fast corners, with a delay cell beside the register pin, or beside the driver of an output port: a `dlygate4sd3_1` where the endpoint's setup slack in the flow's constraints is at least 2 ns, a `dlygate4sd1_1` where it is at least 1 ns. The endpoints include the reset pins' removal checks: the clock gate skew of the functional pass moves a group's clock later while its reset still comes from the same synchronizer, and on route-8's functional pass database the sign-off's parasitics showed 49 removal misses at ss (worst -0.82 ns on `u_scheduler.g_link[3].g_group[5]`), which the stock hold repair does not take. Each mode and corner is judged in a child session of its own (`hold_list.tcl`, nine of them side by side with two threads each) on the input database, the sign-off's parasitics of that corner and the mode's own constraints, because with both corners loaded the AXI4-Lite inputs, timed against aclk_out into aclk, show hold misses of over 1 ns that neither corner has, and because no other stage times the typical corner: there, the clock's insertion delay grows more than a short input path, and signoff-5 found s_axil_araddr[9] 11 ps short of hold at tt after the functional pass had left it 30 ps inside its margin at ff. The sign-off run of route-7 found the other cases: one functional path 12 ps short at ff, a scan_shift synchronizer path 8 ps short at ss, and six TX data ports 41 ps short of output hold in scan_shift at ff. An endpoint whose setup slack is under 1 ns gets no delay cell and is left to the sign-off's report.
+The electrical pass (stage `eco_electrical`, `electrical`) repairs slew and capacitance once more, on the sign-off's parasitics of the scan pass's database. The functional pass routes thousands of nets again, and the router takes some of them round the wires that stay: on route-5, the sign-off's parasitics of the functional pass's database showed 573 pins over the slew and capacitance limits that the pass had just repaired (net35941 went from 193 to 453 fF with the same cells). On that database the electrical pass's repair touched 438 nets. It then repairs setup once more, bounded at 100 iterations and without removing buffers (in route-8 this repair, with buffer removal, took out the scan pass's hold cell `hold60264` on a scan path of `u_scheduler.i3_link_select[3]`, and signoff-8 found that path 0.54 ns short of hold at ss), because in the trial build route-7 the pass cost 0.26 ns at the worst endpoint (-0.75 ns on the sign-off's parasitics of the scan pass's database, -1.01 ns on its own). Last, it delays the endpoints that pass hold by less than a margin in a sign-off mode at one corner: 0.05 ns on port paths, 0.02 ns elsewhere, in func_r4, func_r2 and scan_shift at each of the slow, typical and fast corners, with a delay cell beside the register pin, or beside the driver of an output port: a `dlygate4sd3_1` where the endpoint's setup slack in the flow's constraints is at least 2 ns, a `dlygate4sd1_1` where it is at least 1 ns. The endpoints include the reset pins' removal checks: the clock gate skew of the functional pass moves a group's clock later while its reset still comes from the same synchronizer, and on route-8's functional pass database the sign-off's parasitics showed 49 removal misses at ss (worst -0.82 ns on `u_scheduler.g_link[3].g_group[5]`), which the stock hold repair does not take. Each mode and corner is judged in a child session of its own (`hold_list.tcl`, nine of them side by side with two threads each) on the database as the pass's repairs left it (written as `5_5_eco_electrical_repaired.odb`; route-8 judged the pass's input database instead), with the sign-off's parasitics of the input at that corner, the flow's estimates for new nets, and the mode's own constraints, because with both corners loaded the AXI4-Lite inputs, timed against aclk_out into aclk, show hold misses of over 1 ns that neither corner has, and because no other stage times the typical corner: there, the clock's insertion delay grows more than a short input path, and signoff-5 found s_axil_araddr[9] 11 ps short of hold at tt after the functional pass had left it 30 ps inside its margin at ff. The sign-off run of route-7 found the other cases: one functional path 12 ps short at ff, a scan_shift synchronizer path 8 ps short at ss, and six TX data ports 41 ps short of output hold in scan_shift at ff. An endpoint whose setup slack is under 1 ns gets no delay cell and is left to the sign-off's report.
 
 Every pass holds the cells that it did not change in place while it legalizes (they are set `LOCKED` around `detailed_placement`), so that only new and resized cells move and fewer nets lose their wires (route-6's functional pass routed 13,624 nets again, route-5's 16,524). The tie cells stay free, because their placement padding can ask for a move that nothing else needs: held in place on route-5's detailed route database, seven of them failed the padding check (DPL-0033). If the held placement fails or fails its check, every cell is placed again. Each pass deletes its own router report first, so that the finish stage never reads a report of an earlier build.
 
