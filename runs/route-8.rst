@@ -112,4 +112,14 @@ Causes found, and the changes since
 - The clock gate skew delays a group's clock while its reset comes straight from the synchronizer; the hold lists took the removal misses, and no removal check failed in signoff-8.
 - Still open and not addressed: the clones' input nets are long (1.31 ns of slew at ss on two clone inputs), 44 clock pins over 150 ps at tt, the scan_in[0] path of scan_shift (-0.39 ns, -0.25 ns in route-7), and the RX framer and local ingress paths that now limit setup.
 
+Check of the short's fix (run eco-fix-1)
+----------------------------------------
+
+``make <build>/5_3_eco.odb`` ran the functional pass of commit 84c7d22 (with both fixes) on the same detailed route database, in a build folder of its own: the same split (56 nets, 156 buffers) and skew (74 gates), and 15,531 nets routed again where route-8 routed 15,484. ``signoff run --only routing`` then judged the functional pass's database of each build:
+
+- route-8's (the bad case): FAIL, the same short as in signoff-8 (``clock_delay_net_4`` with ``net58750`` on li1, mcon and met1 at 1395.4, 809.4 um, and with ``clknet_0_core_clock_regs`` on met2), in 412 s
+- eco-fix-1's: PASS, 6 of 6 items, in 286 s
+
+The pass's own extraction read core_clk -0.46 ns on 80 endpoints (-13.16 ns) after it, where route-8's read -0.62 ns on 120. The scan and electrical passes and the finish stage of that commit, and the fix of the hold cells' removal, have not run; LVS was not run on either database.
+
 route-8 fails LVS, so it is not the hand-off layout: ``make handoff`` and the README's figures for the hand-off stay route-6's. The flow of commit 82ff123 has not been built; its first build is the test of these fixes.

@@ -53,3 +53,4 @@ signoff-7,76b3315 (with runs/route-7-clock-split.patch),sign-off run on route-7'
 eco-skew-1,3bd8f49 (script runs/eco-skew-1.tcl committed with its record),clock split and clock gate skew on route-6's detailed route database (no legalization or routing; scratch folder),-0.62,-21.45,-0.84,,,,"split: 56 nets, 156 buffers, core_clk -0.78 to -1.02 ns (200 to 1,075 endpoints) on estimated wires; skew: 74 gates, 220 cells, -0.62 ns on 139 endpoints; core_clk port registers within 0.23 ns of their mean"
 route-8,3bd8f49 (functional and scan passes) and 724af32 (electrical pass and finish),finish and GDS (make gds from route-6's detailed route database; clock split with clones and clock gate skew in the functional pass; setup repair and hold lists at every corner in the electrical pass),-0.37,-8.46,-0.63,,0,3236721,"slack from the finish stage's own extraction; 56 clock nets split (156 buffers), 74 clock gates delayed (220 cells); electrical pass setup repair -1.34 to -0.17 ns in its own timing, 126 hold delay cells; the scan pass's first run was stopped by an edit of eco.tcl and ran again"
 signoff-8,724af32,sign-off run on route-8 (--record),-0.636,-33.71,-0.539,,0,,"SIGNOFF FAIL: 24 pass; failed lvs and routing on one short (clock_delay_net_4 with net58750 at delaybuf_32_core_clk/A, a load moved to a clone whose old wire stayed); setup 171 endpoints (RX framers, local ingress, store); hold -0.54 ns at ss on two scan inputs of u_scheduler group 6 after the electrical setup repair removed hold60264; port skew met; clock-pin slew 469 ps on 44 pins; 471 slew pins at ss; not the hand-off layout"
+eco-fix-1,84c7d22,functional ECO pass of the fixed flow on route-6's detailed route database (own build folder; sign-off routing check on it and on route-8's functional pass database),-0.46,-13.16,-0.85,,0 (routing check),,"15,531 nets routed again (route-8: 15,484); routing check PASS, where route-8's functional pass database FAILs on the short of signoff-8; later passes not run"

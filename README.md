@@ -4,7 +4,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 
 ![Routed layout of run signoff-6 (route-6)](runs/signoff-6.png)
 
-**Status: not signed off.** The hand-off layout is route-6. Its full sign-off run, signoff-6 (`runs/route-6.rst`), judged it in all three modes: the layout that `make gds` built through every stage, with the three ECO passes of commit 78d83f3, from route-5's global route (its detailed route is byte for byte route-5's). It ends SIGNOFF OPEN: every failing check is on the pending list. signoff-6 passes DRC, LVS, antennas, routing, equivalence, the RTL and gate-level benches, coverage, mutants, crossings, power and IR drop, port skew and every constraint check, scan_shift setup and functional hold in every corner. It misses setup (-1.27 ns at ss in func_r4 and func_r2, 690 endpoints), hold by 14 ps on one scan_shift path, clock-pin slew at the typical corner, and slew and capacitance at ss (286 and 1 pins). The setup misses lie on the scheduler's slot bitmaps (326 endpoints), the store (220, the worst on its free-list clock gate enables), link paths that the router takes round the calendar island, which blocks every signal layer (99, `runs/grt-8.rst`), and the local egress (42). Five placement and RTL changes (runs place-8 to place-12), the ECO passes and the rebuilds of route-5 and route-6 have not met setup, so it stays open; the best figure before this flow's clock gate skew was signoff-5's -0.92 ns on route-5 (920 endpoints). The clock insertion and skew targets stay open in the same way (runs cts-1 to cts-3). A split of every stretched clock net (run clock-split-1, on route-5's data) met the clock-pin slew limit and halved the failing setup endpoints. A trial build with the split in the functional ECO pass (route-7, `runs/route-7.rst`) met clock-pin slew, and its sign-off run signoff-7 (not recorded) read -1.00 ns of setup on 515 endpoints, with new misses of core_clk port skew (0.56 ns), 12 ps of hold on one functional path and a few scan_shift paths. The flow now has a clock split that clones each stretched net's driver, a skew of the clock gates whose registers miss setup, a setup repair in the electrical pass and hold lists of every mode at each corner. Its trial build route-8 (`runs/route-8.rst`) and the latest full sign-off run, signoff-8, read setup -0.64 ns on 171 endpoints, the best so far, with port skew met and 44 clock pins over the slew limit; but route-8 failed LVS and the routing check on one short, which a load that the split moved left behind, and missed hold by up to 0.54 ns on five paths that its electrical pass's setup repair had stripped of their hold cells. route-8 is therefore not the hand-off layout, which stays route-6. The flow of the current commit fixes both causes and has not been built yet. Every open item stands in `signoff/pending` with its figure and in the table below.
+**Status: not signed off.** The hand-off layout is route-6. Its full sign-off run, signoff-6 (`runs/route-6.rst`), judged it in all three modes: the layout that `make gds` built through every stage, with the three ECO passes of commit 78d83f3, from route-5's global route (its detailed route is byte for byte route-5's). It ends SIGNOFF OPEN: every failing check is on the pending list. signoff-6 passes DRC, LVS, antennas, routing, equivalence, the RTL and gate-level benches, coverage, mutants, crossings, power and IR drop, port skew and every constraint check, scan_shift setup and functional hold in every corner. It misses setup (-1.27 ns at ss in func_r4 and func_r2, 690 endpoints), hold by 14 ps on one scan_shift path, clock-pin slew at the typical corner, and slew and capacitance at ss (286 and 1 pins). The setup misses lie on the scheduler's slot bitmaps (326 endpoints), the store (220, the worst on its free-list clock gate enables), link paths that the router takes round the calendar island, which blocks every signal layer (99, `runs/grt-8.rst`), and the local egress (42). Five placement and RTL changes (runs place-8 to place-12), the ECO passes and the rebuilds of route-5 and route-6 have not met setup, so it stays open; the best figure before this flow's clock gate skew was signoff-5's -0.92 ns on route-5 (920 endpoints). The clock insertion and skew targets stay open in the same way (runs cts-1 to cts-3). A split of every stretched clock net (run clock-split-1, on route-5's data) met the clock-pin slew limit and halved the failing setup endpoints. A trial build with the split in the functional ECO pass (route-7, `runs/route-7.rst`) met clock-pin slew, and its sign-off run signoff-7 (not recorded) read -1.00 ns of setup on 515 endpoints, with new misses of core_clk port skew (0.56 ns), 12 ps of hold on one functional path and a few scan_shift paths. The flow now has a clock split that clones each stretched net's driver, a skew of the clock gates whose registers miss setup, a setup repair in the electrical pass and hold lists of every mode at each corner. Its trial build route-8 (`runs/route-8.rst`) and the latest full sign-off run, signoff-8, read setup -0.64 ns on 171 endpoints, the best so far, with port skew met and 44 clock pins over the slew limit; but route-8 failed LVS and the routing check on one short, which a load that the split moved left behind, and missed hold by up to 0.54 ns on five paths that its electrical pass's setup repair had stripped of their hold cells. route-8 is therefore not the hand-off layout, which stays route-6. The flow of the current commit fixes both causes; its functional pass has run once on the same detailed route (run eco-fix-1), and that database passes the sign-off's routing check where route-8's failed on the short, but the flow has not been built to GDS. Every open item stands in `signoff/pending` with its figure and in the table below.
 
 ## Targets and results
 

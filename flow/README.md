@@ -177,7 +177,7 @@ The global route runs at most 30 rounds of overflow removal. Slew, capacitance a
 
 Before its repairs, the functional pass puts the aclk divider's feedback inverter back beside the divider's register, which the clock tree stage moves to the core_clk root (it stayed about 1 mm away, with 1.48 ns of slew at tt on the register's output, aclk's source), and repairs slew, capacitance and fanout once with test_mode free, to 20% inside the limits because the sign-off's parasitics read slower than the flow's (765 of the 1,020 pins that signoff-4 found over 0.5 ns at ss were within 20% of it): held at 0 by the flow's constraints, the test_mode net and the scan_out gates' outputs are constant, so no earlier repair buffers them, and they cross the die (6 ns of slew at tt on test_mode after the scan clock balance of run sb-1).
 
-The resizer estimates the nets that it changes from their placement and keeps the extracted parasitics of the rest: estimating from global routes, it stopped on route-2's database at nets whose stored guides do not reach every pin (RSZ-0074, GRT-0703). Extraction runs in a child session (`extract.tcl`), because OpenRCX reorders the wires of the database that it extracts, and the detailed router in the same session then read them as non-orthogonal and stopped (DRT-1010). The nets routed again are those of every new, resized, moved or flipped cell, of every cell whose pins were swapped or reconnected, both the nets that such a cell is on now and those that it was on before, those that a removed buffer joined, and any net whose wire changed otherwise. The nets that a cell was on before were added after route-8: its clock split moved the load `delaybuf_32_core_clk` from `clock_delay_net_4` to a clone, `clock_delay_net_4` kept its wire up to the load's pin, and signoff-8 found the short in its LVS and routing checks. The flow with that change has not been built yet. The whole block is then routed globally again (five rounds of overflow removal), because the incremental global router, started after the repair, kept the old guides of some touched nets, which the detailed router then followed across an SRAM; the untouched nets keep their wires. Antenna violations on the rerouted nets are reported in `5_3_eco_antennas.rpt` (`5_4_eco_scan_antennas.rpt`) and not repaired there: the repair's own global route left the guides congested, and the detailed router refused them (DRT-0352). The finish stage repairs them in a session of its own, where the repair works as after the first detailed route (on route-2's ECO database, 75 nets fell to 6, 4, 2, 1 and 0 in five rounds with no router marker, so the finish stage runs up to five).
+The resizer estimates the nets that it changes from their placement and keeps the extracted parasitics of the rest: estimating from global routes, it stopped on route-2's database at nets whose stored guides do not reach every pin (RSZ-0074, GRT-0703). Extraction runs in a child session (`extract.tcl`), because OpenRCX reorders the wires of the database that it extracts, and the detailed router in the same session then read them as non-orthogonal and stopped (DRT-1010). The nets routed again are those of every new, resized, moved or flipped cell, of every cell whose pins were swapped or reconnected, both the nets that such a cell is on now and those that it was on before, those that a removed buffer joined, and any net whose wire changed otherwise. The nets that a cell was on before were added after route-8: its clock split moved the load `delaybuf_32_core_clk` from `clock_delay_net_4` to a clone, `clock_delay_net_4` kept its wire up to the load's pin, and signoff-8 found the short in its LVS and routing checks. With that change the functional pass's database of run eco-fix-1 passes the sign-off's routing check, where route-8's failed on the same short; the flow with it has not been built to GDS yet. The whole block is then routed globally again (five rounds of overflow removal), because the incremental global router, started after the repair, kept the old guides of some touched nets, which the detailed router then followed across an SRAM; the untouched nets keep their wires. Antenna violations on the rerouted nets are reported in `5_3_eco_antennas.rpt` (`5_4_eco_scan_antennas.rpt`) and not repaired there: the repair's own global route left the guides congested, and the detailed router refused them (DRT-0352). The finish stage repairs them in a session of its own, where the repair works as after the first detailed route (on route-2's ECO database, 75 nets fell to 6, 4, 2, 1 and 0 in five rounds with no router marker, so the finish stage runs up to five).
 
 The SRAMs are closed to the global router in the ECO passes, on met1 to met4 over each macro less 14 um (two gcells) at each edge, where the pins are (`close_macros_to_global_router` in `route.tcl`). Without that, under congestion, it counted free tracks over a calendar SRAM: route-5's functional ECO pass put two repeater nets straight across the calendar island on met1 and met2, and the detailed router shorted them into the macro. The pass then routes again, up to twice, any net that the detailed router left shorted into a macro: its wire is taken off and the global router, which routes only the nets without wires, gives it new guides (`reroute_macro_shorts`). The incremental global router served neither purpose here: in a new session it routed no net (GRT-0009), and route-5's scan ECO pass, which had cleared the two nets' guides before it, left them open and stopped. The finish stage routes again any net that the ECO passes' reports still show shorted into a macro, in the same way but in a child session of its own (`macro_shorts.tcl`), whose database it then loads. The closing lasts for the rest of a session, and route-5's finish stage, which first did this in its own session, stopped on GRT-0232 (routing congestion too high) in its second antenna round, with one gcell and with two left open at each macro edge. The closing does not keep every net off the macros: the global route runs with `-allow_congestion`, which lets it cross the closed area, and route-6's functional pass shorted three nets into the calendar SRAMs and gave them the same routes in both of its rounds. The scan pass's detailed route, which checks the whole block, ended with no short. The finish stage reads the router reports of all three passes and routed the three nets again although the last report was clean; reading only the last pass's report would be enough, and that change is still to be made.
 
