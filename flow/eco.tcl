@@ -460,7 +460,7 @@ if {$eco_repair eq "timing"} {
   repair_electrical
   # The electrical pass cost 0.26 ns of setup at the worst endpoint in the trial build route-7 (-0.75 ns on the
   # sign-off's parasitics of the scan pass's database, -1.01 ns on those of its own), so setup is repaired once more
-  # here, on the same parasitics, before the hold cells, whose endpoints need 2 ns of setup slack.
+  # here, on the same parasitics, before the hold cells, whose endpoints need 1 ns of setup slack or more.
   # Without buffer removal: in route-8 this repair took out the scan pass's hold cell hold60264 between
   # u_scheduler.i3_link_select[3] and the scan input of g_link[3].g_group[6].group_state[3], and signoff-8 found that
   # path 0.54 ns short of hold at ss; the hold lists, read on the pass's input database, had not listed it.
@@ -502,6 +502,16 @@ if {$placement_failed} {
 # reconnected (a pin swap left two nets unconnected in the router's check, DRT-0206, on route-2's database), off the
 # nets that a removed buffer joined, and off every net whose wire changed, so that the router routes them again
 set touched {}
+# Route again each of the named nets that is still in the block
+proc touch_nets {net_names} {
+  global block touched
+  foreach net_name $net_names {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set touched $net_name $net
+    }
+  }
+}
 set present {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -516,12 +526,7 @@ foreach inst [$block getInsts] {
   # and the nets that the cell was on before: a load that the clock split moved to a clone left the wire of its old
   # net at its pin, and route-8's layout failed LVS on a short between three core_clk tree nets
   if {[dict exists $before_nets $name]} {
-    foreach net_name [dict get $before_nets $name] {
-      set net [$block findNet $net_name]
-      if {$net ne "NULL"} {
-        dict set touched $net_name $net
-      }
-    }
+    touch_nets [dict get $before_nets $name]
   }
 }
 set removed 0
@@ -530,12 +535,7 @@ dict for {name net_names} $before_nets {
     continue
   }
   incr removed
-  foreach net_name $net_names {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL"} {
-      dict set touched $net_name $net
-    }
-  }
+  touch_nets $net_names
 }
 puts "eco: $eco_name, $removed cells removed"
 set rewired 0
