@@ -136,7 +136,7 @@ Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and
 | timing ECO on the routed block, scan_shift hold pass | `eco.tcl`, `route.tcl`, the scan_shift constraints | `5_4_eco_scan.odb` |
 | electrical ECO on the routed block: slew, capacitance, setup, and hold in every sign-off mode at each corner alone | `eco.tcl`, `hold_list.tcl`, `route.tcl` | `5_5_eco_electrical.odb` |
 | antenna repair, fill and final views | `finish.tcl`, `repair.tcl`, `route.tcl` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.spef` |
-| GDS | `klayout.lyt` (run-time copy), `layout_image.py` | `6_final.gds`, `6_final.png` |
+| GDS | `klayout.lyt` (run-time copy), `layout_image.py` | `6_final.gds`, `6_final.png` (cells coloured by unit, SRAMs outlined, power grid left out) |
 | hand-off views | `handoff.tcl`, one session per mode and corner | `handoff/`: abstract LEF, netlist, SPEF, GDS, a Liberty model and an SDC per mode and corner |
 
 ### Clock tree
