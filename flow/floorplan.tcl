@@ -24,14 +24,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization at 1.4:1
-set target_utilization 0.48
-set aspect 1.4
+# Keep the outline of the RTL freeze: 48% of 2.678 mm2 of cells and macros at 1.4:1, on whole sites and rows. A
+# later synthesis moves the utilization, not the outline.
 set site_width 0.46
 set row_height 2.72
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
+set core_width [expr {6076 * $site_width}]
+set core_height [expr {734 * $row_height}]
 
 # Keep a margin of whole sites and rows for the pins.
 set margin_x [expr {22 * $site_width}]
@@ -86,6 +84,11 @@ proc snap_x {x} {
   return [expr {$core_x0 + (($x - $core_x0) / $site_dbu) * $site_dbu}]
 }
 
+proc snap_x_up {x} {
+  global core_x0 site_dbu
+  return [expr {$core_x0 + (($x - $core_x0 + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+}
+
 proc top_at_or_below {y} {
   global top_pitch top_offset
   return [expr {(($y - $top_offset) / $top_pitch) * $top_pitch + $top_offset}]
@@ -112,53 +115,83 @@ set calendar_width [[[dict get $calendars 0] getMaster] getWidth]
 set calendar_height [[[dict get $calendars 0] getMaster] getHeight]
 set route_height [[$route_table getMaster] getHeight]
 
-# Strips and channels
-set west_strip [dbu 80]
-set east_strip [dbu 360]
+# Channels: 60 um between macros, since every macro has pins on all four sides, and the rest at the core edge
+set channel [dbu 60]
 set write_channel [dbu 60]
 set min_spacing [dbu 60]
-set island_gap [dbu 80]
+set arrangement [expr {[info exists ::env(FLOORPLAN_ARRANGEMENT)] ? $::env(FLOORPLAN_ARRANGEMENT) : "rows"}]
+puts "floorplan: arrangement $arrangement"
 
-# Spread the north row over what the strips leave.
-set row_gap [expr {($core_x1 - $core_x0 - $west_strip - $east_strip - 3 * $store_width) / 2}]
-if {$row_gap < $min_spacing} {
-  error [format "floorplan: core too narrow, %.2f um between store slices" [um $row_gap]]
-}
-set column_x {}
-for {set column 0} {$column < 3} {incr column} {
-  lappend column_x [snap_x [expr {$core_x0 + $west_strip + $column * ($store_width + $row_gap)}]]
-}
-
-# North row, mirrored: write ports face the north channel, read ports face the band.
 set north_top [top_at_or_below [expr {$core_y1 - $write_channel}]]
-set north_bottom [expr {$north_top - $store_height}]
-for {set column 0} {$column < 3} {incr column} {
-  put_macro [dict get $slices $column] [lindex $column_x $column] $north_bottom MX
+
+# Place a row of macros from a left edge, 60 um apart: the north row hangs from one top edge, and each macro of the
+# south row stands on the write channel
+proc put_row {insts left orient side} {
+  global channel north_top core_y0 write_channel
+  set x $left
+  foreach inst $insts {
+    set height [[$inst getMaster] getHeight]
+    if {$side eq "north"} {
+      set y [expr {$north_top - $height}]
+    } else {
+      set y [expr {[top_at_or_above [expr {$core_y0 + $write_channel + $height}]] - $height}]
+    }
+    put_macro $inst [snap_x_up $x] $y $orient
+    set x [expr {[[$inst getBBox] xMax] + $channel}]
+  }
 }
 
-# South row: slices 3 and 4 under slices 0 and 1, the route table under slice 2
-set south_top 0
-foreach column {0 1 2} inst [list [dict get $slices 3] [dict get $slices 4] $route_table] {
-  set height [[$inst getMaster] getHeight]
-  set top [top_at_or_above [expr {$core_y0 + $write_channel + $height}]]
-  put_macro $inst [lindex $column_x $column] [expr {$top - $height}] R0
-  set south_top [expr {max($south_top, $top)}]
+set calendar0 [dict get $calendars 0]
+set calendar1 [dict get $calendars 1]
+
+switch $arrangement {
+  rows {
+    # North row S0, S1, S2 and calendar 0 across the whole core, mirrored so that the read ports face the band;
+    # south row S3, S4, the route table and calendar 1 from the west edge, which leaves an east strip in the south
+    set row_width [expr {3 * $store_width + $calendar_width + 3 * $channel}]
+    set edge_gap [expr {($core_x1 - $core_x0 - $row_width) / 2}]
+    set left [expr {$core_x0 + $edge_gap}]
+    put_row [list [dict get $slices 0] [dict get $slices 1] [dict get $slices 2] $calendar0] $left MX north
+    put_row [list [dict get $slices 3] [dict get $slices 4] $route_table $calendar1] $left R0 south
+    set neighbours [list [list [dict get $slices 0] [dict get $slices 1]] [list [dict get $slices 1] [dict get $slices 2]] \
+      [list [dict get $slices 2] $calendar0] [list [dict get $slices 3] [dict get $slices 4]] \
+      [list [dict get $slices 4] $route_table] [list $route_table $calendar1]]
+    set south_top [expr {max([[$route_table getBBox] yMax], [[[dict get $slices 3] getBBox] yMax])}]
+    set local_from [expr {[um $south_top] + 20}]
+    set local_to [expr {[um [[[dict get $slices 0] getBBox] yMin]] - 20}]
+  }
+  column {
+    # A column of the route table and both calendars on the south edge at the west end, S3 and S4 east of it, and
+    # the north row S0 to S2 moved east over S3 and S4, which leaves the north-west corner for the local side
+    set edge_gap [expr {($core_x1 - $core_x0 - 3 * $store_width - 3 * $channel - $calendar_width) / 2}]
+    set column_x [snap_x [expr {$core_x0 + $edge_gap}]]
+    set bottom [expr {[top_at_or_above [expr {$core_y0 + $write_channel + $route_height}]] - $route_height}]
+    put_macro $route_table $column_x $bottom R0
+    set top [top_at_or_above [expr {[[$route_table getBBox] yMax] + $channel + $calendar_height}]]
+    put_macro $calendar1 $column_x [expr {$top - $calendar_height}] R0
+    set top [top_at_or_above [expr {$top + $channel + $calendar_height}]]
+    put_macro $calendar0 $column_x [expr {$top - $calendar_height}] R0
+    set left [expr {$column_x + $calendar_width + $channel}]
+    put_row [list [dict get $slices 3] [dict get $slices 4]] $left R0 south
+    put_row [list [dict get $slices 0] [dict get $slices 1] [dict get $slices 2]] $left MX north
+    set neighbours [list [list [dict get $slices 0] [dict get $slices 1]] [list [dict get $slices 1] [dict get $slices 2]] \
+      [list [dict get $slices 3] [dict get $slices 4]] [list $route_table [dict get $slices 3]] \
+      [list $route_table $calendar1] [list $calendar1 $calendar0]]
+    set local_from [expr {[um [[$calendar0 getBBox] yMax]] + 20}]
+    set local_to [expr {$die_height - 20}]
+  }
+  default {
+    error "floorplan: unknown arrangement $arrangement"
+  }
 }
 
-# Calendar island, centred in the band between the rows
-set island_width [expr {2 * $calendar_width + $island_gap}]
-set island_x [snap_x [expr {([lindex $column_x 0] + [lindex $column_x 2] + $store_width - $island_width) / 2}]]
-set island_top [top_at_or_below [expr {($south_top + $north_bottom + $calendar_height) / 2}]]
-set island_bottom [expr {$island_top - $calendar_height}]
-if {$island_bottom - $south_top < $min_spacing || $north_bottom - $island_top < $min_spacing} {
-  error "floorplan: core too low for the calendar island"
-}
-put_macro [dict get $calendars 0] $island_x $island_bottom R0
-put_macro [dict get $calendars 1] [snap_x [expr {$island_x + $calendar_width + $island_gap}]] $island_bottom R0
-
-# Check macro spacing
+# Check macro spacing and the core edge
 set macros [lsort [concat [dict values $slices] [dict values $calendars] $route_table]]
 foreach first $macros {
+  set box [$first getBBox]
+  if {[$box xMin] < $core_x0 || [$box xMax] > $core_x1 || [$box yMin] < $core_y0 || [$box yMax] > $core_y1} {
+    error "floorplan: [plain_name $first] outside the core"
+  }
   foreach second $macros {
     if {$first >= $second} {
       continue
@@ -179,22 +212,29 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # Keep the placer out of the channels between neighbouring macros, so that their pins stay reachable.
-proc channel_blockage {left right} {
+proc channel_blockage {first second} {
   global block
-  set a [$left getBBox]
-  set b [$right getBBox]
-  set y0 [expr {max([$a yMin], [$b yMin])}]
-  set y1 [expr {min([$a yMax], [$b yMax])}]
-  set blockage [odb::dbBlockage_create $block [$a xMax] $y0 [$b xMin] $y1]
+  set a [$first getBBox]
+  set b [$second getBBox]
+  if {[$b xMin] >= [$a xMax] || [$a xMin] >= [$b xMax]} {
+    set x0 [expr {min([$a xMax], [$b xMax])}]
+    set x1 [expr {max([$a xMin], [$b xMin])}]
+    set y0 [expr {max([$a yMin], [$b yMin])}]
+    set y1 [expr {min([$a yMax], [$b yMax])}]
+  } else {
+    set y0 [expr {min([$a yMax], [$b yMax])}]
+    set y1 [expr {max([$a yMin], [$b yMin])}]
+    set x0 [expr {max([$a xMin], [$b xMin])}]
+    set x1 [expr {min([$a xMax], [$b xMax])}]
+  }
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
   $blockage setSoft
-  puts [format "floorplan: soft blockage (%.2f, %.2f) to (%.2f, %.2f)" [um [$a xMax]] [um $y0] [um [$b xMin]] [um $y1]]
+  puts [format "floorplan: soft blockage (%.2f, %.2f) to (%.2f, %.2f)" [um $x0] [um $y0] [um $x1] [um $y1]]
 }
 
-channel_blockage [dict get $slices 0] [dict get $slices 1]
-channel_blockage [dict get $slices 1] [dict get $slices 2]
-channel_blockage [dict get $slices 3] [dict get $slices 4]
-channel_blockage [dict get $slices 4] $route_table
-channel_blockage [dict get $calendars 0] [dict get $calendars 1]
+foreach pair $neighbours {
+  channel_blockage {*}$pair
+}
 
 # Pins: east edge links, west edge streams, south edge the rest, none on the north edge
 proc port_names {args} {
@@ -249,20 +289,21 @@ proc spread_pins {names edge from to} {
   }
 }
 
-# Links 0 to 3 from north to south, each link's pins together
+# Links 0 to 3 from north to south below the north row, each link's pins together
 set edge_margin 20.0
-set link_span [expr {($die_height - 2 * $edge_margin) / 4.0}]
+set link_top [expr {[um [[[dict get $slices 0] getBBox] yMin]] - 10}]
+set link_span [expr {($link_top - $edge_margin) / 4.0}]
 for {set link 0} {$link < 4} {incr link} {
-  set top [expr {$die_height - $edge_margin - $link * $link_span}]
+  set top [expr {$link_top - $link * $link_span}]
   set names [port_names rx${link}_data* rx${link}_k* [format {rx_clk\[%d\]} $link] \
     [format {rx_rst_n\[%d\]} $link] tx${link}_data* tx${link}_k* [format {tx_clk\[%d\]} $link]]
   spread_pins [lreverse $names] east [expr {$top - $link_span + 5}] [expr {$top - 5}]
 }
 
-# Local streams: ingress low, egress high
-set half [expr {$die_height / 2.0}]
-spread_pins [port_names s_axis_*] west $edge_margin [expr {$half - 5}]
-spread_pins [port_names m_axis_*] west [expr {$half + 5}] [expr {$die_height - $edge_margin}]
+# Local streams on the west edge where the band or the north-west corner meets it: ingress low, egress high
+set local_middle [expr {($local_from + $local_to) / 2.0}]
+spread_pins [port_names s_axis_*] west $local_from [expr {$local_middle - 5}]
+spread_pins [port_names m_axis_*] west [expr {$local_middle + 5}] $local_to
 
 # South edge: test pins west, core_clk in the middle, control towards the route table, word clocks east
 spread_pins [port_names scan_clk test_mode scan_en rst_n {scan_in\[[1-7]\]} scan_out*] south \

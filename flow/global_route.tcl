@@ -92,6 +92,51 @@ report_worst_slack -min
 report_tns
 report_design_area
 
+# Measure the global-route wire on the nets of each worst core_clk path against the distance between its first and
+# last cell. A detour round a macro shows as a ratio far above one; wire to a net's other loads counts too.
+proc guide_length {net} {
+  set cells {}
+  set size 0
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] == 0} {
+      continue
+    }
+    set box [$guide getBox]
+    dict set cells "[$box xMin] [$box yMin]" 1
+    set size [$box dx]
+  }
+  return [expr {max([dict size $cells] - 1, 0) * [um $size]}]
+}
+
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+tee -variable text -quiet {report_checks -path_delay max -path_group core_clk -group_path_count 20 -endpoint_path_count 1 \
+  -fields {net} -format full -digits 3}
+foreach line [split $text "\n"] {
+  if {[regexp {^Startpoint: } $line]} {
+    set nets {}
+    set cells {}
+  } elseif {[regexp {^\s+(\S+) \(net\)} $line -> name]} {
+    lappend nets $name
+  } elseif {[regexp {^\s+[-0-9.]+\s+[-0-9.]+ [\^v] (\S+)/\S+ \(} $line -> name]} {
+    lappend cells $name
+  } elseif {[regexp {^\s+(-?[0-9.]+)\s+slack} $line -> slack]} {
+    set length 0.0
+    foreach name [lsort -unique $nets] {
+      set net [$block findNet [db_name $name]]
+      if {$net ne "NULL"} {
+        set length [expr {$length + [guide_length $net]}]
+      }
+    }
+    lassign [[$block findInst [db_name [lindex $cells 0]]] getLocation] x0 y0
+    lassign [[$block findInst [db_name [lindex $cells end]]] getLocation] x1 y1
+    puts [format "grt: path %.3f ns, %.0f um of wire for %.0f um, %s to %s" $slack $length \
+      [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] [lindex $cells 0] [lindex $cells end]]
+  }
+}
+
 # Go on to detailed routing only with at most 100 congested routing cells. The detailed router clears a few tens of
 # congested cells locally, while the global router's later rounds of overflow removal take 10 minutes each and
 # converge slowly (run grt-2). Setup worse than 5% of the core_clk period is written as a warning and no longer stops

@@ -1,0 +1,274 @@
+# raton_rp3 core_clk tree
+
+# Tree sizes and cells
+set leaf_size 24
+set leaf_span [dbu 250]
+set branch_size 3
+set branch_span [dbu 300]
+set gate_span [dbu 800]
+set region_size 8
+set node_levels 4
+set tree_inverter sky130_fd_sc_hd__clkinv_16
+set leaf_driver sky130_fd_sc_hd__clkbuf_16
+set branch_buffer sky130_fd_sc_hd__clkbuf_4
+set gate_master sky130_fd_sc_hd__sdlclkp_4
+
+set core_mux [$block findInst u_core_clock_root.u_mux]
+set core_root [[$core_mux findITerm X] getNet]
+set toggle [$block findInst {u_aclk_divider.toggle$_DFF_PN0_}]
+set aclk_mux [$block findInst u_aclk_divider.u_root.u_mux]
+set core_box [$block getCoreArea]
+
+# A new tree cell with an output net of its own, kept inside the core
+set tree_count 0
+proc new_tree_cell {master_name x y} {
+  global block tree_count core_box
+  set master [[ord::get_db] findMaster $master_name]
+  set x [expr {min(max($x, [$core_box xMin]), [$core_box xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core_box yMin]), [$core_box yMax] - [$master getHeight])}]
+  set cell [odb::dbInst_create $block $master core_tree_$tree_count]
+  $cell setLocation [expr {round($x)}] [expr {round($y)}]
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block core_tree_net_$tree_count]
+  $net setSigType CLOCK
+  set output [expr {[string match *clkinv* $master_name] ? "Y" : "X"}]
+  [$cell findITerm $output] connect $net
+  incr tree_count
+  return $cell
+}
+
+proc output_net {cell} {
+  foreach pin {X Y GCLK} {
+    set iterm [$cell findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "core tree: [$cell getName] has no output"
+}
+
+# An item is {x y iterm}
+proc pin_item {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y $iterm]
+}
+
+proc centroid {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 0]}]
+    set sum_y [expr {$sum_y + [lindex $item 1]}]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# Split a set of items in two halves by count, across the longer side of their bounding box
+proc split_half {items} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+# Halve a set of items until each part has at most size items within a half-perimeter of span
+proc clusters {items size span} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 0]
+    lappend ys [lindex $item 1]
+  }
+  set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] <= $size && ($extent <= $span || [llength $items] == 1)} {
+    return [list $items]
+  }
+  lassign [split_half $items] first second
+  return [concat [clusters $first $size $span] [clusters $second $size $span]]
+}
+
+# Drive the pins of a set of items from one new cell at their centroid
+proc drive {items master_name} {
+  lassign [centroid $items] x y
+  set cell [new_tree_cell $master_name $x $y]
+  set net [output_net $cell]
+  foreach item $items {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $cell
+}
+
+proc input_pin {cell} {
+  foreach pin {A CLK} {
+    set iterm [$cell findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "core tree: [$cell getName] has no clock input"
+}
+
+# Sort the root's loads: clock gates, the aclk divider and every other clock pin (registers and SRAMs)
+set gates {}
+set ungated {}
+foreach iterm [$core_root getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {$inst eq $toggle} {
+    continue
+  }
+  if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  } else {
+    lappend ungated [pin_item $iterm]
+  }
+}
+puts "core tree: [llength $gates] clock gates, [llength $ungated] ungated clock pins"
+
+# Put a leaf driver after each clock gate for every 24 of its registers. A gate alone cannot drive even a 16-register
+# group within the clock-pin slew limit.
+set branch_cells {}
+set spread_gates 0
+set leaf_count 0
+foreach gate $gates {
+  $gate swapMaster [[ord::get_db] findMaster $gate_master]
+  set gate_net [output_net $gate]
+  set registers {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend registers [pin_item $iterm]
+    }
+  }
+  set leaves {}
+  foreach cluster [clusters $registers $leaf_size $leaf_span] {
+    lappend leaves [pin_item [input_pin [drive $cluster $leaf_driver]]]
+    incr leaf_count
+  }
+
+  # A gate whose registers spread over the die (the store's capture and distribution registers, at all five slices)
+  # cannot drive its star net of up to 4 mm: it drives a buffer beside it for each region of its leaves instead
+  if {[llength [clusters $leaves [llength $leaves] $gate_span]] > 1} {
+    lassign [$gate getLocation] gate_x gate_y
+    foreach region [clusters $leaves $region_size $gate_span] {
+      set buffer [drive $region $leaf_driver]
+      $buffer setLocation $gate_x $gate_y
+      [input_pin $buffer] connect $gate_net
+    }
+    incr spread_gates
+  } else {
+    foreach leaf $leaves {
+      [lindex $leaf 2] connect $gate_net
+    }
+  }
+  lappend branch_cells [pin_item [$gate findITerm CLK]]
+}
+
+# Put the ungated clock pins under leaf drivers too, and every three leaf drivers under a buffer in a gate's place, so
+# that gated and ungated registers see the same stages
+set ungated_leaves {}
+foreach cluster [clusters $ungated $leaf_size $leaf_span] {
+  lappend ungated_leaves [pin_item [input_pin [drive $cluster $leaf_driver]]]
+  incr leaf_count
+}
+set branch_buffers 0
+foreach cluster [clusters $ungated_leaves $branch_size $branch_span] {
+  lappend branch_cells [pin_item [input_pin [drive $cluster $branch_buffer]]]
+  incr branch_buffers
+}
+puts "core tree: $leaf_count leaf drivers, $branch_buffers branch buffers, $spread_gates spread clock gates"
+
+# Build the taps and the tree above them by halving the branch cells by count. Each tap sits at the centroid of its
+# cells and each node midway between its two children, so that both branches of a node see equal wire.
+set node_cells {}
+proc build_node {items level} {
+  global tree_inverter node_cells
+  if {$level == 0} {
+    set cell [drive $items $tree_inverter]
+    dict lappend node_cells 0 $cell
+    return [pin_item [input_pin $cell]]
+  }
+  set children {}
+  foreach half [split_half $items] {
+    lappend children [build_node $half [expr {$level - 1}]]
+  }
+  set cell [drive $children $tree_inverter]
+  dict lappend node_cells $level $cell
+  return [pin_item [input_pin $cell]]
+}
+
+set top [build_node $branch_cells $node_levels]
+
+# Find the node of one level nearest a place
+proc nearest_node {level x y} {
+  global node_cells
+  set best ""
+  foreach cell [dict get $node_cells $level] {
+    lassign [$cell getLocation] cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $cell
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+puts "core tree: [llength [dict get $node_cells 0]] taps, [expr {$node_levels + 1}] inverter levels below the trunk"
+
+# Move the root mux beside the core_clk pin, and run the trunk from an inverter there to the top node. The two make
+# an even count of inverters with the levels below.
+set pin [[lindex [[[$core_mux findITerm A0] getNet] getBTerms] 0] getBBox]
+set mux_x [expr {min(max([$pin xCenter], [$core_box xMin]), [$core_box xMax] - [[$core_mux getMaster] getWidth])}]
+set mux_y [expr {min(max([$pin yCenter], [$core_box yMin]), [$core_box yMax] - [[$core_mux getMaster] getHeight])}]
+$core_mux setLocation $mux_x $mux_y
+set trunk [drive [list $top] $tree_inverter]
+$trunk setLocation $mux_x [expr {$mux_y + [dbu 2.72]}]
+[input_pin $trunk] connect $core_root
+puts [format "core tree: root mux and trunk at (%.1f, %.1f)" [um $mux_x] [um $mux_y]]
+
+# Clock the aclk divider from a node two inverter levels above the taps, and place it among the AXI4-Lite registers,
+# so that aclk's leaves land among core_clk's
+set regs_items {}
+foreach inst [$block getInsts] {
+  if {[string match u_regs.* [$inst getName]]} {
+    lappend regs_items [list {*}[$inst getLocation] $inst]
+  }
+}
+lassign [centroid $regs_items] regs_x regs_y
+set aclk_node [nearest_node 2 $regs_x $regs_y]
+$toggle setLocation [expr {round($regs_x)}] [expr {round($regs_y)}]
+$aclk_mux setLocation [expr {round($regs_x)}] [expr {round($regs_y) + [dbu 2.72]}]
+set toggle_clock [$toggle findITerm CLK]
+$toggle_clock disconnect
+$toggle_clock connect [output_net $aclk_node]
+puts [format "core tree: aclk divider on [$aclk_node getName], placed at (%.1f, %.1f)" [um $regs_x] [um $regs_y]]
+
+# Drive the aclk registers from leaf drivers straight after the aclk mux, as the core_clk registers are driven after
+# their branch cells
+set aclk_pins {}
+foreach iterm [[output_net $aclk_mux] getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+    lappend aclk_pins [pin_item $iterm]
+  }
+}
+set aclk_net [output_net $aclk_mux]
+set aclk_leaves 0
+foreach cluster [clusters $aclk_pins $leaf_size $leaf_span] {
+  [input_pin [drive $cluster $leaf_driver]] connect $aclk_net
+  incr aclk_leaves
+}
+puts "core tree: [llength $aclk_pins] aclk clock pins under $aclk_leaves leaf drivers"
