@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
   incr flop_count
 }
 
-# Order each domain in serpentine bands of 100 um, falling-edge domains first so that no bit is lost in shift.
+# Order each domain in serpentine bands of 100 um
 set band [dbu 100]
 
 proc serpentine {insts} {
@@ -136,9 +136,31 @@ proc pair_synchronizers {insts} {
   return $ordered
 }
 
+# Start with the trees that have falling-edge flops, the first with its rising-edge flops ahead of its falling-edge ones,
+# the next the other way round, and so on. A falling-edge flop at the head of a chain leaves scan_in half a period, and
+# a change of edge between two trees would let a lockup latch open on the edge at which the other tree samples.
+set fall_roots [lsort [lmap key [dict keys $domains] {
+  if {[lindex $key 0] ne "fall"} continue
+  lindex $key 1
+}]]
+set keys {}
+foreach root $fall_roots {
+  set edges [expr {[lsearch -exact $fall_roots $root] % 2 ? {fall rise} : {rise fall}}]
+  foreach edge $edges {
+    if {[dict exists $domains [list $edge $root]]} {
+      lappend keys [list $edge $root]
+    }
+  }
+}
+foreach key [lsort -index 1 [dict keys $domains]] {
+  if {$key ni $keys} {
+    lappend keys $key
+  }
+}
+
 set order {}
 set domain_of {}
-foreach key [lsort -index 0 [lsort -index 1 [dict keys $domains]]] {
+foreach key $keys {
   puts [format "scan: domain %-4s %-45s %6d flops" {*}$key [llength [dict get $domains $key]]]
   foreach inst [pair_synchronizers [serpentine [dict get $domains $key]]] {
     lappend order $inst
@@ -189,10 +211,16 @@ if {![llength $core_order]} {
 }
 set chains {}
 foreach other [cut_parts $other_order $chain_count] core [cut_parts $core_order $chain_count] {
-  lappend chains [concat $other $core]
+  set chain [concat $other $core]
+  if {[lindex [dict get $domain_of [lindex $chain 0]] 0] eq "fall"} {
+    error "scan: chain [llength $chains] starts on a falling-edge flop, [plain_name [lindex $chain 0]]"
+  }
+  lappend chains $chain
 }
 
-# Stitch. A flop feeding another clock tree goes through a lockup latch, closed while its own clock is high (low for a falling-edge flop).
+# Stitch. A flop feeding another clock tree or edge goes through a lockup latch, closed while its own clock is high
+# (low for a falling-edge flop). A latch between the two edges of one tree opens on the edge at which the next flop
+# samples, and its gate-to-Q delay covers that flop's hold, as between any two flops of the tree.
 proc output_net {inst} {
   global block
   set q [$inst findITerm Q]
