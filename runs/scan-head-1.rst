@@ -45,7 +45,7 @@ The eight chains keep 1,952 to 1,955 flops and 20 lockup latches, and each still
 Results
 -------
 
-The stage ran on the global placement of the last build (``3_3_place_gp.odb``) in a scratch build folder on 4 threads, once as committed and once as it was, which gave the last build's chains again. Detailed placement, the clock tree and the scan clock balance of the new stitch were run on 3 threads with the scripts of this commit, which are those of the last build. The before figures at the scan clock balance come from the last build's own database. The flow pins 8 threads, so a full build can differ slightly. Timing is in scan_shift, with placement parasitics, on the stitched database with ideal clocks and on the scan clock balance database (``4_2_scan_balance.odb``) with propagated clocks. Slack is in ns.
+The stage ran on the global placement of the last build (``3_3_place_gp.odb``) in a scratch build folder on 4 threads, once as committed and once as it was, which gave the last build's chains again. Detailed placement, the clock tree and the scan clock balance of the new stitch were run on 3 threads with the scripts of commit 9743d59, which are those of the last build. The clock tree stage of commit 582879b, with its own core_clk tree, and that commit's floorplan were not run with the new stitch. The before figures at the scan clock balance come from the last build's own database. The flow pins 8 threads, so a full build can differ slightly. Timing is in scan_shift, with placement parasitics, on the stitched database with ideal clocks and on the scan clock balance database (``4_2_scan_balance.odb``) with propagated clocks. Slack is in ns.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +138,7 @@ Chain 0 takes 1,955 shift cycles, as before: one per flop and one for the ``dlxt
 Not checked
 -----------
 
-- Routing, the ECO passes and a sign-off run of the new stitch were not run, so the routed scan_in[0] slack is not known.
+- Routing, the ECO passes and a sign-off run of the new stitch were not run, so the routed scan_in[0] slack is not known. Neither was a build on the floorplan and clock tree of commit 582879b.
 - scan_in[0] now has the same-edge hold check of the other seven scan inputs. At the scan clock balance it has 0.061 ns at ff, the least of the eight (0.33 to 0.76 ns), and it is left to the scan_shift hold pass after routing.
 - The aclk into core_clk latch pair of chain 7 is a timed path in the flow constraints, where aclk is core_clk divided by two. Only the clock tree stage's summary above covers it.
 - With an odd number of trees that have falling-edge flops, the last of them would again hand over to a rising-edge flop of another tree through a ``dlxtp``. The block has two.
