@@ -29,7 +29,8 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDI
 export CORNERS = slow fast
 override export LIB_FILES = $(SLOW_LIB_FILES)
 
-# flat synthesis, ABC mapping for delay
+# Flat synthesis. ABC_AREA = 1 selects the flow's area script, whose mapping targets the clock period. On one
+# floorplan it placed with core_clk setup at +0.53 ns, where the speed script gave -0.47 ns (run abc-speed-1).
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_HIER_SEPARATOR = .
 export ABC_AREA = 1

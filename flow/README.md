@@ -21,7 +21,7 @@ The thread count of each stage is pinned (8 up to placement and for the clock tr
 
 ## Synthesis
 
-Synthesis is flat and maps at the slow corner (ss, 1.60 V, 100 C). `ABC_AREA = 1` (whose script maps for delay), an empty `ADDER_MAP_FILE` and `SYNTH_ARGS = -noabc` give the fastest logic on sky130hd at this size. Registers keep their RTL names, with a `$_DFF_*` suffix. The hierarchy separator is `.`, so the macros are named `u_store.u_slice0.u_macro` and so on, as the constraints expect.
+Synthesis is flat and maps at the slow corner (ss, 1.60 V, 100 C). `ABC_AREA = 1` selects the flow's area script, whose mapping targets the clock period. With an empty `ADDER_MAP_FILE` and `SYNTH_ARGS = -noabc` it gives the faster logic here: on the same floorplan it placed with core_clk setup at +0.53 ns, where the speed script (`ABC_AREA = 0`) gave -0.47 ns on 260 endpoints with fewer cells (run abc-speed-1). Registers keep their RTL names, with a `$_DFF_*` suffix. The hierarchy separator is `.`, so the macros are named `u_store.u_slice0.u_macro` and so on, as the constraints expect.
 
 The SRAMs are read as macros from run-time copies in `build/flow/macros/`. The Liberty copy drops the 0.04 ns slew limit on the address and mask pins, which no cell meets and which stops repair at the slow corner. The constraints set a 0.5 ns limit on the whole design instead. The LEF copy gives each input pin a gate area of 0.06 um2, which the kit's LEF lacks, so that antenna repair can see the pins.
 
