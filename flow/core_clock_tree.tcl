@@ -2,9 +2,9 @@
 
 # Tree sizes and cells
 set leaf_size 24
-set leaf_span [dbu 250]
+set leaf_span [dbu 400]
 set branch_size 3
-set branch_span [dbu 300]
+set branch_span [dbu 400]
 set gate_span [dbu 800]
 set region_size 8
 set node_levels 4
@@ -142,7 +142,7 @@ puts "core tree: [llength $gates] clock gates, [llength $ungated] ungated clock 
 # Put a leaf driver after each clock gate for every 24 of its registers. A gate alone cannot drive even a 16-register
 # group within the clock-pin slew limit.
 set branch_cells {}
-set spread_gates 0
+set spread_gates {}
 set leaf_count 0
 foreach gate $gates {
   $gate swapMaster [[ord::get_db] findMaster $gate_master]
@@ -160,7 +160,8 @@ foreach gate $gates {
   }
 
   # A gate whose registers spread over the die (the store's capture and distribution registers, at all five slices)
-  # cannot drive its star net of up to 4 mm: it drives a buffer beside it for each region of its leaves instead
+  # cannot drive its star net of up to 4 mm. It drives a buffer beside it for each region of its leaves instead, and
+  # hangs two inverter levels higher in the tree to make up for that stage.
   if {[llength [clusters $leaves [llength $leaves] $gate_span]] > 1} {
     lassign [$gate getLocation] gate_x gate_y
     foreach region [clusters $leaves $region_size $gate_span] {
@@ -168,13 +169,13 @@ foreach gate $gates {
       $buffer setLocation $gate_x $gate_y
       [input_pin $buffer] connect $gate_net
     }
-    incr spread_gates
+    lappend spread_gates $gate
   } else {
     foreach leaf $leaves {
       [lindex $leaf 2] connect $gate_net
     }
+    lappend branch_cells [pin_item [$gate findITerm CLK]]
   }
-  lappend branch_cells [pin_item [$gate findITerm CLK]]
 }
 
 # Put the ungated clock pins under leaf drivers too, and every three leaf drivers under a buffer in a gate's place, so
@@ -189,7 +190,7 @@ foreach cluster [clusters $ungated_leaves $branch_size $branch_span] {
   lappend branch_cells [pin_item [input_pin [drive $cluster $branch_buffer]]]
   incr branch_buffers
 }
-puts "core tree: $leaf_count leaf drivers, $branch_buffers branch buffers, $spread_gates spread clock gates"
+puts "core tree: $leaf_count leaf drivers, $branch_buffers branch buffers, [llength $spread_gates] spread clock gates"
 
 # Build the taps and the tree above them by halving the branch cells by count. Each tap sits at the centroid of its
 # cells and each node midway between its two children, so that both branches of a node see equal wire.
@@ -227,6 +228,13 @@ proc nearest_node {level x y} {
   return $best
 }
 
+foreach gate $spread_gates {
+  lassign [$gate getLocation] x y
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [output_net [nearest_node 2 $x $y]]
+}
+
 puts "core tree: [llength [dict get $node_cells 0]] taps, [expr {$node_levels + 1}] inverter levels below the trunk"
 
 # Move the root mux beside the core_clk pin, and run the trunk from an inverter there to the top node. The two make
@@ -240,32 +248,33 @@ $trunk setLocation $mux_x [expr {$mux_y + [dbu 2.72]}]
 [input_pin $trunk] connect $core_root
 puts [format "core tree: root mux and trunk at (%.1f, %.1f)" [um $mux_x] [um $mux_y]]
 
-# Clock the aclk divider from a node two inverter levels above the taps, and place it among the AXI4-Lite registers,
-# so that aclk's leaves land among core_clk's
-set regs_items {}
-foreach inst [$block getInsts] {
-  if {[string match u_regs.* [$inst getName]]} {
-    lappend regs_items [list {*}[$inst getLocation] $inst]
-  }
-}
-lassign [centroid $regs_items] regs_x regs_y
-set aclk_node [nearest_node 2 $regs_x $regs_y]
-$toggle setLocation [expr {round($regs_x)}] [expr {round($regs_y)}]
-$aclk_mux setLocation [expr {round($regs_x)}] [expr {round($regs_y) + [dbu 2.72]}]
-set toggle_clock [$toggle findITerm CLK]
-$toggle_clock disconnect
-$toggle_clock connect [output_net $aclk_node]
-puts [format "core tree: aclk divider on [$aclk_node getName], placed at (%.1f, %.1f)" [um $regs_x] [um $regs_y]]
-
-# Drive the aclk registers from leaf drivers straight after the aclk mux, as the core_clk registers are driven after
-# their branch cells
+# Clock the aclk divider from a node two inverter levels above the taps, and place it, its feedback inverter and its
+# root mux at the centre of the aclk registers, so that aclk's leaves land among core_clk's
+set aclk_net [output_net $aclk_mux]
 set aclk_pins {}
-foreach iterm [[output_net $aclk_mux] getITerms] {
+foreach iterm [$aclk_net getITerms] {
   if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
     lappend aclk_pins [pin_item $iterm]
   }
 }
-set aclk_net [output_net $aclk_mux]
+lassign [centroid $aclk_pins] aclk_x aclk_y
+set aclk_x [expr {round($aclk_x)}]
+set aclk_y [expr {round($aclk_y)}]
+$toggle setLocation $aclk_x $aclk_y
+$aclk_mux setLocation $aclk_x [expr {$aclk_y + [dbu 2.72]}]
+foreach iterm [[[$toggle findITerm D] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    [$iterm getInst] setLocation $aclk_x [expr {$aclk_y - [dbu 2.72]}]
+  }
+}
+set aclk_node [nearest_node 2 $aclk_x $aclk_y]
+set toggle_clock [$toggle findITerm CLK]
+$toggle_clock disconnect
+$toggle_clock connect [output_net $aclk_node]
+puts [format "core tree: aclk divider on [$aclk_node getName], placed at (%.1f, %.1f)" [um $aclk_x] [um $aclk_y]]
+
+# Drive the aclk registers from leaf drivers straight after the aclk mux, as the core_clk registers are driven after
+# their branch cells
 set aclk_leaves 0
 foreach cluster [clusters $aclk_pins $leaf_size $leaf_span] {
   [input_pin [drive $cluster $leaf_driver]] connect $aclk_net

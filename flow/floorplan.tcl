@@ -119,9 +119,6 @@ set route_height [[$route_table getMaster] getHeight]
 set channel [dbu 60]
 set write_channel [dbu 60]
 set min_spacing [dbu 60]
-set arrangement [expr {[info exists ::env(FLOORPLAN_ARRANGEMENT)] ? $::env(FLOORPLAN_ARRANGEMENT) : "rows"}]
-puts "floorplan: arrangement $arrangement"
-
 set north_top [top_at_or_below [expr {$core_y1 - $write_channel}]]
 
 # Place a row of macros from a left edge, 60 um apart: the north row hangs from one top edge, and each macro of the
@@ -144,46 +141,23 @@ proc put_row {insts left orient side} {
 set calendar0 [dict get $calendars 0]
 set calendar1 [dict get $calendars 1]
 
-switch $arrangement {
-  rows {
-    # North row S0, S1, S2 and calendar 0 across the whole core, mirrored so that the read ports face the band;
-    # south row S3, S4, the route table and calendar 1 from the west edge, which leaves an east strip in the south
-    set row_width [expr {3 * $store_width + $calendar_width + 3 * $channel}]
-    set edge_gap [expr {($core_x1 - $core_x0 - $row_width) / 2}]
-    set left [expr {$core_x0 + $edge_gap}]
-    put_row [list [dict get $slices 0] [dict get $slices 1] [dict get $slices 2] $calendar0] $left MX north
-    put_row [list [dict get $slices 3] [dict get $slices 4] $route_table $calendar1] $left R0 south
-    set neighbours [list [list [dict get $slices 0] [dict get $slices 1]] [list [dict get $slices 1] [dict get $slices 2]] \
-      [list [dict get $slices 2] $calendar0] [list [dict get $slices 3] [dict get $slices 4]] \
-      [list [dict get $slices 4] $route_table] [list $route_table $calendar1]]
-    set south_top [expr {max([[$route_table getBBox] yMax], [[[dict get $slices 3] getBBox] yMax])}]
-    set local_from [expr {[um $south_top] + 20}]
-    set local_to [expr {[um [[[dict get $slices 0] getBBox] yMin]] - 20}]
-  }
-  column {
-    # A column of the route table and both calendars on the south edge at the west end, S3 and S4 east of it, and
-    # the north row S0 to S2 moved east over S3 and S4, which leaves the north-west corner for the local side
-    set edge_gap [expr {($core_x1 - $core_x0 - 3 * $store_width - 3 * $channel - $calendar_width) / 2}]
-    set column_x [snap_x [expr {$core_x0 + $edge_gap}]]
-    set bottom [expr {[top_at_or_above [expr {$core_y0 + $write_channel + $route_height}]] - $route_height}]
-    put_macro $route_table $column_x $bottom R0
-    set top [top_at_or_above [expr {[[$route_table getBBox] yMax] + $channel + $calendar_height}]]
-    put_macro $calendar1 $column_x [expr {$top - $calendar_height}] R0
-    set top [top_at_or_above [expr {$top + $channel + $calendar_height}]]
-    put_macro $calendar0 $column_x [expr {$top - $calendar_height}] R0
-    set left [expr {$column_x + $calendar_width + $channel}]
-    put_row [list [dict get $slices 3] [dict get $slices 4]] $left R0 south
-    put_row [list [dict get $slices 0] [dict get $slices 1] [dict get $slices 2]] $left MX north
-    set neighbours [list [list [dict get $slices 0] [dict get $slices 1]] [list [dict get $slices 1] [dict get $slices 2]] \
-      [list [dict get $slices 3] [dict get $slices 4]] [list $route_table [dict get $slices 3]] \
-      [list $route_table $calendar1] [list $calendar1 $calendar0]]
-    set local_from [expr {[um [[$calendar0 getBBox] yMax]] + 20}]
-    set local_to [expr {$die_height - 20}]
-  }
-  default {
-    error "floorplan: unknown arrangement $arrangement"
-  }
-}
+# A column of the route table and both calendars on the south edge at the west end, S3 and S4 east of it, and the north
+# row S0 to S2 moved east over S3 and S4, which leaves the north-west corner for the local side. The band between the
+# rows is then one field from the local side to the link pins, with no macro in it.
+set edge_gap [expr {($core_x1 - $core_x0 - 3 * $store_width - 3 * $channel - $calendar_width) / 2}]
+set column_x [snap_x [expr {$core_x0 + $edge_gap}]]
+set bottom [expr {[top_at_or_above [expr {$core_y0 + $write_channel + $route_height}]] - $route_height}]
+put_macro $route_table $column_x $bottom R0
+set top [top_at_or_above [expr {[[$route_table getBBox] yMax] + $channel + $calendar_height}]]
+put_macro $calendar1 $column_x [expr {$top - $calendar_height}] R0
+set top [top_at_or_above [expr {$top + $channel + $calendar_height}]]
+put_macro $calendar0 $column_x [expr {$top - $calendar_height}] R0
+set left [expr {$column_x + $calendar_width + $channel}]
+put_row [list [dict get $slices 3] [dict get $slices 4]] $left R0 south
+put_row [list [dict get $slices 0] [dict get $slices 1] [dict get $slices 2]] $left MX north
+set neighbours [list [list [dict get $slices 0] [dict get $slices 1]] [list [dict get $slices 1] [dict get $slices 2]] \
+  [list [dict get $slices 3] [dict get $slices 4]] [list $route_table [dict get $slices 3]] \
+  [list $route_table $calendar1] [list $calendar1 $calendar0]]
 
 # Check macro spacing and the core edge
 set macros [lsort [concat [dict values $slices] [dict values $calendars] $route_table]]
@@ -300,7 +274,9 @@ for {set link 0} {$link < 4} {incr link} {
   spread_pins [lreverse $names] east [expr {$top - $link_span + 5}] [expr {$top - 5}]
 }
 
-# Local streams on the west edge where the band or the north-west corner meets it: ingress low, egress high
+# Local streams on the west edge above the column: ingress low, egress high
+set local_from [expr {[um [[$calendar0 getBBox] yMax]] + 20}]
+set local_to [expr {$die_height - 20}]
 set local_middle [expr {($local_from + $local_to) / 2.0}]
 spread_pins [port_names s_axis_*] west $local_from [expr {$local_middle - 5}]
 spread_pins [port_names m_axis_*] west [expr {$local_middle + 5}] $local_to

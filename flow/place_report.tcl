@@ -31,32 +31,23 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
-set macro_right 0
 set north_bottom [$core yMax]
-set south_top 0
-set island_bottom [$core yMax]
-set island_top 0
+set south_top [$core yMin]
 foreach inst $macros {
   set box [$inst getBBox]
-  set macro_right [expr {max($macro_right, [$box xMax])}]
   if {[$inst getOrient] == "MX"} {
     set north_bottom [expr {min($north_bottom, [$box yMin])}]
-  } elseif {[string match *calendar* [$inst getName]]} {
-    set island_bottom [expr {min($island_bottom, [$box yMin])}]
-    set island_top [expr {max($island_top, [$box yMax])}]
-  } else {
+  } elseif {[$box yMin] - [$core yMin] < [dbu 100]} {
     set south_top [expr {max($south_top, [$box yMax])}]
   }
 }
-set west_edge [expr {[$core xMin] + [dbu 80]}]
+set east_end [expr {[$core xMax] - [dbu 400]}]
 
 set regions [list \
-  "east strip" [list $macro_right [$core yMin] [$core xMax] [$core yMax]] \
-  "west strip" [list [$core xMin] [$core yMin] $west_edge [$core yMax]] \
-  "ingress band" [list $west_edge $south_top $macro_right $island_bottom] \
-  "egress band" [list $west_edge $island_top $macro_right $north_bottom] \
-  "north channel" [list $west_edge $north_bottom $macro_right [$core yMax]] \
-  "south channel" [list $west_edge [$core yMin] $macro_right $south_top] \
+  "north row" [list [$core xMin] $north_bottom [$core xMax] [$core yMax]] \
+  "south row" [list [$core xMin] [$core yMin] [$core xMax] $south_top] \
+  "band" [list [$core xMin] $south_top [$core xMax] $north_bottom] \
+  "band, east 400 um" [list $east_end $south_top [$core xMax] $north_bottom] \
   "whole core" [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]
 
 proc overlap {a b} {
