@@ -126,10 +126,11 @@ proc box_of {name} {
   return [[dict get $role $name] getBBox]
 }
 
+# Planned rows from west to east, and the column from south to north
 set planned {
   north {slice0 slice1 slice2} MX
-  south {slice3 slice4 route} R0
-  island {calendar0 calendar1} R0
+  south {route slice3 slice4} R0
+  column {route calendar1 calendar0} R0
 }
 foreach {row members orient} $planned {
   set previous ""
@@ -139,24 +140,37 @@ foreach {row members orient} $planned {
       fail "$name is [$inst getOrient], planned $orient"
     }
     set box [$inst getBBox]
-    if {$previous != "" && [$box xMin] <= [[box_of $previous] xMax]} {
+    if {$row eq "column"} {
+      if {$previous != "" && ([$box yMin] <= [[box_of $previous] yMax] || [$box xMin] != [[box_of $previous] xMin])} {
+        fail "$name does not stand above $previous in the column"
+      }
+    } elseif {$previous != "" && [$box xMin] <= [[box_of $previous] xMax]} {
       fail "$name is not east of $previous in the $row row"
     }
     set previous $name
   }
 }
 
-# The rows in order from south to north, the north row level
+# The north row level, the south row on the south edge, and no macro in the band between them except the column
+# at the west end, west of the north row, so that the band is one field from the west to the east edge
 set north_low [expr {min([[box_of slice0] yMin], [[box_of slice1] yMin], [[box_of slice2] yMin])}]
 set north_high [expr {max([[box_of slice0] yMin], [[box_of slice1] yMin], [[box_of slice2] yMin])}]
 if {$north_low != $north_high} {
   fail "the north row is not level"
 }
 set south_top [expr {max([[box_of slice3] yMax], [[box_of slice4] yMax], [[box_of route] yMax])}]
-set island_low [expr {min([[box_of calendar0] yMin], [[box_of calendar1] yMin])}]
-set island_high [expr {max([[box_of calendar0] yMax], [[box_of calendar1] yMax])}]
-if {!($south_top < $island_low && $island_high < $north_low)} {
-  fail "the rows are not south row, calendar island, north row from south to north"
+foreach name {slice3 slice4 route} {
+  if {[um [expr {[[box_of $name] yMin] - [$core yMin]}]] > 100} {
+    fail "$name does not stand on the south edge"
+  }
+}
+foreach name [dict keys $role] {
+  set box [box_of $name]
+  if {[$box yMax] > $south_top && [$box yMin] < $north_low} {
+    if {$name ni {calendar0 calendar1} || [$box xMax] >= [[box_of slice0] xMin]} {
+      fail "$name stands in the band between the rows"
+    }
+  }
 }
 
 set names [dict keys $role]
@@ -187,7 +201,7 @@ foreach name $names {
   }
 }
 if {$failures == 0} {
-  pass "macros on their rows, orientations and grid, at least 60 um apart"
+  pass "macros in their rows and column, none in the band, on their orientations and grid, at least 60 um apart"
 }
 
 # Pins: links east from north to south, streams west, the rest south, none north
@@ -253,12 +267,10 @@ if {$failures == $pin_failures} {
   pass "pins on their planned edges and layers, links 0 to 3 from north to south"
 }
 
-# East strip density: cells and taps over the strip east of the macros. Fill and decap cells are left out, so that the
-# final layout is judged as the placement was.
-set strip_x [[box_of slice2] xMax]
-foreach name $names {
-  set strip_x [expr {max($strip_x, [[box_of $name] xMax])}]
-}
+# Density at the east end of the band, where the link logic sits: cells and taps over the free area within 400 um of the
+# east core edge, between the rows. Fill and decap cells are left out, so that the final layout is judged as the
+# placement was.
+set strip_x [expr {[$core xMax] - round(400 * $units)}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -266,16 +278,18 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  if {([$box xMin] + [$box xMax]) / 2 >= $strip_x} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x >= $strip_x && $y >= $south_top && $y < $north_low} {
     set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
   }
 }
-set strip_area [expr {[um [expr {[$core xMax] - $strip_x}]] * [um [$core dy]]}]
+set strip_area [expr {[um [expr {[$core xMax] - $strip_x}]] * [um [expr {$north_low - $south_top}]]}]
 set density [expr {100.0 * $used / $strip_area}]
 if {$density > $east_strip_limit} {
-  fail [format "east strip density %.1f%%, limit %.0f%%" $density $east_strip_limit]
+  fail [format "density at the east end of the band %.1f%%, limit %.0f%%" $density $east_strip_limit]
 } else {
-  pass [format "east strip %.0f um wide, density %.1f%%" [um [expr {[$core xMax] - $strip_x}]] $density]
+  pass [format "density at the east end of the band %.1f%%" $density]
 }
 
 # Scan chains: follow each from scan_in through SCD, lockup latches and buffers to scan_out

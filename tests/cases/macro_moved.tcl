@@ -1,4 +1,4 @@
-# Bad floorplan: calendar 1 moved to 30 um from calendar 0
+# Bad floorplan: calendar 1 moved up to 30 um below calendar 0 in the column
 # expect: calendar0 and calendar1 are 30.00 um apart, under 60
 
 foreach inst [$block getInsts] {
@@ -6,13 +6,14 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[regexp {u_calendar0} [$inst getName]]} {
-    set left $inst
+    set upper $inst
   } elseif {[regexp {u_calendar1} [$inst getName]]} {
-    set right $inst
+    set lower $inst
   }
 }
-if {![info exists left] || ![info exists right]} {
+if {![info exists upper] || ![info exists lower]} {
   error "case macro_moved: calendar macros not found"
 }
-$right setPlacementStatus PLACED
-$right setLocation [expr {[[$left getBBox] xMax] + 30 * [$block getDbUnitsPerMicron]}] [[$right getBBox] yMin]
+set height [[$lower getBBox] getDY]
+$lower setPlacementStatus PLACED
+$lower setLocation [[$lower getBBox] xMin] [expr {[[$upper getBBox] yMin] - 30 * [$block getDbUnitsPerMicron] - $height}]
