@@ -97,3 +97,44 @@ The plan was reviewed before design work against the requirements, by reviewers 
      - low
      - The interface specification bounds the latency from below at the register value minus 13 words. The upper bound, which the hop budget uses, is unchanged.
      - Testbench runs resets and slots, which check every message's latency against both bounds.
+
+Floorplan and clock tree revision
+---------------------------------
+
+The first layouts showed wires detouring round the calendar island and a stock clock tree at 6.5 ns of insertion, so the floorplan and the clock tree were revised, and the revision was read against the requirements by one reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A trunk and H-tree of clkbuf_16 with a gate in place of one level adds up to about 3.85 ns at ss, and 4.1 to 4.3 ns with the leaf driver of C2, against 3.5 ns. Wider wire does not help, since 1 mm of met3 or met4 has about 17 ps of its own RC and the driver's resistance into the load sets the delay.
+     - critical
+     - The trunk and the tree to the taps are clkinv_16 stages in an even count, with a stage budget written down and checked against a tree run.
+     - Trials fp-rows and fp-column (run floorplan-1) and the clock tree run cts-4, with the clock report at ss and ff and the measured stages against the budget.
+   * - C2
+     - A clock gate driving its registers directly misses the 150 ps clock-pin slew limit at tt: sdlclkp_4 reaches it at about 0.047 pF, and a 16-register group is about 0.054 pF.
+     - serious
+     - A leaf driver (clkbuf_16) after each gate for every 24 registers, and a buffer in the gate's place on ungated branches.
+     - The sign-off's clocks check and the clock report on the routed layout. Not yet run on a routed layout of the revised tree.
+   * - C3
+     - A column of both calendars and the route table does not fit between two rows of store slices, and at the west edge it leaves the local ports about 210 um of edge for 326 wires that need about 222 um of met3.
+     - serious
+     - The column stands at the west end of the south row, the north row moves east to start beside it, and the local pins sit on the west edge above the column, where about 555 um of edge is free.
+     - Trial fp-column (run floorplan-1): no congested routing cell at the west end or elsewhere after global routing.
+   * - C4
+     - Both calendars hung below the middle north slice either overhang it by about 148 um on each side or fill about 76% of the band's height.
+     - serious
+     - Arrangement dropped.
+     - None needed.
+   * - C5
+     - Port 0's address, csb0, web0 and clk0 lie on each macro's west side, so every macro has pins on all four sides and no two macros can touch.
+     - low
+     - A 60 um channel on each side of a macro that faces another macro, kept free by soft blockages.
+     - The floorplan script and the project's floorplan check (60 um spacing, with its bad case).
+

@@ -201,51 +201,37 @@ The SRAMs have typical Liberty only, so timing derates them by 10%. Read data is
 Floorplan
 ---------
 
-The core is sized for 48% starting utilization at a 1.4:1 aspect. With 2.007 mm2 of macros and about 0.55 mm2 of cells, the core is 2.557 / 0.48 = 5.33 mm2, about 2,730 x 1,950 um. The outline is recomputed from the synthesized cell area.
+The outline is fixed at the RTL freeze. 48% of 2.678 mm2 of cells and macros at 1.4:1 gives a core of 5.58 mm2, which on whole sites and rows is 2,794.96 x 1,996.48 um. A margin of 10.12 um at the sides and 10.88 um at the top and bottom, for the pins, gives a die of 2,815.20 x 2,018.24 um (5.68 mm2). A later synthesis moves the utilization, not the outline.
+
+The SRAMs block met1 to met4, which are all the signal layers, so no macro stands inside the standard-cell field between the macro rows. The band between the rows is one field from the local ports to the link pins, and no unit has cells on both sides of a macro. Every macro has pins on all four sides (port 0's address, csb0, web0 and clk0 on the west side, port 1's address and csb1 on the east side, port 0's data on the bottom edge, port 1's data out and clk1 on the top edge), so no two macros touch and every macro has a 60 um channel on each side that faces another macro.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
+     - Place (um)
      - Contents
-   * - north row, mirrored (MX)
-     - store slices 0, 1 and 2, read ports facing south into the central band, write ports facing a 60 um write channel along the north edge
+   * - column (R0)
+     - x 52.9 to 532.7, standing on the south write channel
+     - the route table, with calendar 1 and calendar 0 above it, 60 um apart. Their write ports face down into the channels between them, their read ports up, and their port 1 address pins east toward the band
    * - south row (R0)
-     - store slices 3 and 4 and the route table, read ports facing north, write and register ports facing a 60 um channel along the south edge
-   * - central island (R0)
-     - cal0 and cal1 side by side, write ports facing south toward the ingress logic, read ports facing north toward the egress logic
-   * - central band, lower half
-     - ingress arbiter, router, scheduler bitmaps and search
-   * - central band, upper half
-     - TX engines, store read capture and distribution
-   * - east strip, about 360 um
-     - RX and TX ports, word FIFOs, clock muxes and framers, link 0 north to link 3 south
-   * - west strip, about 80 um
-     - local ingress and egress
+     - slices 3 and 4 from x = 592.9, on the south write channel
+     - read ports facing north into the band, write ports facing the 60 um channel along the south edge
+   * - north row (MX)
+     - slices 0, 1 and 2 from x = 592.9, up to 60 um below the north edge
+     - read ports facing south into the band, write ports facing the 60 um channel along the north edge
+   * - band
+     - y 490.7 to 1,530.1, the full width east of the column, and the north-west corner above the column
+     - the local ingress and egress in the north-west corner, the scheduler beside the calendars' write pins, the ingress arbiter, router and RX framers in the middle, the TX framers toward the east, the store read capture along the rows, and each link's word ports and FIFOs at the east end
+   * - south-east
+     - east of slice 4 (x 2,019 to 2,805), below the band
+     - link 3's word ports and FIFOs
 
-Macros stand at least 60 um apart, and each gap carries its neighbours' write buses to the channels. On the macro LEFs, port 0 lies on the bottom edge and its west side, and port 1's data out and clk1 on the top edge, but most address pins of port 1 lie on the bottom edge and the east side, and the route table's clk1 and csb1 on its east side. Each read-address register is therefore placed at those pins, with tracks kept free for it in the macro's east gap, and the calendar read address is registered south of the island.
+The first floorplan put both calendars in an island in the middle of the band. The island cut the band in two: on the global routes of the first layouts a wire between an RX framer's halves ran about 3.5 mm for 1.4 mm of distance, and setup paths that met at placement missed by 1.5 to 2.8 ns on global routes. Two arrangements without such an island were judged on their global routes, with the clock tree below (run floorplan-1). One put the calendars in the rows (north row S0, S1, S2 and calendar 0, south row S3, S4, the route table and calendar 1), the other is the column. Both routed without a congested routing cell. After repair on the global routes, the rows left core_clk 0.77 ns short on 386 endpoints and the column 0.06 ns short on 11, and on the column no worst path's wire was more than 1.7 times the distance between its ends. The column also keeps each unit together (the RX framers between their ports and the arbiter), where the rows split the TX framers on both sides of the scheduler. The column is therefore the floorplan.
 
-The floorplan script reads the pin sides from the LEFs, and they are:
+Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which routed well on sky130hd, and every macro lies on the site grid. The column's height is 446.46 + 60 + 397.5 + 60 + 397.5 um above the 60 um south channel, so calendar 0 ends at y = 1,442.9 um, below the north row's bottom edge at 1,530.1 um, and the north row starts east of the column, which leaves the north-west corner open to the band. Soft placement blockages keep the placer out of the channels between neighbouring macros, so that their pins stay reachable. Rows are cut 10 um around every macro, and taps are placed every 14 um.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Macro
-     - Read address (addr1)
-     - csb1 and clk1
-   * - store slice
-     - bits 2 to 6 on the east side, 68 to 97 um above the bottom, bits 7 and 8 on the bottom edge, bits 0 and 1 on the top
-     - csb1 on the east side near the top, clk1 on the top edge
-   * - calendar
-     - bits 1 to 3 on the east side, 68 to 83 um up, bits 4 to 7 on the bottom edge
-     - csb1 on the east side near the top, clk1 on the top edge
-   * - route table
-     - bits 3 to 9 on the east side, 55 to 99 um up, bits 0 to 2 on the top
-     - csb1 and clk1 on the east side near the top
-
-Most read-address pins therefore lie at the write-side corner of each macro, away from the read data. The read address runs down the macro's east side from the read-side band, through the gap that the soft blockages keep free, so the read-address registers stay at the mouth of that gap.
-
-The SerDes words are on the east edge in link order, each link's RX and TX pins together with its rx_clk and tx_clk. The local AXI4-Stream ports are on the west edge, toward the digital front end. AXI4-Lite, the frame-clock burst, the clocks and the test ports are on the south edge. No pins are on the north edge.
+The SerDes words are on the east edge in link order, between y = 20 um and the north row's bottom edge (the north row leaves only a 43 um channel at the east edge), each link's RX and TX pins together with its rx_clk and tx_clk. The local AXI4-Stream ports are on the west edge above the column, toward the digital front end, s_axis_* below m_axis_*. AXI4-Lite, the frame-clock burst, the clocks and the test ports are on the south edge, and scan_in[0] beside the word clock pins. No pins are on the north edge.
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal straps. The met5 straps are the block's supply pins, which the chip's straps meet. Each SRAM's vccd1 and vssd1 join the met4 and met5 straps through a macro grid. Signals stay on met1 to met4.
 
