@@ -68,7 +68,7 @@ In scan_shift all twelve clock roots (core_clk, txref_r4, txref_r2, the aclk div
 
 Each TX word clock comes from a glitch-free mux of txref_r4 and txref_r2 (``rp3_clock_mux``). The select, LINK_RATE[N], is synchronized into both reference domains. Each side's enable changes on the falling edge of its own clock and only after the other side's enable is seen low, so the output stops for a few cycles and never carries a pulse shorter than the shorter half period of the two references (6.51 ns). A test mux to scan_clk follows the mux, and one clock tree after it serves both rates. The targets for each TX and RX word clock, muxes included, are 4.0 ns insertion and 0.5 ns skew at both rates. core_clk is held to 3.5 ns and 0.5 ns.
 
-aclk is core_clk divided by two. The toggle register is clocked from the core_clk root, and the aclk clock is defined on the output of its root mux, after the register. aclk and core_clk sinks form one skew group with leaves within 0.5 ns, because the two domains exchange data on every aclk cycle. The SRAM clock pins are balanced with the core registers.
+aclk is core_clk divided by two. The toggle register is clocked from a node of the core_clk tree, and the aclk clock is defined on the output of its root mux, after the register. aclk and core_clk sinks form one skew group with leaves within 0.5 ns, because the two domains exchange data on every aclk cycle. The SRAM clock pins are balanced with the core registers. The clock trees are described below, after the floorplan.
 
 Resets
 ------
@@ -234,6 +234,53 @@ Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which routed well 
 The SerDes words are on the east edge in link order, between y = 20 um and the north row's bottom edge (the north row leaves only a 43 um channel at the east edge), each link's RX and TX pins together with its rx_clk and tx_clk. The local AXI4-Stream ports are on the west edge above the column, toward the digital front end, s_axis_* below m_axis_*. AXI4-Lite, the frame-clock burst, the clocks and the test ports are on the south edge, and scan_in[0] beside the word clock pins. No pins are on the north edge.
 
 The power grid uses met1 rails, met4 vertical straps and met5 horizontal straps. The met5 straps are the block's supply pins, which the chip's straps meet. Each SRAM's vccd1 and vssd1 join the met4 and met5 straps through a macro grid. Signals stay on met1 to met4.
+
+Clock trees
+-----------
+
+The core_clk tree is built by the flow's own script, not by the tree builder, whose stock tree gave 6.2 to 6.7 ns of insertion and about 1 ns of skew at ss. At ss a clkinv_16 stage costs about 0.66 ns per pF of load and a clkbuf_16 stage about 1.03 ns per pF, while 1 mm of met3 or met4 adds only about 17 ps of its own RC, so the delay of a stage is set by the load that its driver sees. The tree therefore keeps every driver's load small and equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Place
+     - Measured at ss on fp-rows' placement
+   * - root mux
+     - the mux2_4 of ``rp3_clock_root``
+     - beside the core_clk pin
+     - 0.44 ns with the port
+   * - trunk
+     - one clkinv_16
+     - beside the root mux
+     - 0.29 to 0.37 ns
+   * - tree levels 1 to 4
+     - 1, 2, 4 and 8 clkinv_16
+     - each node midway between its two children
+     - 0.39, 0.32, 0.31 and 0.25 ns
+   * - taps
+     - 16 clkinv_16
+     - at the centroid of the tap's branch cells
+     - 0.33 ns
+   * - branch
+     - each clock gate (sdlclkp_4), or a clkbuf_4 for every three ungated leaves
+     - the gate where placement put it, the buffer at the centroid of its leaves
+     - 0.48 to 0.53 ns
+   * - leaf
+     - a clkbuf_16 for at most 24 clock pins within 400 um (half perimeter)
+     - at the centroid of its pins
+     - 0.35 to 0.39 ns
+
+The tree halves the branch cells by count four times, each time across the longer side of their bounding box, which gives 16 taps of about 23 branch cells each. Each node sits midway between its two children, so that both branches of a node see the same wire. With the trunk, the path from the root mux to a branch cell passes six inverters, an even count. The plan's budget by stages was about 3.3 ns at ss. On fp-rows' placement an ungated register's clock arrived at 3.24 ns (``u_scheduler.i4_slot[2]``) and the registers' mean at 3.43 ns, with the placement estimate of the wires. Run cts-4 gives the figures of the built layout.
+
+The ungated registers and the SRAM clock pins are grouped into leaves by halving them by count until each group has at most 24 pins within 400 um, and every three leaves hang on a clkbuf_4 in a gate's place, so that gated and ungated registers see the same stages. Each clock gate is swapped to sdlclkp_4 and drives its own leaves. A gate with more than one leaf drives them through a clkbuf_16 beside it, because the gate is slower than a clkbuf_4 into several leaves (0.95 ns into three at ss). A gate whose registers spread over more than 800 um (the store's read capture and distribution registers, at all five slices) gets a clkbuf_16 beside it for every eight leaves and hangs on a node two levels above the taps, to make up for that stage.
+
+The aclk divider is clocked from the node two levels above the taps that is nearest the aclk registers. Its register, its feedback inverter and its root mux are placed at the centre of the aclk registers, and the aclk registers hang on leaves straight after the root mux. aclk's registers then arrive with core_clk's (a mean of 3.53 against 3.43 ns at ss on fp-rows' placement), where the first layouts had aclk about 2 ns early.
+
+The tree builder builds the word clock and TX reference trees below their root muxes, each root mux placed beside its pin and driving its tree through a clkbuf_16. Clock nets are routed on met3 and met4 with the default rule. Double spacing is not used, because with a non-default rule on a clock net the global router dropped the rule under congestion and started 30 more rounds of overflow removal one net at a time, and the antenna repair stopped on such nets (GRT-0183).
+
+Useful skew is added after routing only within the tree's own spread: the ECO stage delays a clock gate whose registers miss setup, but never past the latest core_clk register.
 
 Scan and clock gating
 ---------------------

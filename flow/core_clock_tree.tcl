@@ -170,10 +170,16 @@ foreach gate $gates {
       [input_pin $buffer] connect $gate_net
     }
     lappend spread_gates $gate
+  } elseif {[llength $leaves] > 1} {
+    # A gate is slower than a clkbuf_4 into more than one leaf (0.95 ns into three at ss on fp-rows' placement),
+    # so it drives a buffer beside it that drives the leaves
+    lassign [$gate getLocation] gate_x gate_y
+    set buffer [drive $leaves $leaf_driver]
+    $buffer setLocation $gate_x $gate_y
+    [input_pin $buffer] connect $gate_net
+    lappend branch_cells [pin_item [$gate findITerm CLK]]
   } else {
-    foreach leaf $leaves {
-      [lindex $leaf 2] connect $gate_net
-    }
+    [lindex $leaves 0 2] connect $gate_net
     lappend branch_cells [pin_item [$gate findITerm CLK]]
   }
 }
