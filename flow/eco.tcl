@@ -1,8 +1,8 @@
 # raton_rp3 timing ECO on the routed database
 #
-# One stage file for three passes, chosen by ECO_REPAIR. The functional pass (stage eco, timing) splits the clock nets
-# that the tree builder stretched over the die, then repairs slew, capacitance, setup and hold on the flow's
-# constraints. The scan pass (stage eco_scan, hold) reads the scan_shift constraints through SDC_FILE and repairs hold
+# One stage file for three passes, chosen by ECO_REPAIR. The functional pass (stage eco, timing) splits any clock net
+# over the sink slew limit, delays the clock gates whose registers miss setup within the tree's spread, then repairs
+# slew, capacitance, setup and hold on the flow's constraints. The scan pass (stage eco_scan, hold) reads the scan_shift constraints through SDC_FILE and repairs hold
 # only: scan_shift has a 40 ns period, and its hold misses are paths between clock trees, which the functional modes
 # time as asynchronous. The electrical pass (stage eco_electrical) repairs slew, capacitance and setup again on the
 # flow's constraints, on the sign-off's parasitics of the routes that the first two passes made, and then delays the
@@ -301,6 +301,12 @@ proc split_clock_nets {sink_limit load_limit square} {
     if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
       continue
     }
+
+    # Leave the core_clk tree's inverter levels as built: a buffer clone of an inverter would invert the clock, and a
+    # stage after it would unbalance the levels below
+    if {[string match *__clkinv_* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      continue
+    }
     set loads [net_loads $net]
     if {[llength $loads] < 2} {
       continue
@@ -324,8 +330,10 @@ proc split_clock_nets {sink_limit load_limit square} {
 # u_scheduler.i3_link_select[0] (launched at 7.27 ns) into g_link[0].g_group[13] (gated clock at 6.23 ns) missed by
 # 1.00 ns, while every path that the group's registers launched passed by 1.47 ns or more. Delay the clock of each
 # gate whose registers' worst capture slack, or the slack of its own enable, is under capture_margin, by what they
-# miss plus the margin, but by no more than their worst launch slack less launch_margin, nor than max_delay: clock
-# buffers are added one at a time ahead of the gate's clock pin, beside it, until its clock arrives late enough.
+# miss plus the margin, but by no more than their worst launch slack less launch_margin, nor than max_delay, nor past
+# the latest core_clk register of the tree, so that the skew stays within the tree's own spread (route-8's skew of
+# up to 1 ns spread core_clk from 1.20 to 2.10 ns at ss). Clock buffers are added one at a time ahead of the gate's
+# clock pin, beside it, until its clock arrives late enough.
 # Gates are taken worst first, and each is judged on the timing that the earlier ones left. Hold is repaired
 # afterwards with the rest of the pass.
 proc gated_registers {net} {
@@ -373,8 +381,21 @@ proc gate_slacks {gate} {
   return [list [worst_slack $data] [worst_slack $outputs]]
 }
 
+# The latest clock arrival of a set of clock pins at the slow corner
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
 proc skew_clock_gates {capture_margin launch_margin max_delay} {
   set block [ord::get_db_block]
+  set tree_latest [latest_arrival [all_registers -rise_clock core_clk -edge_triggered -clock_pins]]
   set candidates {}
   foreach inst [$block getInsts] {
     if {[string match *dlclkp* [[$inst getMaster] getName]]} {
@@ -389,7 +410,12 @@ proc skew_clock_gates {capture_margin launch_margin max_delay} {
   foreach candidate [lsort -real -index 1 $candidates] {
     set gate [lindex $candidate 0]
     lassign [gate_slacks $gate] capture launch
-    set target [expr {min($capture_margin - $capture, $launch - $launch_margin, $max_delay)}]
+    set group_pins {}
+    foreach register [gated_registers [[$gate findITerm GCLK] getNet]] {
+      lappend group_pins {*}[get_pins -quiet "[$register getName]/CLK"]
+    }
+    set room [expr {$tree_latest - [latest_arrival $group_pins]}]
+    set target [expr {min($capture_margin - $capture, $launch - $launch_margin, $max_delay, $room)}]
     if {$target < 0.05} {
       continue
     }
@@ -430,19 +456,6 @@ if {[llength [get_clocks -quiet aclk]]} {
 }
 
 if {$eco_repair eq "timing"} {
-  # The clock tree stage moved the aclk divider's register to the core_clk root, and its feedback inverter stayed where
-  # placement had put it, about 1 mm away (1.48 ns of slew at tt on the register's output, aclk's source, in the
-  # balanced tree of run sb-1). Put the inverter beside the register.
-  set toggle [$block findInst {u_aclk_divider.toggle$_DFF_PN0_}]
-  foreach iterm [[[$toggle findITerm D] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set feedback [$iterm getInst]
-      lassign [$toggle getLocation] toggle_x toggle_y
-      $feedback setLocation [expr {$toggle_x + [[$toggle getMaster] getWidth]}] $toggle_y
-      puts "eco: [plain_name $feedback] moved beside the aclk divider's register"
-    }
-  }
-
   split_clock_nets 0.2 0.4 150.0
   skew_clock_gates 0.1 0.15 1.5
   repair_electrical
