@@ -221,7 +221,7 @@ The SRAMs block met1 to met4, which are all the signal layers, so no macro stand
      - slices 0, 1 and 2 from x = 592.9, up to 60 um below the north edge
      - read ports facing south into the band, write ports facing the 60 um channel along the north edge
    * - band
-     - y 490.7 to 1,530.1, the full width east of the column, and the north-west corner above the column
+     - from the top of the south row (y = 490.7, 518.3 at the route table) to 1,530.1, the full width east of the column, and the north-west corner above the column
      - the local ingress and egress in the north-west corner, the scheduler beside the calendars' write pins, the ingress arbiter, router and RX framers in the middle, the TX framers toward the east, the store read capture along the rows, and each link's word ports and FIFOs at the east end
    * - south-east
      - east of slice 4 (x 2,019 to 2,805), below the band

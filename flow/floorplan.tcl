@@ -281,7 +281,7 @@ set local_middle [expr {($local_from + $local_to) / 2.0}]
 spread_pins [port_names s_axis_*] west $local_from [expr {$local_middle - 5}]
 spread_pins [port_names m_axis_*] west [expr {$local_middle + 5}] $local_to
 
-# South edge: test pins west, core_clk in the middle, control towards the route table, word clocks east
+# South edge: test pins west, core_clk in the middle, AXI4-Lite and control below the register file, word clocks east
 spread_pins [port_names scan_clk test_mode scan_en rst_n {scan_in\[[1-7]\]} scan_out*] south \
   [expr {0.05 * $die_width}] [expr {0.30 * $die_width}]
 spread_pins [port_names core_clk] south [expr {0.49 * $die_width}] [expr {0.51 * $die_width}]
@@ -289,9 +289,8 @@ spread_pins [port_names aclk s_axil_* irq rp1_fcb] south \
   [expr {0.56 * $die_width}] [expr {0.80 * $die_width}]
 spread_pins [port_names txref_r4 txref_r2] south [expr {0.86 * $die_width}] [expr {0.92 * $die_width}]
 
-# Put scan_in[0] beside the word clock pins. Chain 0 begins on the TX clock muxes' falling-edge enable registers
-# (scan_stitch.tcl), which leave the port half a scan_clk period, and from the west end of the edge the path to
-# link 3's mux took 0.42 ns more than that in scan_shift (signoff-4).
+# Put scan_in[0] beside the word clock pins, since chain 0 begins on the TX reference trees' registers beside the TX
+# clock muxes (scan_stitch.tcl)
 spread_pins [port_names {scan_in\[0\]}] south [expr {0.93 * $die_width}] [expr {0.94 * $die_width}]
 
 # Check that every signal port is placed

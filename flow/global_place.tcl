@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Place for timing and routability at a local density that leaves the east strip routable
+# Place for timing and routability at a local density that leaves the east end of the band routable
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 stage_timer "global placement done"
