@@ -138,3 +138,53 @@ The first layouts showed wires detouring round the calendar island and a stock c
      - A 60 um channel on each side of a macro that faces another macro, kept free by soft blockages.
      - The floorplan script and the project's floorplan check (60 um spacing, with its bad case).
 
+
+Review of the floorplan and clock tree as scripted
+--------------------------------------------------
+
+The chosen floorplan and core_clk tree, as the floorplan and clock tree scripts build them, were then reviewed by one reviewer with only the requirements, the specification and those scripts. The rows below are the faults shown, with the state of each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A clock gate with more than one leaf drives them through a clkbuf_16 beside it, so its registers see one stage more than the ungated ones: about 0.85 ns for gate and buffer against 0.48 to 0.53 ns for a clkbuf_4 branch, which puts them 0.3 to 0.5 ns late and over 3.5 ns.
+     - serious
+     - A clone of the gate (sdlclkp_4, same enable and test enable) for every leaf, placed at the leaf and hung on a tap like any other branch cell, in place of the buffer. The sign-off's equivalence check proves clock gates as enables, so the clones need no setting there.
+     - The clock tree stage's latency table by branch kind at ss and ff (run cts-4), and the sign-off's clocks check and the clock report on the routed layout.
+   * - D2
+     - SRAM clock pins with no register within 400 um become one-pin leaves under a one-leaf branch buffer and arrive 0.2 to 0.35 ns early, and the level-2 node that takes the spread gates and the aclk divider's register slows its whole quarter by about 0.07 ns. With D1 the spread is 0.5 to 0.7 ns before wire spread and OCV.
+     - serious
+     - D1's clones remove the spread gates from the level-2 nodes. The early SRAM pins are to be given a branch of matched delay.
+     - The latency table by branch kind (run cts-4) and the sign-off's skew on the routed layout. The SRAM pins' branch is not yet changed.
+   * - D3
+     - The region buffers of a spread gate stand beside the gate and drive the whole run to their regions, 0.38 ns at 0.3 mm and 0.94 ns at 2.8 mm, so the spread gate's regions arrive from 0.3 ns early to 0.5 ns late.
+     - moderate
+     - D1's clones, one for each leaf, placed at the leaf, replace the region buffers and the hanging two levels higher.
+     - The latency table by branch kind (run cts-4).
+   * - D4
+     - aclk comes out late (toggle clock to output 0.69 ns, root mux into all aclk leaves, then the leaf), about 0.1 to 0.5 ns after core_clk, while the balance step of the clock tree stage only delays aclk when it leads, measures 16 registers, and sizes its delay cells on the first cell's load.
+     - serious
+     - To clock the divider from the top node, so that aclk leads, and to add delay cells after its root mux one at a time until aclk meets core_clk's mean, measured on all aclk registers in a session with one corner, since with both corners loaded a generated clock's latency mixes them. Not yet done. A node one level higher than now, as proposed, is not usable, because its output is the inverted clock.
+     - The clock tree stage's table of aclk against core_clk (run cts-4: aclk's mean 0.31 ns after core_clk's at ss on route-9's placement), and the clock report's aclk and core_clk group on the routed layout.
+   * - D5
+     - The route table's and calendar 1's read data pins open into soft-blocked channels of the column, 138 to 345 um from the nearest placeable rows, so 39 of their 40 read capture registers are too far for the macros' 0.0276 pF output limit, and the rule of a register at the pins cannot hold.
+     - moderate
+     - The floorplan script is to place every SRAM read capture register beside its pin, in the channel rows. Not yet done.
+     - The sign-off's electrical check (capacitance at every SRAM output) on the routed layout.
+   * - D6
+     - A clock gate on aclk, or a gate behind another gate, would get no tree, since the script hangs only register clock pins under the aclk leaves and the tree builder is not given the aclk net.
+     - low
+     - The design has no such gate: the clock tree stage counts 99 gates, all on core_clk's root, and the aclk net's loads are register clock pins. The script is to stop with an error if one appears.
+     - The clock tree stage's log (gate count). The error is not yet in the script.
+   * - D7
+     - At ss the TX clock mux path's rise and fall differ by 0.2 ns (mux2_4 A0 to X 0.40 ns rise, 0.61 ns fall), and the trees add 0.3 to 0.5 ns of duty-cycle distortion, so the low phase at a register may be about 6.0 to 6.2 ns, under the 6.51 ns that the rate switch promises at the mux output.
+     - low
+     - The promise stands at the mux output, where the testbench's rate-switch run checks it on the RTL and the gate-level netlist. The sign-off's pulse-width check covers the registers' clock pins.
+     - Testbench run rate_switch, and the sign-off's slack check (pulse width).

@@ -5,8 +5,6 @@ set leaf_size 24
 set leaf_span [dbu 400]
 set branch_size 3
 set branch_span [dbu 400]
-set gate_span [dbu 800]
-set region_size 8
 set node_levels 4
 set tree_inverter sky130_fd_sc_hd__clkinv_16
 set leaf_driver sky130_fd_sc_hd__clkbuf_16
@@ -31,7 +29,12 @@ proc new_tree_cell {master_name x y} {
   $cell setPlacementStatus PLACED
   set net [odb::dbNet_create $block core_tree_net_$tree_count]
   $net setSigType CLOCK
-  set output [expr {[string match *clkinv* $master_name] ? "Y" : "X"}]
+  set output X
+  if {[string match *clkinv* $master_name]} {
+    set output Y
+  } elseif {[string match *dlclkp* $master_name]} {
+    set output GCLK
+  }
   [$cell findITerm $output] connect $net
   incr tree_count
   return $cell
@@ -140,10 +143,12 @@ foreach iterm [$core_root getITerms] {
 puts "core tree: [llength $gates] clock gates, [llength $ungated] ungated clock pins"
 
 # Put a leaf driver after each clock gate for every 24 of its registers. A gate alone cannot drive even a 16-register
-# group within the clock-pin slew limit.
+# group within the clock-pin slew limit, and it is slower than a clkbuf_4 into more than one leaf (0.95 ns into three
+# at ss), so a gate with more leaves is cloned, one clone at each further leaf, with the same enable and test enable.
+# The sign-off's equivalence check proves clock gates as enables. Each gate moves to its leaf.
 set branch_cells {}
-set spread_gates {}
 set leaf_count 0
+set gate_clones 0
 foreach gate $gates {
   $gate swapMaster [[ord::get_db] findMaster $gate_master]
   set gate_net [output_net $gate]
@@ -153,34 +158,22 @@ foreach gate $gates {
       lappend registers [pin_item $iterm]
     }
   }
-  set leaves {}
-  foreach cluster [clusters $registers $leaf_size $leaf_span] {
-    lappend leaves [pin_item [input_pin [drive $cluster $leaf_driver]]]
-    incr leaf_count
-  }
-
-  # A gate whose registers spread over the die (the store's capture and distribution registers, at all five slices)
-  # cannot drive its star net of up to 4 mm. It drives a buffer beside it for each region of its leaves instead, and
-  # hangs two inverter levels higher in the tree to make up for that stage.
-  if {[llength [clusters $leaves [llength $leaves] $gate_span]] > 1} {
-    lassign [$gate getLocation] gate_x gate_y
-    foreach region [clusters $leaves $region_size $gate_span] {
-      set buffer [drive $region $leaf_driver]
-      $buffer setLocation $gate_x $gate_y
-      [input_pin $buffer] connect $gate_net
+  set clusters [clusters $registers $leaf_size $leaf_span]
+  set leaf [drive [lindex $clusters 0] $leaf_driver]
+  [input_pin $leaf] connect $gate_net
+  $gate setLocation {*}[$leaf getLocation]
+  lappend branch_cells [pin_item [$gate findITerm CLK]]
+  incr leaf_count
+  foreach cluster [lrange $clusters 1 end] {
+    set leaf [drive $cluster $leaf_driver]
+    set clone [new_tree_cell $gate_master {*}[$leaf getLocation]]
+    foreach pin {GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    lappend spread_gates $gate
-  } elseif {[llength $leaves] > 1} {
-    # A gate is slower than a clkbuf_4 into more than one leaf (0.95 ns into three at ss on fp-rows' placement),
-    # so it drives a buffer beside it that drives the leaves
-    lassign [$gate getLocation] gate_x gate_y
-    set buffer [drive $leaves $leaf_driver]
-    $buffer setLocation $gate_x $gate_y
-    [input_pin $buffer] connect $gate_net
-    lappend branch_cells [pin_item [$gate findITerm CLK]]
-  } else {
-    [lindex $leaves 0 2] connect $gate_net
-    lappend branch_cells [pin_item [$gate findITerm CLK]]
+    [input_pin $leaf] connect [output_net $clone]
+    lappend branch_cells [pin_item [$clone findITerm CLK]]
+    incr leaf_count
+    incr gate_clones
   }
 }
 
@@ -196,7 +189,7 @@ foreach cluster [clusters $ungated_leaves $branch_size $branch_span] {
   lappend branch_cells [pin_item [input_pin [drive $cluster $branch_buffer]]]
   incr branch_buffers
 }
-puts "core tree: $leaf_count leaf drivers, $branch_buffers branch buffers, [llength $spread_gates] spread clock gates"
+puts "core tree: $leaf_count leaf drivers, $branch_buffers branch buffers, $gate_clones clock gate clones"
 
 # Build the taps and the tree above them by halving the branch cells by count. Each tap sits at the centroid of its
 # cells and each node midway between its two children, so that both branches of a node see equal wire.
@@ -232,13 +225,6 @@ proc nearest_node {level x y} {
     }
   }
   return $best
-}
-
-foreach gate $spread_gates {
-  lassign [$gate getLocation] x y
-  set clock_pin [$gate findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect [output_net [nearest_node 2 $x $y]]
 }
 
 puts "core tree: [llength [dict get $node_cells 0]] taps, [expr {$node_levels + 1}] inverter levels below the trunk"
