@@ -227,7 +227,7 @@ The SRAMs block met1 to met4, which are all the signal layers, so no macro stand
      - east of slice 4 (x 2,019 to 2,805), below the band
      - link 3's word ports and FIFOs
 
-The first floorplan put both calendars in an island in the middle of the band. The island cut the band in two: on the global routes of the first layouts a wire between an RX framer's halves ran about 3.5 mm for 1.4 mm of distance, and setup paths that met at placement missed by 1.5 to 2.8 ns on global routes. Two arrangements without such an island were judged on their global routes, with the clock tree below (run floorplan-1). One put the calendars in the rows (north row S0, S1, S2 and calendar 0, south row S3, S4, the route table and calendar 1), the other is the column. Both routed without a congested routing cell. After repair on the global routes, the rows left core_clk 0.77 ns short on 386 endpoints and the column 0.06 ns short on 11, and on the column no worst path's wire was more than 1.7 times the distance between its ends. The column also keeps each unit together (the RX framers between their ports and the arbiter), where the rows split the TX framers on both sides of the scheduler. The column is therefore the floorplan.
+The first floorplan put both calendars in an island in the middle of the band. The island cut the band in two: on the global routes of the first layouts a wire between an RX framer's halves ran about 3.5 mm for 1.4 mm of distance, and setup paths that met at placement missed by 1.5 to 2.8 ns on global routes. Two arrangements without such an island were judged on their global routes, with the clock tree below (run floorplan-1). One put the calendars in the rows (north row S0, S1, S2 and calendar 0, south row S3, S4, the route table and calendar 1), the other is the column. Both routed without a congested routing cell. After repair on the global routes, the rows left core_clk 0.77 ns short on 386 endpoints and the column 0.06 ns short on 11. The column also keeps each unit together (the RX framers between their ports and the arbiter), where the rows split the TX framers on both sides of the scheduler. The column is therefore the floorplan.
 
 Each macro's top edge lies 0.8 um above a multiple of 6.9 um, which routed well on sky130hd, and every macro lies on the site grid. The column's height is 446.46 + 60 + 397.5 + 60 + 397.5 um above the 60 um south channel, so calendar 0 ends at y = 1,442.9 um, below the north row's bottom edge at 1,530.1 um, and the north row starts east of the column, which leaves the north-west corner open to the band. Soft placement blockages keep the placer out of the channels between neighbouring macros, so that their pins stay reachable. Rows are cut 10 um around every macro, and taps are placed every 14 um.
 

@@ -95,17 +95,16 @@ report_design_area
 # Measure the global-route wire on the nets of each worst core_clk path against the distance between its first and
 # last cell. A detour round a macro shows as a ratio far above one; wire to a net's other loads counts too.
 proc guide_length {net} {
-  set cells {}
-  set size 0
+  set length 0
   foreach guide [$net getGuides] {
     if {[[$guide getLayer] getRoutingLevel] == 0} {
       continue
     }
+    # Each guide is a run of gcells on one layer, one gcell wide
     set box [$guide getBox]
-    dict set cells "[$box xMin] [$box yMin]" 1
-    set size [$box dx]
+    incr length [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
   }
-  return [expr {max([dict size $cells] - 1, 0) * [um $size]}]
+  return [um $length]
 }
 
 proc db_name {name} {

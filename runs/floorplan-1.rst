@@ -41,9 +41,8 @@ Results
    * - Routing usage met1 to met4
      - 44.7, 45.3, 38.1, 17.0%
      - 47.4, 47.4, 36.1, 20.4%
-   * - Worst 20 paths: wire on their nets against the distance between their ends
-     - 1.1 to 2.6 times
-     - 1.0 to 1.7 times
+
+The global route stage also printed, for the worst 20 paths, the wire of the global routes on the paths' nets against the distance between their ends. Those figures are left out here: the stage counted one gcell for each guide, while a guide is a run of gcells, so it read too little wire, and it sums each net's whole route, so on high-fanout nets it is no measure of a detour. The stage now counts each run's length (commit after 582879b); the paths' figures below are quoted for their slack only.
 
 The worst paths of both start at the AXI4-Lite registers (``u_regs.tx_reset``), because the tree of commit 582879b clocked the aclk divider far from the aclk registers and aclk arrived about 1.2 ns after core_clk. That was fixed in the tree afterwards (commit 0494d47) and does not favour either arrangement. From the global route stage's log of fp-column::
 

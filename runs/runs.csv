@@ -56,4 +56,4 @@ signoff-8,724af32,sign-off run on route-8 (--record),-0.636,-33.71,-0.539,,0,,"S
 eco-fix-1,84c7d22,functional ECO pass of the fixed flow on route-6's detailed route database (own build folder; sign-off routing check on it and on route-8's functional pass database),-0.46,-13.16,-0.85,,0 (routing check),,"15,531 nets routed again (route-8: 15,484); routing check PASS, where route-8's functional pass database FAILs on the short of signoff-8; later passes not run"
 abc-speed-1,582879b,detailed placement (FLOORPLAN_ARRANGEMENT=rows; ABC_AREA = 0; 4 threads),-0.47,-28.97,0.12,,,,"speed script: 43,722 cells and 2,669,473 um2 after synthesis against 64,126 and 2,678,461; ideal clocks; placement parasitics; the flow keeps ABC_AREA = 1"
 fp-rows,582879b,global route with repair (FLOORPLAN_ARRANGEMENT=rows; 4 threads),-0.77,-57.16,0.05,0,,,"calendars in the macro rows; 386 failing endpoints, worst from u_regs.tx_reset (aclk 1.2 ns late in this tree); core_clk tree at ss on placement parasitics 2.99/3.47/4.85 ns"
-fp-column,582879b,global route with repair (FLOORPLAN_ARRANGEMENT=column; 4 threads),-0.06,-0.40,0.05,0,,,"route table and calendars in a column at the west end; 11 failing endpoints; worst path wire 1.0 to 1.7 times its span; core_clk tree 3.06/3.56/5.24 ns; chosen"
+fp-column,582879b,global route with repair (FLOORPLAN_ARRANGEMENT=column; 4 threads),-0.06,-0.40,0.05,0,,,"route table and calendars in a column at the west end; 11 failing endpoints; core_clk tree 3.06/3.56/5.24 ns; chosen"
