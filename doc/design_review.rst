@@ -157,17 +157,17 @@ The chosen floorplan and core_clk tree, as the floorplan and clock tree scripts 
      - A clock gate with more than one leaf drives them through a clkbuf_16 beside it, so its registers see one stage more than the ungated ones: about 0.85 ns for gate and buffer against 0.48 to 0.53 ns for a clkbuf_4 branch, which puts them 0.3 to 0.5 ns late and over 3.5 ns.
      - serious
      - A clone of the gate (sdlclkp_4, same enable and test enable) for every leaf, placed at the leaf and hung on a tap like any other branch cell, in place of the buffer. The sign-off's equivalence check proves clock gates as enables, so the clones need no setting there.
-     - The clock tree stage's latency table by branch kind at ss and ff (run cts-4), and the sign-off's clocks check and the clock report on the routed layout.
+     - Run cts-4 (with the clones, core_clk 3.19 to 3.92 ns and 0.73 ns of skew at ss on placement parasitics, from 1.07 ns), and the sign-off's clocks check and the clock report on the routed layout, not yet run.
    * - D2
      - SRAM clock pins with no register within 400 um become one-pin leaves under a one-leaf branch buffer and arrive 0.2 to 0.35 ns early, and the level-2 node that takes the spread gates and the aclk divider's register slows its whole quarter by about 0.07 ns. With D1 the spread is 0.5 to 0.7 ns before wire spread and OCV.
      - serious
      - D1's clones remove the spread gates from the level-2 nodes. The early SRAM pins are to be given a branch of matched delay.
-     - The latency table by branch kind (run cts-4) and the sign-off's skew on the routed layout. The SRAM pins' branch is not yet changed.
+     - Run cts-4 and the sign-off's skew on the routed layout. The SRAM pins' branch is not yet changed.
    * - D3
      - The region buffers of a spread gate stand beside the gate and drive the whole run to their regions, 0.38 ns at 0.3 mm and 0.94 ns at 2.8 mm, so the spread gate's regions arrive from 0.3 ns early to 0.5 ns late.
      - moderate
      - D1's clones, one for each leaf, placed at the leaf, replace the region buffers and the hanging two levels higher.
-     - The latency table by branch kind (run cts-4).
+     - Run cts-4 (version 3).
    * - D4
      - aclk comes out late (toggle clock to output 0.69 ns, root mux into all aclk leaves, then the leaf), about 0.1 to 0.5 ns after core_clk, while the balance step of the clock tree stage only delays aclk when it leads, measures 16 registers, and sizes its delay cells on the first cell's load.
      - serious
