@@ -284,7 +284,7 @@ $(STAGE_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(LAYOUT_LEFS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(LAYOUT_LEFS) --reference-dir $(STAGE_DIR)
 
-$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/klayout.lyt $(ROOT)/flow/layout_image.py
+$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/klayout.lyt
 	@start=$$(date +%s); \
 	klayout -zz -rd design_name=raton_rp3 -rd in_def=$(STAGE_DIR)/6_final.def \
 	  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd out_file=$@ \
@@ -293,8 +293,11 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/klayout.lyt $(RO
 	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(STAGE_DIR)/stage_times.txt
 	! grep -q ERROR $(LOG_DIR)/gds.log
 	test -s $@
+
+# Picture of the final layout's cells by unit, from the final DEF
+$(STAGE_DIR)/6_final.png: $(STAGE_DIR)/6_final.odb $(ROOT)/flow/layout_image.py
 	klayout -zz -r $(ROOT)/flow/layout_image.py 2>&1 | tee $(LOG_DIR)/layout_image.log
-	test -s $(STAGE_DIR)/6_final.png
+	test -s $@
 
 # Hand-off views: abstract, netlist, parasitics, GDS, and a timing model and constraints per mode and corner,
 # each corner in a session of its own
@@ -319,7 +322,7 @@ scan-balance: $(STAGE_DIR)/4_2_scan_balance.odb
 input-hold: $(STAGE_DIR)/4_3_input_hold.odb
 route: $(STAGE_DIR)/5_2_route.odb
 eco: $(STAGE_DIR)/5_5_eco_electrical.odb
-gds: $(STAGE_DIR)/6_final.gds
+gds: $(STAGE_DIR)/6_final.gds $(STAGE_DIR)/6_final.png
 
 # Equivalence of the scheduler's slot search change (runs/place-6-slot-search.patch) with the frozen RTL, and the two
 # faulted copies that it must reject
@@ -354,6 +357,7 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory xcheck-sim || failed="$$failed xcheck-sim"; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(STAGE_DIR)/6_final.odb CLOCK_SPEF=$(STAGE_DIR)/6_final.spef \
 	  || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory model-check || failed="$$failed model-check"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
