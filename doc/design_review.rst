@@ -176,8 +176,8 @@ The chosen floorplan and core_clk tree, as the floorplan and clock tree scripts 
    * - D5
      - The route table's and calendar 1's read data pins open into soft-blocked channels of the column, 138 to 345 um from the nearest placeable rows, so 39 of their 40 read capture registers are too far for the macros' 0.0276 pF output limit, and the rule of a register at the pins cannot hold.
      - moderate
-     - The floorplan script is to place every SRAM read capture register beside its pin, in the channel rows. Not yet done.
-     - The sign-off's electrical check (capacitance at every SRAM output) on the routed layout.
+     - The global placement stage places every SRAM read capture register beside its data pin, outside the macro edge, in the channel rows where the column's channels are (198 registers, 5 of them with a buffer between that moves along). Not yet built into a routed layout.
+     - The sign-off's electrical check (capacitance at every SRAM output) on a routed layout of the current flow, not yet run.
    * - D6
      - A clock gate on aclk, or a gate behind another gate, would get no tree, since the script hangs only register clock pins under the aclk leaves and the tree builder is not given the aclk net.
      - low

@@ -196,7 +196,7 @@ Memories
      - 0: write, 1: read
      - store slices 0 to 4, slice k holds entry bits 32k + 31 to 32k
 
-The SRAMs have typical Liberty only, so timing derates them by 10%. Read data is valid after the falling edge, so every read port feeds a register placed at its pins, with no logic between.
+The SRAMs have typical Liberty only, so timing derates them by 10%. Read data is valid after the falling edge, so every read port feeds a register placed at its pins, with no logic between. The global placement stage moves each such register beside its data pin, just outside the macro edge, because the macros drive at most 0.0276 pF and leave no room for a long wire.
 
 Floorplan
 ---------
