@@ -5,8 +5,11 @@ CHECK_CASES_DIR := $(ROOT)/tests/cases
 CLOCK_DB ?= $(STAGE_DIR)/4_1_cts.odb
 CLOCK_SPEF ?=
 SCAN_DB ?= $(STAGE_DIR)/3_5_place_dp.odb
+MODEL_DB ?= $(STAGE_DIR)/6_final.odb
+MODEL_SPEF ?= $(STAGE_DIR)/6_final.spef
+MODEL_LIBS ?= $(wildcard $(STAGE_DIR)/handoff/raton_rp3_*.lib)
 
-.PHONY: scan-shift-sim xcheck-sim clock-report checks-cases
+.PHONY: scan-shift-sim xcheck-sim clock-report model-check checks-cases
 
 scan-shift-sim: $(SCAN_DB)
 	$(ROOT)/scripts/scan_shift_sim --db $< --build $(CHECKS_DIR)/scan_shift
@@ -17,6 +20,10 @@ xcheck-sim:
 clock-report: $(CLOCK_DB)
 	MACRO_DIR=$(MACRO_DIR) CLOCK_REPORT_BUILD=$(CHECKS_DIR)/clock_report CLOCK_REPORT_SPEF=$(CLOCK_SPEF) \
 	  tclsh $(ROOT)/scripts/clock_report.tcl $<
+
+model-check: $(MODEL_DB) $(MODEL_SPEF) $(MODEL_LIBS)
+	MACRO_DIR=$(MACRO_DIR) MODEL_CHECK_BUILD=$(CHECKS_DIR)/model_check \
+	  tclsh $(ROOT)/scripts/model_check.tcl $(MODEL_DB) $(MODEL_SPEF) $(MODEL_LIBS)
 
 # Run a check on a bad case: it must fail, and print the case's expected line
 define expect_failure
@@ -32,7 +39,7 @@ define expect_failure
 	@echo "case $(1): rejected as expected"
 endef
 
-checks-cases: $(STAGE_DIR)/3_5_place_dp.odb $(CLOCK_DB)
+checks-cases: $(STAGE_DIR)/3_5_place_dp.odb $(CLOCK_DB) $(MODEL_DB) $(MODEL_SPEF) $(MODEL_LIBS)
 	$(call expect_failure,xcheck_irq_unreset,$(ROOT)/scripts/xcheck_sim --build $(CHECKS_DIR)/xcheck_case \
 	  --edit $(CHECK_CASES_DIR)/xcheck_irq_unreset.py)
 	$(call expect_failure,scan_chain_cut,$(ROOT)/scripts/scan_shift_sim --db $(STAGE_DIR)/3_5_place_dp.odb \
@@ -40,3 +47,8 @@ checks-cases: $(STAGE_DIR)/3_5_place_dp.odb $(CLOCK_DB)
 	$(call expect_failure,clock_skew_tight,env $$(grep -v '^#' $(CHECK_CASES_DIR)/clock_skew_tight.env) \
 	  MACRO_DIR=$(MACRO_DIR) CLOCK_REPORT_BUILD=$(CHECKS_DIR)/clock_report_case \
 	  tclsh $(ROOT)/scripts/clock_report.tcl $(CLOCK_DB))
+	python3 $(CHECK_CASES_DIR)/model_late_output.py $(filter %_func_r4_slow.lib,$(MODEL_LIBS)) \
+	  $(CHECKS_DIR)/model_case/raton_rp3_func_r4_slow.lib
+	$(call expect_failure,model_late_output,env MACRO_DIR=$(MACRO_DIR) MODEL_CHECK_BUILD=$(CHECKS_DIR)/model_check_case \
+	  tclsh $(ROOT)/scripts/model_check.tcl $(MODEL_DB) $(MODEL_SPEF) $(filter-out %_func_r4_slow.lib,$(MODEL_LIBS)) \
+	  $(CHECKS_DIR)/model_case/raton_rp3_func_r4_slow.lib)
