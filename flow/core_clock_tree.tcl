@@ -245,7 +245,7 @@ puts [format "core tree: root mux and trunk at (%.1f, %.1f)" [um $mux_x] [um $mu
 set aclk_net [output_net $aclk_mux]
 set aclk_pins {}
 foreach iterm [$aclk_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK GATE GATE_N}} {
     lappend aclk_pins [pin_item $iterm]
   }
 }
