@@ -201,7 +201,7 @@ run-one-stage:
 	$(call run_late_stage,$(STAGE_SCRIPT),$(STAGE_THREADS),$(STAGE_SETTINGS),$(STAGE_LOG))
 
 $(STAGE_DIR)/cts.inputs: $(STAGE_DIR)/3_5_place_dp.odb FORCE
-	$(call stamp,$(STAGE_DIR)/3_5_place_dp.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/core_clock_tree.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(CTS_THREADS))
+	$(call stamp,$(STAGE_DIR)/3_5_place_dp.odb $(ROOT)/flow/cts.tcl $(ROOT)/flow/core_clock_tree.tcl $(ROOT)/flow/clock_latency.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(SDC_SOURCES),$(CTS_THREADS))
 
 $(STAGE_DIR)/4_1_cts.odb: $(STAGE_DIR)/cts.inputs
 	$(call run_late_stage,cts,$(CTS_THREADS))

@@ -240,8 +240,9 @@ $trunk setLocation $mux_x [expr {$mux_y + [dbu 2.72]}]
 [input_pin $trunk] connect $core_root
 puts [format "core tree: root mux and trunk at (%.1f, %.1f)" [um $mux_x] [um $mux_y]]
 
-# Clock the aclk divider from a node two inverter levels above the taps, and place it, its feedback inverter and its
-# root mux at the centre of the aclk registers, so that aclk's leaves land among core_clk's
+# Clock the aclk divider from the top node, four inverter levels above the taps, and place it, its feedback inverter
+# and its root mux at the centre of the aclk registers. aclk then leads core_clk, and the clock tree stage delays it
+# to core_clk's mean.
 set aclk_net [output_net $aclk_mux]
 set aclk_pins {}
 foreach iterm [$aclk_net getITerms] {
@@ -259,7 +260,7 @@ foreach iterm [[[$toggle findITerm D] getNet] getITerms] {
     [$iterm getInst] setLocation $aclk_x [expr {$aclk_y - [dbu 2.72]}]
   }
 }
-set aclk_node [nearest_node 2 $aclk_x $aclk_y]
+set aclk_node [nearest_node $node_levels $aclk_x $aclk_y]
 set toggle_clock [$toggle findITerm CLK]
 $toggle_clock disconnect
 $toggle_clock connect [output_net $aclk_node]
@@ -273,3 +274,15 @@ foreach cluster [clusters $aclk_pins $leaf_size $leaf_span] {
   incr aclk_leaves
 }
 puts "core tree: [llength $aclk_pins] aclk clock pins under $aclk_leaves leaf drivers"
+
+# Drive the aclk leaves and the aclk port's buffer from a clkbuf_16 beside the root mux. The mux2_4 alone took 1.70 ns
+# at ss into them on route-9's placement.
+set aclk_loads {}
+foreach iterm [$aclk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend aclk_loads [pin_item $iterm]
+  }
+}
+set aclk_driver [drive $aclk_loads $leaf_driver]
+$aclk_driver setLocation $aclk_x [expr {$aclk_y + [dbu 5.44]}]
+[input_pin $aclk_driver] connect $aclk_net

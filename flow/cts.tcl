@@ -1,7 +1,8 @@
 # raton_rp3 clock tree
 
-source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] repair.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/common.tcl
+source $flow_dir/repair.tcl
 stage_timer "clock tree start"
 
 load_stage $stage_dir/3_5_place_dp.odb
@@ -86,6 +87,7 @@ proc insert_after {net count master_name x y} {
     [$cell findITerm A] connect $net
     set net $output
   }
+  return $net
 }
 
 # Move each other port clock's root mux beside its pin, and drive its tree from a buffer there. The placer left the
@@ -146,51 +148,32 @@ proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-# Delay aclk until its registers' arrival meets core_clk's mean at the slow corner. aclk is measured on paths that it
-# launches, because in a session with both corners OpenSTA mixes them in a generated clock's capture latency.
-proc launch_latency {pin} {
-  tee -variable text -quiet [list report_checks -from $pin -path_delay max -corner slow -format full -digits 4]
-  if {![regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock network delay} $text -> delay time]} {
-    return ""
-  }
-  return $delay
-}
-
-set core_values {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-  lappend core_values [expr {[dict get $corners slow] * 1e9}]
-}
-set core_mean [mean_of $core_values]
-set aclk_pins [lrange [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
-  [all_registers -clock aclk -edge_triggered -clock_pins]] 0 15]
+# Delay aclk until its registers' mean arrival meets core_clk's at the slow corner, one delay cell at a time after the
+# divider's root mux. The tree clocks the divider early on purpose (core_clock_tree.tcl). Each step is measured in a
+# child session with the slow corner alone, because with both corners loaded OpenSTA mixes them in a generated
+# clock's latency (on route-9's tree it read aclk 1.70 ns late where the path was 0.23 ns late).
 proc aclk_lead {} {
-  global core_mean aclk_pins
-  set values {}
-  foreach pin $aclk_pins {
-    set latency [launch_latency $pin]
-    if {$latency ne ""} {
-      lappend values $latency
-    }
+  global stage_dir flow_dir
+  set probe $stage_dir/4_1_cts_latency.odb
+  write_db $probe
+  set text [exec env LATENCY_DB=$probe openroad -exit -no_init -threads 4 $flow_dir/clock_latency.tcl 2>@1]
+  file delete $probe
+  if {![regexp {latency: core_clk (\S+)} $text -> core] || ![regexp {latency: aclk (\S+)} $text -> aclk]} {
+    error "cts: the latency session printed no latency: [string range $text end-400 end]"
   }
-  if {![llength $values]} {
-    error "cts: no aclk register launches a path"
-  }
-  return [expr {$core_mean - [mean_of $values]}]
+  return [expr {$core - $aclk}]
 }
 
 lassign [$aclk_mux getLocation] aclk_x aclk_y
+set aclk_net [[$aclk_mux findITerm X] getNet]
 set lead [aclk_lead]
 puts [format "cts: aclk leads core_clk by %.3f ns at the slow corner" $lead]
-if {$lead > 0.25} {
-  set aclk_net [[$aclk_mux findITerm X] getNet]
-  insert_after $aclk_net 1 sky130_fd_sc_hd__clkdlybuf4s50_2 $aclk_x $aclk_y
-  estimate_parasitics -placement
-  set step [expr {$lead - [aclk_lead]}]
-  set count [expr {int(round(($lead - $step) / $step))}]
-  insert_after $aclk_net $count sky130_fd_sc_hd__clkdlybuf4s50_2 $aclk_x $aclk_y
+for {set count 0} {$lead > 0.1 && $count < 6} {incr count} {
+  set cell [expr {$lead > 0.5 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" : "sky130_fd_sc_hd__clkbuf_2"}]
+  set aclk_net [insert_after $aclk_net 1 $cell $aclk_x $aclk_y]
   estimate_parasitics -placement
   set lead [aclk_lead]
-  puts [format "cts: %d delay cells of %.3f ns after the aclk divider, aclk leads by %.3f ns" [expr {$count + 1}] $step $lead]
+  puts [format "cts: %s after the aclk divider's mux, aclk leads by %.3f ns" $cell $lead]
 }
 
 # Legalize the new cells
