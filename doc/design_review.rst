@@ -171,8 +171,8 @@ The chosen floorplan and core_clk tree, as the floorplan and clock tree scripts 
    * - D4
      - aclk comes out late (toggle clock to output 0.69 ns, root mux into all aclk leaves, then the leaf), about 0.1 to 0.5 ns after core_clk, while the balance step of the clock tree stage only delays aclk when it leads, measures 16 registers, and sizes its delay cells on the first cell's load.
      - serious
-     - To clock the divider from the top node, so that aclk leads, and to add delay cells after its root mux one at a time until aclk meets core_clk's mean, measured on all aclk registers in a session with one corner, since with both corners loaded a generated clock's latency mixes them. Not yet done. A node one level higher than now, as proposed, is not usable, because its output is the inverted clock.
-     - The clock tree stage's table of aclk against core_clk (run cts-4: aclk's mean 0.31 ns after core_clk's at ss on route-9's placement), and the clock report's aclk and core_clk group on the routed layout.
+     - The divider is clocked from the top node, a clkbuf_16 beside its root mux drives the aclk leaves and port buffer (the mux2_4 took 1.70 ns into them), and delay cells after the root mux are added one at a time while aclk leads, each step measured on all aclk registers in a session with the slow corner alone, since with both corners loaded a generated clock's latency mixes them. A node one level higher than before, as proposed, is not usable, because its output is the inverted clock.
+     - Run cts-4: measured with one corner, aclk went from about 1.7 ns late (the tree as built for route-9) to 0.05 ns after core_clk's mean on route-9's placement. The clock report's aclk and core_clk group on a routed layout of the current flow is not yet run.
    * - D5
      - The route table's and calendar 1's read data pins open into soft-blocked channels of the column, 138 to 345 um from the nearest placeable rows, so 39 of their 40 read capture registers are too far for the macros' 0.0276 pF output limit, and the rule of a register at the pins cannot hold.
      - moderate

@@ -276,7 +276,7 @@ The tree halves the branch cells by count four times, each time across the longe
 
 The ungated registers and the SRAM clock pins are grouped into leaves by halving them by count until each group has at most 24 pins within 400 um, and every three leaves hang on a clkbuf_4 in a gate's place, so that gated and ungated registers see the same stages. Each clock gate is swapped to sdlclkp_4 and drives its own leaves. A gate with more than one leaf drives them through a clkbuf_16 beside it, because the gate is slower than a clkbuf_4 into several leaves (0.95 ns into three at ss). A gate whose registers spread over more than 800 um (the store's read capture and distribution registers, at all five slices) gets a clkbuf_16 beside it for every eight leaves and hangs on a node two levels above the taps, to make up for that stage.
 
-The aclk divider is clocked from the node two levels above the taps that is nearest the aclk registers. Its register, its feedback inverter and its root mux are placed at the centre of the aclk registers, and the aclk registers hang on leaves straight after the root mux. aclk's registers then arrive with core_clk's (a mean of 3.53 against 3.43 ns at ss on fp-rows' placement), where the first layouts had aclk about 2 ns early.
+The aclk divider is clocked from the top node of the tree, four inverter levels above the taps. Its register, its feedback inverter and its root mux are placed at the centre of the aclk registers, a clkbuf_16 beside the root mux drives the aclk leaves and the aclk port's buffer, and the aclk registers hang on those leaves. aclk is thus built to lead, and the clock tree stage adds delay cells after the root mux one at a time while it leads core_clk's mean by more than 0.1 ns. Each step is measured in a session with the slow corner alone, because with both corners loaded OpenSTA mixes them in a generated clock's latency: on route-9's tree the two-corner table put aclk near core_clk while one corner alone put it 1.7 ns late. On route-9's placement, measured that way, aclk arrives 0.05 ns after core_clk's mean and needs no delay cell (run cts-4), where the first layouts had aclk about 2 ns early.
 
 The tree builder builds the word clock and TX reference trees below their root muxes, each root mux placed beside its pin and driving its tree through a clkbuf_16. Clock nets are routed on met3 and met4 with the default rule. Double spacing is not used, because with a non-default rule on a clock net the global router dropped the rule under congestion and started 30 more rounds of overflow removal one net at a time, and the antenna repair stopped on such nets (GRT-0183).
 

@@ -69,6 +69,6 @@ Stage delays at ss on one clock path of v2 (``report_checks -format full_clock_e
 
 The clock tree stage then repairs setup and hold. With v2 it started from core_clk -0.72 ns (1,026 endpoints) and ended with setup met (+0.02 ns) and hold at +0.04 ns. With v3 it started from -7.95 ns on 1,340 endpoints: the clones spread each cloned gate's enable over the die, and the store's capture gate enable (``u_store.capture_valid``) drove 0.75 pF unbuffered, 7.6 ns at ss. The stage's repair buffered those nets and ended with setup met (0.00 ns) and hold at +0.04 ns. On v2's global routes (route-9 before v3) core_clk setup was -0.20 ns on 49 endpoints after repair, with 2 congested routing cells.
 
-What limits the tree now: the trunk and four levels take about 1.7 ns and the branch and leaf about 1.0 ns, so even a perfectly balanced tree lands near 3.4 ns with the wire estimate, and the latest registers (3.92 ns) sit at the far corners of the band. The targets stay open: insertion 3.92 ns against 3.5 ns and skew 0.73 ns against 0.5 ns at ss on placement parasitics (v3), and 0.32 ns of skew at ff, which meets the target there. aclk arrives about 0.23 ns after core_clk's mean (design review row D4). Routed figures come from route-9's sign-off run and clock report.
+What limits the tree now: the trunk and four levels take about 1.7 ns and the branch and leaf about 1.0 ns, so even a perfectly balanced tree lands near 3.4 ns with the wire estimate, and the latest registers (3.92 ns) sit at the far corners of the band. The targets stay open: insertion 3.92 ns against 3.5 ns and skew 0.73 ns against 0.5 ns at ss on placement parasitics (v3), and 0.32 ns of skew at ff, which meets the target there. The aclk column of the table above comes from the stage's two-corner table, which mixes the corners in a generated clock's latency and is not to be trusted for aclk. Measured with the slow corner alone, aclk arrived about 1.7 ns after core_clk's mean with v3 as built for route-9 (the stage's own launch measure read the same), and 0.94 ns late with the divider on the top node: the aclk root mux (mux2_4) took 1.70 ns into the aclk leaves and the port buffer, and the leaves 0.89 ns. A clkbuf_16 beside the mux to drive them (commit c9895e8) brings aclk to 0.05 ns after core_clk's mean in that measure, on route-9's placement (design review row D4). Routed figures come from route-9's sign-off run and clock report.
 
 Not checked here: the routed tree (route-9 is being built with v3), clock-pin slew at tt, and the scan_shift mode's balance across the roots with the new tree.
