@@ -30,6 +30,7 @@ signoff-6 is the sign-off run of commit 3a4e27f on route-6. The block is flat, s
 | Clock-pin slew | 150 ps at typical | 590 ps (285 of 15,648 pins over) | signoff-6 |
 | Starting utilization | 48% | 48.00% at the floorplan (57.8% with taps, scan, buffers and tree after routing) | route-6 |
 | Aspect ratio | 1.4:1 | 1.400 (core) | route-6 |
+| Die area | at most 5.70e6 um2 | 5.68e6 um2 (2,815.20 x 2,018.24 um), the outline of the RTL freeze, fixed in the floorplan script | route-6, route-9 |
 | Cell count | about 38,000 (an estimate) | 64,118 after synthesis at W = 8 (60,225 without buffers and ties) | signoff-6 |
 | DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-6 |
 | Antennas | clean | clean | signoff-6 |
@@ -43,15 +44,16 @@ The run history (`runs/history.rst`) gives the figures of other runs, and the ru
 
 ## Status
 
-The block is not signed off. The hand-off layout is route-6, built by `make gds` at commit 78d83f3, and its sign-off run signoff-6 ends SIGNOFF OPEN. Every check that fails there fails only on items of `signoff/pending`, which gives each open item with its figure:
+The block is not signed off. The hand-off layout is still route-6, built by `make gds` at commit 78d83f3, and its sign-off run signoff-6 ends SIGNOFF OPEN. Every check that fails there fails only on items of `signoff/pending`, which gives each open item with its figure:
 
 - Setup misses by 1.27 ns at ss in func_r4 and func_r2.
 - Hold misses by 14 ps on one scan_shift path.
 - Clock-pin slew reaches 590 ps at the typical corner.
 - 286 pins are over the slew limit and 1 over capacitance at ss.
 - core_clk insertion and skew, TX word clock insertion and the aclk balance miss their targets.
+- The hand-off timing models disagree with the flat block's timing at the ports (the project's model check).
 
-The current flow adds a clock split with cloned drivers, a clock gate skew, a setup repair in the electrical pass and hold lists of every mode at each corner. Its trial build route-8 has the best setup so far (-0.636 ns on 171 endpoints in signoff-8), but it failed LVS on one short and missed hold by 0.54 ns, so it is not the hand-off layout. The flow has been fixed for both causes, and its functional pass passes the routing check (run eco-fix-1), but the fixed flow has not been built to GDS.
+The flow of the current commit is not the one that built route-6. Its floorplan puts the route table and both calendars in a column at the west end of the south row, so that no macro stands in the band between the macro rows (run floorplan-1), its core_clk tree is built by script (run cts-4), every SRAM read capture register is placed beside its data pin, and scan chain 0 starts on rising-edge flops (run scan-head-1). On the global routes of its first build, route-9 (with an earlier version of the tree), core_clk missed setup by 0.20 ns on 49 endpoints, where the island floorplan had missed by 1.67 ns (grt-8). route-9 is being built again with the current tree and placement, and has not yet been routed in detail or signed off, so the figures below are still route-6's.
 
 ## RTL freeze
 
