@@ -1,66 +1,330 @@
 Integration notes
 =================
 
-raton-rp3 is delivered as one hardened block, ``raton_rp3``, for the chip's top level. This page tells you how to place it, clock it, power it and bring it up. The ports and registers are specified in :doc:`interface`, and the structure behind them in :doc:`specification`.
+raton_rp3 is delivered as one flat hardened block for the chip's top level. It is 2,815.20 x 2,018.24 um in sky130hd, holds its eight SRAM macros inside, and is designed for a core clock of 92.16 MHz. The layout handed off is route-6. Its sign-off run, signoff-6, ends open, so the block is not signed off, and the items that stay open are listed at the end of this page. The ports and registers are specified in the interface specification (Interface of raton-rp3), and the structure behind them in the specification (Specification of raton-rp3).
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the repository. The block is signed off flat, so its own timing is the timing of the whole level.
+``make handoff`` writes every view from the final layout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Use
-   * - GDS
-     - layout, with the eight SRAM macros as kit cells
-   * - LEF abstract
-     - placement and routing at the top, with pins on the edges given below and supply pins on met5
-   * - Liberty, one per mode and corner
-     - timing of the block at the top (func_r4, func_r2 and scan_shift, slow and fast), each written in a session with one corner loaded
-   * - netlist
-     - the routed gate-level netlist, with scan chains
-   * - SPEF
-     - parasitics of the routed block, slow and fast
-   * - SDC
-     - the constraints by mode, from the constraints folder
+     - Contents
+   * - raton_rp3.gds
+     - layout, with the SRAM macros as kit cells
+   * - raton_rp3.lef
+     - abstract for placement and routing at the top. Every layer up to met5 is blocked over the block, except at the pins
+   * - raton_rp3.v
+     - routed netlist, with the scan chains
+   * - raton_rp3.spef
+     - parasitics of the routed block, one extraction
+   * - raton_rp3_<mode>_<corner>.lib
+     - timing model for func_r4, func_r2 and scan_shift at slow (ss, 100 C, 1.60 V) and fast (ff, -40 C, 1.95 V), each written in a session with that corner alone
+   * - raton_rp3_<mode>.sdc
+     - the constraints of the mode, as the model was written with them
 
-Views whose timing rests on the SRAMs' typical-only Liberty are estimates at the slow and fast corners, because the macros are derated by 10% and not characterized there.
+The SRAMs have typical Liberty only, so every view that times them is an estimate at slow and fast, with the macros derated by 10%.
 
-Placement and pins
-------------------
+Use the view of the mode that the block is in:
 
-The SerDes words of links 0 to 3 are on the east edge, from north to south, and each link's RX and TX pins lie together with its rx_clk and tx_clk, so the PCS should sit beside that edge. The local AXI4-Stream ports are on the west edge, toward the digital front end. AXI4-Lite, irq, rp1_fcb, the clocks, the resets and the test ports are on the south edge. There are no pins on the north edge.
+.. list-table::
+   :header-rows: 1
 
-Signals use met1 to met4 only. met5 carries the block's power grid, whose horizontal straps are the block's VPWR and VGND pins. Cross them with the chip's straps on met5 and connect there.
+   * - Chip mode
+     - Block inputs
+     - Liberty
+     - SDC
+   * - functional, links at R4
+     - test_mode = 0, scan_en = 0, LINK_RATE[N] = 1
+     - raton_rp3_func_r4_slow.lib for setup, raton_rp3_func_r4_fast.lib for hold
+     - raton_rp3_func_r4.sdc
+   * - functional, links at R2
+     - test_mode = 0, scan_en = 0, LINK_RATE[N] = 0
+     - raton_rp3_func_r2_slow.lib, raton_rp3_func_r2_fast.lib
+     - raton_rp3_func_r2.sdc
+   * - scan shift
+     - test_mode = 1, scan_en = 1, rst_n = 1, rx_rst_n = 1
+     - raton_rp3_scan_shift_slow.lib, raton_rp3_scan_shift_fast.lib
+     - raton_rp3_scan_shift.sdc
 
-Clocks and budgets
-------------------
+When the links run at different rates, time each link's ports in the mode of its own rate. Every link domain is asynchronous to the core and to the other links, so no mode of its own is needed for a mix. Scan capture has no constraints and no model.
 
-core_clk comes from the radio's synthesizer at 92.16 MHz. The block divides it by two for AXI4-Lite and drives that clock out on port aclk. Time the AXI4-Lite master against aclk as it leaves the block, with 9.8 ns for its input and output delays. The local AXI4-Stream ports run on core_clk with 4.3 ns each way.
+The timing models do not yet agree with the block at its ports. On route-6's views the model check found 612 of 926 port checks more than 0.02 ns away from the flat block in func_r4 and func_r2 at each corner, and 424 timed on one side only. The models have no arcs for the ports that are timed on a forwarded clock (s_axil_*, irq, txN_data and txN_k), aclk and tx_clk[3:0] have no delay through them, the input setup and hold arcs leave out the 5% derate (0.13 to 0.50 ns optimistic on the stream inputs), and the asynchronous inputs are optimistic by the capture clock's latency (rp1_fcb by 5.7 ns at ss). scan_shift was not compared, because its sessions did not finish within 28 minutes. Until the check passes, time the block's ports from the netlist and the SPEF with the mode's SDC, which give the flat block's own timing.
 
-txref_r4 (76.8 MHz) and txref_r2 (38.4 MHz) are asynchronous to core_clk. Each link's tx_clk output is one of them through a glitch-free mux, and the TX words are launched from it. The PCS must sample txN_data against tx_clk[N] as it leaves the block, and it gets 60% of the word period (the block takes 40%). The RX words are sampled on rx_clk[N] with the same split.
+Pins
+----
 
-rp1_fcb, rst_n and rx_rst_n are asynchronous and synchronized inside. During scan shift you must hold rst_n and rx_rst_n high, because test_mode passes them straight to the registers' resets, and the scan_shift constraints time the block with both held.
+The core is inset 10.12 um at the sides and 10.88 um at the top and bottom, and the pins sit in that margin on the layer's tracks. East and west pins are on met3 (1.0 x 0.3 um), south pins on met2 (0.28 x 1.0 um). No pin is on the north edge. Within each range below, the pins are spread in equal steps.
 
-Bring-up
---------
+.. list-table::
+   :header-rows: 1
 
-1. Hold rst_n low for at least 208 ns with core_clk and both TX references running.
-2. Write the route table (1,024 entries) and the delay registers that the routes use.
+   * - Edge
+     - Ports
+     - Range in the current floorplan
+     - First to last pin in route-6
+   * - east
+     - link 0
+     - y = 1,150.1 to 1,515.1 um
+     - y = 1,512.0 to 1,990.0 um
+   * - east
+     - link 1
+     - y = 775.0 to 1,140.1 um
+     - y = 1,017.6 to 1,495.7 um
+   * - east
+     - link 2
+     - y = 400.0 to 765.0 um
+     - y = 522.6 to 1,000.6 um
+   * - east
+     - link 3
+     - y = 25.0 to 390.0 um
+     - y = 28.2 to 506.3 um
+   * - west
+     - s_axis_*
+     - y = 1,462.9 to 1,725.6 um
+     - y = 22.8 to 1,001.3 um
+   * - west
+     - m_axis_*
+     - y = 1,735.6 to 1,998.2 um
+     - y = 1,016.9 to 1,995.5 um
+   * - south
+     - scan_clk, test_mode, scan_en, rst_n, scan_in[7:1], scan_out[7:0]
+     - 0.05 to 0.30 of the width (x = 140.8 to 844.6 um)
+     - the same
+   * - south
+     - core_clk
+     - 0.49 to 0.51 of the width (x = 1,407.4 um)
+     - the same
+   * - south
+     - aclk, s_axil_*, irq, rp1_fcb
+     - 0.56 to 0.80 of the width (x = 1,576.5 to 2,252.2 um)
+     - the same
+   * - south
+     - txref_r4, txref_r2
+     - 0.86 to 0.92 of the width (x = 2,421.1 to 2,590.0 um)
+     - the same
+   * - south
+     - scan_in[0]
+     - 0.93 to 0.94 of the width (x = 2,632.4 um)
+     - the same
+
+In the current floorplan the four links share the east edge from y = 20 um to 10 um below the north row of macros (1,520.1 um), a quarter each with 5 um left at both ends, link 0 at the north. Each link holds its own pins, from south to north tx_clk[N], txN_k, txN_data, rx_rst_n[N], rx_clk[N], rxN_k and rxN_data, each bus with its highest bit lowest, so place the PCS of each link beside its quarter. The stream ports start 20 um above the column of macros at the west end (whose top is at 1,442.9 um) and end 20 um below the top edge, s_axis_* below m_axis_*, toward the digital front end. The south ports run from west to east in the order of the table, with scan_in[0] beside the word clock pins because chain 0 starts on the TX clock muxes' registers.
+
+route-6 was laid out with the earlier floorplan. Its south edge is the same, but its links and stream ports are spread along the whole east and west edges, as the last column gives. Take the pin places from the abstract of the layout that you integrate.
+
+Power
+-----
+
+The block's grid has met1 rails, met4 vertical straps (1.6 um wide, 27.14 um pitch) and met5 horizontal straps (1.6 um wide, 27.2 um pitch). The met5 straps are the supply pins. Each SRAM's vccd1 and vssd1 join the met5 straps that cross its met4 ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - Straps in route-6's abstract
+   * - VGND
+     - met5
+     - centred at y = 24.48 + 27.2k um, x = 10.12 to 2,805.08 um
+   * - VPWR
+     - met5
+     - centred at y = 38.08 + 27.2k um, x = 10.12 to 2,805.08 um
+
+met5 is the kit's top metal, and the block uses it everywhere, so your straps meet the block's straps on met5 itself. Either run your horizontal met5 straps on the block's centre lines, so that they lie on the block's straps across the block, or end them at the east and west edges and continue each block strap out to your grid with a strap of the same width and net. The straps stop at the core edge, and the abstract blocks met5 over the 10.12 um side margins too, so the joins must be drawn onto the pin shapes, because a router that honours the obstruction will not make them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - signoff-6 (route-6, handed off)
+     - signoff-8 (route-8, a trial)
+   * - power on the workload at tt
+     - none
+     - 247.4 mW
+     - 249.9 mW
+   * - static IR drop, each of VPWR and VGND
+     - 3%
+     - 0.05%
+     - 0.05%
+
+The workload is the testbench's workload run, with four R4 links at line rate and an s_axis stream in every cycle. The analysis counts 5 mW for each SRAM macro, and the SRAMs have typical models only, so both figures are estimates. The drop is measured from the met5 straps, and your grid adds its own drop on top, so the chip's budget must allow for both.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Dir
+     - Frequency
+     - Source
+     - Relation to its data
+   * - core_clk
+     - in
+     - 92.16 MHz
+     - the chip
+     - s_axis_*, m_axis_* and scan_out are timed against core_clk at the block's registers
+   * - txref_r4, txref_r2
+     - in
+     - 76.8 MHz, 38.4 MHz
+     - the chip, asynchronous to core_clk
+     - no data of their own. Each feeds the TX word clock muxes
+   * - rx_clk[N]
+     - in
+     - 76.8 MHz at R4, 38.4 MHz at R2
+     - the PCS's recovered clock of link N, asynchronous to every other clock
+     - rxN_data and rxN_k are sampled on its rising edge, timed against rx_clk[N] at the block's registers
+   * - scan_clk
+     - in
+     - 25 MHz
+     - the tester
+     - every port but the clocks in scan shift, only while test_mode is 1
+   * - aclk
+     - out
+     - 46.08 MHz
+     - core_clk divided by two inside the block, and forwarded
+     - s_axil_* and irq are timed against aclk as it leaves the aclk pin
+   * - tx_clk[N]
+     - out
+     - 76.8 MHz at R4, 38.4 MHz at R2
+     - txref_r4 or txref_r2 through link N's glitch-free mux, as LINK_RATE[N] selects, and forwarded
+     - txN_data and txN_k are launched on its rising edge and timed against tx_clk[N] as it leaves the pin
+
+Both forwarded clocks leave the block through the same tree that clocks their data, so the data changes after the rising edge at the clock pin. When LINK_RATE[N] changes, tx_clk[N] stops for a few cycles of both references and starts again at the new rate, and no pulse is shorter than 6.51 ns.
+
+Port budgets
+------------
+
+An input delay is the part of the period that the outside takes after the reference edge, and the block has the rest. An output delay is the part that the outside needs before the next reference edge. Every minimum is 0 ns, so no signal may change before its reference edge. Inputs are driven by a sky130_fd_sc_hd__buf_4 and outputs loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference edge
+     - func_r4
+     - func_r2
+   * - rxN_data, rxN_k (in)
+     - rx_clk[N] at the block's registers
+     - 5.209 ns
+     - 10.417 ns
+   * - txN_data, txN_k (out)
+     - tx_clk[N] at its pin
+     - 5.209 ns
+     - 10.417 ns
+   * - s_axis_*, m_axis_* (in and out)
+     - core_clk at the block's registers
+     - 4.3 ns
+     - 4.3 ns
+   * - s_axil_* (in and out), irq (out)
+     - aclk at its pin
+     - 9.8 ns
+     - 9.8 ns
+   * - scan_out (out)
+     - core_clk at the block's registers
+     - 4.341 ns
+     - 4.341 ns
+   * - rst_n, rx_rst_n, rp1_fcb (in)
+     - none, asynchronous
+     - 10.8507 ns from the pin to every register, hold not checked
+     - the same
+
+A reference "at the block's registers" is the register clock pin nearest the clock's mean arrival, so the block's own clock insertion counts on your side. For the PCS this means that at R4 rxN_data and rxN_k must settle within 5.209 ns after the rx_clk[N] edge reaches the block's registers and must hold until that edge, that is, for the block's rx_clk insertion after the edge at the pin (about 2.0 ns at ss in route-6's clock report). It samples txN_data and txN_k on tx_clk[N] as it leaves the block, with 5.209 ns for its wire and setup and no hold of its own beyond 0 ns. At R2 both figures are 10.417 ns. For the front end, core_clk reached the block's registers 6.51 ns after its pin at ss in route-6 (signoff-6), against a 3.5 ns target, so the chip's tree must bring the front end's core_clk edge to the same time, and the front end then has 4.3 ns of the 10.85 ns period on each side. The AXI4-Lite master runs on aclk from the aclk pin and has 9.8 ns of the 21.70 ns period on each side.
+
+In scan_shift every port but the clocks is timed against scan_clk at the block's registers with 16.0 ns (40% of the period) on each side, and aclk and tx_clk[N] forward scan_clk.
+
+Resets and start-up
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - rst_n low
+     - 8 cycles of the slowest running clock among core_clk, txref_r2 and rx_clk, 208 ns while txref_r2 runs
+     - the whole block. The route table keeps its contents
+   * - rx_rst_n[N] low
+     - 8 cycles of rx_clk[N] and 8 cycles of core_clk
+     - link N's RX side. The PCS holds it low while link N has no RX lock
+   * - TX_RESET[N] set
+     - until STATUS.TX_RESET_DONE[N] reads 1, at most 1,300 core cycles (14.1 us)
+     - link N's TX side. Its messages are discarded and their pointers released
+
+rst_n and rx_rst_n are asserted asynchronously and released through a synchronizer in each clock domain. For 4 cycles of each clock after rst_n rises, the readies, valids and irq stay 0. Start the block in this order:
+
+1. Run core_clk, txref_r4 and txref_r2, and hold rst_n low for at least 208 ns.
+2. Write the route table (ROUTE[0] to ROUTE[1023]) and the DELAY registers that the routes use.
 3. Set LINK_RATE for each link, and FRAME_GROUPS if the frame is not 10 ms at R4.
 4. Set CTRL.FORWARD_ENABLE. Until then every message is discarded and counted, because the route table powers up with arbitrary contents.
 5. Wait for STATUS.GROUP_LOCK on each link, and for STATUS.BURST_SEEN once the RP1 frame-clock burst runs.
 
 To take one link out of service, set its TX_RESET bit and wait for TX_RESET_DONE before you clear it. The other links carry on.
 
-Power
------
+Through-delay
+-------------
 
-The block's static IR-drop limit is 3% per rail, with 5 mW taken for each SRAM macro. The drop is measured from the met5 straps, so the chip's grid adds its own drop on top, and the chip's budget must allow for both.
+The hop budget takes the block's fixed through-delay from the word with a message's first byte at rxN_data to the word with its first byte at txM_data, with both links at the same rate. It is derived in the specification (section Through-delay), and the block reports it in THROUGH_DELAY_R4 and THROUGH_DELAY_R2. Use these values:
 
-Test
+.. list-table::
+   :header-rows: 1
+
+   * - Rate
+     - Word period
+     - Fixed part, at most
+     - Fixed part, at least
+   * - R4
+     - 13.0208 ns
+     - 48 words, 625.0 ns
+     - 35 words, 455.7 ns
+   * - R2
+     - 26.0417 ns
+     - 46 words, 1,197.9 ns
+     - 33 words, 859.4 ns
+
+Both values lie above the derived and the measured ranges given there. Add 4.75 words for each slot of programmed delay. A message that finds earlier messages for its link in the slots of its window leaves up to 7 slots (33.25 words) later.
+
+Scan
 ----
 
-test_mode selects scan_clk at every clock root and bypasses the reset synchronizers. scan_en shifts the eight chains from scan_in to scan_out at 25 MHz. Hold test_mode and scan_en at 0 in functional use.
+test_mode selects scan_clk at all twelve clock roots and passes rst_n and rx_rst_n straight to the registers. scan_en shifts the eight chains from scan_in[7:0] to scan_out[7:0] at 25 MHz, and it is also the test enable of every clock gate. In route-6 the chains hold 1,952 to 1,955 elements each, with 20 lockup latches where a chain moves from one clock tree to another (scan shift simulation and floorplan check on route-6). Each chain is ordered by placement within each clock domain and ends in core_clk. scan_out is gated with test_mode and reads 0 in functional use.
+
+While you shift, hold rst_n and rx_rst_n at 1, or the chains are cleared, and hold core_clk, txref_r4, txref_r2 and rx_clk at 0, as the scan_shift constraints assume. In functional use hold test_mode and scan_en at 0.
+
+Open items
+----------
+
+The block is not signed off. signoff-6 ends SIGNOFF OPEN, and every check that fails there fails only on these items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - signoff-6 on route-6
+   * - setup at ss, func_r4 and func_r2
+     - met at 92.16 MHz
+     - -1.27 ns on 690 endpoints (-136.4 ns in total)
+   * - hold, scan_shift
+     - met
+     - -0.014 ns at ss and -0.012 ns at tt on one endpoint
+   * - clock-pin slew at tt
+     - 150 ps
+     - 590 ps, 285 of 15,648 pins over
+   * - slew and capacitance
+     - 0.5 ns and the cells' limits
+     - 286 pins over the slew limit at ss and 34 at tt, one SRAM output at 28.27 fF against 27.56 fF
+   * - clock insertion and skew at ss
+     - core_clk 3.5 ns and 0.5 ns, TX word clocks 4.0 ns, aclk with core_clk within 0.5 ns
+     - core_clk 6.51 ns and 1.20 ns, TX word clocks 4.22 to 4.78 ns, aclk against core_clk 2.08 ns (0.94 ns at ff)
+   * - hand-off timing models (model check)
+     - every port check within 0.02 ns of the flat block
+     - 612 of 926 port checks further apart, 424 timed on one side only, scan_shift not compared
+
+Functional hold is met at every corner. A later trial layout, route-8, read -0.636 ns of setup on 171 endpoints in signoff-8, but it failed LVS on one short and is not handed off. The current flow, with the floorplan whose pins are given above, has not yet been routed in detail.
