@@ -96,7 +96,7 @@ The plan was reviewed before design work against the requirements, by reviewers 
      - The least latency at delay 0 was derived as 37.7 words at R4 (the register value of 48 minus 10.3), but the testbench saw 35.53 words after a block reset. The derivation left out about 1.2 words of the FIFO crossings and the TX FIFO's level after its first fill.
      - low
      - The interface specification bounds the latency from below at the register value minus 13 words. The upper bound, which the hop budget uses, is unchanged.
-     - Testbench runs resets and slots, which check every message's latency against both bounds.
+     - Testbench runs resets and slots, which check every message's latency against both bounds. On the RTL of commit 71d030b the run resets read 35.88 words at the least, and the specification's section on the through-delay derives 35.83 words.
 
 Floorplan and clock tree revision
 ---------------------------------

@@ -224,7 +224,7 @@ Resets
      - 8 cycles of rx_clk[N] and 8 cycles of core_clk
    * - TX_RESET bit N set
      - TX framer, TX engine and TX word domain of link N. Messages for link N are discarded and counted in TX_RESET_DISCARD, and every store pointer held for link N is released
-     - Until STATUS.TX_RESET_DONE[N] reads 1, at most 1,300 core cycles (12 us) after the bit is set
+     - Until STATUS.TX_RESET_DONE[N] reads 1, at most 1,300 core cycles (14.1 us) after the bit is set
 
 rst_n is asserted asynchronously and released through a reset synchronizer in each clock domain. While rst_n is low and for 4 cycles of each clock after it rises, s_axis_tready and s_axil_awready, s_axil_wready and s_axil_arready are 0, m_axis_tvalid, s_axil_bvalid, s_axil_rvalid and irq are 0, and txN_data and txN_k are 0.
 
