@@ -53,7 +53,7 @@ The block is not signed off. The hand-off layout is still route-6, built by `mak
 - core_clk insertion and skew, TX word clock insertion and the aclk balance miss their targets.
 - The hand-off timing models disagree with the flat block's timing at the ports (the project's model check).
 
-The flow of the current commit is not the one that built route-6. Its floorplan puts the route table and both calendars in a column at the west end of the south row, so that no macro stands in the band between the macro rows (run floorplan-1), its core_clk tree is built by script (run cts-4), every SRAM read capture register is placed beside its data pin, and scan chain 0 starts on rising-edge flops (run scan-head-1). On the global routes of its first build, route-9 (with an earlier version of the tree), core_clk missed setup by 0.20 ns on 49 endpoints, where the island floorplan had missed by 1.67 ns (grt-8). route-9 is being built again with the current tree and placement, and has not yet been routed in detail or signed off, so the figures below are still route-6's.
+The flow of the current commit is not the one that built route-6. Its floorplan puts the route table and both calendars in a column at the west end of the south row, so that no macro stands in the band between the macro rows (run floorplan-1), its core_clk tree is built by script (run cts-4), every SRAM read capture register is placed beside its data pin, and scan chain 0 starts on rising-edge flops (run scan-head-1). Its first build, route-9, met setup and hold in every clock on its global routes after repair (core_clk 0.000 ns, hold +0.05 ns, one congested routing cell), where the island floorplan had missed setup by 1.67 ns (grt-8). Its clock report at ss reads core_clk 3.24 to 4.11 ns and the TX word clocks 4.18 to 4.88 ns against 3.5 and 4.0 ns, and every clock target is met at ff. route-9 has not yet been routed in detail, taken through the ECO passes or signed off, so the table below still gives route-6's figures.
 
 ## RTL freeze
 
