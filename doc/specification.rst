@@ -376,7 +376,7 @@ The ungated registers and the SRAM clock pins are grouped into leaves by halving
 
 The aclk divider is clocked from the top node of the tree, four inverter levels above the taps. Its register, its feedback inverter and its root mux are placed at the centre of the aclk registers, a clkbuf_16 beside the root mux drives the aclk leaves and the aclk port's buffer, and the aclk registers hang on those leaves. aclk is thus built to lead, and the clock tree stage adds delay cells after the root mux one at a time while it leads core_clk's mean by more than 0.1 ns. Each step is measured in a session with the slow corner alone, because with both corners loaded OpenSTA mixes them in a generated clock's latency: on route-9's tree the two-corner table put aclk near core_clk while one corner alone put it 1.7 ns late. On route-9's placement, measured that way, aclk arrives 0.05 ns after core_clk's mean and needs no delay cell (run cts-4), where the first layouts had aclk about 2 ns early.
 
-The tree builder builds the word clock and TX reference trees below their root muxes, each root mux placed beside its pin and driving its tree through a clkbuf_16. Clock nets are routed on met3 and met4 with the default rule. Double spacing is not used, because with a non-default rule on a clock net the global router dropped the rule under congestion and started 30 more rounds of overflow removal one net at a time, and the antenna repair stopped on such nets (GRT-0183).
+Each TX word clock is built the same way below its test mux: its clock pins are grouped into leaves of at most 24 pins within 400 um, and a clkbuf_16 beside the mux drives the leaves and the tx_clk port's buffer. The TX reference roots get no tree: the clkbuf_16 beside each root's pin drives its 24 loads at the four TX clock muxes. The tree builder builds only the RX word clock trees, below their root muxes, each root mux placed beside its pin and driving its tree through a clkbuf_16. On route-9's placement the TX word clocks then arrive at 3.37 to 3.58 ns at ss, against 4.18 to 4.88 ns with the tree builder's trees, with spreads of 0.47 to 0.56 ns whose latest pins are scan lockup latches (run cts-4). Clock nets are routed on met3 and met4 with the default rule. Double spacing is not used, because with a non-default rule on a clock net the global router dropped the rule under congestion and started 30 more rounds of overflow removal one net at a time, and the antenna repair stopped on such nets (GRT-0183).
 
 Useful skew is added after routing only within the tree's own spread: the ECO stage delays a clock gate whose registers miss setup, but never past the latest core_clk register.
 

@@ -71,4 +71,9 @@ The clock tree stage then repairs setup and hold. With v2 it started from core_c
 
 What limits the tree now: the trunk and four levels take about 1.7 ns and the branch and leaf about 1.0 ns, so even a perfectly balanced tree lands near 3.4 ns with the wire estimate, and the latest registers (3.92 ns) sit at the far corners of the band. The targets stay open: insertion 3.92 ns against 3.5 ns and skew 0.73 ns against 0.5 ns at ss on placement parasitics (v3), and 0.32 ns of skew at ff, which meets the target there. The aclk column of the table above comes from the stage's two-corner table, which mixes the corners in a generated clock's latency and is not to be trusted for aclk. Measured with the slow corner alone, aclk arrived about 1.7 ns after core_clk's mean with v3 as built for route-9 (the stage's own launch measure read the same), and 0.94 ns late with the divider on the top node: the aclk root mux (mux2_4) took 1.70 ns into the aclk leaves and the port buffer, and the leaves 0.89 ns. A clkbuf_16 beside the mux to drive them (commit c9895e8) brings aclk to 0.05 ns after core_clk's mean in that measure, on route-9's placement (design review row D4). Routed figures come from route-9's sign-off run and clock report.
 
+TX word clocks
+--------------
+
+The tree builder's TX word clock trees on route-9's global routes took 4.18 to 4.88 ns at ss: the path to ``g_link[0].u_tx_port.tx_data[13]`` passes the reference root mux (0.33 ns), its clkbuf_16 (0.53 ns), two levels of the builder's reference tree (0.60 ns), the TX clock mux's and2 and or2 (0.80 ns), the test mux (0.91 ns into the builder's far root buffer) and four levels of clkbuf_16 (1.64 ns). Commit after f564d32 builds each TX word clock like core_clk's leaves, a clkbuf_16 beside the test mux into leaves of at most 24 pins, and leaves the reference roots to their pin buffers. The project's clock report on route-9's placement with that tree (one corner a session, placement parasitics) reads the TX word clocks at 3.37 to 3.58 ns at ss in func_r4 and func_r2, under the 4.0 ns target, with spreads of 0.47 to 0.56 ns whose latest pins are scan lockup latches, and at most 1.43 ns and 0.27 ns at ff. route-9 itself was built before this change.
+
 Not checked here: the routed tree (route-9 is being built with v3), clock-pin slew at tt, and the scan_shift mode's balance across the roots with the new tree.
