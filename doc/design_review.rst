@@ -162,7 +162,7 @@ The chosen floorplan and core_clk tree, as the floorplan and clock tree scripts 
      - SRAM clock pins with no register within 400 um become one-pin leaves under a one-leaf branch buffer and arrive 0.2 to 0.35 ns early, and the level-2 node that takes the spread gates and the aclk divider's register slows its whole quarter by about 0.07 ns. With D1 the spread is 0.5 to 0.7 ns before wire spread and OCV.
      - serious
      - D1's clones remove the spread gates from the level-2 nodes. The early SRAM pins are to be given a branch of matched delay.
-     - Run cts-4 and the sign-off's skew on the routed layout. The SRAM pins' branch is not yet changed.
+     - Run cts-4 and the sign-off's skew on the routed layout. The SRAM pins' branch is not yet changed. On route-9's global routes the clock report found the SRAM clock pins late rather than early: slice 0's clk0 is core_clk's latest pin at ss (4.11 ns, the latest register 3.95 ns).
    * - D3
      - The region buffers of a spread gate stand beside the gate and drive the whole run to their regions, 0.38 ns at 0.3 mm and 0.94 ns at 2.8 mm, so the spread gate's regions arrive from 0.3 ns early to 0.5 ns late.
      - moderate
