@@ -181,8 +181,8 @@ The chosen floorplan and core_clk tree, as the floorplan and clock tree scripts 
    * - D6
      - A clock gate on aclk, or a gate behind another gate, would get no tree, since the script hangs only register clock pins under the aclk leaves and the tree builder is not given the aclk net.
      - low
-     - The design has no such gate: the clock tree stage counts 99 gates, all on core_clk's root, and the aclk net's loads are register clock pins. The script is to stop with an error if one appears.
-     - The clock tree stage's log (gate count). The error is not yet in the script.
+     - The design has no such gate: the clock tree stage counts 99 gates, all on core_clk's root, and the aclk net's loads are register clock pins. The tree script stops with an error if one appears.
+     - The clock tree stage's log (gate count) and the script's error, which stopped the tree on route-9's placement once a register file clock gate had been moved onto aclk by hand, in a scratch session.
    * - D7
      - At ss the TX clock mux path's rise and fall differ by 0.2 ns (mux2_4 A0 to X 0.40 ns rise, 0.61 ns fall), and the trees add 0.3 to 0.5 ns of duty-cycle distortion, so the low phase at a register may be about 6.0 to 6.2 ns, under the 6.51 ns that the rate switch promises at the mux output.
      - low

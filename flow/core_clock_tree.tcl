@@ -155,6 +155,9 @@ foreach gate $gates {
   set registers {}
   foreach iterm [$gate_net getITerms] {
     if {[$iterm isInputSignal]} {
+      if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+        error "core tree: clock gate [$iterm getName] behind clock gate [$gate getName], which the tree does not build"
+      }
       lappend registers [pin_item $iterm]
     }
   }
@@ -246,6 +249,9 @@ puts [format "core tree: root mux and trunk at (%.1f, %.1f)" [um $mux_x] [um $mu
 set aclk_net [output_net $aclk_mux]
 set aclk_pins {}
 foreach iterm [$aclk_net getITerms] {
+  if {[$iterm isInputSignal] && [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+    error "core tree: clock gate [[$iterm getInst] getName] on aclk, which the tree does not build"
+  }
   if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK GATE GATE_N}} {
     lappend aclk_pins [pin_item $iterm]
   }
