@@ -168,7 +168,7 @@ Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and
 
 ### Clock tree
 
-`cts.tcl` builds the core_clk tree with the flow's own script, `core_clock_tree.tcl`, and gives the tree builder only the other clocks. The builder's own core_clk tree missed the specification's 3.5 ns of insertion and 0.5 ns of skew at ss by far (6.72 ns and 0.95 ns in run cts-1). At ss the delay of a clock stage is set mostly by the load that its driver sees, so the designed tree keeps every driver's load small and equal.
+`cts.tcl` builds the core_clk tree with the flow's own script, `core_clock_tree.tcl`, builds the TX word clock trees in the same way, and gives the tree builder only the RX word clocks. The builder's own core_clk tree missed the specification's 3.5 ns of insertion and 0.5 ns of skew at ss by far (6.72 ns and 0.95 ns in run cts-1). At ss the delay of a clock stage is set mostly by the load that its driver sees, so the designed tree keeps every driver's load small and equal (run cts-4).
 
 | level | cells | place |
 |---|---|---|
@@ -176,20 +176,16 @@ Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and
 | trunk | one `clkinv_16` | one row above the root mux |
 | nodes | 1, 2, 4 and 8 `clkinv_16` | each midway between its two children |
 | taps | 16 `clkinv_16` | at the centroid of the tap's branch cells |
-| branch | each clock gate, swapped to `sdlclkp_4`, or a `clkbuf_4` for up to three ungated leaves within 400 um | the gate where placement put it, the buffer at the centroid of its leaves |
+| branch | each clock gate or gate clone (`sdlclkp_4`), or a `clkbuf_4` for up to three ungated leaves within 400 um | the gate or clone at its leaf, the buffer at the centroid of its leaves |
 | leaf | a `clkbuf_16` for up to 24 clock pins within 400 um (half perimeter) | at the centroid of its pins |
 
-A set of clock pins is split into leaves by halving it by count, across the longer side of its bounding box, until each part has at most 24 pins within 400 um. The ungated registers and the SRAM clock pins are grouped in this way, so the SRAMs are leaf sinks of the tree like any register, and every three ungated leaves hang on a `clkbuf_4` in a gate's place, so that gated and ungated registers see the same stages. A clock gate with one leaf drives it directly. A gate with more than one leaf drives them through a `clkbuf_16` beside it, because the gate is slower than a `clkbuf_4` into several leaves (0.95 ns into three at ss on trial fp-rows' placement).
+A set of clock pins is split into leaves by halving it by count, across the longer side of its bounding box, until each part has at most 24 pins within 400 um. The ungated registers and the SRAM clock pins are grouped in this way, so the SRAMs are leaf sinks of the tree like any register, and every three ungated leaves hang on a `clkbuf_4` in a gate's place, so that gated and ungated registers see the same stages. Each clock gate is swapped to `sdlclkp_4` and moved to its first leaf. A gate with more leaves is cloned, one `sdlclkp_4` with the same enable and test enable at each further leaf, because the gate is slower than a `clkbuf_4` into several leaves (0.95 ns into three at ss on trial fp-rows' placement). The sign-off's equivalence check proves clock gates as enables, so the clones need no setting there. The clones spread each gate's enable net over its leaves, and the tree stage's repair then buffers those nets (route-9 started that repair from -8.11 ns). The script stops with an error on a gate behind another gate or on aclk, which it does not build.
 
 The branch cells are halved by count four times in the same way, which gives the 16 taps. Each node sits midway between its two children, so that both branches of a node see the same wire. The root mux is moved beside the core_clk pin, and the trunk inverter beside it drives the top node. With the trunk, the path from the root mux to a branch cell passes six inverters, an even count.
 
-A gate whose leaves spread over more than 800 um (the store's read capture and distribution registers, at all five slices) cannot drive its net of up to 4 mm. It gets a `clkbuf_16` beside it for each region of up to eight leaves within 800 um, and hangs on the nearest node two levels above the taps instead of on a tap, which makes up for the extra stage.
+The aclk divider's register is clocked from the top node, four inverter levels above the taps. The register, its feedback inverter and the aclk root mux are placed at the centre of the aclk registers, one row apart, a `clkbuf_16` beside the root mux drives the aclk leaves and the aclk port's buffer, and the aclk registers hang on those leaves. aclk is built to lead: the stage measures how far it leads the core_clk mean in a child session with the slow corner alone (`clock_latency.tcl`), and adds a delay cell after the root mux (`clkdlybuf4s50_1` above 0.5 ns, `clkbuf_2` below) while it leads by more than 0.1 ns, measuring again after each. With both corners loaded, OpenSTA mixes them in a generated clock's latency: on route-9's tree the two-corner table put aclk near core_clk while the slow corner alone put it 1.7 ns late. On route-9's placement aclk now arrives 0.04 ns after core_clk's mean and needs no delay cell. The divider register's scan output gets a buffered branch of its own (a `buf_2` beside the register), so that hold repair can add delay on its scan path without touching the net that drives the aclk mux.
 
-The aclk divider's register is clocked from the node two levels above the taps that is nearest the aclk registers. The register, its feedback inverter and the aclk root mux are placed at the centre of the aclk registers, one row apart, and the aclk registers hang on leaves (`clkbuf_16`, by the same rule as above) straight after the root mux. aclk then arrives with core_clk (a mean of 3.53 against 3.43 ns at ss on trial fp-rows' placement), where the first layouts had aclk about 2 ns early.
-
-The tree builder then makes the word clock and TX reference trees. It is given (`-clk_nets`) the output net of each of their root muxes and the gated net below every clock gate in them, and a net that is not listed gets no tree. After it, each of those root muxes that a clock port feeds directly (txref_r4, txref_r2 and the four rx_clk roots) is moved beside its pin and drives its tree through a `clkbuf_16` there, because the placer leaves the muxes where their loads pull them and the port net alone then cost up to 0.6 ns. This is done after the builder, which puts cells back where it found them.
-
-aclk and core_clk exchange data every aclk cycle, so the stage then measures how far aclk leads the core_clk mean at the slow corner. Where it leads by more than 0.25 ns, the aclk tree is delayed by `clkdlybuf4s50_2` cells after the divider's mux, one cell first to measure the step and then the rest. The delay is placed after the mux and not ahead of the divider, because in a session with both corners OpenSTA takes a generated clock's source latency from the slow corner at the fast one too. For the same reason, the aclk latency is measured on paths that aclk launches. That reading still differs from the project's clock report, which loads one corner per session: on run cts-3 the stage saw aclk 0.1 ns early, and the report 0.5 ns early at the slow corner. The divider register's scan output gets a buffered branch of its own (a `buf_2` beside the register), because the register is clocked two levels above the core_clk leaves, and hold repair must add delay on its scan path, which it cannot do on the net that also drives the aclk mux.
+Each TX word clock's pins are grouped into leaves by the same rule below its test mux, and a `clkbuf_16` beside the mux drives the leaves and the tx_clk port's buffer. The TX reference roots get no tree: each root mux is moved beside its pin with a `clkbuf_16` there, which drives the 24 loads at the four TX clock muxes. The tree builder then makes the RX word clock trees. It is given (`-clk_nets`) the output net of each RX root mux and the gated net below every clock gate in it, and a net that is not listed gets no tree. After it, each root mux that a clock port feeds directly (txref_r4, txref_r2 and the four rx_clk roots) is moved beside its pin and drives its tree through a `clkbuf_16` there, because the placer leaves the muxes where their loads pull them and the port net alone then cost up to 0.6 ns. This is done after the builder, which puts cells back where it found them.
 
 After the tree, `::clock_tree_built` is set and the flow constraints are read again, so that the port budgets follow the tree. Setup and hold are then repaired with both corners loaded and a hold margin of 0.05 ns. Paths between core_clk or aclk_out and aclk, and paths to the forwarded clocks, are left out of hold repair in the flow's sessions only (`repair.tcl`), because the same OpenSTA behaviour shows hold misses there of several ns that do not exist at either corner alone.
 
