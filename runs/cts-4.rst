@@ -74,6 +74,6 @@ What limits the tree now: the trunk and four levels take about 1.7 ns and the br
 TX word clocks
 --------------
 
-The tree builder's TX word clock trees on route-9's global routes took 4.18 to 4.88 ns at ss: the path to ``g_link[0].u_tx_port.tx_data[13]`` passes the reference root mux (0.33 ns), its clkbuf_16 (0.53 ns), two levels of the builder's reference tree (0.60 ns), the TX clock mux's and2 and or2 (0.80 ns), the test mux (0.91 ns into the builder's far root buffer) and four levels of clkbuf_16 (1.64 ns). Commit after f564d32 builds each TX word clock like core_clk's leaves, a clkbuf_16 beside the test mux into leaves of at most 24 pins, and leaves the reference roots to their pin buffers. The project's clock report on route-9's placement with that tree (one corner a session, placement parasitics) reads the TX word clocks at 3.37 to 3.58 ns at ss in func_r4 and func_r2, under the 4.0 ns target, with spreads of 0.47 to 0.56 ns whose latest pins are scan lockup latches, and at most 1.43 ns and 0.27 ns at ff. route-9 itself was built before this change.
+The tree builder's TX word clock trees on route-9's global routes took 4.18 to 4.88 ns at ss: the path to ``g_link[0].u_tx_port.tx_data[13]`` passes the reference root mux (0.33 ns), its clkbuf_16 (0.53 ns), two levels of the builder's reference tree (0.60 ns), the TX clock mux's and2 and or2 (0.80 ns), the test mux (0.91 ns into the builder's far root buffer) and four levels of clkbuf_16 (1.64 ns). Commit after f564d32 builds each TX word clock like core_clk's leaves, a clkbuf_16 beside the test mux into leaves of at most 24 pins, and leaves the reference roots to their pin buffers. The project's clock report on route-9's placement with that tree (one corner a session, placement parasitics) reads the TX word clocks at 3.37 to 3.58 ns at ss in func_r4 and func_r2, under the 4.0 ns target, with spreads of 0.47 to 0.56 ns whose latest pins are scan lockup latches, and at most 1.43 ns and 0.27 ns at ff. route-9 itself was built before this change. Run tx-leaves-1 took that tree through scan clock balance, the hold stages and global routing on route-9's placement (4 threads for those stages): no congested routing cell, every clock met on the global routes after repair (core_clk +0.01 ns, hold +0.05 ns), and the clock report on its global route database reads the same TX figures, with 9 of its targets missed against 16 on route-8.
 
 Not checked here: the routed tree (route-9 is being built with v3), clock-pin slew at tt, and the scan_shift mode's balance across the roots with the new tree.

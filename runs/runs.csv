@@ -58,3 +58,4 @@ abc-speed-1,582879b,detailed placement (FLOORPLAN_ARRANGEMENT=rows; ABC_AREA = 0
 fp-rows,582879b,global route with repair (FLOORPLAN_ARRANGEMENT=rows; 4 threads),-0.77,-57.16,0.05,0,,,"calendars in the macro rows; 386 failing endpoints, worst from u_regs.tx_reset (aclk 1.2 ns late in this tree); core_clk tree at ss on placement parasitics 2.99/3.47/4.85 ns"
 fp-column,582879b,global route with repair (FLOORPLAN_ARRANGEMENT=column; 4 threads),-0.06,-0.40,0.05,0,,,"route table and calendars in a column at the west end; 11 failing endpoints; core_clk tree 3.06/3.56/5.24 ns; chosen"
 route-9,32c20c4,global route with repair (make route; detailed routing started),0.000,0.000,0.05,1,,3116777,"column floorplan, designed core_clk tree v3 with 131 gate clones and the aclk driver, capture registers at the SRAM pins, chain 0 on rising-edge flops; clock report at ss on placement parasitics: core_clk 3.24 to 4.11 ns, TX 4.18 to 4.88 ns; not yet routed in detail or signed off"
+tx-leaves-1,e5b398a,global route with repair (route-9's placement; clock tree of the current commit; 4 threads for the tree and routing),0.010,0.000,0.05,0,,,"TX word clocks by leaves: clock report at ss TX 3.37 to 3.58 ns (under 4.0 ns, spreads 0.48 to 0.57 ns on scan lockup latches), core_clk 3.23 to 4.11 ns; every target met at ff; 9 clock report targets missed against 16 on route-8"
