@@ -60,7 +60,16 @@ The project's clock report on the global route database (placement parasitics, o
 
 At ss core_clk misses the 3.5 ns insertion and 0.5 ns skew targets and the TX word clocks the 4.0 ns insertion target, at both rates. At ff every clock target is met.
 
+Detailed routing took 62 minutes on 10 threads and ended with no router marker. The antenna rounds went from 1,654 violations to 175 and 49, and 5 nets are left for the finish stage's repair::
+
+    route: 0 markers after the first route
+    route: antenna round 1, 0 markers
+    route: antenna round 2, 0 markers
+    route: antenna round 3, 0 markers
+    route: 0 markers in the routed database
+    [INFO ANT-0002] Found 5 net violations.
+
 Not yet run
 -----------
 
-Detailed routing was under way when this record was written, and the ECO passes, the finish stage, the GDS and the sign-off run have not been run on route-9. Its figures above rest on placement and global-route parasitics, not on extraction.
+The ECO passes, the finish stage, the GDS and the sign-off run have not been run on route-9, so it has no extracted timing, DRC, LVS or sign-off figure yet. Its figures above rest on placement and global-route parasitics. route-9's clock tree is that of commit 32c20c4; the current commit also builds the TX word clocks by leaves (run tx-leaves-1) and stops on a clock gate that the tree cannot build, so a build of the current commit runs again from the clock tree stage.

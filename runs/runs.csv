@@ -57,5 +57,5 @@ eco-fix-1,84c7d22,functional ECO pass of the fixed flow on route-6's detailed ro
 abc-speed-1,582879b,detailed placement (FLOORPLAN_ARRANGEMENT=rows; ABC_AREA = 0; 4 threads),-0.47,-28.97,0.12,,,,"speed script: 43,722 cells and 2,669,473 um2 after synthesis against 64,126 and 2,678,461; ideal clocks; placement parasitics; the flow keeps ABC_AREA = 1"
 fp-rows,582879b,global route with repair (FLOORPLAN_ARRANGEMENT=rows; 4 threads),-0.77,-57.16,0.05,0,,,"calendars in the macro rows; 386 failing endpoints, worst from u_regs.tx_reset (aclk 1.2 ns late in this tree); core_clk tree at ss on placement parasitics 2.99/3.47/4.85 ns"
 fp-column,582879b,global route with repair (FLOORPLAN_ARRANGEMENT=column; 4 threads),-0.06,-0.40,0.05,0,,,"route table and calendars in a column at the west end; 11 failing endpoints; core_clk tree 3.06/3.56/5.24 ns; chosen"
-route-9,32c20c4,global route with repair (make route; detailed routing started),0.000,0.000,0.05,1,,3116777,"column floorplan, designed core_clk tree v3 with 131 gate clones and the aclk driver, capture registers at the SRAM pins, chain 0 on rising-edge flops; clock report at ss on placement parasitics: core_clk 3.24 to 4.11 ns, TX 4.18 to 4.88 ns; not yet routed in detail or signed off"
+route-9,32c20c4,detailed route with antenna rounds (make route),0.000,0.000,0.05,1,0,3116777,"slack and overflow from the global route stage; 0 router markers after detailed routing, 5 antenna nets left for the finish stage; column floorplan, designed core_clk tree v3 with 131 gate clones and the aclk driver, capture registers at the SRAM pins, chain 0 on rising-edge flops; clock report at ss on placement parasitics: core_clk 3.24 to 4.11 ns, TX 4.18 to 4.88 ns; ECO passes, finish and sign-off not yet run"
 tx-leaves-1,e5b398a,global route with repair (route-9's placement; clock tree of the current commit; 4 threads for the tree and routing),0.010,0.000,0.05,0,,,"TX word clocks by leaves: clock report at ss TX 3.37 to 3.58 ns (under 4.0 ns, spreads 0.48 to 0.57 ns on scan lockup latches), core_clk 3.23 to 4.11 ns; every target met at ff; 9 clock report targets missed against 16 on route-8"
