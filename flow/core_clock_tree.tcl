@@ -272,23 +272,36 @@ $toggle_clock disconnect
 $toggle_clock connect [output_net $aclk_node]
 puts [format "core tree: aclk divider on [$aclk_node getName], placed at (%.1f, %.1f)" [um $aclk_x] [um $aclk_y]]
 
-# Drive the aclk registers from leaf drivers straight after the aclk mux, as the core_clk registers are driven after
-# their branch cells
-set aclk_leaves 0
-foreach cluster [clusters $aclk_pins $leaf_size $leaf_span] {
-  [input_pin [drive $cluster $leaf_driver]] connect $aclk_net
-  incr aclk_leaves
-}
-puts "core tree: [llength $aclk_pins] aclk clock pins under $aclk_leaves leaf drivers"
-
-# Drive the aclk leaves and the aclk port's buffer from a clkbuf_16 beside the root mux. The mux2_4 alone took 1.70 ns
-# at ss into them on route-9's placement.
-set aclk_loads {}
-foreach iterm [$aclk_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend aclk_loads [pin_item $iterm]
+# Put a mux's clock pins of the given kinds under leaf drivers, and drive the leaves and the mux's other loads from a
+# clkbuf_16 one row above the mux. A mux2_4 alone took 1.70 ns at ss into the aclk leaves and port buffer on route-9's
+# placement. Returns the pin and leaf counts.
+proc drive_from_mux {mux pin_names} {
+  global leaf_size leaf_span leaf_driver
+  set net [output_net $mux]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $pin_names} {
+      lappend pins [pin_item $iterm]
+    }
   }
+  set leaves [clusters $pins $leaf_size $leaf_span]
+  foreach cluster $leaves {
+    [input_pin [drive $cluster $leaf_driver]] connect $net
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [pin_item $iterm]
+    }
+  }
+  set driver [drive $loads $leaf_driver]
+  lassign [$mux getLocation] mux_x mux_y
+  $driver setLocation $mux_x [expr {$mux_y + [dbu 2.72]}]
+  [input_pin $driver] connect $net
+  return [list [llength $pins] [llength $leaves]]
 }
-set aclk_driver [drive $aclk_loads $leaf_driver]
-$aclk_driver setLocation $aclk_x [expr {$aclk_y + [dbu 5.44]}]
-[input_pin $aclk_driver] connect $aclk_net
+
+# Drive the aclk registers from leaves after the aclk mux, as the core_clk registers are driven after their branch
+# cells
+lassign [drive_from_mux $aclk_mux {CLK GATE GATE_N}] aclk_pin_count aclk_leaf_count
+puts "core tree: $aclk_pin_count aclk clock pins under $aclk_leaf_count leaf drivers"

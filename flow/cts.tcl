@@ -29,35 +29,14 @@ repair_clock_inverters
 source [file join [file dirname [info script]] core_clock_tree.tcl]
 stage_timer "core_clk tree built"
 
-# Drive each TX word clock's registers from leaves after a clkbuf_16 beside its test mux, as core_clk's leaves are
-# driven. The tree builder's tree took four levels of clkbuf_16 (1.64 ns at ss) for 136 registers on route-9, and the
-# test mux 0.91 ns into its far root buffer.
+# Drive each TX word clock's registers from leaves after a clkbuf_16 beside its test mux, as aclk's are driven
+# (core_clock_tree.tcl). The tree builder's tree took four levels of clkbuf_16 (1.64 ns at ss) for 136 registers on
+# route-9, and the test mux 0.91 ns into its far root buffer.
 foreach inst [$block getInsts] {
-  if {![string match *u_tx_clock_mux.u_root.u_mux [$inst getName]]} {
-    continue
+  if {[string match *u_tx_clock_mux.u_root.u_mux [$inst getName]]} {
+    lassign [drive_from_mux $inst {CLK CLK_N GATE GATE_N}] pin_count leaf_count
+    puts "cts: [$inst getName] drives $pin_count clock pins through $leaf_count leaves"
   }
-  set tx_net [[$inst findITerm X] getNet]
-  set tx_pins {}
-  foreach iterm [$tx_net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK CLK_N GATE GATE_N}} {
-      lappend tx_pins [pin_item $iterm]
-    }
-  }
-  set tx_leaves [clusters $tx_pins $leaf_size $leaf_span]
-  foreach cluster $tx_leaves {
-    [input_pin [drive $cluster $leaf_driver]] connect $tx_net
-  }
-  set tx_loads {}
-  foreach iterm [$tx_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend tx_loads [pin_item $iterm]
-    }
-  }
-  set tx_driver [drive $tx_loads $leaf_driver]
-  lassign [$inst getLocation] mux_x mux_y
-  $tx_driver setLocation $mux_x [expr {$mux_y + [dbu 2.72]}]
-  [input_pin $tx_driver] connect $tx_net
-  puts "cts: [$inst getName] drives [llength $tx_pins] clock pins through [llength $tx_leaves] leaves"
 }
 
 # Let the tree builder make the RX word clock trees, each below its root mux and below every clock gate in it. A net
