@@ -2,12 +2,13 @@
 #
 # One stage file for three passes, chosen by ECO_REPAIR. The functional pass (stage eco, timing) splits any clock net
 # over the sink slew limit, delays the clock gates whose registers miss setup within the tree's spread, then repairs
-# slew, capacitance, setup and hold on the flow's constraints. The scan pass (stage eco_scan, hold) reads the scan_shift constraints through SDC_FILE and repairs hold
-# only: scan_shift has a 40 ns period, and its hold misses are paths between clock trees, which the functional modes
-# time as asynchronous. The electrical pass (stage eco_electrical) repairs slew, capacitance and setup again on the
-# flow's constraints, on the sign-off's parasitics of the routes that the first two passes made, and then delays the
-# endpoints that are short of hold in any sign-off mode at one corner. ECO_NAME, ECO_INPUT, ECO_OUTPUT and ECO_REPAIR
-# choose the pass; their defaults are the functional one.
+# slew, capacitance, setup and hold on the flow's constraints. The scan pass (stage eco_scan, hold) reads the
+# scan_shift constraints through SDC_FILE and repairs hold only: scan_shift has a 40 ns period, and its hold misses
+# are paths between clock trees, which the functional modes time as asynchronous. The electrical pass (stage
+# eco_electrical) repairs slew, capacitance and setup again on the flow's constraints, on the sign-off's parasitics of
+# the routes that the first two passes made, and then delays the endpoints that are short of hold in any sign-off mode
+# at one corner. ECO_NAME, ECO_INPUT, ECO_OUTPUT and ECO_REPAIR choose the pass; their defaults are the functional
+# one.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir common.tcl]
