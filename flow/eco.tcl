@@ -1,8 +1,8 @@
 # raton_rp3 timing ECO on the routed database
 #
-# One stage file for three passes, chosen by ECO_REPAIR. The functional pass (stage eco, timing) splits any clock net
-# over the sink slew limit, delays the clock gates whose registers miss setup within the tree's spread, then repairs
-# slew, capacitance, setup and hold on the flow's constraints. The scan pass (stage eco_scan, hold) reads the
+# One stage file for three passes, chosen by ECO_REPAIR. The functional pass (stage eco, timing) delays the clock gates
+# whose registers miss setup within the tree's spread, then repairs slew, capacitance, setup and hold on the flow's
+# constraints. The scan pass (stage eco_scan, hold) reads the
 # scan_shift constraints through SDC_FILE and repairs hold only: scan_shift has a 40 ns period, and its hold misses
 # are paths between clock trees, which the functional modes time as asynchronous. The electrical pass (stage
 # eco_electrical) repairs slew, capacitance and setup again on the flow's constraints, on the sign-off's parasitics of
@@ -189,142 +189,11 @@ proc repair_electrical {} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# Split the clock nets that the tree builder stretched over the die: each net with a register, gate or macro clock pin
-# over sink_limit of slew at ss (0.2 ns there is about 140 ps at tt, where the sign-off holds clock pins to 150 ps), or
-# with any load over load_limit. The loads are grouped by squares of the given size, and each group is driven by a new
-# clock buffer at the centre of its loads (clkbuf_16 above 12 loads, clkbuf_8 below).
-#
-# Where the net's driver is a clock buffer, the new buffers are clones of it: they are fed from the driver's own input
-# net, and the group nearest the driver stays on it, so that no load gets an extra stage. Run clock-split-1 and the
-# trial build route-7 added a stage to every load of each split net instead: that met the clock-pin slew limit, but
-# the core_clk port registers' mean clock arrival at ss grew from 5.77 to 6.83 ns in route-7 and their spread went
-# over the sign-off's port skew limit, since a stretched leaf's registers, already late, got the stage too. Where the
-# driver is a clock root mux, a gate or a register, only the loads over the limits are split off, so that the tree
-# below keeps its arrival: on route-6's detailed route database a stage after the core_clk root mux, split for the aclk
-# divider's register beside it, moved every core_clk register 0.31 ns later.
-proc timing_pin {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
 proc is_clock_buffer {master_name} {
   return [regexp {__(clkbuf|clkinv|clkdlybuf|buf|inv)_} $master_name]
 }
 
-# The loads of a net that a split groups: every input pin but antenna diodes', each as its iterm, position and slew
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    lappend loads [list $iterm $x $y [get_property [timing_pin $iterm] slew_max]]
-  }
-  return $loads
-}
-
-proc over_limits {load sink_limit load_limit} {
-  lassign $load iterm x y slew
-  return [expr {$slew > $load_limit ||
-    ($slew > $sink_limit && ![is_clock_buffer [[[$iterm getInst] getMaster] getName]])}]
-}
-
-set clock_split_count 0
-
-# Split one net. Returns the number of new buffers.
-proc split_net {net sink_limit load_limit square} {
-  set driver_iterm [$net getFirstOutput]
-  set driver [$driver_iterm getInst]
-  set loads [net_loads $net]
-  set input_net NULL
-  if {[regexp {__clkbuf_} [[$driver getMaster] getName]]} {
-    set input_net [[$driver findITerm A] getNet]
-  } else {
-    set over {}
-    foreach load $loads {
-      if {[over_limits $load $sink_limit $load_limit]} {
-        lappend over $load
-      }
-    }
-    set loads $over
-  }
-  set groups {}
-  set centres {}
-  foreach load $loads {
-    lassign $load iterm x y
-    dict lappend groups [list [expr {int([um $x] / $square)}] [expr {int([um $y] / $square)}]] $load
-  }
-  lassign [$driver_iterm getAvgXY] found driver_x driver_y
-  set nearest ""
-  set nearest_distance Inf
-  dict for {key members} $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach load $members {
-      incr sum_x [lindex $load 1]
-      incr sum_y [lindex $load 2]
-    }
-    set size [llength $members]
-    dict set centres $key [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
-    set distance [expr {abs($sum_x / $size - $driver_x) + abs($sum_y / $size - $driver_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest_distance $distance
-      set nearest $key
-    }
-  }
-  set count 0
-  dict for {key members} $groups {
-    if {$input_net ne "NULL" && $key eq $nearest} {
-      continue
-    }
-    lassign [dict get $centres $key] x y
-    set size [llength $members]
-    set cell [expr {$size > 12 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
-    insert_buffer -buffer_cell $cell -load_pins [lmap load $members {timing_pin [lindex $load 0]}] \
-      -location [list [um $x] [um $y]] -buffer_name clock_split_$::clock_split_count
-    incr ::clock_split_count
-    incr count
-    if {$input_net ne "NULL"} {
-      # The new buffer, found from its first load, takes its input from the driver's input net
-      set buffer [[[[lindex $members 0 0] getNet] getFirstOutput] getInst]
-      set buffer_input [get_pins "[$buffer getName]/A"]
-      disconnect_pin [get_nets [$net getName]] $buffer_input
-      connect_pin [get_nets [$input_net getName]] $buffer_input
-    }
-  }
-  return $count
-}
-
-proc split_clock_nets {sink_limit load_limit square} {
-  set block [ord::get_db_block]
-  set stretched {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-
-    # Leave the core_clk tree's inverter levels as built: a buffer clone of an inverter would invert the clock, and a
-    # stage after it would unbalance the levels below
-    if {[string match *__clkinv_* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
-      continue
-    }
-    set loads [net_loads $net]
-    if {[llength $loads] < 2} {
-      continue
-    }
-    foreach load $loads {
-      if {[over_limits $load $sink_limit $load_limit]} {
-        lappend stretched $net
-        break
-      }
-    }
-  }
-  set count 0
-  foreach net $stretched {
-    incr count [split_net $net $sink_limit $load_limit $square]
-  }
-  puts "eco: [llength $stretched] clock nets split with $count buffers"
-}
+set clock_skew_count 0
 
 # Useful skew at the clock gates. In signoff-7 the worst setup paths ended on the scheduler's slot bitmap registers,
 # each group of 16 or 17 behind a clock gate, and their capture clock arrived about 1 ns before the launch clock:
@@ -432,8 +301,8 @@ proc skew_clock_gates {capture_margin launch_margin max_delay} {
       # about 0.84 ns and 0.16 ns at ss on route-6's detailed route database
       set cell [expr {$remaining > 0.85 ? "sky130_fd_sc_hd__clkdlybuf4s50_1" : "sky130_fd_sc_hd__clkbuf_1"}]
       insert_buffer -buffer_cell $cell -load_pins [list $clock_pin] -location [list [um $x] [um $y]] \
-        -buffer_name clock_skew_$::clock_split_count
-      incr ::clock_split_count
+        -buffer_name clock_skew_$::clock_skew_count
+      incr ::clock_skew_count
       incr added
     }
     if {$added} {
@@ -456,8 +325,10 @@ if {[llength [get_clocks -quiet aclk]]} {
   set_false_path -hold -to [get_clocks {aclk_out tx_clk0_out tx_clk1_out tx_clk2_out tx_clk3_out}]
 }
 
+# Add no stage to the clock trees here. Their leaves are sized for the clock-pin slew limit when they are built, and
+# on route-9's routed database the former split of stretched clock nets put six buffers on the aclk root mux's net
+# (1.50 ns at ss into them) and left core_clk setup at -1.45 ns on 1,826 endpoints after routing, from -0.40 ns on 146.
 if {$eco_repair eq "timing"} {
-  split_clock_nets 0.2 0.4 150.0
   skew_clock_gates 0.1 0.15 1.5
   repair_electrical
 
@@ -537,8 +408,8 @@ foreach inst [$block getInsts] {
   foreach net_name [signal_nets $inst] {
     dict set touched $net_name [$block findNet $net_name]
   }
-  # and the nets that the cell was on before: a load that the clock split moved to a clone left the wire of its old
-  # net at its pin, and route-8's layout failed LVS on a short between three core_clk tree nets
+  # and the nets that the cell was on before: a load moved to a new driver can leave the wire of its old net at its
+  # pin, and route-8's layout failed LVS on such a short between three core_clk tree nets
   if {[dict exists $before_nets $name]} {
     touch_nets [dict get $before_nets $name]
   }
