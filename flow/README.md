@@ -227,13 +227,11 @@ The SRAMs are closed to the global router in the ECO passes, on met1 to met4 ove
 
 It runs three times, and `ECO_REPAIR` chooses the repairs. The functional pass (stage `eco`, `timing`) works on the flow constraints. The scan pass (stage `eco_scan`, `hold`, settings `ECO_SCAN_SETTINGS` in the Makefile) reads the scan_shift constraints and repairs hold only, since scan_shift has a 40 ns period; what is left there after the scan clock balance are paths between trees and port paths, which the functional modes time as asynchronous or against another clock. The scan pass cannot see the functional modes, so a hold cell that it adds on a functional path is judged only by the sign-off run.
 
-The functional pass first splits the clock nets that are stretched over the die (`split_clock_nets`): every clock net with a register, clock gate, mux or macro clock pin over 0.2 ns of slew at ss (about 140 ps at tt, where the sign-off holds clock pins to 150 ps), or with any load over 0.4 ns (inside the 0.5 ns slew limit by the electrical repair's 20% margin). Nets driven by a `clkinv` are left alone, so the core_clk tree's inverter levels stay as they were built: a buffer clone of an inverter would invert the clock, and a stage after it would unbalance the levels below. The loads are grouped by 150 um squares, and each group is driven by a new `clkbuf_8` (`clkbuf_16` above 12 loads) at the centre of its loads. Where the net's driver is a clock buffer, the new buffers are its clones: they take their input from the driver's own input net, and the group nearest the driver stays on it, so that no load gets an extra stage. Where the driver is a clock root mux, a gate or a register, only the loads over the limits are split off and the rest of the tree keeps its arrival.
-
-The split was made when the tree builder built every tree, core_clk's included, and stretched some of their nets over the die. Run clock-split-1 and the trial build route-7 put a stage after every split net instead, on all its loads alike. That met the clock-pin slew limit, but in route-7 the mean clock arrival of the core_clk port registers at ss grew from 5.77 to 6.83 ns, and their spread went 0.06 ns over the sign-off's port skew limit, because a stretched leaf's registers were late already and got the stage as well. On route-6's detailed route database (run eco-skew-1), a stage on every split net left 93 core_clk port registers more than 0.5 ns after their mean, and the clones left none (worst 0.23 ns). In the same estimate the split took core_clk setup from -0.78 ns on 200 endpoints to -1.02 ns on 1,075. The cloned buffers' input nets are longer than before, and only the routed result's sign-off run judges that.
+The functional pass adds no stage to the clock trees. Up to route-9 it split every clock net with a register, gate or macro clock pin over 0.2 ns of slew at ss, cloning a clock buffer driver from its own input net or adding a stage after any other driver. The split was made when the tree builder built every tree and stretched some of their nets over the die (runs clock-split-1, route-7 and eco-skew-1). The designed trees size their leaves for the clock-pin slew limit, and on route-9's routed database the split found 32 nets, many of them clock gate and branch nets of the core_clk tree, and put six clones on the aclk root mux's net, which then took 1.50 ns at ss. core_clk setup after the pass's routing read -1.45 ns on 1,826 endpoints, from -0.40 ns on 146 before it, so the split was taken out.
 
 Then the pass skews the clock gates (`skew_clock_gates`). In signoff-7 the worst setup paths ended on the scheduler's slot bitmap registers, which sit in groups of 16 or 17 behind a clock gate each, and their gated clock arrived about 1 ns before the launch clock: `u_scheduler.i3_link_select[0]`, clocked at 7.27 ns, into `g_link[0].g_group[13]`, clocked at 6.23 ns, missed by 1.00 ns, while every path that the group launched passed by 1.47 ns or more. For each clock gate whose registers' worst capture slack, or its own enable's slack, is under 0.1 ns while the paths that its registers launch pass by more than 0.15 ns, the pass adds clock buffers ahead of the gate's clock pin (a `clkdlybuf4s50_1` of about 0.84 ns at ss, or `clkbuf_1` cells of about 0.16 ns), one at a time, until the gate's clock arrives later by the capture miss plus 0.1 ns. The delay is at most the launch slack less 0.15 ns, at most 1.5 ns, and never takes the group past the latest clock arrival at ss of any rising-edge core_clk register, so that the skew stays within the tree's own spread. In route-8, before that limit, skews of up to 1 ns spread core_clk from 1.20 to 2.10 ns at ss. Gates are taken worst first, each on the timing that the earlier ones left. In run eco-skew-1, also without that limit, the pass delayed 74 gates (the scheduler's slot bitmap groups and the store's free-list groups) with 220 cells and took core_clk setup from -1.02 ns on 1,075 endpoints (-430.6 ns) to -0.62 ns on 139 endpoints (-21.5 ns), before the pass's own repairs, and hold at the two-corner session from -0.38 to -0.84 ns. The later capture takes hold margin from the paths into those registers, which the pass's hold repair then restores.
 
-After the split and the skew, the functional pass repairs slew, capacitance and fanout once with test_mode free, to 20% inside the limits, because the sign-off's parasitics read slower than the flow's (765 of the 1,020 pins that signoff-4 found over 0.5 ns at ss were within 20% of it). Held at 0 by the flow's constraints, the test_mode net and the scan_out gates' outputs are constant, so no earlier repair buffers them, and they cross the die (6 ns of slew at tt on test_mode after the scan clock balance of run sb-1). Setup and hold are repaired after that.
+After the clock gate skew, the functional pass repairs slew, capacitance and fanout once with test_mode free, to 20% inside the limits, because the sign-off's parasitics read slower than the flow's (765 of the 1,020 pins that signoff-4 found over 0.5 ns at ss were within 20% of it). Held at 0 by the flow's constraints, the test_mode net and the scan_out gates' outputs are constant, so no earlier repair buffers them, and they cross the die (6 ns of slew at tt on test_mode after the scan clock balance of run sb-1). Setup and hold are repaired after that.
 
 The electrical pass (stage `eco_electrical`, `electrical`) repairs slew and capacitance once more, on the sign-off's parasitics of the scan pass's database. The functional pass routes thousands of nets again, and the router takes some of them round the wires that stay: on route-5, the sign-off's parasitics of the functional pass's database showed 573 pins over the slew and capacitance limits that the pass had just repaired (net35941 went from 193 to 453 fF with the same cells). On that database the electrical pass's repair touched 438 nets. It then repairs setup once more, bounded at 100 iterations and without removing buffers (in route-8 this repair, with buffer removal, took out the scan pass's hold cell `hold60264` on a scan path of `u_scheduler.i3_link_select[3]`, and signoff-8 found that path 0.54 ns short of hold at ss), because in the trial build route-7 the pass cost 0.26 ns at the worst endpoint (-0.75 ns on the sign-off's parasitics of the scan pass's database, -1.01 ns on its own). Last, it delays the endpoints that pass hold by less than a margin in a sign-off mode at one corner: 0.05 ns on port paths, 0.02 ns elsewhere, in func_r4, func_r2 and scan_shift at each of the slow, typical and fast corners, with a delay cell beside the register pin, or beside the driver of an output port: a `dlygate4sd3_1` where the endpoint's setup slack in the flow's constraints is at least 2 ns, a `dlygate4sd1_1` where it is at least 1 ns. The endpoints include the reset pins' removal checks: the clock gate skew of the functional pass moves a group's clock later while its reset still comes from the same synchronizer, and on route-8's functional pass database the sign-off's parasitics showed 49 removal misses at ss (worst -0.82 ns on `u_scheduler.g_link[3].g_group[5]`), which the stock hold repair does not take. Each mode and corner is judged in a child session of its own (`hold_list.tcl`, nine of them side by side with two threads each) on the database as the pass's repairs left it (written as `5_5_eco_electrical_repaired.odb`; route-8 judged the pass's input database instead), with the sign-off's parasitics of the input at that corner, the flow's estimates for new nets, and the mode's own constraints, because with both corners loaded the AXI4-Lite inputs, timed against aclk_out into aclk, show hold misses of over 1 ns that neither corner has, and because no other stage times the typical corner: there, the clock's insertion delay grows more than a short input path, and signoff-5 found s_axil_araddr[9] 11 ps short of hold at tt after the functional pass had left it 30 ps inside its margin at ff. The sign-off run of route-7 found the other cases: one functional path 12 ps short at ff, a scan_shift synchronizer path 8 ps short at ss, and six TX data ports 41 ps short of output hold in scan_shift at ff. An endpoint whose setup slack is under 1 ns gets no delay cell and is left to the sign-off's report.
 
