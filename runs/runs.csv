@@ -59,3 +59,4 @@ fp-rows,582879b,global route with repair (FLOORPLAN_ARRANGEMENT=rows; 4 threads)
 fp-column,582879b,global route with repair (FLOORPLAN_ARRANGEMENT=column; 4 threads),-0.06,-0.40,0.05,0,,,"route table and calendars in a column at the west end; 11 failing endpoints; core_clk tree 3.06/3.56/5.24 ns; chosen"
 route-9,32c20c4,detailed route with antenna rounds (make route),0.000,0.000,0.05,1,0,3116777,"slack and overflow from the global route stage; 0 router markers after detailed routing, 5 antenna nets left for the finish stage; column floorplan, designed core_clk tree v3 with 131 gate clones and the aclk driver, capture registers at the SRAM pins, chain 0 on rising-edge flops; clock report at ss on placement parasitics: core_clk 3.24 to 4.11 ns, TX 4.18 to 4.88 ns; ECO passes, finish and sign-off not yet run"
 tx-leaves-1,e5b398a,global route with repair (route-9's placement; clock tree of the current commit; 4 threads for the tree and routing),0.010,0.000,0.05,0,,,"TX word clocks by leaves: clock report at ss TX 3.37 to 3.58 ns (under 4.0 ns, spreads 0.48 to 0.57 ns on scan lockup latches), core_clk 3.23 to 4.11 ns; every target met at ff; 9 clock report targets missed against 16 on route-8"
+route-9-eco,75b6085,functional ECO pass on route-9's detailed route (own build folder),-1.450,-696.54,0.01,,,,"flow's extraction after the pass (sign-off parasitics before it: -0.400 ns on 146 endpoints); the clock net split put six clones on the aclk root mux's net (1.50 ns at ss); split taken out in 9d8fb83; later passes not run"
