@@ -299,14 +299,14 @@ $(STAGE_DIR)/6_final.png: $(STAGE_DIR)/6_final.odb $(ROOT)/flow/layout_image.py
 	klayout -zz -r $(ROOT)/flow/layout_image.py 2>&1 | tee $(LOG_DIR)/layout_image.log
 	test -s $@
 
-# Hand-off views: abstract, netlist, parasitics, GDS, and a timing model and constraints per mode and corner,
-# each corner in a session of its own
+# Hand-off views: abstract, netlist, parasitics, GDS, and a timing model per mode and corner, each corner in a session
+# of its own, with the constraints and the top's clocks of each mode
 HANDOFF_DIR := $(STAGE_DIR)/handoff
 HANDOFF_MODES := func_r4 func_r2 scan_shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/raton_rp3_$(mode)_$(corner).lib))
 
-$(HANDOFF_DIR)/raton_rp3_%.lib: $(STAGE_DIR)/6_final.gds $(ROOT)/flow/handoff.tcl $(SDC_SOURCES)
+$(HANDOFF_DIR)/raton_rp3_%.lib: $(STAGE_DIR)/6_final.gds $(ROOT)/flow/handoff.tcl $(ROOT)/flow/timing_model.tcl $(SDC_SOURCES)
 	@mkdir -p $(LOG_DIR)
 	HANDOFF_MODE=$$(echo $* | sed 's/_[a-z]*$$//') HANDOFF_CORNER=$$(echo $* | sed 's/.*_//') \
 	  $(OPENROAD) $(ROOT)/flow/handoff.tcl > $(LOG_DIR)/handoff_$*.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$*.log; exit 1; }

@@ -10,8 +10,12 @@ set clock_outputs [get_ports {aclk tx_clk[*]}]
 set inputs {}
 set outputs {}
 
+# Leave out the ports that the shift clocks hold by case analysis. test_mode and scan_en select and gate the clock ahead
+# of every budget's reference register, and with a budget on them OpenSTA's report_checks -from never ends.
+set held [get_ports {test_mode scan_en rst_n rx_rst_n[*]}]
+
 foreach port [all_inputs] {
-  if {[lsearch -exact $clock_inputs $port] < 0} { lappend inputs $port }
+  if {[lsearch -exact $clock_inputs $port] < 0 && [lsearch -exact $held $port] < 0} { lappend inputs $port }
 }
 
 foreach port [all_outputs] {

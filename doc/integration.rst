@@ -20,15 +20,21 @@ Hand-off views
    * - raton_rp3.v
      - routed netlist, with the scan chains
    * - raton_rp3.spef
-     - parasitics of the routed block, one extraction
+     - parasitics of the routed block, from the flow's extraction
+   * - raton_rp3_slow.spef, raton_rp3_fast.spef
+     - the sign-off's parasitics at ss (maximum RC) and ff (minimum RC), written only when the sign-off has extracted the same layout
    * - raton_rp3_<mode>_<corner>.lib
-     - timing model for func_r4, func_r2 and scan_shift at slow (ss, 100 C, 1.60 V) and fast (ff, -40 C, 1.95 V), each written in a session with that corner alone
+     - timing model with the late delays, for func_r4, func_r2 and scan_shift at slow (ss, 100 C, 1.60 V) and fast (ff, -40 C, 1.95 V), each written in a session with that corner alone
+   * - raton_rp3_<mode>_<corner>_early.lib
+     - the same model with the early delays
+   * - raton_rp3_<mode>_top.sdc
+     - the forwarded clocks and the derate setting that the model needs at the top
    * - raton_rp3_<mode>.sdc
      - the constraints of the mode, as the model was written with them
 
 The SRAMs have typical Liberty only, so every view that times them is an estimate at slow and fast, with the macros derated by 10%.
 
-Use the view of the mode that the block is in:
+Use the views of the mode that the block is in:
 
 .. list-table::
    :header-rows: 1
@@ -39,20 +45,73 @@ Use the view of the mode that the block is in:
      - SDC
    * - functional, links at R4
      - test_mode = 0, scan_en = 0, LINK_RATE[N] = 1
-     - raton_rp3_func_r4_slow.lib for setup, raton_rp3_func_r4_fast.lib for hold
-     - raton_rp3_func_r4.sdc
+     - raton_rp3_func_r4_slow.lib for setup, raton_rp3_func_r4_fast.lib for hold, each with its early file
+     - raton_rp3_func_r4_top.sdc
    * - functional, links at R2
      - test_mode = 0, scan_en = 0, LINK_RATE[N] = 0
      - raton_rp3_func_r2_slow.lib, raton_rp3_func_r2_fast.lib
-     - raton_rp3_func_r2.sdc
+     - raton_rp3_func_r2_top.sdc
    * - scan shift
      - test_mode = 1, scan_en = 1, rst_n = 1, rx_rst_n = 1
      - raton_rp3_scan_shift_slow.lib, raton_rp3_scan_shift_fast.lib
-     - raton_rp3_scan_shift.sdc
+     - raton_rp3_scan_shift_top.sdc
 
 When the links run at different rates, time each link's ports in the mode of its own rate. Every link domain is asynchronous to the core and to the other links, so no mode of its own is needed for a mix. Scan capture has no constraints and no model.
 
-The timing models do not yet agree with the block at its ports. On route-6's views the model check found 612 of 926 port checks more than 0.02 ns away from the flat block in func_r4 and func_r2 at each corner, and 424 timed on one side only. The models have no arcs for the ports that are timed on a forwarded clock (s_axil_*, irq, txN_data and txN_k), aclk and tx_clk[3:0] have no delay through them, the input setup and hold arcs leave out the 5% derate (0.13 to 0.50 ns optimistic on the stream inputs), and the asynchronous inputs are optimistic by the capture clock's latency (rp1_fcb by 5.7 ns at ss). scan_shift was not compared, because its sessions did not finish within 28 minutes. Until the check passes, time the block's ports from the netlist and the SPEF with the mode's SDC, which give the flat block's own timing.
+Timing models
+-------------
+
+Each model is one cell, raton_rp3, that gives the flat block's timing at its pins as the sign-off times it: on the final layout and its extraction, with the mode's constraints, propagated clocks and the derates (5% on cells and nets, 10% on the SRAMs). The hand-off measures every value with OpenSTA on the block's worst path for each port and clock (flow/timing_model.tcl), and writes no value that the block's paths do not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Arcs
+     - Related pin
+   * - s_axis_*, m_axis_tready (in)
+     - setup and hold
+     - core_clk
+   * - rxN_data, rxN_k (in)
+     - setup and hold
+     - rx_clk[N]
+   * - s_axil_* (in)
+     - setup and hold
+     - aclk
+   * - rst_n, rx_rst_n, rp1_fcb (in)
+     - setup or recovery, without the capture clock's latency
+     - the clock of each register that the input reaches
+   * - m_axis_*, s_axis_tready, scan_out (out)
+     - clock to output, early and late
+     - core_clk
+   * - s_axil_* (out), irq
+     - clock to output, early and late
+     - aclk
+   * - txN_data, txN_k (out)
+     - clock to output, early and late
+     - tx_clk[N]
+   * - aclk (out)
+     - insertion delay of core_clk divided by two, early and late
+     - core_clk
+   * - tx_clk[N] (out)
+     - insertion delay, early and late
+     - txref_r4 in func_r4, txref_r2 in func_r2
+
+In scan_shift every data port is related to scan_clk, and aclk and tx_clk[N] carry scan_clk. A port that the mode holds by case analysis has no arcs in that mode.
+
+Every value counts from the block's pins. The delay of the cell that drives an input, and the top's clock tree up to a clock pin, are the top's own. Each input pin's capacitance is the total capacitance of its port net. The tables are scalar, so the output delays hold for the budgets' load of 20 fF, and the checks for the slew of a sky130_fd_sc_hd__buf_4 at the pin. An asynchronous input keeps the form of its constraint (set_max_delay -ignore_clock_latency), so where the top times it against the clock instead, the model is pessimistic by the capture clock's latency.
+
+The data of aclk and tx_clk[N] is related to the forwarded clock's own pin. Its values count from the clock's arrival there, with the whole path up to the pin taken as common to launch and capture, so the top must time this data against generated clocks on the block's pins, as the port budgets do. raton_rp3_<mode>_top.sdc creates them (aclk_out, core_clk divided by two, on aclk, and tx_clkN_out on tx_clk[N]) and sets the derate of the raton_rp3 cell to 1.0, because the block's derates are already in the values. A path's early and late delays differ by more than a derate can express, so read both libraries of the corner, the early one as the minimum library. In OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -max raton_rp3_func_r4_slow.lib
+   read_liberty -min raton_rp3_func_r4_slow_early.lib
+   # read the top, link it and create the clocks that drive the block, then
+   set raton_rp3_instance u_raton_rp3
+   source raton_rp3_func_r4_top.sdc
+
+The model check (``make model-check``) times each model in a top of its own, with the mode's constraints moved to the top's ports and raton_rp3_<mode>_top.sdc read, and compares every port's worst setup and hold slack, and the forwarded clocks' early and late arrival at their pins, with the flat block. Every figure must agree within 0.02 ns, which leaves room for the driver's delay into the pin's lumped capacitance at the top, where the block's own timing sees the port's RC network. On route-6's final layout the models of the current hand-off agree with the flat block in every mode and corner: 1,350 port checks each in func_r4 and func_r2 and 1,378 in scan_shift, none timed on one side only, and at most 0.016 ns apart (rx_rst_n[3] setup at slow). The route-6 views were written by an earlier hand-off, whose models disagree with the block (612 of 926 port checks further apart in the functional modes), so write them again with ``make handoff`` before you use them.
 
 Pins
 ----
@@ -236,7 +295,7 @@ An input delay is the part of the period that the outside takes after the refere
 
 A reference "at the block's registers" is the register clock pin nearest the clock's mean arrival, so the block's own clock insertion counts on your side. For the PCS this means that at R4 rxN_data and rxN_k must settle within 5.209 ns after the rx_clk[N] edge reaches the block's registers and must hold until that edge, that is, for the block's rx_clk insertion after the edge at the pin (about 2.0 ns at ss in route-6's clock report). It samples txN_data and txN_k on tx_clk[N] as it leaves the block, with 5.209 ns for its wire and setup and no hold of its own beyond 0 ns. At R2 both figures are 10.417 ns. For the front end, core_clk reached the block's registers 6.51 ns after its pin at ss in route-6 (signoff-6), against a 3.5 ns target, so the chip's tree must bring the front end's core_clk edge to the same time, and the front end then has 4.3 ns of the 10.85 ns period on each side. The AXI4-Lite master runs on aclk from the aclk pin and has 9.8 ns of the 21.70 ns period on each side.
 
-In scan_shift every port but the clocks is timed against scan_clk at the block's registers with 16.0 ns (40% of the period) on each side, and aclk and tx_clk[N] forward scan_clk.
+In scan_shift every port but the clocks and the held inputs (test_mode, scan_en, rst_n and rx_rst_n) is timed against scan_clk at the block's registers with 16.0 ns (40% of the period) on each side, and aclk and tx_clk[N] forward scan_clk.
 
 Resets and start-up
 -------------------
@@ -324,7 +383,7 @@ The block is not signed off. signoff-6 ends SIGNOFF OPEN, and every check that f
      - core_clk 3.5 ns and 0.5 ns, TX word clocks 4.0 ns, aclk with core_clk within 0.5 ns
      - core_clk 6.51 ns and 1.20 ns, TX word clocks 4.22 to 4.78 ns, aclk against core_clk 2.08 ns (0.94 ns at ff)
    * - hand-off timing models (model check)
-     - every port check within 0.02 ns of the flat block
-     - 612 of 926 port checks further apart, 424 timed on one side only, scan_shift not compared
+     - agreement with the flat block at every port
+     - route-6's views: 612 of 926 port checks further apart, 424 timed on one side only, scan_shift not compared. The current hand-off's models of the same layout agree, but the views have not been written again
 
 Functional hold is met at every corner. A later trial layout, route-8, read -0.636 ns of setup on 171 endpoints in signoff-8, but it failed LVS on one short and is not handed off. The current flow, with the floorplan whose pins are given above, has not yet been routed in detail.

@@ -7,7 +7,7 @@ CLOCK_SPEF ?=
 SCAN_DB ?= $(STAGE_DIR)/3_5_place_dp.odb
 MODEL_DB ?= $(STAGE_DIR)/6_final.odb
 MODEL_SPEF ?= $(STAGE_DIR)/6_final.spef
-MODEL_LIBS ?= $(wildcard $(STAGE_DIR)/handoff/raton_rp3_*.lib)
+MODEL_LIBS ?= $(filter-out %_early.lib,$(wildcard $(STAGE_DIR)/handoff/raton_rp3_*.lib))
 
 .PHONY: scan-shift-sim xcheck-sim clock-report model-check checks-cases
 

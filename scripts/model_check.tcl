@@ -5,10 +5,9 @@ set modes {func_r4 func_r2 scan_shift}
 set corners {slow fast}
 set forwarded {aclk tx_clk[0] tx_clk[1] tx_clk[2] tx_clk[3]}
 
-# Allow 0.02 ns between a port's worst slack in the flat block and through the model. The model is written from the same
-# database, parasitics and constraints, so the only differences to expect come from the linear interpolation of its
-# output tables between the load points around the 20 fF port load, and from the rounding of its values to 10 fs. These
-# stay within a few picoseconds, and 0.02 ns still catches a derate, latency or exception that the model loses.
+# Allow 0.02 ns between a port's figure in the flat block and through the model. The top drives each pin through the
+# pin's lumped capacitance where the flat block drives the port's RC network, which moved the driver's delay by up to
+# 16 ps on route-6's long reset nets, and the model's values are rounded to 0.1 ps.
 set tolerance 0.020
 
 # Give the worst setup and hold slack in ns of the paths from or to a port, none where no constrained path is found.
@@ -88,7 +87,7 @@ proc report_ports {mode corner} {
   set forwarded_clocks {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-      set name [get_full_name $source]
+      set name [regsub {^u_block/} [get_full_name $source] {}]
       if {[lsearch -exact $forwarded $name] >= 0} {
         dict set forwarded_clocks $name [get_name $clock]
       } else {
@@ -103,7 +102,16 @@ proc report_ports {mode corner} {
     if {$direction ni {input output} || [lsearch -exact $clock_inputs $name] >= 0} {
       continue
     }
-    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    set pin [sta::get_port_pin $port]
+    set vertex [lindex [$pin vertices] 0]
+
+    # Note the ports that the mode holds constant, which have no paths. A report from one of them can run without end
+    # where it selects or gates a clock ahead of a budget's reference pin.
+    set value [sta::pin_case_logic_value $pin]
+    if {$value in {0 1}} {
+      puts "model_check: port $mode $corner $name case $value"
+      continue
+    }
     if {[lsearch -exact $forwarded $name] >= 0} {
       lassign {none none} early late
       if {[dict exists $forwarded_clocks $name]} {
@@ -208,8 +216,9 @@ proc write_top {cell_name file} {
   close $channel
 }
 
-# Translate the flat constraints to the top's ports, in a safe interpreter that only records the commands
-proc translate_sdc {file references} {
+# Translate the flat constraints to the top's ports, in a safe interpreter that only records the commands. The
+# forwarded clocks come from the model's own constraints, read once the clocks that drive the block exist.
+proc translate_sdc {file references clocks_file} {
   set interp [interp create -safe]
   foreach command {get_ports get_pins get_clocks get_lib_cells} {
     $interp alias $command record_object $command
@@ -221,7 +230,6 @@ proc translate_sdc {file references} {
     $interp alias $command record_command $command
   }
   set ::recorded {}
-  set ::generated {}
   set channel [open $file]
   set text [read $channel]
   close $channel
@@ -231,8 +239,33 @@ proc translate_sdc {file references} {
   }
   interp delete $interp
 
+  # Create the clocks, then the forwarded ones from the model's constraints
+  set forwarded {}
   foreach entry $::recorded {
-    apply_command {*}$entry $references
+    lassign $entry command arguments
+    if {$command eq "create_clock"} {
+      apply_command {*}$entry $references
+    } elseif {$command eq "create_generated_clock" && [has_kind [lindex $arguments end] port]} {
+      lappend forwarded [lindex $arguments [expr {[lsearch -exact $arguments -name] + 1}]]
+    }
+  }
+  if {![file readable $clocks_file]} {
+    puts "model_check: error cannot read the model's clocks $clocks_file"
+    exit 1
+  }
+  set ::raton_rp3_instance u_block
+  uplevel #0 [list source $clocks_file]
+  foreach name $forwarded {
+    if {[sta::find_clock $name] in {NULL {}}} {
+      puts "model_check: error the model's clocks do not forward $name"
+      exit 1
+    }
+  }
+
+  foreach entry $::recorded {
+    if {[lindex $entry 0] ni {create_clock create_generated_clock}} {
+      apply_command {*}$entry $references
+    }
   }
 }
 
@@ -335,46 +368,6 @@ proc apply_command {command arguments references} {
       create_clock -name [dict get $options -name] -period [dict get $options -period] {*}$waveform \
         [top_objects $words]
     }
-    create_generated_clock {
-      # Note the clocks generated inside the block, and give a forwarded clock the root of its chain as source
-      lassign [split_options $command $arguments {-combinational} {-name -source -master_clock -divide_by}] \
-        flags options words
-      set divide 1
-      if {[dict exists $options -divide_by]} {
-        set divide [dict get $options -divide_by]
-      }
-      set source [lindex [tokens [dict get $options -source]] 0]
-      set master ""
-      if {[dict exists $options -master_clock]} {
-        set master [lindex [tokens [dict get $options -master_clock]] 0 1]
-      }
-      if {[lindex $source 0] eq "pin"} {
-        set inner [dict get $::generated [lindex $source 1]]
-        set source [dict get $inner source]
-        set master [dict get $inner master]
-        set divide [expr {$divide * [dict get $inner divide]}]
-      }
-      if {$master eq ""} {
-        foreach clock [all_clocks] {
-          foreach pin [get_property $clock sources] {
-            if {[get_full_name $pin] eq [lindex $source 1]} {
-              set master [get_name $clock]
-            }
-          }
-        }
-      }
-      set target [lindex [tokens $words] 0]
-      if {[lindex $target 0] eq "pin"} {
-        dict set ::generated [lindex $target 1] [dict create source $source master $master divide $divide]
-        return
-      }
-      set combinational {}
-      if {$divide == 1} {
-        set combinational -combinational
-      }
-      create_generated_clock -name [dict get $options -name] -source [get_ports [lindex $source 1]] \
-        -master_clock [get_clocks $master] -divide_by $divide {*}$combinational [top_objects $words]
-    }
     set_clock_uncertainty {
       lassign [split_options $command $arguments {-setup -hold} {}] flags options words
       lassign $words value target
@@ -436,8 +429,9 @@ proc apply_command {command arguments references} {
       set_load {*}$flags [lindex $words 0] [top_objects [lrange $words 1 end]]
     }
     set_driving_cell {
-      # Leave the inputs undriven, because the model was written with these drives and holds their delay in its arcs
-      return
+      lassign [split_options $command $arguments {} {-lib_cell -pin -input_transition_rise -input_transition_fall}] \
+        flags options words
+      set_driving_cell {*}$options [top_objects $words]
     }
     set_case_analysis {
       if {[has_kind $arguments pin]} {
@@ -479,8 +473,16 @@ proc apply_command {command arguments references} {
 
 # Time the model of one mode and corner in a top of its own
 proc model_session {mode corner build} {
-  # Read the model and build the top around it
-  read_liberty $::env(MODEL_CHECK_LIB)
+  # Read the model and the cells that drive its inputs, and build the top around it
+  set cell_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60.lib fast sky130_fd_sc_hd__ff_n40C_1v95.lib} $corner]
+  read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/$cell_lib
+  set early [regsub {\.lib$} $::env(MODEL_CHECK_LIB) _early.lib]
+  if {![file readable $early]} {
+    puts "model_check: error cannot read the model's early delays $early"
+    exit 1
+  }
+  read_liberty -max $::env(MODEL_CHECK_LIB)
+  read_liberty -min $early
   write_top raton_rp3 $build/$mode.$corner.top.v
   read_verilog $build/$mode.$corner.top.v
   link_design raton_rp3_top
@@ -496,7 +498,8 @@ proc model_session {mode corner build} {
   }
   close $channel
 
-  translate_sdc $build/$mode.$corner.flat.sdc $references
+  translate_sdc $build/$mode.$corner.flat.sdc $references \
+    [file join [file dirname $::env(MODEL_CHECK_LIB)] raton_rp3_${mode}_top.sdc]
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $build/$mode.$corner.top.sdc
 
@@ -600,7 +603,9 @@ proc run_sessions {side sessions} {
       if {$crashed || !$done || $count == 0} {
         puts "model_check: FAIL the $side session of $mode at $corner did not finish, see $log"
         incr failures
-        dict unset timing $side $mode $corner
+        if {[dict exists $timing $side $mode $corner]} {
+          dict unset timing $side $mode $corner
+        }
       } else {
         puts "model_check: $side $mode at $corner timed $count port checks, [expr {[clock seconds] - $started}] s"
       }
@@ -641,7 +646,7 @@ foreach session $ready {
   set missing 0
   set ports [lsort -unique [concat [dict keys $flat] [dict keys $model]]]
   foreach port $ports {
-    foreach check {setup hold early late} {
+    foreach check {setup hold early late case} {
       set flat_value none
       set model_value none
       if {[dict exists $flat $port $check]} {
@@ -657,6 +662,13 @@ foreach session $ready {
         set where [expr {$flat_value eq "none" ? "the model only" : "the flat block only"}]
         puts "model_check: FAIL $mode $corner $port $check timed in $where (flat $flat_value, model $model_value)"
         incr missing
+        continue
+      }
+      if {$check eq "case"} {
+        if {$model_value ne $flat_value} {
+          puts "model_check: FAIL $mode $corner $port held at $flat_value in the flat block and $model_value in the top"
+          incr over
+        }
         continue
       }
       set difference [expr {$model_value - $flat_value}]

@@ -51,7 +51,7 @@ The block is not signed off. The hand-off layout is still route-6, built by `mak
 - Clock-pin slew reaches 590 ps at the typical corner.
 - 286 pins are over the slew limit and 1 over capacitance at ss.
 - core_clk insertion and skew, TX word clock insertion and the aclk balance miss their targets.
-- The hand-off timing models disagree with the flat block's timing at the ports (the project's model check).
+- route-6's hand-off timing models disagree with the flat block's timing at the ports (the project's model check). The models that the current hand-off writes from the same layout agree, but route-6's views have not been written again.
 
 The flow of the current commit is not the one that built route-6. Its floorplan puts the route table and both calendars in a column at the west end of the south row, so that no macro stands in the band between the macro rows (run floorplan-1), its core_clk tree is built by script (run cts-4), every SRAM read capture register is placed beside its data pin, and scan chain 0 starts on rising-edge flops (run scan-head-1). Its first build, route-9, met setup and hold in every clock on its global routes after repair (core_clk 0.000 ns, hold +0.05 ns, one congested routing cell), where the island floorplan had missed setup by 1.67 ns (grt-8). Its clock report at ss reads core_clk 3.24 to 4.11 ns and the TX word clocks 4.18 to 4.88 ns against 3.5 and 4.0 ns, and every clock target is met at ff. route-9 is routed in detail with no router marker, but it has not yet been taken through the ECO passes, finished or signed off, so the table below still gives route-6's figures. The current commit also builds the TX word clocks by leaves, which brings them to 3.37 to 3.58 ns at ss against the 4.0 ns target (run tx-leaves-1, on route-9's placement through global routing).
 

@@ -164,7 +164,7 @@ Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and
 | electrical ECO on the routed block: slew, capacitance, setup, and hold in every sign-off mode at each corner alone | `eco.tcl`, `hold_list.tcl`, `route.tcl` | `5_5_eco_electrical.odb` |
 | antenna repair, fill and final views | `finish.tcl`, `repair.tcl`, `route.tcl` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.spef` |
 | GDS | `klayout.lyt` (run-time copy), `layout_image.py` | `6_final.gds`, `6_final.png` (drawn from `6_final.def`: cells coloured by unit, SRAMs outlined, power grid left out) |
-| hand-off views | `handoff.tcl`, one session per mode and corner | `handoff/`: abstract LEF, netlist, SPEF, GDS, a Liberty model and an SDC per mode and corner |
+| hand-off views | `handoff.tcl` and `timing_model.tcl`, one session per mode and corner | `handoff/`: abstract LEF, netlist, SPEF, GDS, the sign-off's SPEF per corner when it extracted the same layout, and per mode and corner a timing model in two Liberty files (late and early delays), with the mode's SDC and the clocks that the model needs at the top |
 
 ### Clock tree
 
