@@ -336,7 +336,7 @@ The power grid uses met1 rails, met4 vertical straps and met5 horizontal straps.
 Clock trees
 -----------
 
-The core_clk tree is built by the flow's own script, not by the tree builder, whose stock tree gave 6.2 to 6.7 ns of insertion and about 1 ns of skew at ss. At ss a clkinv_16 stage costs about 0.66 ns per pF of load and a clkbuf_16 stage about 1.03 ns per pF, while 1 mm of met3 or met4 adds only about 17 ps of its own RC, so the delay of a stage is set by the load that its driver sees. The tree therefore keeps every driver's load small and equal.
+The core_clk tree is built by the flow's own script, not by the tree builder, whose stock tree gave 6.2 to 6.7 ns of insertion and about 1 ns of skew at ss. At ss a clkinv_16 stage costs about 0.66 ns per pF of load and a clkbuf_16 stage about 1.03 ns per pF, while 1 mm of met3 or met4 adds only about 17 ps of its own RC, so the delay of a stage is set by the load that its driver sees, and the slew that it passes on sets much of the next stage's delay.
 
 .. list-table::
    :header-rows: 1
@@ -344,35 +344,35 @@ The core_clk tree is built by the flow's own script, not by the tree builder, wh
    * - Stage
      - Cells
      - Place
-     - Measured at ss on fp-rows' placement
+     - Measured at ss on route-10 (tree stage and global routes)
    * - root mux
-     - the mux2_4 of ``rp3_clock_root``
+     - the mux2_8 of ``rp3_clock_root``
      - beside the core_clk pin
-     - 0.44 ns with the port
+     - 0.41 to 0.45 ns with the port (mux2_4)
    * - trunk
      - one clkinv_16
      - beside the root mux
-     - 0.29 to 0.37 ns
+     - 0.28 to 0.35 ns
    * - tree levels 1 to 4
      - 1, 2, 4 and 8 clkinv_16
-     - each node midway between its two children
-     - 0.39, 0.32, 0.31 and 0.25 ns
+     - each node midway between its children
+     - 0.42 to 0.47, 0.37 to 0.41, 0.33 to 0.37 and 0.24 to 0.34 ns
    * - taps
-     - 16 clkinv_16
+     - 32 clkinv_16, four to each level 4 node
      - at the centroid of the tap's branch cells
-     - 0.33 ns
+     - 0.49 to 0.67 ns with 16 taps of about 31 branch cells
    * - branch
-     - each clock gate (sdlclkp_4), or a clkbuf_4 for every three ungated leaves
-     - the gate where placement put it, the buffer at the centroid of its leaves
-     - 0.48 to 0.53 ns
+     - each clock gate or gate clone (sdlclkp_4), or a clkbuf_8 for up to three ungated leaves within 400 um
+     - the gate or clone at its leaf, the buffer at the centroid of its leaves
+     - a gate 0.43 to 0.57 ns into one leaf, a clkbuf_4 0.67 to 0.78 ns into three
    * - leaf
      - a clkbuf_16 for at most 24 clock pins within 400 um (half perimeter)
      - at the centroid of its pins
-     - 0.35 to 0.39 ns
+     - 0.32 to 0.52 ns
 
-The tree halves the branch cells by count four times, each time across the longer side of their bounding box, which gives 16 taps of about 23 branch cells each. Each node sits midway between its two children, so that both branches of a node see the same wire. With the trunk, the path from the root mux to a branch cell passes six inverters, an even count. The plan's budget by stages was about 3.3 ns at ss. On fp-rows' placement an ungated register's clock arrived at 3.24 ns (``u_scheduler.i4_slot[2]``) and the registers' mean at 3.43 ns, with the placement estimate of the wires. Run cts-4 gives the figures of the built layout.
+The ungated registers and the SRAM clock pins are grouped into leaves by halving them by count, each time across the longer side of their bounding box, until each group has at most 24 pins within 400 um. Every three ungated leaves hang on a clkbuf_8 in a gate's place, so that gated and ungated registers see the same stages. Each clock gate is swapped to sdlclkp_4 and moved to its first leaf, and a gate with more leaves is cloned, one sdlclkp_4 with the same enable and test enable at each further leaf, because a gate is slower than a clock buffer into several leaves (0.95 ns into three at ss). The branch cells are halved by count four times, and each half of the last level once more, which gives 32 taps. With the trunk, the path from the root mux to a branch cell passes six inverters, an even count.
 
-The ungated registers and the SRAM clock pins are grouped into leaves by halving them by count until each group has at most 24 pins within 400 um, and every three leaves hang on a clkbuf_4 in a gate's place, so that gated and ungated registers see the same stages. Each clock gate is swapped to sdlclkp_4 and drives its own leaves. A gate with more than one leaf drives them through a clkbuf_16 beside it, because the gate is slower than a clkbuf_4 into several leaves (0.95 ns into three at ss). A gate whose registers spread over more than 800 um (the store's read capture and distribution registers, at all five slices) gets a clkbuf_16 beside it for every eight leaves and hangs on a node two levels above the taps, to make up for that stage.
+The plan's budget by stages was about 3.3 ns at ss. The stage figures above come from route-10, whose tree had a mux2_4 root, 16 taps and clkbuf_4 branch buffers. There the taps drove up to 0.87 pF of wire and passed slews of up to 0.84 ns, which made both the tap and the branch stage slow, and the clock report on its global routes read core_clk 3.23 to 4.11 ns at ss. The mux2_8, the four taps to a node and the clkbuf_8 were chosen from those figures, and on the same placement they give 3.13 to 3.96 ns on the global routes (run cts-5, trial cts-5c). The latest pin in both is ``u_store.u_slice0.u_macro/clk0``, the north-west SRAM clock pin, whose tap drove 0.67 pF of wire over the sparse corner between the macro rows in that trial. Both miss the 3.5 ns and 0.5 ns targets.
 
 The aclk divider is clocked from the top node of the tree, four inverter levels above the taps. Its register, its feedback inverter and its root mux are placed at the centre of the aclk registers, a clkbuf_16 beside the root mux drives the aclk leaves and the aclk port's buffer, and the aclk registers hang on those leaves. aclk is thus built to lead, and the clock tree stage adds delay cells after the root mux one at a time while it leads core_clk's mean by more than 0.1 ns. Each step is measured in a session with the slow corner alone, because with both corners loaded OpenSTA mixes them in a generated clock's latency: on route-9's tree the two-corner table put aclk near core_clk while one corner alone put it 1.7 ns late. On route-9's placement, measured that way, aclk arrives 0.05 ns after core_clk's mean and needs no delay cell (run cts-4), where the first layouts had aclk about 2 ns early.
 

@@ -8,7 +8,7 @@ set branch_span [dbu 400]
 set node_levels 4
 set tree_inverter sky130_fd_sc_hd__clkinv_16
 set leaf_driver sky130_fd_sc_hd__clkbuf_16
-set branch_buffer sky130_fd_sc_hd__clkbuf_4
+set branch_buffer sky130_fd_sc_hd__clkbuf_8
 set gate_master sky130_fd_sc_hd__sdlclkp_4
 
 set core_mux [$block findInst u_core_clock_root.u_mux]
@@ -143,8 +143,8 @@ foreach iterm [$core_root getITerms] {
 puts "core tree: [llength $gates] clock gates, [llength $ungated] ungated clock pins"
 
 # Put a leaf driver after each clock gate for every 24 of its registers. A gate alone cannot drive even a 16-register
-# group within the clock-pin slew limit, and it is slower than a clkbuf_4 into more than one leaf (0.95 ns into three
-# at ss), so a gate with more leaves is cloned, one clone at each further leaf, with the same enable and test enable.
+# group within the clock-pin slew limit, and it is slower than a clock buffer into more than one leaf (0.95 ns into
+# three at ss), so a gate with more leaves is cloned, one clone at each further leaf, with the same enable and test enable.
 # The sign-off's equivalence check proves clock gates as enables. Each gate moves to its leaf.
 set branch_cells {}
 set leaf_count 0
@@ -181,7 +181,8 @@ foreach gate $gates {
 }
 
 # Put the ungated clock pins under leaf drivers too, and every three leaf drivers under a buffer in a gate's place, so
-# that gated and ungated registers see the same stages
+# that gated and ungated registers see the same stages. A clkbuf_4 there took 0.56 to 0.78 ns at ss into its leaves on
+# route-10's placement, against about 0.43 ns for a gate into one leaf, so the buffer is a clkbuf_8.
 set ungated_leaves {}
 foreach cluster [clusters $ungated $leaf_size $leaf_span] {
   lappend ungated_leaves [pin_item [input_pin [drive $cluster $leaf_driver]]]
@@ -195,7 +196,9 @@ foreach cluster [clusters $ungated_leaves $branch_size $branch_span] {
 puts "core tree: $leaf_count leaf drivers, $branch_buffers branch buffers, $gate_clones clock gate clones"
 
 # Build the taps and the tree above them by halving the branch cells by count. Each tap sits at the centroid of its
-# cells and each node midway between its two children, so that both branches of a node see equal wire.
+# cells and each node midway between its two children, so that both branches of a node see equal wire. The last
+# level splits each half again, four taps to a node: with two, a tap drove about 31 branch cells and up to 0.87 pF of
+# wire at 0.67 ns on route-10's placement.
 set node_cells {}
 proc build_node {items level} {
   global tree_inverter node_cells
@@ -206,7 +209,13 @@ proc build_node {items level} {
   }
   set children {}
   foreach half [split_half $items] {
-    lappend children [build_node $half [expr {$level - 1}]]
+    if {$level == 1} {
+      foreach quarter [split_half $half] {
+        lappend children [build_node $quarter 0]
+      }
+    } else {
+      lappend children [build_node $half [expr {$level - 1}]]
+    }
   }
   set cell [drive $children $tree_inverter]
   dict lappend node_cells $level $cell
@@ -233,10 +242,12 @@ proc nearest_node {level x y} {
 puts "core tree: [llength [dict get $node_cells 0]] taps, [expr {$node_levels + 1}] inverter levels below the trunk"
 
 # Move the root mux beside the core_clk pin, and run the trunk from an inverter there to the top node. The two make
-# an even count of inverters with the levels below.
+# an even count of inverters with the levels below. The mux is a mux2_8, since a mux2_4 took 0.44 ns at ss into the
+# trunk inverter.
 set pin [[lindex [[[$core_mux findITerm A0] getNet] getBTerms] 0] getBBox]
 set mux_x [expr {min(max([$pin xCenter], [$core_box xMin]), [$core_box xMax] - [[$core_mux getMaster] getWidth])}]
 set mux_y [expr {min(max([$pin yCenter], [$core_box yMin]), [$core_box yMax] - [[$core_mux getMaster] getHeight])}]
+$core_mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
 $core_mux setLocation $mux_x $mux_y
 set trunk [drive [list $top] $tree_inverter]
 $trunk setLocation $mux_x [expr {$mux_y + [dbu 2.72]}]

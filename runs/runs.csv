@@ -60,3 +60,7 @@ fp-column,582879b,global route with repair (FLOORPLAN_ARRANGEMENT=column; 4 thre
 route-9,32c20c4,detailed route with antenna rounds (make route),0.000,0.000,0.05,1,0,3116777,"slack and overflow from the global route stage; 0 router markers after detailed routing, 5 antenna nets left for the finish stage; column floorplan, designed core_clk tree v3 with 131 gate clones and the aclk driver, capture registers at the SRAM pins, chain 0 on rising-edge flops; clock report at ss on placement parasitics: core_clk 3.24 to 4.11 ns, TX 4.18 to 4.88 ns; ECO passes, finish and sign-off not yet run"
 tx-leaves-1,e5b398a,global route with repair (route-9's placement; clock tree of the current commit; 4 threads for the tree and routing),0.010,0.000,0.05,0,,,"TX word clocks by leaves: clock report at ss TX 3.37 to 3.58 ns (under 4.0 ns, spreads 0.48 to 0.57 ns on scan lockup latches), core_clk 3.23 to 4.11 ns; every target met at ff; 9 clock report targets missed against 16 on route-8"
 route-9-eco,75b6085,functional ECO pass on route-9's detailed route (own build folder),-1.450,-696.54,0.01,,,,"flow's extraction after the pass (sign-off parasitics before it: -0.400 ns on 146 endpoints); the clock net split put six clones on the aclk root mux's net (1.50 ns at ss); split taken out in 9d8fb83; later passes not run"
+cts-5a,9d8fb83 with flow/core_clock_tree.tcl changed,global route with repair (route-10's placement; 4 threads),-0.070,-0.10,0.05,1,,,"clkbuf_8 branch buffers and mux2_8 root mux: tree stage at ss 3.18/3.48/3.82 ns (skew 0.64); clock report on global routes core_clk 3.15 to 4.11 ns at ss"
+cts-5b,9d8fb83 with flow/core_clock_tree.tcl changed,clock tree (route-10's placement; 4 threads),,,,,,,"cts-5a with a fifth binary level to 32 taps and no trunk inverter: tree stage at ss 3.46/3.70/4.04 ns (skew 0.58)"
+cts-5c,9d8fb83 with flow/core_clock_tree.tcl changed,global route with repair (route-10's placement; 4 threads),-0.030,-0.03,0.05,0,,,"cts-5a with four taps to each last-level node: tree stage at ss 3.17/3.40/3.67 ns (skew 0.50); clock report on global routes core_clk 3.13 to 3.96 ns at ss (spread 0.82, latest u_store.u_slice0 clk0); taken into the flow"
+cts-5d,9d8fb83 with flow/core_clock_tree.tcl changed,global route with repair (route-10's placement; 4 threads),0.000,0.00,0.05,0,,,"cts-5c with a leaf for each SRAM clock pin: tree stage 3.20/3.41/3.77 ns (skew 0.58); clock report 3.15 to 3.96 ns; not taken"

@@ -172,16 +172,16 @@ Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and
 
 | level | cells | place |
 |---|---|---|
-| root mux | the `mux2_4` of `rp3_clock_root` | beside the core_clk pin |
+| root mux | the `rp3_clock_root` mux, swapped to `mux2_8` | beside the core_clk pin |
 | trunk | one `clkinv_16` | one row above the root mux |
 | nodes | 1, 2, 4 and 8 `clkinv_16` | each midway between its two children |
-| taps | 16 `clkinv_16` | at the centroid of the tap's branch cells |
-| branch | each clock gate or gate clone (`sdlclkp_4`), or a `clkbuf_4` for up to three ungated leaves within 400 um | the gate or clone at its leaf, the buffer at the centroid of its leaves |
+| taps | 32 `clkinv_16`, four to each node of the last level | at the centroid of the tap's branch cells |
+| branch | each clock gate or gate clone (`sdlclkp_4`), or a `clkbuf_8` for up to three ungated leaves within 400 um | the gate or clone at its leaf, the buffer at the centroid of its leaves |
 | leaf | a `clkbuf_16` for up to 24 clock pins within 400 um (half perimeter) | at the centroid of its pins |
 
-A set of clock pins is split into leaves by halving it by count, across the longer side of its bounding box, until each part has at most 24 pins within 400 um. The ungated registers and the SRAM clock pins are grouped in this way, so the SRAMs are leaf sinks of the tree like any register, and every three ungated leaves hang on a `clkbuf_4` in a gate's place, so that gated and ungated registers see the same stages. Each clock gate is swapped to `sdlclkp_4` and moved to its first leaf. A gate with more leaves is cloned, one `sdlclkp_4` with the same enable and test enable at each further leaf, because the gate is slower than a `clkbuf_4` into several leaves (0.95 ns into three at ss on trial fp-rows' placement). The sign-off's equivalence check proves clock gates as enables, so the clones need no setting there. The clones spread each gate's enable net over its leaves, and the tree stage's repair then buffers those nets (route-9 started that repair from -8.11 ns). The script stops with an error on a gate behind another gate or on aclk, which it does not build.
+A set of clock pins is split into leaves by halving it by count, across the longer side of its bounding box, until each part has at most 24 pins within 400 um. The ungated registers and the SRAM clock pins are grouped in this way, so the SRAMs are leaf sinks of the tree like any register, and every three ungated leaves hang on a `clkbuf_8` in a gate's place, so that gated and ungated registers see the same stages. Each clock gate is swapped to `sdlclkp_4` and moved to its first leaf. A gate with more leaves is cloned, one `sdlclkp_4` with the same enable and test enable at each further leaf, because the gate is slower than a clock buffer into several leaves (0.95 ns into three at ss on trial fp-rows' placement). The sign-off's equivalence check proves clock gates as enables, so the clones need no setting there. The clones spread each gate's enable net over its leaves, and the tree stage's repair then buffers those nets (route-9 started that repair from -8.11 ns). The script stops with an error on a gate behind another gate or on aclk, which it does not build.
 
-The branch cells are halved by count four times in the same way, which gives the 16 taps. Each node sits midway between its two children, so that both branches of a node see the same wire. The root mux is moved beside the core_clk pin, and the trunk inverter beside it drives the top node. With the trunk, the path from the root mux to a branch cell passes six inverters, an even count.
+The branch cells are halved by count four times in the same way, and each half of the last level once more, which gives 32 taps, four to each node of the last level. Each node sits midway between its two children, so that both branches of a node see the same wire. The root mux is moved beside the core_clk pin, and the trunk inverter beside it drives the top node. With the trunk, the path from the root mux to a branch cell passes six inverters, an even count.
 
 The aclk divider's register is clocked from the top node, four inverter levels above the taps. The register, its feedback inverter and the aclk root mux are placed at the centre of the aclk registers, one row apart, a `clkbuf_16` beside the root mux drives the aclk leaves and the aclk port's buffer, and the aclk registers hang on those leaves. aclk is built to lead: the stage measures how far it leads the core_clk mean in a child session with the slow corner alone (`clock_latency.tcl`), and adds a delay cell after the root mux (`clkdlybuf4s50_1` above 0.5 ns, `clkbuf_2` below) while it leads by more than 0.1 ns, measuring again after each. With both corners loaded, OpenSTA mixes them in a generated clock's latency: on route-9's tree the two-corner table put aclk near core_clk while the slow corner alone put it 1.7 ns late. On route-9's placement aclk now arrives 0.04 ns after core_clk's mean and needs no delay cell. The divider register's scan output gets a buffered branch of its own (a `buf_2` beside the register), so that hold repair can add delay on its scan path without touching the net that drives the aclk mux.
 
