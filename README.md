@@ -53,7 +53,9 @@ The block is not signed off. The hand-off layout is still route-6, built by `mak
 - core_clk insertion and skew, TX word clock insertion and the aclk balance miss their targets.
 - route-6's hand-off timing models disagree with the flat block's timing at the ports (the project's model check). The models that the current hand-off writes from the same layout agree, but route-6's views have not been written again.
 
-The flow of the current commit is not the one that built route-6. Its floorplan puts the route table and both calendars in a column at the west end of the south row, so that no macro stands in the band between the macro rows (run floorplan-1), its core_clk tree is built by script (run cts-4), every SRAM read capture register is placed beside its data pin, and scan chain 0 starts on rising-edge flops (run scan-head-1). Its first build, route-9, met setup and hold in every clock on its global routes after repair (core_clk 0.000 ns, hold +0.05 ns, one congested routing cell), where the island floorplan had missed setup by 1.67 ns (grt-8). Its clock report at ss reads core_clk 3.24 to 4.11 ns and the TX word clocks 4.18 to 4.88 ns against 3.5 and 4.0 ns, and every clock target is met at ff. route-9 is routed in detail with no router marker, but it has not yet been taken through the ECO passes, finished or signed off, so the table below still gives route-6's figures. The current commit also builds the TX word clocks by leaves, which brings them to 3.37 to 3.58 ns at ss against the 4.0 ns target (run tx-leaves-1, on route-9's placement through global routing).
+The flow has changed since route-6. Its floorplan puts the route table and both calendars in a column at the west end of the south row, so that no macro stands in the band between the macro rows (run floorplan-1), its core_clk tree is built by script (runs cts-4 and cts-5), every SRAM read capture register is placed beside its data pin, and scan chain 0 starts on rising-edge flops (run scan-head-1). Its first layout to reach GDS is route-10, built at commit 9d8fb83 (record `runs/route-10.rst`). It met setup and hold in every clock on its global routes after repair with no congested routing cell, routed in detail with no router marker, and its ECO passes ended with core_clk at +0.16 ns on the flow's own extraction. Its clock report on the global routes reads core_clk 3.23 to 4.11 ns at ss and the TX word clocks 3.37 to 3.58 ns, against 3.5 and 4.0 ns, with every clock target met at ff. Its sign-off run was not finished when this README was written, so the table above still gives route-6's figures.
+
+The current commit adds two changes that route-10 does not have. The core_clk tree is sized from route-10's stage delays (run cts-5: a mux2_8 root, four taps to each last-level node and clkbuf_8 branch buffers), which on route-10's placement gives core_clk 3.13 to 3.96 ns at ss on the global routes. The hand-off timing models are measured on the block's own paths (`flow/timing_model.tcl`), and the model check passes on route-6's layout with them (`signoff/pending`, row model_check).
 
 ## RTL freeze
 
