@@ -41,9 +41,31 @@ Each pass times the routed block on the sign-off's parasitics of its input and r
      - core_clk +0.160 ns, hold +0.04 ns
      - 383 cells resized and 85 buffers for slew and capacitance, two delay cells for hold, 2,294 nets routed again
 
-The finish stage routed again one net that the electrical pass had left shorted into a macro, repaired the antennas and filled the rows.
+The finish stage routed again one net that the electrical pass had left shorted into a macro, repaired the antennas in four rounds and filled the rows, but the router's report still holds four markers (``6_final_drc.rpt``)::
 
-Not yet judged
---------------
+   finish: 1 nets shorted into a macro by the ECO passes
+   finish: 1 nets shorted into a macro after their new route
+   finish: antenna round 4, 4 markers
+   violation type: Short
+           srcs: inst:u_store.u_slice0.u_macro net:core_tree_net_1201
+           bbox = (889.8000, 1530.6800) - (889.9400, 1945.9800) on Layer met2
 
-The sign-off run on route-10's final layout, the project's own checks on it, and its hand-off views and model check were started after the GDS and had not ended when this record was written.
+The net is a tap of the core_clk tree, and its new route still crosses slice 0 from bottom to top on met2, where the macro blocks met2, so the layout has a short that the sign-off's DRC, LVS and routing checks will find. Its route follows a global route guide over the macro. The flow's short repair takes the net's wire off and routes it again, but not its guide, so the cause is left in place.
+
+Own checks on the final layout
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan (``check_floorplan.tcl`` on ``6_final.odb``)
+     - passes: utilization 48.00% at the floorplan, core 2794.96 x 1996.48 um (1.400), pins on their edges, no macro in the band, east-end density 41.3%, 8 chains of 1,952 to 1,954 flops
+   * - unknown outputs after reset (Icarus)
+     - passes: 0 outputs unknown in 5,000 ns after reset
+   * - clock report (one corner a session, ``6_final.spef``)
+     - fails 12 targets at ss: core_clk 3.10 to 4.12 ns (spread 1.02 ns, latest ``u_store.u_slice0.u_macro/clk0``), TX word clocks 2.61 to 3.33 ns with spreads of 0.51 to 0.61 ns (latest pins scan lockup latches); aclk 3.56 to 3.70 ns, inside core_clk's range; RX word clocks 1.76 to 2.19 ns with spreads up to 0.25 ns; every target met at ff (core_clk 1.26 to 1.72 ns)
+
+   * - scan shift simulation (Verilator, every chain)
+     - passes: every one of the 8 chains shifts its pattern out after its traced length (1,952 to 1,954 cycles)
