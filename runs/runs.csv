@@ -64,4 +64,4 @@ cts-5a,9d8fb83 with flow/core_clock_tree.tcl changed,global route with repair (r
 cts-5b,9d8fb83 with flow/core_clock_tree.tcl changed,clock tree (route-10's placement; 4 threads),,,,,,,"cts-5a with a fifth binary level to 32 taps and no trunk inverter: tree stage at ss 3.46/3.70/4.04 ns (skew 0.58)"
 cts-5c,9d8fb83 with flow/core_clock_tree.tcl changed,global route with repair (route-10's placement; 4 threads),-0.030,-0.03,0.05,0,,,"cts-5a with four taps to each last-level node: tree stage at ss 3.17/3.40/3.67 ns (skew 0.50); clock report on global routes core_clk 3.13 to 3.96 ns at ss (spread 0.82, latest u_store.u_slice0 clk0); taken into the flow"
 cts-5d,9d8fb83 with flow/core_clock_tree.tcl changed,global route with repair (route-10's placement; 4 threads),0.000,0.00,0.05,0,,,"cts-5c with a leaf for each SRAM clock pin: tree stage 3.20/3.41/3.77 ns (skew 0.58); clock report 3.15 to 3.96 ns; not taken"
-route-10,9d8fb83,finish and GDS (make gds),0.160,0.000,0.04,0,0,,"slack from the electrical ECO pass (flow's extraction); global route 0 congested cells, setup +0.008 ns; detailed route 0 router markers after three antenna rounds; ECO passes: functional -0.460 to +0.050 ns, electrical -0.210 to +0.160 ns on the sign-off's parasitics before each; sign-off run pending"
+route-10,9d8fb83,finish and GDS (make gds),0.160,0.000,0.04,0,4 (router markers),,"slack from the electrical ECO pass (flow's extraction); global route 0 congested cells, setup +0.008 ns; detailed route 0 router markers after three antenna rounds; ECO passes: functional -0.460 to +0.050 ns, electrical -0.210 to +0.160 ns on the sign-off's parasitics before each; finish left one short of core_tree_net_1201 across u_store.u_slice0 on met2 (4 markers); clock report at ss core_clk 3.10 to 4.12 ns; sign-off run not finished when recorded"
