@@ -69,3 +69,31 @@ Own checks on the final layout
 
    * - scan shift simulation (Verilator, every chain)
      - passes: every one of the 8 chains shifts its pattern out after its traced length (1,952 to 1,954 cycles)
+
+Sign-off run
+------------
+
+The sign-off run on route-10's final layout (``signoff run signoff/raton_rp3.toml --record -j 8``) was started from a checkout of 9d8fb83 in the build's own folder, where the lock is not within reach, so its lock check reads N/A. Its checks that had ended when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -0.037 ns at ss in func_r4 and func_r2 on 4 of 42,295 endpoints (-0.099 ns in all), worst ``u_regs.address[2]`` to ``u_local_ingress.message[37]``; scan_shift setup and hold in every mode at every corner met (70 of 72 items)
+   * - electrical
+     - 1,032 pins over the 0.5 ns slew limit at ss in each mode, worst ``u_store.u_slice2.u_macro/din0[24]`` 0.74 ns and ``core_tree_44/CLK`` 0.74 ns (25 of 28 items)
+   * - lvs
+     - fails on the short above: 463 faults at the edge of one sky130_sram_2kbyte_1rw1r_32x512_8, "a wire touches its inner met2 at (875.61, 1720.97)"
+   * - bench (every run on the RTL), gatesim (both netlists), coverage
+     - pass (18 of 18, 24 of 24, 3 of 3 items)
+   * - equiv, crossings, corners, power, ir, macros, grid, placement, antenna, design, size, structure
+     - pass
+
+The clocks, DRC, routing, constraint and mutant checks had not ended, and the run was stopped with the session, so route-10 has no recorded sign-off verdict and runs/signoff.csv has no row for it. route-6 stays the hand-off layout. Against signoff-6, setup went from -1.27 ns on 690 endpoints to -0.037 ns on 4, and hold is met everywhere, while the pins over the slew limit at ss went from 286 to 1,032.
+
+Next
+----
+
+The short needs its cause mended in the flow: the finish stage's short repair must take the net's global route guide off with its wire, so that the new route goes round the macro. The slew misses at ss, about half of them new since the clock net split was taken out, and the four setup endpoints are the ECO stage's next classes. The tree of the current commit (run cts-5) changes the tap nets, so route-10's short may not come back as it was, but the repair must not depend on that.
