@@ -84,14 +84,18 @@ The sign-off run on route-10's final layout (``signoff run signoff/raton_rp3.tom
      - setup -0.037 ns at ss in func_r4 and func_r2 on 4 of 42,295 endpoints (-0.099 ns in all), worst ``u_regs.address[2]`` to ``u_local_ingress.message[37]``; scan_shift setup and hold in every mode at every corner met (70 of 72 items)
    * - electrical
      - 1,032 pins over the 0.5 ns slew limit at ss in each mode, worst ``u_store.u_slice2.u_macro/din0[24]`` 0.74 ns and ``core_tree_44/CLK`` 0.74 ns (25 of 28 items)
+   * - clocks
+     - clock-pin slew at tt 301 ps on ``g_link[3].u_tx_clock_mux.u_slow_select_sync.sync_out/CLK``, 103 of 15,648 pins over 150 ps (signoff-6: 285), in each mode (66 of 69 items); port skew passes
+   * - drc
+     - fails on the short: 262 of m2.2 (met2 spacing) at x = 875 um over slice 0
    * - lvs
      - fails on the short above: 463 faults at the edge of one sky130_sram_2kbyte_1rw1r_32x512_8, "a wire touches its inner met2 at (875.61, 1720.97)"
    * - bench (every run on the RTL), gatesim (both netlists), coverage
      - pass (18 of 18, 24 of 24, 3 of 3 items)
-   * - equiv, crossings, corners, power, ir, macros, grid, placement, antenna, design, size, structure
+   * - mutants, equiv, crossings, sdc, constrained, exceptions, parasitics, corners, power, ir, macros, grid, placement, antenna, design, size, structure
      - pass
 
-The clocks, DRC, routing, constraint and mutant checks had not ended, and the run was stopped with the session, so route-10 has no recorded sign-off verdict and runs/signoff.csv has no row for it. route-6 stays the hand-off layout. Against signoff-6, setup went from -1.27 ns on 690 endpoints to -0.037 ns on 4, and hold is met everywhere, while the pins over the slew limit at ss went from 286 to 1,032.
+The routing, goals and faults checks had not ended, and the run was stopped with the session, so route-10 has no recorded sign-off verdict and runs/signoff.csv has no row for it. route-6 stays the hand-off layout. Against signoff-6, setup went from -1.27 ns on 690 endpoints to -0.037 ns on 4, and hold is met everywhere, while the pins over the slew limit at ss went from 286 to 1,032 and the clock pins over 150 ps at tt from 285 to 103.
 
 Next
 ----

@@ -53,7 +53,7 @@ The block is not signed off. The hand-off layout is still route-6, built by `mak
 - core_clk insertion and skew, TX word clock insertion and the aclk balance miss their targets.
 - route-6's hand-off timing models disagree with the flat block's timing at the ports (the project's model check). The models that the current hand-off writes from the same layout agree, but route-6's views have not been written again.
 
-The flow has changed since route-6. Its floorplan puts the route table and both calendars in a column at the west end of the south row, so that no macro stands in the band between the macro rows (run floorplan-1), its core_clk tree is built by script (runs cts-4 and cts-5), every SRAM read capture register is placed beside its data pin, and scan chain 0 starts on rising-edge flops (run scan-head-1). Its first layout to reach GDS is route-10, built at commit 9d8fb83 (record `runs/route-10.rst`). It met setup and hold in every clock on its global routes after repair with no congested routing cell, routed in detail with no router marker, and its ECO passes ended with core_clk at +0.16 ns on the flow's own extraction. Its clock report on the global routes reads core_clk 3.23 to 4.11 ns at ss and the TX word clocks 3.37 to 3.58 ns, against 3.5 and 4.0 ns, with every clock target met at ff. Its final layout has four router markers left, all one short of a core_clk tap net (`core_tree_net_1201`) across SRAM slice 0 on met2, whose route follows a global route guide over the macro (record `runs/route-10.rst`). The project's own checks on it pass for the floorplan, the scan chains and the unknown outputs after reset. Its clock report reads core_clk 3.10 to 4.12 ns at ss (spread 1.02 ns), the TX word clocks 2.61 to 3.33 ns (spreads up to 0.61 ns, on scan lockup latches) and aclk inside core_clk's range, with every target met at ff. Its sign-off run (from a checkout of 9d8fb83, stopped with the session before its clocks, DRC, routing, constraint and mutant checks ended) found setup -0.037 ns at ss on 4 endpoints, where signoff-6 had -1.27 ns on 690, hold met in every mode and corner, 1,032 pins over the slew limit at ss, and the short in LVS, while the bench, the gate-level bench, coverage, equivalence, crossings, power and IR drop passed. The table above therefore still gives route-6's figures, and route-6 stays the hand-off layout.
+The flow has changed since route-6. Its floorplan puts the route table and both calendars in a column at the west end of the south row, so that no macro stands in the band between the macro rows (run floorplan-1), its core_clk tree is built by script (runs cts-4 and cts-5), every SRAM read capture register is placed beside its data pin, and scan chain 0 starts on rising-edge flops (run scan-head-1). Its first layout to reach GDS is route-10, built at commit 9d8fb83 (record `runs/route-10.rst`). It met setup and hold in every clock on its global routes after repair with no congested routing cell, routed in detail with no router marker, and its ECO passes ended with core_clk at +0.16 ns on the flow's own extraction. Its clock report on the global routes reads core_clk 3.23 to 4.11 ns at ss and the TX word clocks 3.37 to 3.58 ns, against 3.5 and 4.0 ns, with every clock target met at ff. Its final layout has four router markers left, all one short of a core_clk tap net (`core_tree_net_1201`) across SRAM slice 0 on met2, whose route follows a global route guide over the macro (record `runs/route-10.rst`). The project's own checks on it pass for the floorplan, the scan chains and the unknown outputs after reset. Its clock report reads core_clk 3.10 to 4.12 ns at ss (spread 1.02 ns), the TX word clocks 2.61 to 3.33 ns (spreads up to 0.61 ns, on scan lockup latches) and aclk inside core_clk's range, with every target met at ff. Its sign-off run (from a checkout of 9d8fb83, stopped with the session before its routing, goals and faults checks ended) found setup -0.037 ns at ss on 4 endpoints, where signoff-6 had -1.27 ns on 690, hold met in every mode and corner, 1,032 pins over the slew limit at ss, 103 clock pins over 150 ps at tt (signoff-6: 285), and the short in DRC and LVS, while the bench, the gate-level bench, coverage, mutants, equivalence, crossings, the constraint checks, power and IR drop passed. The table above therefore still gives route-6's figures, and route-6 stays the hand-off layout.
 
 The current commit adds two changes that route-10 does not have. The core_clk tree is sized from route-10's stage delays (run cts-5: a mux2_8 root, four taps to each last-level node and clkbuf_8 branch buffers), which on route-10's placement gives core_clk 3.13 to 3.96 ns at ss on the global routes. The hand-off timing models are measured on the block's own paths (`flow/timing_model.tcl`), and the model check passes on route-6's layout with them (`signoff/pending`, row model_check).
 
