@@ -249,6 +249,7 @@ proc write_block_model {file library sdc conditions generator} {
 
   # Measure each timed input against the clocks that capture it
   set inputs 0
+  set names [lmap clock [all_clocks] {get_name $clock}]
   foreach port [all_inputs] {
     set name [get_full_name $port]
     set pin [sta::get_port_pin $port]
@@ -257,7 +258,6 @@ proc write_block_model {file library sdc conditions generator} {
     }
     # Split a group that holds several capture clocks, such as the path delay group, by clock
     set paths [model_paths [model_report -from $port -path_delay min_max -group_path_count 1]]
-    set names [lmap clock [all_clocks] {get_name $clock}]
     foreach group [lsort -unique [lmap path $paths {dict get $path group}]] {
       if {$group ni $names} {
         foreach clock [all_clocks] {
