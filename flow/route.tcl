@@ -119,7 +119,13 @@ proc reroute_macro_shorts {names stem route_args route_log} {
   puts "route: routing again [llength $present] nets shorted into a macro: [join $present { }]"
   close_macros_to_global_router
   take_wires_off $present
+
+  # Open met1 and met2 to clock nets for this route. On route-10, tap net core_tree_net_1201 had loads north and
+  # south of store slice 0, and with clock nets held to met3 and met4 its global route found no free vertical track
+  # in the channel beside the slice (61 overflow on met4); the detailed router then shorted it over the slice on met2.
+  set_routing_layers -signal met1-met4 -clock met1-met4
   global_route -allow_congestion -congestion_iterations 5 -verbose
+  set_routing_layers -signal met1-met4 -clock met3-met4
   detailed_route_or_restart $stem $route_args $route_log
 }
 
