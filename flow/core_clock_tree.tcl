@@ -2,9 +2,15 @@
 
 # Tree sizes and cells
 set leaf_size 24
-set leaf_span [dbu 400]
+set leaf_span [dbu 350]
 set branch_size 3
 set branch_span [dbu 400]
+set tap_span [dbu 900]
+set node_span [dbu 1200]
+set word_branch_size 4
+set word_branch_span [dbu 500]
+set word_trunk_size 3
+set word_trunk_span [dbu 1000]
 set node_levels 4
 set tree_inverter sky130_fd_sc_hd__clkinv_16
 set leaf_driver sky130_fd_sc_hd__clkbuf_16
@@ -142,7 +148,8 @@ foreach iterm [$core_root getITerms] {
 }
 puts "core tree: [llength $gates] clock gates, [llength $ungated] ungated clock pins"
 
-# Put a leaf driver after each clock gate for every 24 of its registers. A gate alone cannot drive even a 16-register
+# Put a leaf driver after each clock gate for every 24 of its registers within 350 um (leaves over 360 to 390 um
+# reached 159 ps of clock-pin slew at tt on the tree of cts-5). A gate alone cannot drive even a 16-register
 # group within the clock-pin slew limit, and it is slower than a clock buffer into more than one leaf (0.95 ns into
 # three at ss), so a gate with more leaves is cloned, one clone at each further leaf, with the same enable and test enable.
 # The sign-off's equivalence check proves clock gates as enables. Each gate moves to its leaf.
@@ -198,46 +205,46 @@ puts "core tree: $leaf_count leaf drivers, $branch_buffers branch buffers, $gate
 # Build the taps and the tree above them by halving the branch cells by count. Each tap sits at the centroid of its
 # cells and each node midway between its two children, so that both branches of a node see equal wire. The last
 # level splits each half again, four taps to a node: with two, a tap drove about 31 branch cells and up to 0.87 pF of
-# wire at 0.67 ns on route-10's placement.
+# wire at 0.67 ns on route-10's placement. Where a tap's cells spread over more than 900 um, or a last-level node
+# has more than four taps or spreads over more than 1,200 um, the cell is doubled at that level, each copy driving the
+# half of the loads around it, so that the inverter count stays the same. In the sparse corners of the tree of cts-5,
+# taps over 1,000 um of cells reached 0.47 to 0.57 ns of slew at ss, and with the taps alone doubled, last-level
+# nodes over five to seven taps 0.47 to 0.60 ns. Doubling the nodes of every level below the top as well gave the top
+# node three children at 0.59 ns and core_clk 0.3 ns more insertion (trial cts-6d).
+proc drive_within {items size span level} {
+  global tree_inverter node_cells
+  set inputs {}
+  foreach cluster [clusters $items $size $span] {
+    set cell [drive $cluster $tree_inverter]
+    dict lappend node_cells $level $cell
+    lappend inputs [pin_item [input_pin $cell]]
+  }
+  return $inputs
+}
+
 set node_cells {}
 proc build_node {items level} {
-  global tree_inverter node_cells
+  global tap_span node_span
   if {$level == 0} {
-    set cell [drive $items $tree_inverter]
-    dict lappend node_cells 0 $cell
-    return [pin_item [input_pin $cell]]
+    return [drive_within $items [llength $items] $tap_span 0]
   }
   set children {}
   foreach half [split_half $items] {
     if {$level == 1} {
       foreach quarter [split_half $half] {
-        lappend children [build_node $quarter 0]
+        lappend children {*}[build_node $quarter 0]
       }
     } else {
-      lappend children [build_node $half [expr {$level - 1}]]
+      lappend children {*}[build_node $half [expr {$level - 1}]]
     }
   }
-  set cell [drive $children $tree_inverter]
-  dict lappend node_cells $level $cell
-  return [pin_item [input_pin $cell]]
-}
-
-set top [build_node $branch_cells $node_levels]
-
-# Find the node of one level nearest a place
-proc nearest_node {level x y} {
-  global node_cells
-  set best ""
-  foreach cell [dict get $node_cells $level] {
-    lassign [$cell getLocation] cell_x cell_y
-    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $cell
-      set best_distance $distance
-    }
+  if {$level == 1} {
+    return [drive_within $children 4 $node_span 1]
   }
-  return $best
+  return [drive_within $children [llength $children] [dbu 100000] $level]
 }
+
+set top [lindex [build_node $branch_cells $node_levels] 0]
 
 puts "core tree: [llength [dict get $node_cells 0]] taps, [expr {$node_levels + 1}] inverter levels below the trunk"
 
@@ -254,40 +261,43 @@ $trunk setLocation $mux_x [expr {$mux_y + [dbu 2.72]}]
 [input_pin $trunk] connect $core_root
 puts [format "core tree: root mux and trunk at (%.1f, %.1f)" [um $mux_x] [um $mux_y]]
 
-# Clock the aclk divider from the top node, four inverter levels above the taps, and place it, its feedback inverter
-# and its root mux at the centre of the aclk registers. aclk then leads core_clk, and the clock tree stage delays it
-# to core_clk's mean.
+# Clock the aclk divider from the root mux, ahead of the trunk, through a clkbuf_2, and place it, its feedback inverter
+# and its root mux beside the root mux. aclk then leads core_clk, and the clock tree stage delays it to core_clk's
+# mean. The aclk tree has two levels of branch buffers below its mux, so aclk must start early: clocked from the top
+# node it trailed core_clk's mean by 0.61 ns at ss (trial cts-6e), and by 0.16 ns with one level (cts-5). On the root
+# mux's net alone, the register's clock pin passed 159 ps of slew at tt (trial cts-6c), hence the buffer. The register
+# and its mux are sized up from the cells of synthesis, which took 0.68 and 0.59 ns.
 set aclk_net [output_net $aclk_mux]
-set aclk_pins {}
 foreach iterm [$aclk_net getITerms] {
   if {[$iterm isInputSignal] && [string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
     error "core tree: clock gate [[$iterm getInst] getName] on aclk, which the tree does not build"
   }
-  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK GATE GATE_N}} {
-    lappend aclk_pins [pin_item $iterm]
-  }
 }
-lassign [centroid $aclk_pins] aclk_x aclk_y
-set aclk_x [expr {round($aclk_x)}]
-set aclk_y [expr {round($aclk_y)}]
-$toggle setLocation $aclk_x $aclk_y
-$aclk_mux setLocation $aclk_x [expr {$aclk_y + [dbu 2.72]}]
+set aclk_x [expr {$mux_x + [dbu 20]}]
+set aclk_y $mux_y
+$toggle setLocation $aclk_x [expr {$aclk_y + [dbu 2.72]}]
+$aclk_mux setLocation $aclk_x [expr {$aclk_y + [dbu 5.44]}]
 foreach iterm [[[$toggle findITerm D] getNet] getITerms] {
   if {[$iterm isOutputSignal]} {
-    [$iterm getInst] setLocation $aclk_x [expr {$aclk_y - [dbu 2.72]}]
+    [$iterm getInst] setLocation $aclk_x $aclk_y
   }
 }
-set aclk_node [nearest_node $node_levels $aclk_x $aclk_y]
+set toggle_buffer [new_tree_cell sky130_fd_sc_hd__clkbuf_2 $aclk_x $aclk_y]
+[input_pin $toggle_buffer] connect $core_root
 set toggle_clock [$toggle findITerm CLK]
 $toggle_clock disconnect
-$toggle_clock connect [output_net $aclk_node]
-puts [format "core tree: aclk divider on [$aclk_node getName], placed at (%.1f, %.1f)" [um $aclk_x] [um $aclk_y]]
+$toggle_clock connect [output_net $toggle_buffer]
+$toggle swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdfrtp_4]
+$aclk_mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+puts [format "core tree: aclk divider on the root mux's net, placed at (%.1f, %.1f)" [um $aclk_x] [um $aclk_y]]
 
-# Put a mux's clock pins of the given kinds under leaf drivers, and drive the leaves and the mux's other loads from a
-# clkbuf_16 one row above the mux. A mux2_4 alone took 1.70 ns at ss into the aclk leaves and port buffer on route-9's
-# placement. Returns the pin and leaf counts.
-proc drive_from_mux {mux pin_names} {
-  global leaf_size leaf_span leaf_driver
+# Put a mux's clock pins of the given kinds under leaf drivers, the leaves under two levels of clkbuf_16 branch
+# buffers, and drive the branches and the mux's other loads from a clkbuf_16, one row above the mux or at the centroid
+# of its loads. A mux2_4 alone took 1.70 ns at ss into the aclk leaves and port buffer on route-9's placement. One
+# clkbuf_16 into 11 to 16 leaves over 900 to 1,300 um reached 0.53 to 0.70 ns of slew at ss on the tree of cts-5, and
+# into 8 to 10 branch buffers still 0.55 to 0.58 ns. Returns the pin and leaf counts.
+proc drive_from_mux {mux pin_names driver_place} {
+  global leaf_size leaf_span leaf_driver word_branch_size word_branch_span word_trunk_size word_trunk_span
   set net [output_net $mux]
   set pins {}
   foreach iterm [$net getITerms] {
@@ -296,7 +306,15 @@ proc drive_from_mux {mux pin_names} {
     }
   }
   set leaves [clusters $pins $leaf_size $leaf_span]
+  set leaf_inputs {}
   foreach cluster $leaves {
+    lappend leaf_inputs [pin_item [input_pin [drive $cluster $leaf_driver]]]
+  }
+  set branch_inputs {}
+  foreach cluster [clusters $leaf_inputs $word_branch_size $word_branch_span] {
+    lappend branch_inputs [pin_item [input_pin [drive $cluster $leaf_driver]]]
+  }
+  foreach cluster [clusters $branch_inputs $word_trunk_size $word_trunk_span] {
     [input_pin [drive $cluster $leaf_driver]] connect $net
   }
   set loads {}
@@ -306,13 +324,15 @@ proc drive_from_mux {mux pin_names} {
     }
   }
   set driver [drive $loads $leaf_driver]
-  lassign [$mux getLocation] mux_x mux_y
-  $driver setLocation $mux_x [expr {$mux_y + [dbu 2.72]}]
+  if {$driver_place eq "mux"} {
+    lassign [$mux getLocation] mux_x mux_y
+    $driver setLocation $mux_x [expr {$mux_y + [dbu 2.72]}]
+  }
   [input_pin $driver] connect $net
   return [list [llength $pins] [llength $leaves]]
 }
 
 # Drive the aclk registers from leaves after the aclk mux, as the core_clk registers are driven after their branch
-# cells
-lassign [drive_from_mux $aclk_mux {CLK GATE GATE_N}] aclk_pin_count aclk_leaf_count
+# cells, from a driver among them, because the mux stands at the south edge
+lassign [drive_from_mux $aclk_mux {CLK GATE GATE_N} loads] aclk_pin_count aclk_leaf_count
 puts "core tree: $aclk_pin_count aclk clock pins under $aclk_leaf_count leaf drivers"

@@ -34,14 +34,13 @@ stage_timer "core_clk tree built"
 # route-9, and the test mux 0.91 ns into its far root buffer.
 foreach inst [$block getInsts] {
   if {[string match *u_tx_clock_mux.u_root.u_mux [$inst getName]]} {
-    lassign [drive_from_mux $inst {CLK CLK_N GATE GATE_N}] pin_count leaf_count
+    lassign [drive_from_mux $inst {CLK CLK_N GATE GATE_N} mux] pin_count leaf_count
     puts "cts: [$inst getName] drives $pin_count clock pins through $leaf_count leaves"
   }
 }
 
 # Let the tree builder make the RX word clock trees, each below its root mux and below every clock gate in it. A net
-# that is not listed gets no tree. The TX reference roots get none either: the buffer beside each root's pin drives
-# its 24 loads at the four TX clock muxes directly.
+# that is not listed gets no tree. The TX reference roots get none either, but a leaf at each TX clock mux (below).
 proc gated_nets {net} {
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -117,13 +116,29 @@ foreach inst [$block getInsts] {
   set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
   set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
   $inst setLocation $x $y
-  insert_after [[$inst findITerm X] getNet] 1 sky130_fd_sc_hd__clkbuf_16 $x $y
+  set buffer_net [insert_after [[$inst findITerm X] getNet] 1 sky130_fd_sc_hd__clkbuf_16 $x $y]
   puts [format "cts: %s moved beside its pin (%.1f, %.1f)" [$inst getName] [um $x] [um $y]]
+
+  # Give each TX reference root a leaf at each TX clock mux. The buffer alone drove the 24 loads of the four muxes
+  # along the east edge at 301 ps of clock-pin slew at tt in route-10's sign-off run.
+  if {[string match u_txref_* [$inst getName]]} {
+    set loads {}
+    foreach iterm [$buffer_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [pin_item $iterm]
+      }
+    }
+    set leaves [clusters $loads $leaf_size $leaf_span]
+    foreach cluster $leaves {
+      [input_pin [drive $cluster $leaf_driver]] connect $buffer_net
+    }
+    puts "cts: [$inst getName] drives [llength $loads] loads through [llength $leaves] leaves"
+  }
 }
 
-# Give the divider register's scan successor a buffered branch of its own. The register is clocked two levels above
-# the core_clk leaves, so hold repair must add delay on its scan path, which it cannot do on the net that also drives
-# the aclk mux.
+# Give the divider register's scan successor a buffered branch of its own. The register is clocked from the root mux,
+# ahead of the core_clk leaves, so hold repair must add delay on its scan path, which it cannot do on the net that also
+# drives the aclk mux.
 set toggle_net [[$toggle findITerm Q] getNet]
 set scan_loads {}
 foreach iterm [$toggle_net getITerms] {
