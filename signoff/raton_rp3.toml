@@ -55,6 +55,19 @@ synth = "build/raton_rp3/1_synth.v"
 odb = "$odb"
 gds = "build/raton_rp3/6_final.gds"
 
+# hand-off views, committed from make handoff on the hand-off layout
+[[rebuilt]]
+committed = "handoff/raton_rp3.lef"
+built = "build/raton_rp3/handoff/raton_rp3.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/raton_rp3/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/raton_rp3/handoff/*.sdc"
+
 # scan added after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
