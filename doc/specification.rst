@@ -358,7 +358,7 @@ The core_clk tree is built by the flow's own script, not by the tree builder, wh
      - each node midway between its children
      - 0.42 to 0.47, 0.37 to 0.41, 0.33 to 0.37 and 0.24 to 0.34 ns
    * - taps
-     - 32 clkinv_16, four to each level 4 node
+     - 32 clkinv_16, four to each level 4 node, doubled where their cells spread (40 on route-12's placement)
      - at the centroid of the tap's branch cells
      - 0.49 to 0.67 ns with 16 taps of about 31 branch cells
    * - branch
@@ -366,17 +366,17 @@ The core_clk tree is built by the flow's own script, not by the tree builder, wh
      - the gate or clone at its leaf, the buffer at the centroid of its leaves
      - a gate 0.43 to 0.57 ns into one leaf, a clkbuf_4 0.67 to 0.78 ns into three
    * - leaf
-     - a clkbuf_16 for at most 24 clock pins within 400 um (half perimeter)
+     - a clkbuf_16 for at most 24 clock pins within 350 um (half perimeter)
      - at the centroid of its pins
      - 0.32 to 0.52 ns
 
-The ungated registers and the SRAM clock pins are grouped into leaves by halving them by count, each time across the longer side of their bounding box, until each group has at most 24 pins within 400 um. Every three ungated leaves hang on a clkbuf_8 in a gate's place, so that gated and ungated registers see the same stages. Each clock gate is swapped to sdlclkp_4 and moved to its first leaf, and a gate with more leaves is cloned, one sdlclkp_4 with the same enable and test enable at each further leaf, because a gate is slower than a clock buffer into several leaves (0.95 ns into three at ss). The branch cells are halved by count four times, and each half of the last level once more, which gives 32 taps. With the trunk, the path from the root mux to a branch cell passes six inverters, an even count.
+The ungated registers and the SRAM clock pins are grouped into leaves by halving them by count, each time across the longer side of their bounding box, until each group has at most 24 pins within 350 um. Every three ungated leaves hang on a clkbuf_8 in a gate's place, so that gated and ungated registers see the same stages. Each clock gate is swapped to sdlclkp_4 and moved to its first leaf, and a gate with more leaves is cloned, one sdlclkp_4 with the same enable and test enable at each further leaf, because a gate is slower than a clock buffer into several leaves (0.95 ns into three at ss). The branch cells are halved by count four times, and each half of the last level once more, which gives 32 groups. A group whose cells spread over more than 900 um gets two taps or more, and a last-level node with more than four taps, or with taps over more than 1,200 um, is doubled in the same way, each copy driving the half of the loads around it. The doubling keeps the inverter count and holds the slew of those nets near the 0.5 ns limit at ss, where the sparse corners of the core had taps at 0.57 ns and last-level nodes at 0.60 ns (run cts-6). A doubled cell drives less than its siblings, so its registers arrive early, and on route-12's placement the tree stage reads core_clk 2.94 to 3.66 ns at ss against 3.12 to 3.65 ns without doubling. With the trunk, the path from the root mux to a branch cell passes six inverters, an even count.
 
 The plan's budget by stages was about 3.3 ns at ss. The stage figures above come from route-10, whose tree had a mux2_4 root, 16 taps and clkbuf_4 branch buffers. There the taps drove up to 0.87 pF of wire and passed slews of up to 0.84 ns, which made both the tap and the branch stage slow, and the clock report on its global routes read core_clk 3.23 to 4.11 ns at ss. The mux2_8, the four taps to a node and the clkbuf_8 were chosen from those figures, and on the same placement they give 3.13 to 3.96 ns on the global routes (run cts-5, trial cts-5c). The latest pin in both is ``u_store.u_slice0.u_macro/clk0``, the north-west SRAM clock pin, whose tap drove 0.67 pF of wire over the sparse corner between the macro rows in that trial. Both miss the 3.5 ns and 0.5 ns targets.
 
-The aclk divider is clocked from the top node of the tree, four inverter levels above the taps. Its register, its feedback inverter and its root mux are placed at the centre of the aclk registers, a clkbuf_16 beside the root mux drives the aclk leaves and the aclk port's buffer, and the aclk registers hang on those leaves. aclk is thus built to lead, and the clock tree stage adds delay cells after the root mux one at a time while it leads core_clk's mean by more than 0.1 ns. Each step is measured in a session with the slow corner alone, because with both corners loaded OpenSTA mixes them in a generated clock's latency: on route-9's tree the two-corner table put aclk near core_clk while one corner alone put it 1.7 ns late. On route-9's placement, measured that way, aclk arrives 0.05 ns after core_clk's mean and needs no delay cell (run cts-4), where the first layouts had aclk about 2 ns early.
+The aclk divider is clocked from the root mux's net, ahead of the trunk, through a clkbuf_2 that keeps its clock pin within the 150 ps limit at tt. Its register (sdfrtp_4), its feedback inverter and its root mux (mux2_8) stand beside the core_clk root mux. The aclk registers hang on leaves of at most 24 pins within 350 um, the leaves on two levels of clkbuf_16 branches (at most four leaves within 500 um, then at most three branches within 1,000 um), and a clkbuf_16 at the centroid of those branches and the aclk port's buffer drives them. One clkbuf_16 into ten leaves over 1,208 um had passed 0.62 ns of slew at ss. The clock tree stage adds delay cells after the aclk mux one at a time while aclk leads core_clk's mean by more than 0.1 ns. Each step is measured in a session with the slow corner alone, because with both corners loaded OpenSTA mixes them in a generated clock's latency: on route-9's tree the two-corner table put aclk near core_clk while one corner alone put it 1.7 ns late. On route-12's placement, measured that way, aclk arrives 0.34 ns after core_clk's mean, inside core_clk's range, and needs no delay cell (run cts-6). Clocked from the top node with two branch levels it arrived 0.61 ns after the mean.
 
-Each TX word clock is built the same way below its test mux: its clock pins are grouped into leaves of at most 24 pins within 400 um, and a clkbuf_16 beside the mux drives the leaves and the tx_clk port's buffer. The TX reference roots get no tree: the clkbuf_16 beside each root's pin drives its 24 loads at the four TX clock muxes. The tree builder builds only the RX word clock trees, below their root muxes, each root mux placed beside its pin and driving its tree through a clkbuf_16. On route-9's placement the TX word clocks then arrive at 3.37 to 3.58 ns at ss, against 4.18 to 4.88 ns with the tree builder's trees, with spreads of 0.47 to 0.56 ns whose latest pins are scan lockup latches (run cts-4). Clock nets are routed on met3 and met4 with the default rule. Double spacing is not used, because with a non-default rule on a clock net the global router dropped the rule under congestion and started 30 more rounds of overflow removal one net at a time, and the antenna repair stopped on such nets (GRT-0183).
+Each TX word clock is built the same way below its test mux, with leaves and two levels of branches, and a clkbuf_16 beside the mux drives the branches and the tx_clk port's buffer. With the leaves on that buffer alone, it passed 0.70 ns of slew at ss into 15 leaves over 1,302 um. The TX reference roots get no tree, but a clkbuf_16 leaf at the TX clock muxes on each root's buffer, since the buffer beside each root's pin drove the 24 loads of the four muxes at 301 ps of clock-pin slew at tt in route-10's sign-off run. The tree builder builds only the RX word clock trees, below their root muxes, each root mux placed beside its pin and driving its tree through a clkbuf_16. On route-9's placement the TX word clocks then arrived at 3.37 to 3.58 ns at ss, against 4.18 to 4.88 ns with the tree builder's trees, with spreads of 0.47 to 0.56 ns whose latest pins are scan lockup latches (run cts-4). With the branch levels and the reference leaves, the tree stage's table reads 2.68 to 3.36 ns on route-12's placement (run cts-6). Clock nets are routed on met3 and met4 with the default rule. Double spacing is not used, because with a non-default rule on a clock net the global router dropped the rule under congestion and started 30 more rounds of overflow removal one net at a time, and the antenna repair stopped on such nets (GRT-0183).
 
 Useful skew is added after routing only within the tree's own spread: the ECO stage delays a clock gate whose registers miss setup, but never past the latest core_clk register.
 

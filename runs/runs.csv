@@ -65,3 +65,9 @@ cts-5b,9d8fb83 with flow/core_clock_tree.tcl changed,clock tree (route-10's plac
 cts-5c,9d8fb83 with flow/core_clock_tree.tcl changed,global route with repair (route-10's placement; 4 threads),-0.030,-0.03,0.05,0,,,"cts-5a with four taps to each last-level node: tree stage at ss 3.17/3.40/3.67 ns (skew 0.50); clock report on global routes core_clk 3.13 to 3.96 ns at ss (spread 0.82, latest u_store.u_slice0 clk0); taken into the flow"
 cts-5d,9d8fb83 with flow/core_clock_tree.tcl changed,global route with repair (route-10's placement; 4 threads),0.000,0.00,0.05,0,,,"cts-5c with a leaf for each SRAM clock pin: tree stage 3.20/3.41/3.77 ns (skew 0.58); clock report 3.15 to 3.96 ns; not taken"
 route-10,9d8fb83,finish and GDS (make gds),0.160,0.000,0.04,0,4 (router markers),,"slack from the electrical ECO pass (flow's extraction); global route 0 congested cells, setup +0.008 ns; detailed route 0 router markers after three antenna rounds; ECO passes: functional -0.460 to +0.050 ns, electrical -0.210 to +0.160 ns on the sign-off's parasitics before each; finish left one short of core_tree_net_1201 across u_store.u_slice0 on met2 (4 markers); clock report at ss core_clk 3.10 to 4.12 ns; sign-off run not finished when recorded"
+cts-6a,7b300e5 with flow/core_clock_tree.tcl and flow/cts.tcl changed,clock tree (route-11's placement),,,,,,,"leaves within 300 um, taps doubled over 900 um, one branch level in TX and aclk trees, TX reference leaves: worst tree net 0.59 ns at ss (placement estimate); core_clk 3.12 to 3.75 ns at ss; aclk lead -0.29 ns"
+cts-6b,7b300e5 with flow/core_clock_tree.tcl and flow/cts.tcl changed,clock tree (route-11's placement),,,,,,,"leaves within 350 um, last-level nodes doubled over 1200 um, two branch levels, divider on the root mux: worst tree net 0.60 ns; 2 clock pins over 150 ps at tt; core_clk 3.08 to 3.72 ns; aclk -0.35 ns"
+cts-6c,7b300e5 with flow/core_clock_tree.tcl and flow/cts.tcl changed,clock tree (route-11's placement),,,,,,,"at most four taps to a last-level node, divider register and mux sized up: worst tree net 0.50 ns; 2 pins over at tt (divider register 159 ps); core_clk 2.93 to 3.66 ns; aclk -0.18 ns"
+cts-6d,7b300e5 with flow/core_clock_tree.tcl and flow/cts.tcl changed,clock tree (route-11's placement),,,,,,,"every level below the top doubled: top node 0.59 ns; core_clk 3.30 to 4.15 ns at ss in one corner; not taken"
+cts-6e,7b300e5 with flow/core_clock_tree.tcl and flow/cts.tcl changed,clock tree (route-11's placement),,,,,,,"cts-6c with the divider on the top node: aclk -0.61 ns; not taken"
+cts-6f,ae0074d,clock tree (route-11's placement),,,,,,,"cts-6c with a clkbuf_2 before the divider register: worst tree nets 0.50 and 0.475 ns at ss; 1 clock pin over 150 ps at tt (calendar 0 clk1, 154 ps); core_clk 2.94 to 3.66 ns (0.73); aclk -0.34 ns; taken into the flow"

@@ -175,17 +175,17 @@ Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and
 | root mux | the `rp3_clock_root` mux, swapped to `mux2_8` | beside the core_clk pin |
 | trunk | one `clkinv_16` | one row above the root mux |
 | nodes | 1, 2, 4 and 8 `clkinv_16` | each midway between its two children |
-| taps | 32 `clkinv_16`, four to each node of the last level | at the centroid of the tap's branch cells |
+| taps | 32 `clkinv_16`, four to each node of the last level, doubled where their cells spread over 900 um | at the centroid of the tap's branch cells |
 | branch | each clock gate or gate clone (`sdlclkp_4`), or a `clkbuf_8` for up to three ungated leaves within 400 um | the gate or clone at its leaf, the buffer at the centroid of its leaves |
-| leaf | a `clkbuf_16` for up to 24 clock pins within 400 um (half perimeter) | at the centroid of its pins |
+| leaf | a `clkbuf_16` for up to 24 clock pins within 350 um (half perimeter) | at the centroid of its pins |
 
-A set of clock pins is split into leaves by halving it by count, across the longer side of its bounding box, until each part has at most 24 pins within 400 um. The ungated registers and the SRAM clock pins are grouped in this way, so the SRAMs are leaf sinks of the tree like any register, and every three ungated leaves hang on a `clkbuf_8` in a gate's place, so that gated and ungated registers see the same stages. Each clock gate is swapped to `sdlclkp_4` and moved to its first leaf. A gate with more leaves is cloned, one `sdlclkp_4` with the same enable and test enable at each further leaf, because the gate is slower than a clock buffer into several leaves (0.95 ns into three at ss on trial fp-rows' placement). The sign-off's equivalence check proves clock gates as enables, so the clones need no setting there. The clones spread each gate's enable net over its leaves, and the tree stage's repair then buffers those nets (route-9 started that repair from -8.11 ns). The script stops with an error on a gate behind another gate or on aclk, which it does not build.
+A set of clock pins is split into leaves by halving it by count, across the longer side of its bounding box, until each part has at most 24 pins within 350 um. The ungated registers and the SRAM clock pins are grouped in this way, so the SRAMs are leaf sinks of the tree like any register, and every three ungated leaves hang on a `clkbuf_8` in a gate's place, so that gated and ungated registers see the same stages. Each clock gate is swapped to `sdlclkp_4` and moved to its first leaf. A gate with more leaves is cloned, one `sdlclkp_4` with the same enable and test enable at each further leaf, because the gate is slower than a clock buffer into several leaves (0.95 ns into three at ss on trial fp-rows' placement). The sign-off's equivalence check proves clock gates as enables, so the clones need no setting there. The clones spread each gate's enable net over its leaves, and the tree stage's repair then buffers those nets (route-9 started that repair from -8.11 ns). The script stops with an error on a gate behind another gate or on aclk, which it does not build.
 
-The branch cells are halved by count four times in the same way, and each half of the last level once more, which gives 32 taps, four to each node of the last level. Each node sits midway between its two children, so that both branches of a node see the same wire. The root mux is moved beside the core_clk pin, and the trunk inverter beside it drives the top node. With the trunk, the path from the root mux to a branch cell passes six inverters, an even count.
+The branch cells are halved by count four times in the same way, and each half of the last level once more, which gives 32 groups, four to each node of the last level. A group whose cells spread over more than 900 um gets two taps or more, and a last-level node with more than four taps or taps over more than 1,200 um is doubled in the same way, each copy driving the half of the loads around it, which keeps the inverter count (run cts-6). Each node sits midway between its two children, so that both branches of a node see the same wire. The root mux is moved beside the core_clk pin, and the trunk inverter beside it drives the top node. With the trunk, the path from the root mux to a branch cell passes six inverters, an even count.
 
-The aclk divider's register is clocked from the top node, four inverter levels above the taps. The register, its feedback inverter and the aclk root mux are placed at the centre of the aclk registers, one row apart, a `clkbuf_16` beside the root mux drives the aclk leaves and the aclk port's buffer, and the aclk registers hang on those leaves. aclk is built to lead: the stage measures how far it leads the core_clk mean in a child session with the slow corner alone (`clock_latency.tcl`), and adds a delay cell after the root mux (`clkdlybuf4s50_1` above 0.5 ns, `clkbuf_2` below) while it leads by more than 0.1 ns, measuring again after each. With both corners loaded, OpenSTA mixes them in a generated clock's latency: on route-9's tree the two-corner table put aclk near core_clk while the slow corner alone put it 1.7 ns late. On route-9's placement aclk now arrives 0.04 ns after core_clk's mean and needs no delay cell. The divider register's scan output gets a buffered branch of its own (a `buf_2` beside the register), so that hold repair can add delay on its scan path without touching the net that drives the aclk mux.
+The aclk divider's register is clocked from the root mux's net through a `clkbuf_2`, which keeps its clock pin within 150 ps at tt. The register (swapped to `sdfrtp_4`), its feedback inverter and the aclk root mux (swapped to `mux2_8`) stand beside the core_clk root mux. The aclk registers hang on leaves under two levels of `clkbuf_16` branches (at most four leaves within 500 um, then at most three branches within 1,000 um), and a `clkbuf_16` at the centroid of the branches and the aclk port's buffer drives them. aclk is built to lead: the stage measures how far it leads the core_clk mean in a child session with the slow corner alone (`clock_latency.tcl`), and adds a delay cell after the root mux (`clkdlybuf4s50_1` above 0.5 ns, `clkbuf_2` below) while it leads by more than 0.1 ns, measuring again after each. With both corners loaded, OpenSTA mixes them in a generated clock's latency: on route-9's tree the two-corner table put aclk near core_clk while the slow corner alone put it 1.7 ns late. On route-12's placement aclk arrives 0.34 ns after core_clk's mean and needs no delay cell. The divider register's scan output gets a buffered branch of its own (a `buf_2` beside the register), so that hold repair can add delay on its scan path without touching the net that drives the aclk mux.
 
-Each TX word clock's pins are grouped into leaves by the same rule below its test mux, and a `clkbuf_16` beside the mux drives the leaves and the tx_clk port's buffer. The TX reference roots get no tree: each root mux is moved beside its pin with a `clkbuf_16` there, which drives the 24 loads at the four TX clock muxes. The tree builder then makes the RX word clock trees. It is given (`-clk_nets`) the output net of each RX root mux and the gated net below every clock gate in it, and a net that is not listed gets no tree. After it, each root mux that a clock port feeds directly (txref_r4, txref_r2 and the four rx_clk roots) is moved beside its pin and drives its tree through a `clkbuf_16` there, because the placer leaves the muxes where their loads pull them and the port net alone then cost up to 0.6 ns. This is done after the builder, which puts cells back where it found them.
+Each TX word clock's pins are grouped into leaves by the same rule below its test mux, the leaves under the same two levels of branches as aclk's, and a `clkbuf_16` beside the mux drives the branches and the tx_clk port's buffer. The TX reference roots get no tree: each root mux is moved beside its pin with a `clkbuf_16` there, which drives a `clkbuf_16` leaf at the TX clock muxes for at most 24 of their loads within 350 um. The tree builder then makes the RX word clock trees. It is given (`-clk_nets`) the output net of each RX root mux and the gated net below every clock gate in it, and a net that is not listed gets no tree. After it, each root mux that a clock port feeds directly (txref_r4, txref_r2 and the four rx_clk roots) is moved beside its pin and drives its tree through a `clkbuf_16` there, because the placer leaves the muxes where their loads pull them and the port net alone then cost up to 0.6 ns. This is done after the builder, which puts cells back where it found them.
 
 After the tree, `::clock_tree_built` is set and the flow constraints are read again, so that the port budgets follow the tree. Setup and hold are then repaired with both corners loaded and a hold margin of 0.05 ns. Paths between core_clk or aclk_out and aclk, and paths to the forwarded clocks, are left out of hold repair in the flow's sessions only (`repair.tcl`), because the same OpenSTA behaviour shows hold misses there of several ns that do not exist at either corner alone.
 
