@@ -190,8 +190,14 @@ proc aclk_lead {} {
   return [expr {$core - $aclk}]
 }
 
-lassign [$aclk_mux getLocation] aclk_x aclk_y
+# Put the delay cells beside the aclk tree's driver, the mux's one load, and not at the mux: at the mux, 740 um from
+# the driver, a clkdlybuf4s50_1 added 2.3 ns (trial cts-7a)
 set aclk_net [[$aclk_mux findITerm X] getNet]
+foreach iterm [$aclk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] aclk_x aclk_y
+  }
+}
 set lead [aclk_lead]
 puts [format "cts: aclk leads core_clk by %.3f ns at the slow corner" $lead]
 for {set count 0} {$lead > 0.1 && $count < 6} {incr count} {

@@ -71,3 +71,7 @@ cts-6c,7b300e5 with flow/core_clock_tree.tcl and flow/cts.tcl changed,clock tree
 cts-6d,7b300e5 with flow/core_clock_tree.tcl and flow/cts.tcl changed,clock tree (route-11's placement),,,,,,,"every level below the top doubled: top node 0.59 ns; core_clk 3.30 to 4.15 ns at ss in one corner; not taken"
 cts-6e,7b300e5 with flow/core_clock_tree.tcl and flow/cts.tcl changed,clock tree (route-11's placement),,,,,,,"cts-6c with the divider on the top node: aclk -0.61 ns; not taken"
 cts-6f,ae0074d,clock tree (route-11's placement),,,,,,,"cts-6c with a clkbuf_2 before the divider register: worst tree nets 0.50 and 0.475 ns at ss; 1 clock pin over 150 ps at tt (calendar 0 clk1, 154 ps); core_clk 2.94 to 3.66 ns (0.73); aclk -0.34 ns; taken into the flow"
+cts-7a,ae0074d with runs/cts-7-tap-balance.patch (first form),clock tree (route-12's placement),,,,,,,"tap balance with clkdlybuf4s25_1 or clkbuf_2 against each round's latest tap: diverged (tap means 4.42 to 4.90 ns); aclk delay cell at the mux added 2.3 ns"
+cts-7b,ae0074d with runs/cts-7-tap-balance.patch (clkbuf_2 and 0.1 ns),clock tree (route-12's placement),,,,,,,"tap means 3.71 to 4.06 ns; core_clk 3.39 to 3.96 ns at ss (0.56); not taken"
+cts-7c,ae0074d with runs/cts-7-tap-balance.patch (clkbuf_8 and 0.1 ns),clock tree (route-12's placement),,,,,,,"tap means 3.69 to 3.94 ns; core_clk 3.34 to 3.87 ns (0.54); not taken"
+cts-7d,ae0074d with runs/cts-7-tap-balance.patch,clock tree (route-12's placement),,,,,,,"tap means 3.64 to 3.89 ns; core_clk 3.23 to 3.82 ns (0.59); aclk -0.17 ns; not taken"
