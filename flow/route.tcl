@@ -80,10 +80,15 @@ proc detailed_route_or_restart {stem route_args route_log} {
   exit 3
 }
 
-# Close the macros to the global router on every signal layer, less two gcells at each edge, where their pins are. Under
+# Close the macros to the global router on met1 to met3, less two gcells at each edge, where their pins are. Under
 # congestion it otherwise counts free tracks over an SRAM and takes a few nets straight across the calendar island on
 # met1 and met2, and the detailed router follows it into the macro: on route-5, two repeater nets through all three
-# routes of the functional ECO pass. The closing lasts for the rest of the session, so it is made once.
+# routes of the functional ECO pass. met4 stays open, as in the route stage, because the SRAMs leave most of it free
+# and a net whose pins lie north and south of a macro crosses it there. Closed on met4 too, such a net got a global
+# route over the macro with 61 gcells of overflow, and the detailed router shorted it into the macro on met2: on
+# route-10, tap net core_tree_net_1201 across store slice 0 through the electrical ECO pass and finish, and on
+# route-11 net54431, from a buffer north of slice 3 to one in the strip south of it, in the electrical ECO pass. The
+# closing lasts for the rest of the session, so it is made once.
 proc close_macros_to_global_router {} {
   if {[info exists ::macros_closed]} {
     return
@@ -98,7 +103,7 @@ proc close_macros_to_global_router {} {
     set box [$inst getBBox]
     set area [list [expr {[$box xMin] / double($per_um) + 14.0}] [expr {[$box yMin] / double($per_um) + 14.0}] \
       [expr {[$box xMax] / double($per_um) - 14.0}] [expr {[$box yMax] / double($per_um) - 14.0}]]
-    foreach layer {met1 met2 met3 met4} {
+    foreach layer {met1 met2 met3} {
       set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
     }
   }
@@ -119,13 +124,7 @@ proc reroute_macro_shorts {names stem route_args route_log} {
   puts "route: routing again [llength $present] nets shorted into a macro: [join $present { }]"
   close_macros_to_global_router
   take_wires_off $present
-
-  # Open met1 and met2 to clock nets for this route. On route-10, tap net core_tree_net_1201 had loads north and
-  # south of store slice 0, and with clock nets held to met3 and met4 its global route found no free vertical track
-  # in the channel beside the slice (61 overflow on met4); the detailed router then shorted it over the slice on met2.
-  set_routing_layers -signal met1-met4 -clock met1-met4
   global_route -allow_congestion -congestion_iterations 5 -verbose
-  set_routing_layers -signal met1-met4 -clock met3-met4
   detailed_route_or_restart $stem $route_args $route_log
 }
 
