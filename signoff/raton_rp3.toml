@@ -37,7 +37,7 @@ reason = "The SRAMs' typical Liberty limits the address and mask pins to 0.04 ns
 # A register clocked apart on purpose
 [[timing.offset]]
 name = ["u_aclk_divider.toggle*"]
-reason = "The aclk divider's register is clocked straight from the core_clk root mux, about 6 ns ahead of the core_clk leaves at ss, because it is aclk's source and the aclk tree after it must end among the core_clk leaves (aclk and core_clk form one skew group). In scan_shift its reset comes from rst_n like every register's, which makes it a port register there; its recovery and removal against rst_n are still timed."
+reason = "The aclk divider's register is clocked from the core_clk root mux through one buffer, about 2.8 ns ahead of the core_clk leaves at ss, because it is aclk's source and the aclk tree after it must end among the core_clk leaves (aclk and core_clk form one skew group). In scan_shift its reset comes from rst_n like every register's, which makes it a port register there; its recovery and removal against rst_n are still timed."
 
 # SRAMs from the kit
 [[macro]]
