@@ -334,7 +334,10 @@ if {$eco_repair eq "timing"} {
 
   # Asked for at most 300 iterations and no last gasp, as in global_route.tcl. The limit does not bound the repair:
   # in the functional pass on route-3 it ran 962 iterations (-2.13 to -1.00 ns) before it ended (runs/route-3.rst).
-  repair_timing -setup -setup_margin 0.02 -skip_last_gasp -max_iterations 300 -verbose
+  # Repair to 0.2 ns of margin: on route-10, the electrical pass ended at +0.16 ns on its own extraction, and after
+  # finish's antenna rounds the sign-off read -0.037 ns on the same endpoints (u_regs.address[2] to
+  # u_local_ingress.message).
+  repair_timing -setup -setup_margin 0.2 -skip_last_gasp -max_iterations 300 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
 } elseif {$eco_repair eq "hold"} {
   repair_timing -hold -hold_margin 0.03 -verbose
@@ -349,7 +352,7 @@ if {$eco_repair eq "timing"} {
   # Without buffer removal: in route-8 this repair took out the scan pass's hold cell hold60264 between
   # u_scheduler.i3_link_select[3] and the scan input of g_link[3].g_group[6].group_state[3], and signoff-8 found that
   # path 0.54 ns short of hold at ss; the hold lists, read on the pass's input database, had not listed it.
-  repair_timing -setup -setup_margin 0.02 -skip_last_gasp -skip_buffer_removal -max_iterations 100 -verbose
+  repair_timing -setup -setup_margin 0.2 -skip_last_gasp -skip_buffer_removal -max_iterations 100 -verbose
   # The hold lists judge the database as these repairs left it
   write_db $stage_dir/${eco_stem}_repaired.odb
   repair_final_hold 0.05 0.02 $stage_dir/${eco_stem}_repaired.odb
