@@ -80,15 +80,10 @@ proc detailed_route_or_restart {stem route_args route_log} {
   exit 3
 }
 
-# Close the macros to the global router on met1 to met3, less two gcells at each edge, where their pins are. Under
+# Close the macros to the global router on every signal layer, less two gcells at each edge, where their pins are. Under
 # congestion it otherwise counts free tracks over an SRAM and takes a few nets straight across the calendar island on
 # met1 and met2, and the detailed router follows it into the macro: on route-5, two repeater nets through all three
-# routes of the functional ECO pass. met4 stays open, as in the route stage, because the SRAMs leave most of it free
-# and a net whose pins lie north and south of a macro crosses it there. Closed on met4 too, such a net got a global
-# route over the macro with 61 gcells of overflow, and the detailed router shorted it into the macro on met2: on
-# route-10, tap net core_tree_net_1201 across store slice 0 through the electrical ECO pass and finish, and on
-# route-11 net54431, from a buffer north of slice 3 to one in the strip south of it, in the electrical ECO pass. The
-# closing lasts for the rest of the session, so it is made once.
+# routes of the functional ECO pass. The closing lasts for the rest of the session, so it is made once.
 proc close_macros_to_global_router {} {
   if {[info exists ::macros_closed]} {
     return
@@ -103,7 +98,7 @@ proc close_macros_to_global_router {} {
     set box [$inst getBBox]
     set area [list [expr {[$box xMin] / double($per_um) + 14.0}] [expr {[$box yMin] / double($per_um) + 14.0}] \
       [expr {[$box xMax] / double($per_um) - 14.0}] [expr {[$box yMax] / double($per_um) - 14.0}]]
-    foreach layer {met1 met2 met3} {
+    foreach layer {met1 met2 met3 met4} {
       set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
     }
   }
@@ -124,7 +119,13 @@ proc reroute_macro_shorts {names stem route_args route_log} {
   puts "route: routing again [llength $present] nets shorted into a macro: [join $present { }]"
   close_macros_to_global_router
   take_wires_off $present
-  global_route -allow_congestion -congestion_iterations 5 -verbose
+
+  # Give the global router 30 rounds of overflow removal, in which it widens the search round a net in overflow. A net
+  # whose pins lie north and south of an SRAM must go round it. With 5 rounds, route-11's net54431, from a buffer north
+  # of store slice 3 to one in the strip south of it, kept a route across the slice with 61 gcells of overflow on met4,
+  # and the detailed router shorted it into the slice, as route-10's tap net core_tree_net_1201 across slice 0. With
+  # more rounds the same net took a 1,580 um route round the slice in the seventh, with no overflow.
+  global_route -allow_congestion -congestion_iterations 30 -verbose
   detailed_route_or_restart $stem $route_args $route_log
 }
 
