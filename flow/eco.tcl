@@ -448,8 +448,8 @@ puts "eco: $eco_name, [dict size $touched] nets to route again"
 if {[dict size $touched] > 0} {
   # Give every net new global routes. The incremental global router kept the old guides of some touched nets (run
   # eco-trials, trial 5: net59754 kept 53 guides to a load that the repair had replaced, and the detailed router then
-  # shorted it across an SRAM), so the whole block is routed globally again, with 30 rounds of overflow removal (route.tcl). The
-  # untouched nets keep their wires.
+  # shorted it across an SRAM), so the whole block is routed globally again, with 30 rounds of overflow removal
+  # (route.tcl). The untouched nets keep their wires.
   close_macros_to_global_router
   global_route -allow_congestion -congestion_iterations 30 -verbose
   detailed_route_or_restart $eco_stem [list -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1] $stage_dir/${eco_stem}_route.log
