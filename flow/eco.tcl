@@ -448,10 +448,12 @@ puts "eco: $eco_name, [dict size $touched] nets to route again"
 if {[dict size $touched] > 0} {
   # Give every net new global routes. The incremental global router kept the old guides of some touched nets (run
   # eco-trials, trial 5: net59754 kept 53 guides to a load that the repair had replaced, and the detailed router then
-  # shorted it across an SRAM), so the whole block is routed globally again, with 30 rounds of overflow removal
-  # (route.tcl). The untouched nets keep their wires.
+  # shorted it across an SRAM), so the whole block is routed globally again, with five rounds of overflow removal. The
+  # untouched nets keep their wires. With 30 rounds, route-12's functional pass went from -0.15 ns before the repair to
+  # -0.51 ns on 141 endpoints after its new routes, where route-11's, with five, ended at +0.07 ns: the further rounds
+  # take nets round congestion on longer routes.
   close_macros_to_global_router
-  global_route -allow_congestion -congestion_iterations 30 -verbose
+  global_route -allow_congestion -congestion_iterations 5 -verbose
   detailed_route_or_restart $eco_stem [list -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1] $stage_dir/${eco_stem}_route.log
 
   # Route again, up to twice, the nets that the detailed router left shorted into a macro (route.tcl). In trial 9 of
