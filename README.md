@@ -2,9 +2,9 @@
 
 raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio unit's interface chip. It receives messages on four SerDes links (R4 at 3072 Mbps or R2 at 1536 Mbps) and on a local AXI4-Stream port, looks up each message's address in a route table, holds it in a 512-entry store and sends it on its output link in the slot given by its arrival slot plus a programmed delay. It is one flat hardened block, `raton_rp3`, in sky130hd at 92.16 MHz (ss, 1.60 V, 100 C), with eight SRAM macros, in three modes (func_r4, func_r2, scan_shift) on one layout.
 
-![Cells of route-10 by unit](runs/route-10-units.png)
+![Cells of route-11 by unit](runs/route-11-units.png)
 
-*route-10, built by `make gds` at commit 9d8fb83 and drawn by `flow/layout_image.py`: standard cells coloured by unit, SRAM macros outlined. Gates without a hierarchical name take the unit of most of their neighbours.*
+*route-11, a trial build whose finish ran at commit 1bc2084 (record `runs/route-11.rst`), drawn by `flow/layout_image.py`: standard cells coloured by unit, SRAM macros outlined. Gates without a hierarchical name take the unit of most of their neighbours.*
 
 ## Targets and results
 
@@ -53,9 +53,9 @@ The block is not signed off. The hand-off layout is still route-6, built by `mak
 - core_clk insertion and skew, TX word clock insertion and the aclk balance miss their targets.
 - route-6's hand-off timing models disagree with the flat block's timing at the ports (the project's model check). The models that the current hand-off writes from the same layout agree, but route-6's views have not been written again.
 
-The flow has changed since route-6. Its floorplan puts the route table and both calendars in a column at the west end of the south row, so that no macro stands in the band between the macro rows (run floorplan-1), its core_clk tree is built by script (runs cts-4 and cts-5), every SRAM read capture register is placed beside its data pin, and scan chain 0 starts on rising-edge flops (run scan-head-1). Its first layout to reach GDS is route-10, built at commit 9d8fb83 (record `runs/route-10.rst`). It met setup and hold in every clock on its global routes after repair with no congested routing cell, routed in detail with no router marker, and its ECO passes ended with core_clk at +0.16 ns on the flow's own extraction. Its clock report on the global routes reads core_clk 3.23 to 4.11 ns at ss and the TX word clocks 3.37 to 3.58 ns, against 3.5 and 4.0 ns, with every clock target met at ff. Its final layout has four router markers left, all one short of a core_clk tap net (`core_tree_net_1201`) across SRAM slice 0 on met2, whose route follows a global route guide over the macro (record `runs/route-10.rst`). The project's own checks on it pass for the floorplan, the scan chains and the unknown outputs after reset. Its clock report reads core_clk 3.10 to 4.12 ns at ss (spread 1.02 ns), the TX word clocks 2.61 to 3.33 ns (spreads up to 0.61 ns, on scan lockup latches) and aclk inside core_clk's range, with every target met at ff. Its sign-off run (from a checkout of 9d8fb83, stopped with the session before its routing, goals and faults checks ended) found setup -0.037 ns at ss on 4 endpoints, where signoff-6 had -1.27 ns on 690, hold met in every mode and corner, 1,032 pins over the slew limit at ss, 103 clock pins over 150 ps at tt (signoff-6: 285), and the short in DRC and LVS, while the bench, the gate-level bench, coverage, mutants, equivalence, crossings, the constraint checks, power and IR drop passed. The table above therefore still gives route-6's figures, and route-6 stays the hand-off layout.
+The flow has changed since route-6: the route table and both calendars stand in a column at the west end of the south row, so that no macro stands in the band between the macro rows (run floorplan-1), the clock trees are built by script (runs cts-4 to cts-6), every SRAM read capture register is placed beside its data pin, and scan chain 0 starts on rising-edge flops (run scan-head-1). No layout of this flow is signed off yet, and none was built by one commit from a clean checkout, so the table above still gives route-6's figures.
 
-The current commit adds two changes that route-10 does not have. The core_clk tree is sized from route-10's stage delays (run cts-5: a mux2_8 root, four taps to each last-level node and clkbuf_8 branch buffers), which on route-10's placement gives core_clk 3.13 to 3.96 ns at ss on the global routes. The hand-off timing models are measured on the block's own paths (`flow/timing_model.tcl`), and the model check passes on route-6's layout with them (`signoff/pending`, row model_check).
+The latest finished trial is route-11 (record `runs/route-11.rst`), with clock tree v4. Its sign-off run ends SIGNOFF FAIL with setup -0.060 ns at ss on 2 of 42,310 endpoints, hold met in every mode and corner, DRC and LVS clean, 280 pins over the slew limit at ss, 97 clock pins over 150 ps at tt and core_clk port skew 0.615 ns, while the bench, the gate-level bench, coverage, mutants, equivalence, crossings, the constraint checks, power and IR drop pass. Its clock report reads core_clk 3.005 to 4.094 ns at ss. The current commit builds route-12 with clock tree v5 (run cts-6), which sizes the trees for the slew limits at ss and tt. Balancing its taps (run cts-7), the third attempt at the core_clk skew target, was not taken, because the spread at the tree stage stayed over 0.5 ns while insertion grew.
 
 ## RTL freeze
 
