@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-raton_rp3 is delivered as one flat hardened block for the chip's top level. It is 2,815.20 x 2,018.24 um in sky130hd, holds its eight SRAM macros inside, and is designed for a core clock of 92.16 MHz. The layout handed off is route-6. Its sign-off run, signoff-6, ends open, so the block is not signed off, and the items that stay open are listed at the end of this page. The ports and registers are specified in the interface specification (Interface of raton-rp3), and the structure behind them in the specification (Specification of raton-rp3).
+raton_rp3 is delivered as one flat hardened block for the chip's top level. It is 2,815.20 x 2,018.24 um in sky130hd, holds its eight SRAM macros inside, and is designed for a core clock of 92.16 MHz. The layout handed off is route-12, and its views are in the repository's ``handoff/`` folder. Its sign-off run, signoff-12, ends open, so the block is not signed off, and the items that stay open are listed at the end of this page. The ports and registers are specified in the interface specification (Interface of raton-rp3), and the structure behind them in the specification (Specification of raton-rp3).
 
 Hand-off views
 --------------
@@ -123,56 +123,43 @@ The core is inset 10.12 um at the sides and 10.88 um at the top and bottom, and 
 
    * - Edge
      - Ports
-     - Range in the current floorplan
-     - First to last pin in route-6
+     - Range
    * - east
      - link 0
      - y = 1,150.1 to 1,515.1 um
-     - y = 1,512.0 to 1,990.0 um
    * - east
      - link 1
      - y = 775.0 to 1,140.1 um
-     - y = 1,017.6 to 1,495.7 um
    * - east
      - link 2
      - y = 400.0 to 765.0 um
-     - y = 522.6 to 1,000.6 um
    * - east
      - link 3
      - y = 25.0 to 390.0 um
-     - y = 28.2 to 506.3 um
    * - west
      - s_axis_*
      - y = 1,462.9 to 1,725.6 um
-     - y = 22.8 to 1,001.3 um
    * - west
      - m_axis_*
      - y = 1,735.6 to 1,998.2 um
-     - y = 1,016.9 to 1,995.5 um
    * - south
      - scan_clk, test_mode, scan_en, rst_n, scan_in[7:1], scan_out[7:0]
      - 0.05 to 0.30 of the width (x = 140.8 to 844.6 um)
-     - the same
    * - south
      - core_clk
      - 0.49 to 0.51 of the width (x = 1,407.4 um)
-     - the same
    * - south
      - aclk, s_axil_*, irq, rp1_fcb
      - 0.56 to 0.80 of the width (x = 1,576.5 to 2,252.2 um)
-     - the same
    * - south
      - txref_r4, txref_r2
      - 0.86 to 0.92 of the width (x = 2,421.1 to 2,590.0 um)
-     - the same
    * - south
      - scan_in[0]
      - 0.93 to 0.94 of the width (x = 2,632.4 um)
-     - the same
 
 In the current floorplan the four links share the east edge from y = 20 um to 10 um below the north row of macros (1,520.1 um), a quarter each with 5 um left at both ends, link 0 at the north. Each link holds its own pins, from south to north tx_clk[N], txN_k, txN_data, rx_rst_n[N], rx_clk[N], rxN_k and rxN_data, each bus with its highest bit lowest, so place the PCS of each link beside its quarter. The stream ports start 20 um above the column of macros at the west end (whose top is at 1,442.9 um) and end 20 um below the top edge, s_axis_* below m_axis_*, toward the digital front end. The south ports run from west to east in the order of the table, with scan_in[0] beside the word clock pins because chain 0 starts on the TX clock muxes' registers.
 
-route-6 was laid out with the earlier floorplan. Its south edge is the same, but its links and stream ports are spread along the whole east and west edges, as the last column gives. Take the pin places from the abstract of the layout that you integrate.
 
 Power
 -----
@@ -184,7 +171,7 @@ The block's grid has met1 rails, met4 vertical straps (1.6 um wide, 27.14 um pit
 
    * - Pin
      - Layer
-     - Straps in route-6's abstract
+     - Straps in route-12's abstract
    * - VGND
      - met5
      - centred at y = 24.48 + 27.2k um, x = 10.12 to 2,805.08 um
@@ -199,15 +186,12 @@ met5 is the kit's top metal, and the block uses it everywhere, so your straps me
 
    * - Figure
      - Limit
-     - signoff-6 (route-6, handed off)
-     - signoff-8 (route-8, a trial)
+     - signoff-12 (route-12, handed off)
    * - power on the workload at tt
      - none
-     - 247.4 mW
-     - 249.9 mW
+     - 224.0 mW
    * - static IR drop, each of VPWR and VGND
      - 3%
-     - 0.05%
      - 0.05%
 
 The workload is the testbench's workload run, with four R4 links at line rate and an s_axis stream in every cycle. The analysis counts 5 mW for each SRAM macro, and the SRAMs have typical models only, so both figures are estimates. The drop is measured from the met5 straps, and your grid adds its own drop on top, so the chip's budget must allow for both.
@@ -359,31 +343,28 @@ While you shift, hold rst_n and rx_rst_n at 1, or the chains are cleared, and ho
 Open items
 ----------
 
-The block is not signed off. signoff-6 ends SIGNOFF OPEN, and every check that fails there fails only on these items:
+The block is not signed off. signoff-12 ends open, and every check that fails there fails only on these items:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Target
-     - signoff-6 on route-6
-   * - setup at ss, func_r4 and func_r2
-     - met at 92.16 MHz
-     - -1.27 ns on 690 endpoints (-136.4 ns in total)
-   * - hold, scan_shift
-     - met
-     - -0.014 ns at ss and -0.012 ns at tt on one endpoint
+     - signoff-12 on route-12
    * - clock-pin slew at tt
      - 150 ps
-     - 590 ps, 285 of 15,648 pins over
-   * - slew and capacitance
-     - 0.5 ns and the cells' limits
-     - 286 pins over the slew limit at ss and 34 at tt, one SRAM output at 28.27 fF against 27.56 fF
-   * - clock insertion and skew at ss
-     - core_clk 3.5 ns and 0.5 ns, TX word clocks 4.0 ns, aclk with core_clk within 0.5 ns
-     - core_clk 6.51 ns and 1.20 ns, TX word clocks 4.22 to 4.78 ns, aclk against core_clk 2.08 ns (0.94 ns at ff)
-   * - hand-off timing models (model check)
-     - agreement with the flat block at every port
-     - route-6's views: 612 of 926 port checks further apart, 424 timed on one side only, scan_shift not compared. The current hand-off's models of the same layout agree, but the views have not been written again
+     - 157 ps, 32 of 15,648 pins over (registers of two free-list groups)
+   * - slew at ss and tt
+     - 0.5 ns
+     - 383 pins over at ss and 15 at tt, most of them antenna diodes on about 20 long signal nets; capacitance met
+   * - core_clk port skew at ss
+     - 0.5 ns
+     - 0.633 ns, 77 of 1,250 port registers over
+   * - clock insertion and skew at ss (the project's clock report)
+     - core_clk 3.5 ns and 0.5 ns, TX word clocks 4.0 ns and 0.5 ns, aclk with core_clk within 0.5 ns
+     - core_clk 2.88 to 4.21 ns, TX word clocks up to 4.03 ns with spreads of 0.72 to 0.89 ns, aclk inside core_clk's range
+   * - hand-off timing models (the project's model check)
+     - within 0.02 ns of the flat block at every port
+     - rx_rst_n[2] setup at slow 0.042 ns apart in func_r4 and func_r2, the model being the more pessimistic; every other port agrees
 
-Functional hold is met at every corner. A later trial layout, route-8, read -0.636 ns of setup on 171 endpoints in signoff-8, but it failed LVS on one short and is not handed off. The current flow, with the floorplan whose pins are given above, has not yet been routed in detail.
+Setup and hold are met in every mode and corner (setup +0.105 ns at ss, hold +0.024 ns at worst). DRC, LVS, antennas, the bench on the RTL and the final netlist, equivalence and crossings pass.

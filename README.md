@@ -2,60 +2,58 @@
 
 raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio unit's interface chip. It receives messages on four SerDes links (R4 at 3072 Mbps or R2 at 1536 Mbps) and on a local AXI4-Stream port, looks up each message's address in a route table, holds it in a 512-entry store and sends it on its output link in the slot given by its arrival slot plus a programmed delay. It is one flat hardened block, `raton_rp3`, in sky130hd at 92.16 MHz (ss, 1.60 V, 100 C), with eight SRAM macros, in three modes (func_r4, func_r2, scan_shift) on one layout.
 
-![Cells of route-11 by unit](runs/route-11-units.png)
+![Cells of route-12 by unit](runs/route-12-units.png)
 
-*route-11, a trial build whose finish ran at commit 1bc2084 (record `runs/route-11.rst`), drawn by `flow/layout_image.py`: standard cells coloured by unit, SRAM macros outlined. Gates without a hierarchical name take the unit of most of their neighbours.*
+*route-12, the hand-off layout (record `runs/route-12.rst`), drawn by `flow/layout_image.py`: standard cells coloured by unit, SRAM macros outlined. Gates without a hierarchical name take the unit of most of their neighbours.*
 
 ## Targets and results
 
-signoff-6 is the sign-off run of commit 3a4e27f on route-6. The block is flat, so the sign-off run times the whole block in each mode and corner from its extracted parasitics.
+signoff-12 is the sign-off run of commit cd8c364 on route-12, the hand-off layout (record `runs/route-12.rst`). The block is flat, so the sign-off run times the whole block in each mode and corner from its extracted parasitics. route-12 was built stage by stage in one build folder, with its clock tree and routes at commit 35e26a8 and its ECO passes and finish at 5117482, whose flow files cd8c364 keeps; a `make signoff` from a clean checkout has not been run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | signoff-6 (bench workload) |
-| Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | signoff-6 |
-| Testbench | twelve self-checking runs on the RTL | all pass (18 of 18 items), with the checks of 3e87996 | signoff-6 |
-| Gate-level bench | every run on both netlists | every run passes on the synthesized and the final netlist, from four start states (24 of 24 items), with the checks of 3e87996 | signoff-6 |
-| Coverage | 90% of lines and branches | 99.25% and 98.17%, no exclusion | signoff-6 |
-| Mutants | 85%, and 70% in control logic | 27 of 30 (90%), 19 of 20 (95%); four survivors listed in `tb/README.rst` | signoff-6 |
-| Rate switch | no tx_clk pulse under 6.51 ns, no loss on other links | passes | bench rate_switch |
-| Round trip | within one word period | 36 for a 37-word loop at R4 and R2 | bench loopback |
+| Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | signoff-12 (bench workload) |
+| Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | signoff-12 |
+| Testbench | twelve self-checking runs on the RTL | all pass (18 of 18 items) | signoff-12 |
+| Gate-level bench | every run on both netlists | every run passes on the synthesized and the final netlist, from four start states (24 of 24 items) | signoff-12 |
+| Coverage | 90% of lines and branches | 99.25% and 98.17%, no exclusion | signoff-12 |
+| Mutants | 85%, and 70% in control logic | 90% and 95%; the survivors are listed in `tb/README.rst` | signoff-12 |
+| Rate switch (exit criterion 2) | no tx_clk pulse under 6.51 ns, no loss on other links | passes on the RTL and the final netlist | signoff-12 (bench and gate-level bench, run rate_switch) |
+| Round trip (exit criterion 3) | within one word period | 36 for a 37-word loop at R4 and R2 | signoff-12 (run loopback) |
 | Ingress register to calendar | at most 6 core cycles | 5 cycles by design (I0 to I4) | specification |
-| Setup, 92.16 MHz at ss, every mode | met | -1.27 ns in func_r4 and func_r2 (690 endpoints, -136.4 ns); scan_shift met (+0.47 ns) | signoff-6 (best so far in signoff-8 on route-8) |
-| Hold, 50 ps uncertainty | met | met in func_r4 and func_r2 at every corner; -0.014 ns at ss and -0.012 ns at tt on one scan_shift path | signoff-6 |
-| core_clk insertion and skew | 3.5 ns, 0.5 ns | 6.51 ns, 1.20 ns at ss; 2.56 ns, 0.49 ns at ff | clock report on route-6 |
-| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | 4.22 to 4.78 ns, up to 0.48 ns at ss; within both at ff | clock report on route-6 |
-| RX word clocks | 4.0 ns, 0.5 ns | within both at ss and ff (about 2.0 ns and 0.2 ns at ss) | clock report on route-6 |
-| aclk with core_clk | one skew group within 0.5 ns | 2.08 ns at ss, 0.94 ns at ff (aclk leaves early) | clock report on route-6 |
-| Clock-pin slew | 150 ps at typical | 590 ps (285 of 15,648 pins over) | signoff-6 |
-| Starting utilization | 48% | 48.00% at the floorplan (57.8% with taps, scan, buffers and tree after routing) | route-6 |
-| Aspect ratio | 1.4:1 | 1.400 (core) | route-6 |
-| Die area | at most 5.70e6 um2 | 5.68e6 um2 (2,815.20 x 2,018.24 um), the outline of the RTL freeze, fixed in the floorplan script | route-6, route-9 |
-| Cell count | about 38,000 (an estimate) | 64,118 after synthesis at W = 8 (60,225 without buffers and ties) | signoff-6 |
-| DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-6 |
-| Antennas | clean | clean | signoff-6 |
-| Static IR drop | 3% per rail | 0.05% on VPWR and VGND, an estimate (typical-only SRAM models, 247.4 mW on the workload at tt) | signoff-6 |
-| Slew and capacitance | the SDC's 0.5 ns and the cells' limits | 286 pins over the slew limit and 1 over capacitance at ss, 34 over the slew limit at tt | signoff-6 |
-| Scan | eight chains, shift through every chain | 8 chains of 1,952 to 1,955 elements with 20 lockup latches, every chain shifts its pattern | scan shift simulation and floorplan check on route-6 |
-| No control output unknown after reset | none | none in 5,000 ns after reset | four-state simulation (route-6) |
-| Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks, and port skew passes in every mode and corner | signoff-6 |
+| Setup, 92.16 MHz at ss, every mode | met | +0.105 ns in func_r4 and func_r2, scan_shift met | signoff-12 |
+| Hold, 50 ps uncertainty | met | met in every mode and corner, least +0.024 ns (scan_shift at ff) | signoff-12 |
+| core_clk insertion and skew | 3.5 ns, 0.5 ns | 4.21 ns and 1.33 ns at ss; 1.75 ns and 0.55 ns at ff | clock report on route-12 |
+| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | up to 4.03 ns, spreads 0.72 to 0.89 ns at ss; within both at ff | clock report on route-12 |
+| RX word clocks | 4.0 ns, 0.5 ns | within both at ss and ff (about 2.0 ns and 0.25 ns at ss) | clock report on route-12 |
+| aclk with core_clk | one skew group within 0.5 ns | aclk inside core_clk's range, whose own spread misses | clock report on route-12 |
+| Clock-pin slew | 150 ps at typical | 157 ps (32 of 15,648 pins over) | signoff-12 |
+| Port skew at port registers | 0.5 ns | core_clk 0.633 ns at ss (77 of 1,250 port registers); every other clock met | signoff-12 |
+| Starting utilization | 48% | 48.00% at the floorplan (56.6% with taps, scan, buffers and trees after routing) | route-12 |
+| Aspect ratio | 1.4:1 | 1.400 (core) | route-12 |
+| Die area | at most 5.70e6 um2 | 5.68e6 um2 (2,815.20 x 2,018.24 um), the outline of the RTL freeze, fixed in the floorplan script | route-12 |
+| Cell count | about 38,000 (an estimate) | 64,118 after synthesis at W = 8 (60,225 without buffers and ties) | signoff-12 |
+| DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-12 |
+| Antennas | clean | clean | signoff-12 |
+| Static IR drop | 3% per rail | 0.05% on VPWR and VGND, an estimate (typical-only SRAM models, 224.0 mW on the workload at tt) | signoff-12 |
+| Slew and capacitance | the SDC's 0.5 ns and the cells' limits | 383 pins over the slew limit at ss and 15 at tt (322 of those at ss are antenna diodes on about 20 long signal nets); capacitance met | signoff-12 |
+| Scan | eight chains, shift through every chain | 8 chains of 1,952 to 1,954 flops, every chain shifts its pattern | scan shift simulation and floorplan check on route-12 |
+| No control output unknown after reset | none | none in 5,000 ns after reset | four-state simulation (route-12) |
+| Hand-off timing models | each port within 0.02 ns of the flat block | every port but rx_rst_n[2] setup at slow, 0.042 ns apart | model check on route-12's views |
+| Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-12 |
 
 The run history (`runs/history.rst`) gives the figures of other runs, and the run table (`runs/runs.csv`) the commit of every run.
 
 ## Status
 
-The block is not signed off. The hand-off layout is still route-6, built by `make gds` at commit 78d83f3, and its sign-off run signoff-6 ends SIGNOFF OPEN. Every check that fails there fails only on items of `signoff/pending`, which gives each open item with its figure:
+The block is not signed off. signoff-12 ends with every check passing but clocks and electrical, whose misses stand in `signoff/pending` with the project's own clock report and model check:
 
-- Setup misses by 1.27 ns at ss in func_r4 and func_r2.
-- Hold misses by 14 ps on one scan_shift path.
-- Clock-pin slew reaches 590 ps at the typical corner.
-- 286 pins are over the slew limit and 1 over capacitance at ss.
-- core_clk insertion and skew, TX word clock insertion and the aclk balance miss their targets.
-- route-6's hand-off timing models disagree with the flat block's timing at the ports (the project's model check). The models that the current hand-off writes from the same layout agree, but route-6's views have not been written again.
+- 383 pins over the slew limit at ss, most of them antenna diodes and loads on about 20 long signal nets that the repair sized for a shorter wire than their routes, and 5 on one clock tree net.
+- 32 clock pins at 157 ps at tt, against 150 ps, and core_clk port skew 0.633 ns.
+- core_clk and TX word clock insertion and skew, after three attempts at the core_clk targets (runs cts-4, cts-5 and cts-7).
+- The hand-off model of rx_rst_n[2], 0.042 ns more pessimistic than the flat block.
 
-The flow has changed since route-6: the route table and both calendars stand in a column at the west end of the south row, so that no macro stands in the band between the macro rows (run floorplan-1), the clock trees are built by script (runs cts-4 to cts-6), every SRAM read capture register is placed beside its data pin, and scan chain 0 starts on rising-edge flops (run scan-head-1). No layout of this flow is signed off yet, and none was built by one commit from a clean checkout, so the table above still gives route-6's figures.
-
-The latest finished trial is route-11 (record `runs/route-11.rst`), with clock tree v4. Its sign-off run ends SIGNOFF FAIL with setup -0.060 ns at ss on 2 of 42,310 endpoints, hold met in every mode and corner, DRC and LVS clean, 280 pins over the slew limit at ss, 97 clock pins over 150 ps at tt and core_clk port skew 0.615 ns, while the bench, the gate-level bench, coverage, mutants, equivalence, crossings, the constraint checks, power and IR drop pass. Its clock report reads core_clk 3.005 to 4.094 ns at ss. The current commit builds route-12 with clock tree v5 (run cts-6), which sizes the trees for the slew limits at ss and tt. Balancing its taps (run cts-7), the third attempt at the core_clk skew target, was not taken, because the spread at the tree stage stayed over 0.5 ns while insertion grew.
+The hand-off views of route-12 (abstract, Liberty models and SDCs of each mode) are committed in `handoff/`, and the sign-off's rebuilt check compares them with every build's. Release 1.0 waits for a clean `make signoff` run of the release commit.
 
 ## RTL freeze
 
