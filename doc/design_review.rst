@@ -188,3 +188,53 @@ The chosen floorplan and core_clk tree, as the floorplan and clock tree scripts 
      - low
      - The promise stands at the mux output, where the testbench's rate-switch run checks it on the RTL and the gate-level netlist. The sign-off's pulse-width check covers the registers' clock pins.
      - Testbench run rate_switch, and the sign-off's slack check (pulse width).
+
+Review of clock tree v5
+-----------------------
+
+Clock tree v5 (run cts-6) changed the tree's structure for the slew limits: doubled taps and last-level nodes, two levels of branch buffers in the TX word and aclk trees, a leaf at the TX clock muxes on each TX reference root, and the aclk divider clocked from the root mux through a clkbuf_2. One reviewer with only the requirements and the specification worked cases through it. Covers marked route-12 refer to its sign-off run signoff-12 and the project's checks on its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - core_clk misses both targets at the tree stage already (2.94 to 3.66 ns at ss, 0.72 ns of spread, against 3.12 to 3.65 ns without doubling): a doubled copy drives half the load, so its registers arrive early, and only the early end moved.
+     - critical
+     - Size each doubled copy to its load, or split groups by load, so that copies match their siblings within about 0.1 ns. Not done; the core_clk targets stand missed after three attempts (cts-4, cts-5, cts-7).
+     - Clock report on route-12: core_clk 2.88 to 4.21 ns at ss, missed, in ``signoff/pending``.
+   * - V2
+     - The aclk and core_clk group is balanced on means, not checked on its earliest and latest leaf; aclk trails core_clk's mean by 0.34 ns, and a second branch level with one child only adds delay. Hold from core_clk into aclk then needs about 1 ns.
+     - serious
+     - Take out a branch level with one child, and balance aclk in both directions. Not done.
+     - The clock report's aclk and core_clk group (earliest and latest leaf) on route-12: 1.33 ns at ss, missed. Hold met in every mode and corner in signoff-12.
+   * - V3
+     - The divider register is clocked about 2.5 ns ahead of the core_clk leaves and sits in a scan chain among core_clk registers, so its successor's shift path is short of hold by 1 to 2 ns unless delay is added.
+     - moderate
+     - Its scan successor hangs on a buffered branch of its own, on which hold repair adds delay, and the sign-off holds the register apart by a written offset.
+     - scan_shift hold met at every corner in signoff-12 (least +0.024 ns); scan shift simulation through every chain on route-12.
+   * - V4
+     - Doubling is decided by spread and count, not by load, so the 0.5 ns slew limit at ss is not shown to be met: a clkinv_16 reaches 0.5 ns near 0.52 pF however its loads are spread.
+     - moderate
+     - Decide doubling by the estimated load. Not done.
+     - signoff-12's electrical check: 5 tree cell inputs over 0.5 ns at ss (0.821 ns on one last-level node's net), open.
+   * - V5
+     - The TX word clocks' spread is not shown per clock or per rate, and the scan lockup latches were the latest pins before.
+     - moderate
+     - Report each TX word clock at both rates. The chain order is unchanged.
+     - Clock report on route-12 per clock in func_r4 and func_r2: spreads 0.68 to 0.89 ns at ss, latest 4.03 ns, missed.
+   * - V6
+     - With both corners loaded, OpenSTA mixes a generated clock's latency between corners, by more than the skew target.
+     - moderate
+     - The clock report and the sign-off time one corner per session; the tree stage measures aclk with the slow corner alone.
+     - Clock report and signoff-12 (one corner per session).
+   * - V7
+     - The specification's stage table still gives route-10's cells and the lowest figure of each stage, which sum to 3.29 ns, while the highest sum to about 4.2 ns.
+     - low
+     - Restate the table per stage from cts-6 on the worst path. Not done.
+     - None yet.
