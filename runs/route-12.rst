@@ -33,7 +33,7 @@ The ECO passes repaired setup to 0.2 ns of margin (commit 633220b) and their glo
 Sign-off run
 ------------
 
-The first sign-off run, from a checkout of c0ad1b4, ended ``SIGNOFF FAIL``. Setup and hold are met in every mode and corner, and the slack check failed only because ``signoff/pending`` still held a row for it.
+The first sign-off run, from a checkout of c0ad1b4, ended ``SIGNOFF FAIL``: setup and hold are met in every mode and corner, and the slack check failed only because ``signoff/pending`` still held a row for it. After the slack row was taken out and the hand-off views were committed, signoff-12, run with ``--record`` from a checkout of cd8c364, ends ``SIGNOFF OPEN``: 28 checks pass, the rebuilt check among them (19 views equal), and clocks and electrical stay open on the rows of ``signoff/pending``. Its figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
