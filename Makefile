@@ -270,19 +270,8 @@ $(STAGE_DIR)/5_5_eco_electrical.odb: $(STAGE_DIR)/eco_electrical.inputs
 	signoff run signoff/raton_rp3.toml --only parasitics -D odb=$(STAGE_DIR)/5_4_eco_scan.odb --out $(ECO_ELECTRICAL_PARASITICS)
 	$(call run_restartable_stage,eco,$(LATE_THREADS),$(ECO_ELECTRICAL_SETTINGS) ECO_SPEF_DIR=$(ECO_ELECTRICAL_PARASITICS)/parasitics,eco_electrical,5_5_eco_electrical)
 
-# The fourth ECO pass: slew and capacitance once more, on the sign-off's parasitics of the routes that the third made
-ECO_SLEW_PARASITICS := $(ROOT)/build/signoff/eco_slew_parasitics
-ECO_SLEW_SETTINGS := ECO_NAME=eco_slew ECO_INPUT=5_5_eco_electrical.odb ECO_OUTPUT=5_6_eco_slew.odb ECO_REPAIR=electrical
-
-$(STAGE_DIR)/eco_slew.inputs: $(STAGE_DIR)/5_5_eco_electrical.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_5_eco_electrical.odb $(SIGNOFF_CONFIG) $(ROOT)/flow/eco.tcl $(ROOT)/flow/hold_list.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SDC_SOURCES),$(LATE_THREADS))
-
-$(STAGE_DIR)/5_6_eco_slew.odb: $(STAGE_DIR)/eco_slew.inputs
-	signoff run signoff/raton_rp3.toml --only parasitics -D odb=$(STAGE_DIR)/5_5_eco_electrical.odb --out $(ECO_SLEW_PARASITICS)
-	$(call run_restartable_stage,eco,$(LATE_THREADS),$(ECO_SLEW_SETTINGS) ECO_SPEF_DIR=$(ECO_SLEW_PARASITICS)/parasitics,eco_slew,5_6_eco_slew)
-
-$(STAGE_DIR)/finish.inputs: $(STAGE_DIR)/5_6_eco_slew.odb FORCE
-	$(call stamp,$(STAGE_DIR)/5_6_eco_slew.odb $(ROOT)/flow/finish.tcl $(ROOT)/flow/macro_shorts.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SDC_SOURCES),$(LATE_THREADS))
+$(STAGE_DIR)/finish.inputs: $(STAGE_DIR)/5_5_eco_electrical.odb FORCE
+	$(call stamp,$(STAGE_DIR)/5_5_eco_electrical.odb $(ROOT)/flow/finish.tcl $(ROOT)/flow/macro_shorts.tcl $(ROOT)/flow/common.tcl $(ROOT)/flow/repair.tcl $(ROOT)/flow/route.tcl $(SDC_SOURCES),$(LATE_THREADS))
 
 $(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/finish.inputs
 	$(call run_restartable_stage,finish,$(LATE_THREADS),,,6_final)
@@ -332,7 +321,7 @@ cts: $(STAGE_DIR)/4_1_cts.odb
 scan-balance: $(STAGE_DIR)/4_2_scan_balance.odb
 input-hold: $(STAGE_DIR)/4_3_input_hold.odb
 route: $(STAGE_DIR)/5_2_route.odb
-eco: $(STAGE_DIR)/5_6_eco_slew.odb
+eco: $(STAGE_DIR)/5_5_eco_electrical.odb
 gds: $(STAGE_DIR)/6_final.gds $(STAGE_DIR)/6_final.png
 
 # Equivalence of the scheduler's slot search change (runs/place-6-slot-search.patch) with the frozen RTL, and the two

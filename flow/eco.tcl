@@ -1,16 +1,14 @@
 # raton_rp3 timing ECO on the routed database
 #
-# One stage file for four passes, chosen by ECO_REPAIR. The functional pass (stage eco, timing) delays the clock gates
+# One stage file for three passes, chosen by ECO_REPAIR. The functional pass (stage eco, timing) delays the clock gates
 # whose registers miss setup within the tree's spread, then repairs slew, capacitance, setup and hold on the flow's
 # constraints. The scan pass (stage eco_scan, hold) reads the
 # scan_shift constraints through SDC_FILE and repairs hold only: scan_shift has a 40 ns period, and its hold misses
 # are paths between clock trees, which the functional modes time as asynchronous. The electrical pass (stage
 # eco_electrical) repairs slew, capacitance and setup again on the flow's constraints, on the sign-off's parasitics of
 # the routes that the first two passes made, and then delays the endpoints that are short of hold in any sign-off mode
-# at one corner. The slew pass (stage eco_slew) is the electrical pass again, on the sign-off's parasitics of the
-# routes that the electrical pass made: on route-12 they left 116 pins over the slew limit at ss, on nets whose new
-# routes ran longer than the repair's estimate. ECO_NAME, ECO_INPUT, ECO_OUTPUT and ECO_REPAIR choose the pass; their
-# defaults are the functional one.
+# at one corner. ECO_NAME, ECO_INPUT, ECO_OUTPUT and ECO_REPAIR choose the pass; their defaults are the functional
+# one.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir common.tcl]

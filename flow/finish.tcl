@@ -9,7 +9,7 @@ stage_timer "finish start"
 # restart that it asks for on DRT-1231 is passed on to the Makefile.
 set shorts_db $stage_dir/6_0_macro_shorts.odb
 file delete -force $shorts_db
-set ::env(MACRO_SHORTS_INPUT) $stage_dir/5_6_eco_slew.odb
+set ::env(MACRO_SHORTS_INPUT) $stage_dir/5_5_eco_electrical.odb
 set ::env(MACRO_SHORTS_OUTPUT) $shorts_db
 if {[catch {exec -ignorestderr openroad -exit -no_init -threads $::env(THREADS) \
     [file join [file dirname [file normalize [info script]]] macro_shorts.tcl] > $stage_dir/6_0_macro_shorts.log 2>@1} \
@@ -26,7 +26,7 @@ foreach line [split [exec grep {^finish:} $stage_dir/6_0_macro_shorts.log] \n] {
 }
 
 set ::clock_tree_built 1
-load_stage [expr {[file exists $shorts_db] ? $shorts_db : "$stage_dir/5_6_eco_slew.odb"}]
+load_stage [expr {[file exists $shorts_db] ? $shorts_db : "$stage_dir/5_5_eco_electrical.odb"}]
 set_propagated_clock [all_clocks]
 
 # Repair the antennas on the nets that the ECO passes routed again. The ECO stage leaves them, because its own

@@ -16,8 +16,7 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 
 # Collect the nets that the ECO passes' last routes left shorted into a macro
 set shorted {}
-foreach report [list $stage_dir/5_3_eco_drc.rpt $stage_dir/5_4_eco_scan_drc.rpt $stage_dir/5_5_eco_electrical_drc.rpt \
-    $stage_dir/5_6_eco_slew_drc.rpt] {
+foreach report [list $stage_dir/5_3_eco_drc.rpt $stage_dir/5_4_eco_scan_drc.rpt $stage_dir/5_5_eco_electrical_drc.rpt] {
   if {[file exists $report]} {
     foreach name [macro_short_nets $report] {
       if {$name ni $shorted} {

@@ -70,7 +70,7 @@ On that RTL (commit 0d66138) the bench passed all 18 runs, coverage reached 99.0
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks beside the flow through detailed placement, then the early sign-off run on the placed database and the floorplan check with its bad cases |
 | `make place-report` | synthesis, floorplan, power grid, scan, placement and the placement report |
-| `make route`, `make eco`, `make gds` | clock tree, scan clock balance, global and detailed routing, the four ECO passes on the routed block (clock gate skew and functional timing; scan_shift hold; then slew, capacitance, setup and hold in every mode at each corner, twice; each timed on the sign-off's parasitics of its input), antenna repair, fill, final views, GDS and its picture |
+| `make route`, `make eco`, `make gds` | clock tree, scan clock balance, global and detailed routing, the three ECO passes on the routed block (clock gate skew and functional timing; scan_shift hold; then slew, capacitance, setup and hold in every mode at each corner; each timed on the sign-off's parasitics of its input), antenna repair, fill, final views, GDS and its picture |
 | `make handoff` | abstract LEF, netlist, SPEF, GDS, and a Liberty timing model and SDC for each mode and corner |
 | `make signoff` | everything above from a clean checkout, the sign-off run, and the project's own checks on the final layout (outside CI, hours) |
 | `make model` | the Murphi models of the pointer and slot protocol (outside CI, about 10 minutes) |

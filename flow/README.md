@@ -150,7 +150,7 @@ Because the outline is fixed, the utilization rule fails when a synthesis moves 
 
 ## Clock tree, routing, ECO, GDS and hand-off views
 
-Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and detailed routing), `make eco` (the four ECO passes), `make gds` (fill, final views, the GDS and its picture) and `make handoff`. Each writes into `build/raton_rp3/`.
+Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and detailed routing), `make eco` (the three ECO passes), `make gds` (fill, final views, the GDS and its picture) and `make handoff`. Each writes into `build/raton_rp3/`.
 
 | stage | script | writes |
 |---|---|---|
@@ -162,7 +162,6 @@ Run `make cts`, `make scan-balance`, `make input-hold`, `make route` (global and
 | timing ECO on the routed block, functional pass | `eco.tcl`, `repair.tcl`, `route.tcl` | `5_3_eco.odb` |
 | timing ECO on the routed block, scan_shift hold pass | `eco.tcl`, `route.tcl`, the scan_shift constraints | `5_4_eco_scan.odb` |
 | electrical ECO on the routed block: slew, capacitance, setup, and hold in every sign-off mode at each corner alone | `eco.tcl`, `hold_list.tcl`, `route.tcl` | `5_5_eco_electrical.odb` |
-| slew ECO: the electrical pass again, on the routes that the electrical pass made | `eco.tcl`, `hold_list.tcl`, `route.tcl` | `5_6_eco_slew.odb` |
 | antenna repair, fill and final views | `finish.tcl`, `repair.tcl`, `route.tcl` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.spef` |
 | GDS | `klayout.lyt` (run-time copy), `layout_image.py` | `6_final.gds`, `6_final.png` (drawn from `6_final.def`: cells coloured by unit, SRAMs outlined, power grid left out) |
 | hand-off views | `handoff.tcl` and `timing_model.tcl`, one session per mode and corner | `handoff/`: abstract LEF, netlist, SPEF, GDS, the sign-off's SPEF per corner when it extracted the same layout, and per mode and corner a timing model in two Liberty files (late and early delays), with the mode's SDC and the clocks that the model needs at the top |
@@ -235,8 +234,6 @@ Then the pass skews the clock gates (`skew_clock_gates`). In signoff-7 the worst
 After the clock gate skew, the functional pass repairs slew, capacitance and fanout once with test_mode free, to 20% inside the limits, because the sign-off's parasitics read slower than the flow's (765 of the 1,020 pins that signoff-4 found over 0.5 ns at ss were within 20% of it). Held at 0 by the flow's constraints, the test_mode net and the scan_out gates' outputs are constant, so no earlier repair buffers them, and they cross the die (6 ns of slew at tt on test_mode after the scan clock balance of run sb-1). Setup and hold are repaired after that.
 
 The electrical pass (stage `eco_electrical`, `electrical`) repairs slew and capacitance once more, on the sign-off's parasitics of the scan pass's database. The functional pass routes thousands of nets again, and the router takes some of them round the wires that stay: on route-5, the sign-off's parasitics of the functional pass's database showed 573 pins over the slew and capacitance limits that the pass had just repaired (net35941 went from 193 to 453 fF with the same cells). On that database the electrical pass's repair touched 438 nets. It then repairs setup once more, bounded at 100 iterations and without removing buffers (in route-8 this repair, with buffer removal, took out the scan pass's hold cell `hold60264` on a scan path of `u_scheduler.i3_link_select[3]`, and signoff-8 found that path 0.54 ns short of hold at ss), because in the trial build route-7 the pass cost 0.26 ns at the worst endpoint (-0.75 ns on the sign-off's parasitics of the scan pass's database, -1.01 ns on its own). Last, it delays the endpoints that pass hold by less than a margin in a sign-off mode at one corner: 0.05 ns on port paths, 0.02 ns elsewhere, in func_r4, func_r2 and scan_shift at each of the slow, typical and fast corners, with a delay cell beside the register pin, or beside the driver of an output port: a `dlygate4sd3_1` where the endpoint's setup slack in the flow's constraints is at least 2 ns, a `dlygate4sd1_1` where it is at least 1 ns. The endpoints include the reset pins' removal checks: the clock gate skew of the functional pass moves a group's clock later while its reset still comes from the same synchronizer, and on route-8's functional pass database the sign-off's parasitics showed 49 removal misses at ss (worst -0.82 ns on `u_scheduler.g_link[3].g_group[5]`), which the stock hold repair does not take. Each mode and corner is judged in a child session of its own (`hold_list.tcl`, nine of them side by side with two threads each) on the database as the pass's repairs left it (written as `5_5_eco_electrical_repaired.odb`; route-8 judged the pass's input database instead), with the sign-off's parasitics of the input at that corner, the flow's estimates for new nets, and the mode's own constraints, because with both corners loaded the AXI4-Lite inputs, timed against aclk_out into aclk, show hold misses of over 1 ns that neither corner has, and because no other stage times the typical corner: there, the clock's insertion delay grows more than a short input path, and signoff-5 found s_axil_araddr[9] 11 ps short of hold at tt after the functional pass had left it 30 ps inside its margin at ff. The sign-off run of route-7 found the other cases: one functional path 12 ps short at ff, a scan_shift synchronizer path 8 ps short at ss, and six TX data ports 41 ps short of output hold in scan_shift at ff. An endpoint whose setup slack is under 1 ns gets no delay cell and is left to the sign-off's report.
-
-The slew pass (stage `eco_slew`) runs the electrical pass once more on the sign-off's parasitics of the electrical pass's own routes. On route-12, the electrical pass's routes left 116 pins over the slew limit at ss on the flow's extraction, on nets that it had buffered for a straight wire and that were routed longer, and finish's antenna diodes on the same nets raised the sign-off's count to 383. The pass was added after route-12 and has not been built yet.
 
 Every pass holds the cells that it did not change in place while it legalizes (they are set `LOCKED` around `detailed_placement`), so that only new and resized cells move and fewer nets lose their wires (route-6's functional pass routed 13,624 nets again, route-5's 16,524). The tie cells stay free, because their placement padding can ask for a move that nothing else needs: held in place on route-5's detailed route database, seven of them failed the padding check (DPL-0033). If the held placement fails or fails its check, every cell is placed again. Each pass deletes its own router report first, so that the finish stage never reads a report of an earlier build.
 
