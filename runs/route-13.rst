@@ -22,4 +22,4 @@ route-12's sign-off run found 383 pins over the 0.5 ns slew limit at ss. On the 
      - -0.09 ns on 35 endpoints, hold +0.01 ns
      - the short routed round the macro, 0 markers after three antenna rounds
 
-The pass cost 0.2 to 0.3 ns of setup, as the electrical pass's own routes had in route-7, because its setup repair ran on the parasitics from before its new routes. The pass is taken out of the flow again (the commit of this record), so that the flow builds route-12, the hand-off layout. A sign-off run of route-13 was started from a checkout of 8270093 and had not ended when this was written; its slew figures decide whether the pass, with a setup repair after its routes, comes back.
+The pass cost 0.2 to 0.3 ns of setup. Its setup repair runs on the parasitics from before its new routes, and the electrical pass's own routes had cost setup the same way in route-7 (0.26 ns at the worst endpoint). The pass is taken out of the flow again (the commit of this record), so that the flow builds route-12, the hand-off layout. A sign-off run of route-13 was started from a checkout of 8270093 and had not ended when this was written; its slew figures decide whether the pass, with a setup repair after its routes, comes back.
