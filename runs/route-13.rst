@@ -22,4 +22,22 @@ route-12's sign-off run found 383 pins over the 0.5 ns slew limit at ss. On the 
      - -0.09 ns on 35 endpoints, hold +0.01 ns
      - the short routed round the macro, 0 markers after three antenna rounds
 
-The pass cost 0.2 to 0.3 ns of setup. Its setup repair runs on the parasitics from before its new routes, and the electrical pass's own routes had cost setup the same way in route-7 (0.26 ns at the worst endpoint). The pass is taken out of the flow again (the commit of this record), so that the flow builds route-12, the hand-off layout. A sign-off run of route-13 was started from a checkout of 8270093 and had not ended when this was written; its slew figures decide whether the pass, with a setup repair after its routes, comes back.
+The pass cost 0.2 to 0.3 ns of setup. Its setup repair runs on the parasitics from before its new routes, and the electrical pass's own routes had cost setup the same way in route-7 (0.26 ns at the worst endpoint). The pass is taken out of the flow again (the commit of this record), so that the flow builds route-12, the hand-off layout. Its sign-off run, from a checkout of 8270093, read the slack and electrical checks before this record was written (its other checks had not all ended, and its rebuilt check fails because no hand-off views were written from this trial):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-12 (signoff-12)
+     - route-13
+   * - setup at ss, func_r4 and func_r2
+     - +0.105 ns
+     - -0.177 ns on 94 endpoints (u_regs.address[2] to u_local_ingress.message)
+   * - pins over 0.5 ns of slew at ss
+     - 383
+     - 391 (worst core_tree_1266/A 0.818 ns)
+   * - pins over 0.5 ns of slew at tt
+     - 15
+     - 1
+
+The count at ss did not fall, because finish's antenna diodes on the long nets come after any ECO pass, and setup was lost, so the pass stays out. The slew on those nets needs a repair that sees the diodes, or nets that need none.
