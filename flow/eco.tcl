@@ -449,9 +449,10 @@ if {[dict size $touched] > 0} {
   # Give every net new global routes. The incremental global router kept the old guides of some touched nets (run
   # eco-trials, trial 5: net59754 kept 53 guides to a load that the repair had replaced, and the detailed router then
   # shorted it across an SRAM), so the whole block is routed globally again, with five rounds of overflow removal. The
-  # untouched nets keep their wires. With 30 rounds, route-12's functional pass went from -0.15 ns before the repair to
-  # -0.51 ns on 141 endpoints after its new routes, where route-11's, with five, ended at +0.07 ns: the further rounds
-  # take nets round congestion on longer routes.
+  # untouched nets keep their wires. With 30 rounds, route-12's first functional pass went from -0.15 ns before the
+  # repair to -0.51 ns on 141 endpoints after its new routes, where route-11's, with five, ended at +0.07 ns. That run
+  # also repaired to the 0.2 ns setup margin, which the rerun with five rounds kept and ended at +0.15 ns, so the loss
+  # is put down to the further rounds, which take nets round congestion on longer routes.
   close_macros_to_global_router
   global_route -allow_congestion -congestion_iterations 5 -verbose
   detailed_route_or_restart $eco_stem [list -output_drc $stage_dir/${eco_stem}_drc.rpt -verbose 1] $stage_dir/${eco_stem}_route.log
