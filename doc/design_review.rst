@@ -236,5 +236,5 @@ Clock tree v5 (run cts-6) changed the tree's structure for the slew limits: doub
    * - V7
      - The specification's stage table still gives route-10's cells and the lowest figure of each stage, which sum to 3.29 ns, while the highest sum to about 4.2 ns.
      - low
-     - Restate the table per stage from cts-6 on the worst path. Not done.
-     - None yet.
+     - The table is restated per stage from route-12's sign-off parasitics at ss, on the path through the slowest node (3.87 ns) and on the earliest path (3.34 ns).
+     - Specification, section Clock trees (signoff-12's parasitics of route-12).

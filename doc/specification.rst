@@ -344,35 +344,49 @@ The core_clk tree is built by the flow's own script, not by the tree builder, wh
    * - Stage
      - Cells
      - Place
-     - Measured at ss on route-10 (tree stage and global routes)
+     - Path through the slowest node, at ss on route-12
+     - Earliest path, at ss on route-12
    * - root mux
      - the mux2_8 of ``rp3_clock_root``
      - beside the core_clk pin
-     - 0.41 to 0.45 ns with the port (mux2_4)
+     - 0.41 ns with the port
+     - 0.41 ns
    * - trunk
      - one clkinv_16
      - beside the root mux
-     - 0.28 to 0.35 ns
+     - 0.28 ns
+     - 0.28 ns
    * - tree levels 1 to 4
-     - 1, 2, 4 and 8 clkinv_16
+     - 1, 2, 4 and 8 clkinv_16, doubled where their loads spread
      - each node midway between its children
-     - 0.42 to 0.47, 0.37 to 0.41, 0.33 to 0.37 and 0.24 to 0.34 ns
+     - 0.44, 0.45, 0.61 and 0.44 ns
+     - 0.44, 0.41, 0.40 and 0.37 ns
    * - taps
      - 32 clkinv_16, four to each level 4 node, doubled where their cells spread (40 on route-12's placement)
      - at the centroid of the tap's branch cells
-     - 0.49 to 0.67 ns with 16 taps of about 31 branch cells
+     - 0.32 ns
+     - 0.32 ns
    * - branch
      - each clock gate or gate clone (sdlclkp_4), or a clkbuf_8 for up to three ungated leaves within 400 um
      - the gate or clone at its leaf, the buffer at the centroid of its leaves
-     - a gate 0.43 to 0.57 ns into one leaf, a clkbuf_4 0.67 to 0.78 ns into three
+     - 0.52 ns (clkbuf_8)
+     - 0.38 ns (clkbuf_8)
    * - leaf
      - a clkbuf_16 for at most 24 clock pins within 350 um (half perimeter)
      - at the centroid of its pins
-     - 0.32 to 0.52 ns
+     - 0.40 ns
+     - 0.33 ns
+   * - total
+     -
+     -
+     - 3.87 ns
+     - 3.34 ns
+
+The two paths in the table are the late clock arrivals at ``u_scheduler.read_row[0]`` and ``g_link[0].u_tx_framer.delivery_data[57]``, read from the sign-off's parasitics of route-12 at ss. The first passes the level 3 node ``core_tree_1275``, which drives four level 4 inverters over 1,292 um (half perimeter) and 0.70 pF, with 0.67 ns of slew. That node costs 0.61 ns where its siblings cost about 0.40 ns, and its slew slows the next level too. The SRAM clock pin ``u_scheduler.u_calendar0.u_macro/clk1`` hangs below the same node, and with a level 4 inverter at 0.71 ns it is the latest pin of the clock report (4.21 ns). The earliest clock pins are the registers under leaves that drive a few pins, such as ``g_link[0].u_tx_framer.entry_data[361]`` at 2.88 ns.
 
 The ungated registers and the SRAM clock pins are grouped into leaves by halving them by count, each time across the longer side of their bounding box, until each group has at most 24 pins within 350 um. Every three ungated leaves hang on a clkbuf_8 in a gate's place, so that gated and ungated registers see the same stages. Each clock gate is swapped to sdlclkp_4 and moved to its first leaf, and a gate with more leaves is cloned, one sdlclkp_4 with the same enable and test enable at each further leaf, because a gate is slower than a clock buffer into several leaves (0.95 ns into three at ss). The branch cells are halved by count four times, and each half of the last level once more, which gives 32 groups. A group whose cells spread over more than 900 um gets two taps or more, and a last-level node with more than four taps, or with taps over more than 1,200 um, is doubled in the same way, each copy driving the half of the loads around it. The doubling keeps the inverter count and holds the slew of those nets near the 0.5 ns limit at ss, where the sparse corners of the core had taps at 0.57 ns and last-level nodes at 0.60 ns (run cts-6). A doubled cell drives less than its siblings, so its registers arrive early, and on route-12's placement the tree stage reads core_clk 2.94 to 3.66 ns at ss against 3.12 to 3.65 ns without doubling. With the trunk, the path from the root mux to a branch cell passes six inverters, an even count.
 
-The plan's budget by stages was about 3.3 ns at ss. The stage figures above come from route-10, whose tree had a mux2_4 root, 16 taps and clkbuf_4 branch buffers. There the taps drove up to 0.87 pF of wire and passed slews of up to 0.84 ns, which made both the tap and the branch stage slow, and the clock report on its global routes read core_clk 3.23 to 4.11 ns at ss. The mux2_8, the four taps to a node and the clkbuf_8 were chosen from those figures, and on the same placement they give 3.13 to 3.96 ns on the global routes (run cts-5, trial cts-5c). The latest pin in both is ``u_store.u_slice0.u_macro/clk0``, the north-west SRAM clock pin, whose tap drove 0.67 pF of wire over the sparse corner between the macro rows in that trial. Both miss the 3.5 ns and 0.5 ns targets.
+The plan's budget by stages was about 3.3 ns at ss. On route-10, whose tree had a mux2_4 root, 16 taps and clkbuf_4 branch buffers, the taps drove up to 0.87 pF of wire and passed slews of up to 0.84 ns, which made both the tap and the branch stage slow, and the clock report on its global routes read core_clk 3.23 to 4.11 ns at ss. The mux2_8, the four taps to a node and the clkbuf_8 were chosen from those figures, and on the same placement they give 3.13 to 3.96 ns on the global routes (run cts-5, trial cts-5c). On route-12 the earliest path is near that budget, and the path through the slowest node is 0.5 ns over it, mostly at that node and the level below it. Both miss the 3.5 ns and 0.5 ns targets.
 
 The aclk divider is clocked from the root mux's net, ahead of the trunk, through a clkbuf_2 that keeps its clock pin within the 150 ps limit at tt. Its register (sdfrtp_4), its feedback inverter and its root mux (mux2_8) stand beside the core_clk root mux. The aclk registers hang on leaves of at most 24 pins within 350 um, the leaves on two levels of clkbuf_16 branches (at most four leaves within 500 um, then at most three branches within 1,000 um), and a clkbuf_16 at the centroid of those branches and the aclk port's buffer drives them. One clkbuf_16 into ten leaves over 1,208 um had passed 0.62 ns of slew at ss. The clock tree stage adds delay cells after the aclk mux one at a time while aclk leads core_clk's mean by more than 0.1 ns. Each step is measured in a session with the slow corner alone, because with both corners loaded OpenSTA mixes them in a generated clock's latency: on route-9's tree the two-corner table put aclk near core_clk while one corner alone put it 1.7 ns late. On route-12's placement, measured that way, aclk arrives 0.34 ns after core_clk's mean, inside core_clk's range, and needs no delay cell (run cts-6). Clocked from the top node with two branch levels it arrived 0.61 ns after the mean.
 
