@@ -111,7 +111,7 @@ The data of aclk and tx_clk[N] is related to the forwarded clock's own pin. Its 
    set raton_rp3_instance u_raton_rp3
    source raton_rp3_func_r4_top.sdc
 
-The model check (``make model-check``) times each model in a top of its own, with the mode's constraints moved to the top's ports and raton_rp3_<mode>_top.sdc read, and compares every port's worst setup and hold slack, and the forwarded clocks' early and late arrival at their pins, with the flat block. Every figure must agree within 0.02 ns, which leaves room for the driver's delay into the pin's lumped capacitance at the top, where the block's own timing sees the port's RC network. On route-6's final layout the models of the current hand-off agree with the flat block in every mode and corner: 1,350 port checks each in func_r4 and func_r2 and 1,378 in scan_shift, none timed on one side only, and at most 0.016 ns apart (rx_rst_n[3] setup at slow). The route-6 views were written by an earlier hand-off, whose models disagree with the block (612 of 926 port checks further apart in the functional modes), so write them again with ``make handoff`` before you use them.
+The model check (``make model-check``) times each model in a top of its own, with the mode's constraints moved to the top's ports and raton_rp3_<mode>_top.sdc read, and compares every port's worst setup and hold slack, and the forwarded clocks' early and late arrival at their pins, with the flat block. Every figure must agree within 0.02 ns, which leaves room for the driver's delay into the pin's lumped capacitance at the top, where the block's own timing sees the port's RC network. On route-12's final layout the committed models agree with the flat block in every mode and corner but one port: 1,350 port checks each in func_r4 and func_r2 and 1,378 in scan_shift, none timed on one side only. rx_rst_n[2] setup at slow reads 0.042 ns less slack in the model than in the flat block (9.403 against 9.444 ns), because its port net runs 175 um to its first buffer and carries 0.037 pF, which the top lumps at the pin. Every other check is within 0.020 ns. The figure is listed as open at the end of this page.
 
 Pins
 ----
@@ -277,7 +277,7 @@ An input delay is the part of the period that the outside takes after the refere
      - 10.8507 ns from the pin to every register, hold not checked
      - the same
 
-A reference "at the block's registers" is the register clock pin nearest the clock's mean arrival, so the block's own clock insertion counts on your side. For the PCS this means that at R4 rxN_data and rxN_k must settle within 5.209 ns after the rx_clk[N] edge reaches the block's registers and must hold until that edge, that is, for the block's rx_clk insertion after the edge at the pin (about 2.0 ns at ss in route-6's clock report). It samples txN_data and txN_k on tx_clk[N] as it leaves the block, with 5.209 ns for its wire and setup and no hold of its own beyond 0 ns. At R2 both figures are 10.417 ns. For the front end, core_clk reached the block's registers 6.51 ns after its pin at ss in route-6 (signoff-6), against a 3.5 ns target, so the chip's tree must bring the front end's core_clk edge to the same time, and the front end then has 4.3 ns of the 10.85 ns period on each side. The AXI4-Lite master runs on aclk from the aclk pin and has 9.8 ns of the 21.70 ns period on each side.
+A reference "at the block's registers" is the register clock pin nearest the clock's mean arrival, so the block's own clock insertion counts on your side. For the PCS this means that at R4 rxN_data and rxN_k must settle within 5.209 ns after the rx_clk[N] edge reaches the block's registers and must hold until that edge, that is, for the block's rx_clk insertion after the edge at the pin (1.99 to 2.20 ns at ss in route-12's clock report). It samples txN_data and txN_k on tx_clk[N] as it leaves the block, with 5.209 ns for its wire and setup and no hold of its own beyond 0 ns. At R2 both figures are 10.417 ns. For the front end, core_clk reaches the block's registers 2.88 to 4.21 ns after its pin at ss in route-12's clock report, against a 3.5 ns target, so the chip's tree must bring the front end's core_clk edge to the same time, and the front end then has 4.3 ns of the 10.85 ns period on each side. The AXI4-Lite master runs on aclk from the aclk pin and has 9.8 ns of the 21.70 ns period on each side.
 
 In scan_shift every port but the clocks and the held inputs (test_mode, scan_en, rst_n and rx_rst_n) is timed against scan_clk at the block's registers with 16.0 ns (40% of the period) on each side, and aclk and tx_clk[N] forward scan_clk.
 
@@ -336,7 +336,7 @@ Both values lie above the derived and the measured ranges given there. Add 4.75 
 Scan
 ----
 
-test_mode selects scan_clk at all twelve clock roots and passes rst_n and rx_rst_n straight to the registers. scan_en shifts the eight chains from scan_in[7:0] to scan_out[7:0] at 25 MHz, and it is also the test enable of every clock gate. In route-6 the chains hold 1,952 to 1,955 elements each, with 20 lockup latches where a chain moves from one clock tree to another (scan shift simulation and floorplan check on route-6). Each chain is ordered by placement within each clock domain and ends in core_clk. scan_out is gated with test_mode and reads 0 in functional use.
+test_mode selects scan_clk at all twelve clock roots and passes rst_n and rx_rst_n straight to the registers. scan_en shifts the eight chains from scan_in[7:0] to scan_out[7:0] at 25 MHz, and it is also the test enable of every clock gate. In route-12 the chains hold 1,952 to 1,954 flops each, with 20 lockup latches where a chain moves from one clock tree to another (scan shift simulation and floorplan check on route-12). Each chain is ordered by placement within each clock domain and ends in core_clk. scan_out is gated with test_mode and reads 0 in functional use.
 
 While you shift, hold rst_n and rx_rst_n at 1, or the chains are cleared, and hold core_clk, txref_r4, txref_r2 and rx_clk at 0, as the scan_shift constraints assume. In functional use hold test_mode and scan_en at 0.
 
