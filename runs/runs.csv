@@ -78,3 +78,6 @@ cts-7d,ae0074d with runs/cts-7-tap-balance.patch,clock tree (route-12's placemen
 route-11,"d96c6c1 to the detailed route, 7b300e5 for the ECO passes, 1bc2084 for finish",sign-off run (from a checkout of 1bc2084),-0.060,-0.07,0.014,0,0,1089591,"trial, no single commit builds it; GRT 0 congested, -0.03 ns; DRT 0 markers; ECO functional -0.24 to +0.07 ns, electrical -0.13 to +0.16 ns (flow extraction) with net54431 shorted into slice 3, routed round it in finish; SIGNOFF FAIL: setup -0.060 ns on 2 endpoints, hold met, port skew core_clk 0.615 ns, 97 clock pins over 150 ps at tt, 280 pins over the slew limit at ss, DRC and LVS clean; clock report core_clk 3.005 to 4.094 ns at ss"
 route-12,"35e26a8 to the detailed route, 5117482 for the ECO passes and finish (cd8c364 builds the same)",sign-off run (from a checkout of c0ad1b4),0.105,0.000,0.024,0,0,1094277,"tree v5; GRT 0 congested, -0.09 ns on 2 endpoints; DRT 0 markers; ECO functional -0.15 to +0.15 ns, scan hold -0.27 to -0.02 ns, electrical -0.04 to +0.20 ns (flow extraction), no macro short; setup and hold met in every mode and corner; 383 pins over the slew limit at ss (322 antenna diodes on long signal nets), 32 clock pins over 150 ps at tt, port skew core_clk 0.633 ns, DRC and LVS clean; clock report core_clk 2.88 to 4.21 ns at ss; model check 0.042 ns off on rx_rst_n[2]"
 route-13,9917fe6 (route-12 to the electrical pass),finish and GDS (trial),-0.090,-1.250,0.01,0,0 (router markers),,"fourth ECO pass eco_slew on route-12: 272 slew violations repaired, 741 nets routed again, setup +0.11 to -0.07 ns (23 endpoints) after its routes, -0.09 ns (35) after finish, flow extraction; one macro short routed round the macro in finish; sign-off run: setup -0.177 ns on 94 endpoints, 391 pins over the slew limit at ss (route-12: 383) and 1 at tt; pass taken out of the flow"
+route-14a,f99e62b with repair_design -max_wire_length 500 at placement and global route,global route (trial),-0.690,-65.1,0.05,0,,,"936 long wires at placement, 1922 buffers in 1934 nets (route-12: 1002 in 1150); RSZ-0065 gives 3160 um as the length of least delay; stopped"
+route-14b,f99e62b with repair_design -slew_margin 40 on the global routes,global route repair (trial),,,,,,,"repair had not reached its first progress row after 28 minutes; stopped"
+route-14c,f99e62b with runs/route-14-tree-port.patch,global route (trial),-0.070,-0.78,0.05,0,,,"level 3 node doubled over 1200 um, leaves of 20, port buffer moved to its pin; tree stage core_clk 2.905 to 3.842 ns at ss (route-12: 3.664); global routes latest core_clk pin 4.732 ns (route-12: 4.025); not taken"
