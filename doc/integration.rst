@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-raton_rp3 is delivered as one flat hardened block for the chip's top level. It is 2,815.20 x 2,018.24 um in sky130hd, holds its eight SRAM macros inside, and is designed for a core clock of 92.16 MHz. The layout handed off is route-12, and its views are in the repository's ``handoff/`` folder. Its sign-off run, signoff-12, ends open, so the block is not signed off, and the items that stay open are listed at the end of this page. The ports and registers are specified in the interface specification (Interface of raton-rp3), and the structure behind them in the specification (Specification of raton-rp3).
+raton_rp3 is delivered as one flat hardened block for the chip's top level. It is 2,815.20 x 2,018.24 um in sky130hd, holds its eight SRAM macros inside, and is designed for a core clock of 92.16 MHz. The layout handed off is route-12, and its views are in the repository's ``handoff/`` folder. Release 1.0 (commit f99e62b, release notes in Release 1.0 of raton-rp3) rebuilt it byte for byte in a clean checkout, and its sign-off runs, signoff-12 and signoff-13, end open with the same figures, so the block is not signed off, and the items that stay open are listed at the end of this page. The ports and registers are specified in the interface specification (Interface of raton-rp3), and the structure behind them in the specification (Specification of raton-rp3).
 
 Hand-off views
 --------------

@@ -81,3 +81,6 @@ route-13,9917fe6 (route-12 to the electrical pass),finish and GDS (trial),-0.090
 route-14a,f99e62b with repair_design -max_wire_length 500 at placement and global route,global route (trial),-0.690,-65.1,0.05,0,,,"936 long wires at placement, 1922 buffers in 1934 nets (route-12: 1002 in 1150); RSZ-0065 gives 3160 um as the length of least delay; stopped"
 route-14b,f99e62b with repair_design -slew_margin 40 on the global routes,global route repair (trial),,,,,,,"repair had not reached its first progress row after 28 minutes; stopped"
 route-14c,f99e62b with runs/route-14-tree-port.patch,global route (trial),-0.070,-0.78,0.05,0,,,"level 3 node doubled over 1200 um, leaves of 20, port buffer moved to its pin; tree stage core_clk 2.905 to 3.842 ns at ss (route-12: 3.664); global routes latest core_clk pin 4.732 ns (route-12: 4.025); not taken"
+signoff-13,f99e62b,sign-off run of make signoff in a clean checkout (release 1.0),0.105,0.000,0.024,0,0,1094277,"final database and DEF byte for byte route-12's, hand-off views equal to handoff/; SIGNOFF OPEN, 28 checks pass, clocks and electrical open with signoff-12's figures; floorplan, scan shift and four-state checks pass, clock report and model check fail; make signoff 2 h 58 min (doc/release.rst)"
+signoff-14,f99e62b,sign-off run with --record on release 1.0's build,0.105,0.000,0.024,0,0,1094277,"SIGNOFF OPEN, 27 checks pass (record not applicable in a recording run); the 16 figures written equal runs/signoff.csv, which is unchanged"
+signoff-15,f99e62b,sign-off run with --release on release 1.0's build,0.105,0.000,0.024,0,0,1094277,"SIGNOFF FAIL: 28 checks pass, clocks and electrical fail as open in signoff-13; a first run was stopped by the out-of-memory handler beside signoff-14 and a trial build"

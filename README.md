@@ -8,52 +8,52 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 
 ## Targets and results
 
-signoff-12 is the sign-off run of commit cd8c364 on route-12, the hand-off layout (record `runs/route-12.rst`). The block is flat, so the sign-off run times the whole block in each mode and corner from its extracted parasitics. route-12 was built stage by stage in one build folder, with its clock tree and routes at commit 35e26a8 and its ECO passes and finish at 5117482, whose flow files cd8c364 keeps; a `make signoff` from a clean checkout has not been run yet.
+Release 1.0 is commit f99e62b (release notes: `doc/release.rst`). signoff-13 is the sign-off run of `make signoff` in a clean checkout of that commit, which rebuilt route-12, the hand-off layout (record `runs/route-12.rst`), byte for byte from the RTL. The block is flat, so the sign-off run times the whole block in each mode and corner from its extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | signoff-12 (bench workload) |
-| Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | signoff-12 |
-| Testbench | twelve self-checking runs on the RTL | all pass (18 of 18 items) | signoff-12 |
-| Gate-level bench | every run on both netlists | every run passes on the synthesized and the final netlist, from four start states (24 of 24 items) | signoff-12 |
-| Coverage | 90% of lines and branches | 99.25% and 98.17%, no exclusion | signoff-12 |
-| Mutants | 85%, and 70% in control logic | 90% and 95%; the survivors are listed in `tb/README.rst` | signoff-12 |
-| Rate switch (exit criterion 2) | no tx_clk pulse under 6.51 ns, no loss on other links | passes on the RTL and the final netlist | signoff-12 (bench and gate-level bench, run rate_switch) |
-| Round trip (exit criterion 3) | within one word period | 36 for a 37-word loop at R4 and R2 | signoff-12 (run loopback) |
+| Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | signoff-13 (bench workload) |
+| Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | signoff-13 |
+| Testbench | twelve self-checking runs on the RTL | all pass (18 of 18 items) | signoff-13 |
+| Gate-level bench | every run on both netlists | every run passes on the synthesized and the final netlist, from four start states (24 of 24 items) | signoff-13 |
+| Coverage | 90% of lines and branches | 99.25% and 98.17%, no exclusion | signoff-13 |
+| Mutants | 85%, and 70% in control logic | 90% and 95%; the survivors are listed in `tb/README.rst` | signoff-13 |
+| Rate switch (exit criterion 2) | no tx_clk pulse under 6.51 ns, no loss on other links | passes on the RTL and the final netlist | signoff-13 (bench and gate-level bench, run rate_switch) |
+| Round trip (exit criterion 3) | within one word period | 36 for a 37-word loop at R4 and R2 | signoff-13 (run loopback) |
 | Ingress register to calendar | at most 6 core cycles | 5 cycles by design (I0 to I4) | specification |
-| Setup, 92.16 MHz at ss, every mode | met | +0.105 ns in func_r4 and func_r2, scan_shift met | signoff-12 |
-| Hold, 50 ps uncertainty | met | met in every mode and corner, least +0.024 ns (scan_shift at ff) | signoff-12 |
-| core_clk insertion and skew | 3.5 ns, 0.5 ns | 4.21 ns and 1.33 ns at ss; 1.75 ns and 0.55 ns at ff | clock report on route-12 |
-| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | up to 4.03 ns, spreads 0.72 to 0.89 ns at ss; within both at ff | clock report on route-12 |
-| RX word clocks | 4.0 ns, 0.5 ns | within both at ss and ff (about 2.0 ns and 0.25 ns at ss) | clock report on route-12 |
-| aclk with core_clk | one skew group within 0.5 ns | aclk inside core_clk's range, whose own spread misses | clock report on route-12 |
-| Clock-pin slew | 150 ps at typical | 157 ps (32 of 15,648 pins over) | signoff-12 |
-| Port skew at port registers | 0.5 ns | core_clk 0.633 ns at ss (77 of 1,250 port registers); every other clock met | signoff-12 |
+| Setup, 92.16 MHz at ss, every mode | met | +0.105 ns in func_r4 and func_r2, scan_shift met | signoff-13 |
+| Hold, 50 ps uncertainty | met | met in every mode and corner, least +0.024 ns (scan_shift at ff) | signoff-13 |
+| core_clk insertion and skew | 3.5 ns, 0.5 ns | 4.21 ns and 1.33 ns at ss; 1.75 ns and 0.55 ns at ff | clock report in signoff-13's build |
+| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | up to 4.03 ns, spreads 0.72 to 0.89 ns at ss; within both at ff | clock report in signoff-13's build |
+| RX word clocks | 4.0 ns, 0.5 ns | within both at ss and ff (about 2.0 ns and 0.25 ns at ss) | clock report in signoff-13's build |
+| aclk with core_clk | one skew group within 0.5 ns | aclk inside core_clk's range, whose own spread misses | clock report in signoff-13's build |
+| Clock-pin slew | 150 ps at typical | 157 ps (32 of 15,648 pins over) | signoff-13 |
+| Port skew at port registers | 0.5 ns | core_clk 0.633 ns at ss (77 of 1,250 port registers); every other clock met | signoff-13 |
 | Starting utilization | 48% | 48.00% at the floorplan (56.6% with taps, scan, buffers and trees after routing) | route-12 |
 | Aspect ratio | 1.4:1 | 1.400 (core) | route-12 |
 | Die area | at most 5.70e6 um2 | 5.68e6 um2 (2,815.20 x 2,018.24 um), the outline of the RTL freeze, fixed in the floorplan script | route-12 |
-| Cell count | about 38,000 (an estimate) | 64,118 after synthesis at W = 8 (60,225 without buffers and ties) | signoff-12 |
-| DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-12 |
-| Antennas | clean | clean | signoff-12 |
-| Static IR drop | 3% per rail | 0.05% on VPWR and VGND, an estimate (typical-only SRAM models, 224.0 mW on the workload at tt) | signoff-12 |
-| Slew and capacitance | the SDC's 0.5 ns and the cells' limits | 383 pins over the slew limit at ss and 15 at tt (322 of those at ss are antenna diodes on about 20 long signal nets); capacitance met | signoff-12 |
-| Scan | eight chains, shift through every chain | 8 chains of 1,952 to 1,954 flops, every chain shifts its pattern | scan shift simulation and floorplan check on route-12 |
-| No control output unknown after reset | none | none in 5,000 ns after reset | four-state simulation (route-12) |
-| Hand-off timing models | each port within 0.02 ns of the flat block | every port but rx_rst_n[2] setup at slow, 0.042 ns apart | model check on route-12's views |
-| Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-12 |
+| Cell count | about 38,000 (an estimate) | 64,118 after synthesis at W = 8 (60,225 without buffers and ties) | signoff-13 |
+| DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-13 |
+| Antennas | clean | clean | signoff-13 |
+| Static IR drop | 3% per rail | 0.05% on VPWR and VGND, an estimate (typical-only SRAM models, 224.0 mW on the workload at tt) | signoff-13 |
+| Slew and capacitance | the SDC's 0.5 ns and the cells' limits | 383 pins over the slew limit at ss and 15 at tt (322 of those at ss are antenna diodes on about 20 long signal nets); capacitance met | signoff-13 |
+| Scan | eight chains, shift through every chain | 8 chains of 1,952 to 1,954 flops, every chain shifts its pattern | scan shift simulation and floorplan check in signoff-13's build |
+| No control output unknown after reset | none | none in 5,000 ns after reset | four-state simulation in signoff-13's build |
+| Hand-off timing models | each port within 0.02 ns of the flat block | every port but rx_rst_n[2] setup at slow, 0.042 ns apart | model check in signoff-13's build |
+| Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-13 |
 
 The run history (`runs/history.rst`) gives the figures of other runs, and the run table (`runs/runs.csv`) the commit of every run.
 
 ## Status
 
-The block is not signed off. signoff-12 ends with every check passing but clocks and electrical, whose misses stand in `signoff/pending` with the project's own clock report and model check:
+The block is not signed off. signoff-13 ends SIGNOFF OPEN, with every check passing but clocks and electrical, whose misses stand in `signoff/pending` with the project's own clock report and model check, and `make signoff` fails on those two checks:
 
-- 383 pins over the slew limit at ss, most of them antenna diodes and loads on about 20 long signal nets that the repair sized for a shorter wire than their routes, and 5 on one clock tree net.
-- 32 clock pins at 157 ps at tt, against 150 ps, and core_clk port skew 0.633 ns.
+- 383 pins over the slew limit at ss, most of them antenna diodes and loads on about 20 long signal nets whose detailed routes run longer and lower than every estimate before routing, and 5 on one clock tree net. Three attempts missed it (the electrical ECO pass, route-13 and route-14).
+- 32 clock pins at 157 ps at tt, against 150 ps, and core_clk port skew 0.633 ns, whose latest registers hang below one slow level 3 tree node (route-14 tried doubling it and made the latest pin 0.7 ns later).
 - core_clk and TX word clock insertion and skew, after three attempts at the core_clk targets (runs cts-4, cts-5 and cts-7).
-- The hand-off model of rx_rst_n[2], 0.042 ns more pessimistic than the flat block.
+- The hand-off model of rx_rst_n[2], 0.042 ns more pessimistic than the flat block, because its first buffer sits 175 um from its pin; the move of that buffer to its pin is in `runs/route-14-tree-port.patch` and has not been built to a layout.
 
-The hand-off views of route-12 (abstract, Liberty models and SDCs of each mode) are committed in `handoff/`, and the sign-off's rebuilt check compares them with every build's. Release 1.0 waits for a clean `make signoff` run of the release commit.
+The hand-off views of route-12 (abstract, Liberty models and SDCs of each mode) are committed in `handoff/`, and the sign-off's rebuilt check compares them with every build's. Release 1.0 (`doc/release.rst`) is commit f99e62b, built by `make signoff` in a clean checkout; its release notes give the verdicts, what is open and the checksums of the hand-off files.
 
 ## RTL freeze
 
@@ -92,4 +92,4 @@ Each check is seen to fail on a bad input in `tests/cases/` (`make checks-cases`
 
 ## Documents
 
-`doc/` holds the specification, the interface, the integration notes and the review table, and `tb/`, `model/` and `flow/` describe the testbench, the Murphi models and the flow.
+`doc/` holds the specification, the interface, the integration notes, the review table and the release notes, and `tb/`, `model/` and `flow/` describe the testbench, the Murphi models and the flow.
