@@ -108,7 +108,7 @@ Open
      - the spread inside each TX tree
    * - Timing model of rx_rst_n[2] (model check)
      - setup at slow 0.042 ns more pessimistic than the flat block, against 0.02 ns
-     - its port net runs 175 um to its first buffer; the fix is in ``runs/route-14-tree-port.patch`` and not yet built
+     - its port net runs 175 um to its first buffer; a fix, the detailed placement step of ``runs/route-14-tree-port.patch`` (run route-15), is not in this release
 
 Exit criterion 1, all three modes closed on one routed database, is met for setup and hold in every mode and corner, and not for the clock and slew rows above. Exit criteria 2 and 3 pass on the RTL and on the final netlist. The through-delay for the hop budget is 48 words (625.0 ns) at most at R4 and 46 words (1,197.9 ns) at R2, as the integration notes give it.
 

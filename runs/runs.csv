@@ -84,3 +84,4 @@ route-14c,f99e62b with runs/route-14-tree-port.patch,global route (trial),-0.070
 signoff-13,f99e62b,sign-off run of make signoff in a clean checkout (release 1.0),0.105,0.000,0.024,0,0,1094277,"final database and DEF byte for byte route-12's, hand-off views equal to handoff/; SIGNOFF OPEN, 28 checks pass, clocks and electrical open with signoff-12's figures; floorplan, scan shift and four-state checks pass, clock report and model check fail; make signoff 2 h 58 min (doc/release.rst)"
 signoff-14,f99e62b,sign-off run with --record on release 1.0's build,0.105,0.000,0.024,0,0,1094277,"SIGNOFF OPEN, 27 checks pass (record not applicable in a recording run); the 16 figures written equal runs/signoff.csv, which is unchanged"
 signoff-15,f99e62b,sign-off run with --release on release 1.0's build,0.105,0.000,0.024,0,0,1094277,"SIGNOFF FAIL: 28 checks pass, clocks and electrical fail as open in signoff-13; a first run was stopped by the out-of-memory handler beside signoff-14 and a trial build"
+route-15,f99e62b with the detailed placement step of runs/route-14-tree-port.patch,finish and hand-off views (trial),0.180,0.000,0.01,0,0 (router markers),,"rx_rst_n[2]'s buffer moved 479 um to its pin; GRT -0.27 ns on 111 endpoints; ECO passes to +0.22 ns (flow extraction); model check PASS (0.012 ns); no sign-off run"

@@ -51,7 +51,7 @@ The block is not signed off. signoff-13 ends SIGNOFF OPEN, with every check pass
 - 383 pins over the slew limit at ss, most of them antenna diodes and loads on about 20 long signal nets whose detailed routes run longer and lower than every estimate before routing, and 5 on one clock tree net. Three attempts missed it (the electrical ECO pass, route-13 and route-14).
 - 32 clock pins at 157 ps at tt, against 150 ps, and core_clk port skew 0.633 ns, whose latest registers hang below one slow level 3 tree node (route-14 tried doubling it and made the latest pin 0.7 ns later).
 - core_clk and TX word clock insertion and skew, after three attempts at the core_clk targets (runs cts-4, cts-5 and cts-7).
-- The hand-off model of rx_rst_n[2], 0.042 ns more pessimistic than the flat block, because its first buffer sits 175 um from its pin; the move of that buffer to its pin is in `runs/route-14-tree-port.patch` and has not been built to a layout.
+- The hand-off model of rx_rst_n[2], 0.042 ns more pessimistic than the flat block, because its first buffer sits 175 um from its pin; with that buffer moved to its pin (run route-15, not in this release and not yet judged by a sign-off run) the model check passes with every port within 0.012 ns.
 
 The hand-off views of route-12 (abstract, Liberty models and SDCs of each mode) are committed in `handoff/`, and the sign-off's rebuilt check compares them with every build's. Release 1.0 (`doc/release.rst`) is commit f99e62b, built by `make signoff` in a clean checkout; its release notes give the verdicts, what is open and the checksums of the hand-off files.
 
