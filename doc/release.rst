@@ -48,7 +48,7 @@ The release build cloned the repository at f99e62b into an empty folder and ran 
      - floorplan, scan shift and four-state reset checks pass; clock report and model check fail; ``make signoff`` ends with ``make signoff: failed: clock-report model-check``
    * - signoff-14
      - ``signoff run signoff/raton_rp3.toml --record``
-     - SIGNOFF OPEN with the same checks; the 16 recorded figures it wrote are those already in ``runs/signoff.csv`` (signoff-12's), so the file is unchanged
+     - SIGNOFF OPEN: 27 checks pass, clocks and electrical open, and the record check does not apply to a recording run; the 16 recorded figures it wrote are those already in ``runs/signoff.csv`` (signoff-12's), so the file is unchanged
    * - signoff-15
      - ``signoff run signoff/raton_rp3.toml --release``
      - SIGNOFF FAIL, because a release allows no open item: 28 checks pass, and clocks and electrical fail on the items that are open in signoff-13. The first run of this command was stopped by the kernel's out-of-memory handler, while it, signoff-14 and a trial build ran side by side, and it was run again beside the trial build alone.

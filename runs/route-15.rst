@@ -1,7 +1,7 @@
 route-15: rx_rst_n[2]'s buffer at its pin
 =========================================
 
-The model check on route-12's views fails on one port: rx_rst_n[2] setup at slow, where the model reads 0.042 ns less slack than the flat block. Timing-driven global placement left the port's only buffer (``wire10190``) 495 um from its pin, and the model lumps that wire's 0.037 pF at the pin. route-15 adds one step to detailed placement, which moves an input port's only buffer to its pin when it lies more than 60 um away, and builds the layout from route-12's placement database with the flow's thread counts (8 for placement and the tree, 10 for routing). The step is the detailed placement part of ``runs/route-14-tree-port.patch`` and moved this one buffer by 479 um; no other port's buffer was that far.
+The model check on route-12's views fails on one port: rx_rst_n[2] setup at slow, where the model reads 0.042 ns less slack than the flat block. Timing-driven global placement left the port's only buffer (``wire10190``) 495 um from its pin, the functional ECO pass later put ``wire55143`` in its place about 210 um from it, and the model lumps that wire's 0.037 pF at the pin. route-15 adds one step to detailed placement, which moves an input port's only buffer to its pin when it lies more than 60 um away, and builds the layout from route-12's placement database with the flow's thread counts (8 for placement and the tree, 10 for routing). The step is the detailed placement part of ``runs/route-14-tree-port.patch`` and moved this one buffer by 479 um; no other port's buffer was that far.
 
 .. list-table::
    :header-rows: 1

@@ -24,7 +24,7 @@ Release 1.0 is commit f99e62b (release notes: `doc/release.rst`). signoff-13 is 
 | Setup, 92.16 MHz at ss, every mode | met | +0.105 ns in func_r4 and func_r2, scan_shift met | signoff-13 |
 | Hold, 50 ps uncertainty | met | met in every mode and corner, least +0.024 ns (scan_shift at ff) | signoff-13 |
 | core_clk insertion and skew | 3.5 ns, 0.5 ns | 4.21 ns and 1.33 ns at ss; 1.75 ns and 0.55 ns at ff | clock report in signoff-13's build |
-| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | up to 4.03 ns, spreads 0.72 to 0.89 ns at ss; within both at ff | clock report in signoff-13's build |
+| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | up to 4.03 ns, spreads 0.68 to 0.89 ns at ss in func_r4 and func_r2; within both at ff | clock report in signoff-13's build |
 | RX word clocks | 4.0 ns, 0.5 ns | within both at ss and ff (about 2.0 ns and 0.25 ns at ss) | clock report in signoff-13's build |
 | aclk with core_clk | one skew group within 0.5 ns | aclk inside core_clk's range, whose own spread misses | clock report in signoff-13's build |
 | Clock-pin slew | 150 ps at typical | 157 ps (32 of 15,648 pins over) | signoff-13 |
