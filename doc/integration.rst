@@ -300,7 +300,7 @@ Resets and start-up
      - until STATUS.TX_RESET_DONE[N] reads 1, at most 1,300 core cycles (14.1 us)
      - link N's TX side. Its messages are discarded and their pointers released
 
-rst_n and rx_rst_n are asserted asynchronously and released through a synchronizer in each clock domain. For 4 cycles of each clock after rst_n rises, the readies, valids and irq stay 0. Start the block in this order:
+rst_n and rx_rst_n are asserted asynchronously and released through a synchronizer in each clock domain. s_axis_tready stays 0 until the third rising edge of core_clk after rst_n rises, and the AXI4-Lite readies until the third rising edge of aclk, so the first transfer can be taken at the fourth edge. The valids, irq and the TX words stay 0 at least as long. Start the block in this order:
 
 1. Run core_clk, txref_r4 and txref_r2, and hold rst_n low for at least 208 ns.
 2. Write the route table (ROUTE[0] to ROUTE[1023]) and the DELAY registers that the routes use.
@@ -331,7 +331,7 @@ The hop budget takes the block's fixed through-delay from the word with a messag
      - 46 words, 1,197.9 ns
      - 33 words, 859.4 ns
 
-Both values lie above the derived and the measured ranges given there. Add 4.75 words for each slot of programmed delay. A message that finds earlier messages for its link in the slots of its window leaves up to 7 slots (33.25 words) later.
+Both values lie above the derived and the measured ranges given there. Each slot of programmed delay adds 19 bytes (4.75 words), and each idle byte that the delay passes adds one more byte, so 21 slots add 100 words. A message that finds earlier messages for its link in the slots of its window leaves up to 7 slots (33.25 words) later.
 
 Scan
 ----

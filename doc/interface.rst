@@ -157,20 +157,20 @@ Link format
 
 A message is 19 bytes: three header bytes and a 16-byte payload. Seen as a 152-bit vector with byte 0 in bits 151:144, the address is bits 151:139, the type bits 138:134, the timestamp bits 133:128, and payload byte k is bits 127-8k:120-8k. Payload byte 0 is header byte 3 on the wire.
 
-A message group is 21 messages followed by one idle byte, 400 bytes or exactly 100 words. The idle byte is K28.5 (8'hBC with K set), except in the last message group of a frame, where it is K28.7 (8'hFC with K set). K28.7 therefore marks the end of a frame. A frame is FRAME_GROUPS message groups at R4 (7,680 after reset, which is 10 ms) and FRAME_GROUPS / 2 at R2 (3,840, also 10 ms).
+A message group is 21 messages followed by one idle byte, 400 bytes or exactly 100 words. The idle byte is K28.5 (8'hBC with K set), except in the last message group of a frame, where it is K28.7 (8'hFC with K set). K28.7 therefore marks the end of a frame. A frame is FRAME_GROUPS message groups at R4 (7,680 after reset, which is 10 ms) and FRAME_GROUPS / 2 at R2, rounded down (3,840, also 10 ms).
 
-A message whose type is 5'b01111 is an empty message. The block fills unused TX slots with empty messages (address 0, type 5'b01111, timestamp 0, payload 0) and discards every empty message that it receives, on the links and on s_axis alike.
+A message whose type is 5'b01111 is an empty message. The block fills unused TX slots with empty messages (address 0, type 5'b01111, timestamp 0, payload 0) and discards every empty message that it receives, on the links and on s_axis alike. Empty messages are discarded before routing and are not counted.
 
 TX words are group aligned: the idle byte is lane 3 of the 100th word of each group. On RX the idle byte may be in any lane, and the framer aligns the bytes itself.
 
 RX lock
 ~~~~~~~
 
-The RX framer of link N finds the idle byte (K28.5 or K28.7 with K set) and acquires group lock after three idle bytes in a row, each 400 bytes after the one before. Messages are cut from the message group that follows the third idle byte onwards. In lock, the byte 400 bytes after the last idle byte must be K28.5 or K28.7. A group where it is not counts as a miss, and four misses in a row lose group lock (LOCK_LOSS counts each loss and IRQ_STATUS records it). Every message cut while in lock is forwarded, including those of a group whose idle byte later misses. K characters at other byte positions are taken as data.
+The RX framer of link N finds the idle byte (K28.5 or K28.7 with K set) and acquires group lock after three idle bytes in a row, each 400 bytes after the one before. Messages are cut from the message group that follows the third idle byte onwards. In lock, the byte 400 bytes after the last idle byte must be K28.5 or K28.7. A group where it is not counts as a miss, and four misses in a row lose group lock (LOCK_LOSS counts each loss and IRQ_STATUS records it). After a loss the framer hunts afresh. Every message cut while in lock is forwarded, including those of a group whose idle byte later misses. K characters at other byte positions are taken as data.
 
-Frame lock is acquired at the first K28.7 seen in group lock. In frame lock, a K28.7 is expected every FRAME_GROUPS groups at R4 (FRAME_GROUPS / 2 at R2), and a K28.7 that is missing where expected, or present where not expected, loses frame lock until the next K28.7. Frame lock is status only and does not affect messages.
+Frame lock is acquired at the first K28.7 after the idle byte that completes group lock. In frame lock, a K28.7 is expected every FRAME_GROUPS groups at R4 (FRAME_GROUPS / 2 at R2, rounded down), and a K28.7 that is missing where expected loses frame lock until the next K28.7. A K28.7 where none is expected loses frame lock, and the next K28.7 acquires it again. Frame lock is status only and does not affect messages.
 
-While rx_rst_n[N] is low, link N forwards nothing, its lock status is 0, and its RX words are ignored.
+While rx_rst_n[N] is low, link N forwards nothing, its lock status is 0, and its RX words are ignored. An RX reset clears the lock status without counting a loss.
 
 Routing and delay
 -----------------
@@ -195,7 +195,7 @@ A slot is the 19-byte time of one message on a TX link (4.75 words, 61.85 ns at 
 
 A delay register holds 0 to 108 slots (116 − W). A larger write saturates to 108. With this cap the store cannot run out of pointers under any route setting. If it still does, a link message is dropped and counted in RX_DROP, and s_axis_tready is held low.
 
-The fixed part of the latency from a message's first byte at rxN_data to its first byte at txM_data, with delay 0 and no other traffic for link M, is given in word periods by THROUGH_DELAY_R4 and THROUGH_DELAY_R2. The value is the largest such latency, so every measured latency at delay 0 is at most the register value and at least the register value minus 13 words (the arrival phase within a slot, the framer's word phase, the FIFO crossings and the arbiter wait). Each slot of delay adds 4.75 words.
+The fixed part of the latency from a message's first byte at rxN_data to its first byte at txM_data, with delay 0 and no other traffic for link M, is given in word periods by THROUGH_DELAY_R4 and THROUGH_DELAY_R2. The value is the largest such latency, so every measured latency at delay 0 is at most the register value and at least the register value minus 13 words (the arrival phase within a slot, the framer's word phase, the FIFO crossings and the arbiter wait). Each slot of delay adds 19 bytes (4.75 words), and each idle byte that the delay passes adds one more byte, so 21 slots add 100 words.
 
 Local messages
 ~~~~~~~~~~~~~~
@@ -221,18 +221,18 @@ Resets
      - 8 cycles of the slowest running clock among core_clk, txref_r2 and rx_clk (208 ns when a link runs at R2)
    * - rx_rst_n[N] low
      - RX word domain and RX framer of link N, and the RX side of link N's round-trip measurement. Messages already in the store are sent
-     - 8 cycles of rx_clk[N] and 8 cycles of core_clk
+     - 8 cycles of rx_clk[N] and 8 cycles of core_clk. rx_clk[N] may stop while rx_rst_n[N] is low, if it runs for the first and the last 8 cycles of the reset
    * - TX_RESET bit N set
      - TX framer, TX engine and TX word domain of link N. Messages for link N are discarded and counted in TX_RESET_DISCARD, and every store pointer held for link N is released
      - Until STATUS.TX_RESET_DONE[N] reads 1, at most 1,300 core cycles (14.1 us) after the bit is set
 
-rst_n is asserted asynchronously and released through a reset synchronizer in each clock domain. While rst_n is low and for 4 cycles of each clock after it rises, s_axis_tready and s_axil_awready, s_axil_wready and s_axil_arready are 0, m_axis_tvalid, s_axil_bvalid, s_axil_rvalid and irq are 0, and txN_data and txN_k are 0.
+rst_n is asserted asynchronously and released through a reset synchronizer in each clock domain. s_axis_tready is 0 while rst_n is low and until the third rising edge of core_clk after it rises, and s_axil_awready, s_axil_wready and s_axil_arready until the third rising edge of aclk, so the first transfer can be taken at the fourth edge. m_axis_tvalid, s_axil_bvalid, s_axil_rvalid, irq, txN_data and txN_k are 0 for at least as long.
 
 A transfer is accepted in the first cycle after the ports' readies rise. An access in the first aclk cycle after the aclk reset ends is accepted normally.
 
 After rx_rst_n[N] rises, link N reacquires lock as after rst_n. Nothing on the other links changes, and no message of another link is lost.
 
-While TX_RESET[N] is set, txN_data and txN_k are 0 and tx_clk[N] keeps running. When you clear the bit, link N starts again from slot 0 with an empty calendar and frames from group 0. Traffic for link N is accepted from the first cycle after the bit is cleared.
+While TX_RESET[N] is set, txN_data and txN_k are 0 and tx_clk[N] keeps running. txN_data and txN_k clear when the bit is set, without waiting for an edge of tx_clk[N]. When you clear the bit, link N starts again from slot 0 with an empty calendar and frames from group 0. Traffic for link N is accepted from the first cycle after the bit is cleared.
 
 Clock rate switch
 -----------------
@@ -242,14 +242,14 @@ LINK_RATE[N] selects the TX word clock of link N: 1 for txref_r4 (R4), 0 for txr
 Frame timing
 ------------
 
-rp1_fcb carries the RP1 frame-clock burst and is asynchronous. The line is low when idle. A burst is the 8-bit pattern 1011_0101, first bit first, each bit held for 16 core_clk periods (173.6 ns). The decoder samples each bit in its middle and accepts a burst when all eight bits match. It then ignores the line for 8 bit times. A partial or different pattern is ignored.
+rp1_fcb carries the RP1 frame-clock burst and is asynchronous. The line is low when idle. A burst is the 8-bit pattern 1011_0101, first bit first, each bit held for 16 core_clk periods (173.6 ns). The decoder samples each bit in its middle and accepts a burst when all eight bits match. It then ignores the line for 8 bit times after the burst's last bit. A partial or different pattern is ignored.
 
 Each accepted burst is a frame boundary. Every TX framer ends its current message group with K28.7 and starts a new frame with group 0. Until the first burst, and between bursts, frames run freely at FRAME_GROUPS groups. STATUS.BURST_SEEN is set by the first accepted burst and IRQ_STATUS records each one.
 
 Round trip
 ~~~~~~~~~~
 
-For each link the block measures the round trip from a K28.7 word leaving txN_data to the next K28.7 word arriving on rxN_data, in TX word periods at the link's rate. The figure excludes the block's own latency, so on a loopback with a delay of D words it reads D to within one word period. A measurement is valid only when both markers were seen with both the RX and the TX side out of reset and with no rate change in between. A rate change, rx_rst_n[N] or TX_RESET[N] during a measurement clears RTT[N].VALID until the next complete measurement. VALID reads 0 within 1 us of the LINK_RATE write, the fall of rx_rst_n[N] or the TX_RESET write, because the event must cross into the TX word domain, which a rate change also stops for a few cycles, and back. The round trip must be shorter than a frame.
+For each link the block measures the round trip from a K28.7 word leaving txN_data to the next K28.7 word arriving on rxN_data, in TX word periods at the link's rate. The figure excludes the block's own latency, so on a loopback with a delay of D words it reads D to within one word period. When the RX side of the link runs at the other rate, the figure is within two TX word periods. Any K28.7 with its K flag on rxN_data ends the measurement, whatever the framer's lock. A measurement is valid only when both markers were seen with both the RX and the TX side out of reset and with no rate change in between. A rate change, rx_rst_n[N] or TX_RESET[N] during a measurement clears RTT[N].VALID until the next complete measurement. VALID reads 0 within 1 us of the LINK_RATE write, the fall of rx_rst_n[N] or the TX_RESET write, because the event must cross into the TX word domain, which a rate change also stops for a few cycles, and back. The round trip must be shorter than a frame.
 
 Registers
 ---------
@@ -288,12 +288,12 @@ Addresses are byte offsets. Reset values are in hexadecimal. Writes to read-only
      - STATUS
      - RO
      - 0
-     - [3:0] TX_RESET_DONE, [7:4] GROUP_LOCK, [11:8] FRAME_LOCK, [12] BURST_SEEN
+     - [3:0] TX_RESET_DONE, [7:4] GROUP_LOCK, [11:8] FRAME_LOCK, [12] BURST_SEEN. TX_RESET_DONE[N] is 0 while TX_RESET[N] is 0
    * - 0x014
      - FRAME_GROUPS
      - RW
      - 1E00
-     - [12:0] message groups per frame at R4. Writes below 2 read back 2
+     - [12:0] message groups per frame at R4 (FRAME_GROUPS / 2 at R2, rounded down). Writes below 2 read back 2. A new value takes effect at the next group end. A frame that is already longer ends there
    * - 0x018
      - IRQ_STATUS
      - RW1C
@@ -348,7 +348,7 @@ Addresses are byte offsets. Reset values are in hexadecimal. Writes to read-only
      - TX_MESSAGES[N]
      - RO
      - 0
-     - Non-empty messages sent on link N
+     - Non-empty messages written toward the TX word FIFO of link N, including those that a TX reset or a rate switch then cuts
    * - 0x230 + 4N
      - LOCK_LOSS[N]
      - RO
@@ -378,7 +378,7 @@ Addresses are byte offsets. Reset values are in hexadecimal. Writes to read-only
      - TX_RESET_DISCARD
      - RO
      - 0
-     - Messages discarded because their link's TX_RESET bit was set
+     - Messages routed to link N while TX_RESET[N] is set. Messages that the walk releases are not counted
    * - 0x254
      - LOCAL_QUEUE_FULL
      - RO

@@ -167,7 +167,7 @@ Each TX engine runs two slots ahead of its TX framer. Per slot it checks the occ
 Through-delay
 ~~~~~~~~~~~~~
 
-The through-delay of a message is counted from the rx_clk[N] edge that samples the word holding its first byte at rxN_data to the tx_clk[M] edge that launches the word holding its first byte at txM_data, with links N and M at the same rate. The testbench measures it there. With a delay of d slots and no other traffic for link M it is a fixed part plus 4.75d words. Below, T is the word period (13.0208 ns at R4, 26.0417 ns at R2) and C the core period (10.8507 ns, which is 0.8333 T at R4 and 0.4167 T at R2).
+The through-delay of a message is counted from the rx_clk[N] edge that samples the word holding its first byte at rxN_data to the tx_clk[M] edge that launches the word holding its first byte at txM_data, with links N and M at the same rate. The testbench measures it there. With a delay of d slots and no other traffic for link M it is a fixed part plus 19d bytes and one byte for each idle byte that the delay passes (4.75 words a slot, and 100 words for 21 slots). Below, T is the word period (13.0208 ns at R4, 26.0417 ns at R2) and C the core period (10.8507 ns, which is 0.8333 T at R4 and 0.4167 T at R2).
 
 The fixed part is the sum of the steps below.
 
