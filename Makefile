@@ -306,7 +306,19 @@ HANDOFF_MODES := func_r4 func_r2 scan_shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/raton_rp3_$(mode)_$(corner).lib))
 
-$(HANDOFF_DIR)/raton_rp3_%.lib: $(STAGE_DIR)/6_final.gds $(ROOT)/flow/handoff.tcl $(ROOT)/flow/timing_model.tcl $(SDC_SOURCES)
+# The sign-off's parasitics of the final layout, one file per corner, for the timing models and the own checks
+FINAL_PARASITICS := $(ROOT)/build/signoff/final_parasitics/parasitics
+
+$(STAGE_DIR)/final_parasitics.inputs: $(STAGE_DIR)/6_final.odb FORCE
+	$(call stamp,$(STAGE_DIR)/6_final.odb $(SIGNOFF_CONFIG),)
+
+$(FINAL_PARASITICS)/ss_100C_1v60.spef: $(STAGE_DIR)/final_parasitics.inputs
+	signoff run signoff/raton_rp3.toml --only parasitics -D odb=$(STAGE_DIR)/6_final.odb --out $(dir $(FINAL_PARASITICS))
+	test -s $@
+	test -s $(FINAL_PARASITICS)/ff_n40C_1v95.spef
+
+$(HANDOFF_DIR)/raton_rp3_%.lib: $(STAGE_DIR)/6_final.gds $(FINAL_PARASITICS)/ss_100C_1v60.spef $(ROOT)/flow/handoff.tcl \
+  $(ROOT)/flow/timing_model.tcl $(SDC_SOURCES)
 	@mkdir -p $(LOG_DIR)
 	HANDOFF_MODE=$$(echo $* | sed 's/_[a-z]*$$//') HANDOFF_CORNER=$$(echo $* | sed 's/.*_//') \
 	  $(OPENROAD) $(ROOT)/flow/handoff.tcl > $(LOG_DIR)/handoff_$*.log 2>&1 || { tail -20 $(LOG_DIR)/handoff_$*.log; exit 1; }
@@ -355,7 +367,7 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DB=$(STAGE_DIR)/6_final.odb || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory scan-shift-sim SCAN_DB=$(STAGE_DIR)/6_final.odb || failed="$$failed scan-shift-sim"; \
 	$(MAKE) --no-print-directory xcheck-sim || failed="$$failed xcheck-sim"; \
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(STAGE_DIR)/6_final.odb CLOCK_SPEF=$(STAGE_DIR)/6_final.spef \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(STAGE_DIR)/6_final.odb CLOCK_SPEF=$(FINAL_PARASITICS) \
 	  || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory model-check || failed="$$failed model-check"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -6,7 +6,7 @@ CLOCK_DB ?= $(STAGE_DIR)/4_1_cts.odb
 CLOCK_SPEF ?=
 SCAN_DB ?= $(STAGE_DIR)/3_5_place_dp.odb
 MODEL_DB ?= $(STAGE_DIR)/6_final.odb
-MODEL_SPEF ?= $(STAGE_DIR)/6_final.spef
+MODEL_SPEF ?= $(FINAL_PARASITICS)
 MODEL_LIBS ?= $(filter-out %_early.lib,$(wildcard $(STAGE_DIR)/handoff/raton_rp3_*.lib))
 
 .PHONY: scan-shift-sim xcheck-sim clock-report model-check checks-cases
@@ -21,7 +21,7 @@ clock-report: $(CLOCK_DB)
 	MACRO_DIR=$(MACRO_DIR) CLOCK_REPORT_BUILD=$(CHECKS_DIR)/clock_report CLOCK_REPORT_SPEF=$(CLOCK_SPEF) \
 	  tclsh $(ROOT)/scripts/clock_report.tcl $<
 
-model-check: $(MODEL_DB) $(MODEL_SPEF) $(MODEL_LIBS)
+model-check: $(MODEL_DB) $(MODEL_SPEF)/ss_100C_1v60.spef $(MODEL_LIBS)
 	MACRO_DIR=$(MACRO_DIR) MODEL_CHECK_BUILD=$(CHECKS_DIR)/model_check \
 	  tclsh $(ROOT)/scripts/model_check.tcl $(MODEL_DB) $(MODEL_SPEF) $(MODEL_LIBS)
 
@@ -39,7 +39,7 @@ define expect_failure
 	@echo "case $(1): rejected as expected"
 endef
 
-checks-cases: $(STAGE_DIR)/3_5_place_dp.odb $(CLOCK_DB) $(MODEL_DB) $(MODEL_SPEF) $(MODEL_LIBS)
+checks-cases: $(STAGE_DIR)/3_5_place_dp.odb $(CLOCK_DB) $(MODEL_DB) $(MODEL_SPEF)/ss_100C_1v60.spef $(MODEL_LIBS)
 	$(call expect_failure,xcheck_irq_unreset,$(ROOT)/scripts/xcheck_sim --build $(CHECKS_DIR)/xcheck_case \
 	  --edit $(CHECK_CASES_DIR)/xcheck_irq_unreset.py)
 	$(call expect_failure,scan_chain_cut,$(ROOT)/scripts/scan_shift_sim --db $(STAGE_DIR)/3_5_place_dp.odb \

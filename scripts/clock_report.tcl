@@ -42,9 +42,14 @@ proc measure_session {} {
   read_sdc $root/constraints/raton_rp3.$mode.sdc
   set_propagated_clock [all_clocks]
 
-  # Use the extracted parasitics of a routed layout where given, else the placement estimate
+  # Use the extracted parasitics of a routed layout where given, else the placement estimate. A folder holds the
+  # sign-off's SPEF of each corner.
   if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
-    read_spef $::env(CLOCK_REPORT_SPEF)
+    set spef $::env(CLOCK_REPORT_SPEF)
+    if {[file isdirectory $spef]} {
+      set spef $spef/[dict get {slow ss_100C_1v60.spef fast ff_n40C_1v95.spef} $corner]
+    }
+    read_spef $spef
   } else {
     estimate_parasitics -placement
   }

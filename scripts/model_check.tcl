@@ -518,15 +518,16 @@ if {[info commands report_checks] ne ""} {
   exit 0
 }
 
-# Check the arguments: the final database, its parasitics, and the six models
+# Check the arguments: the final database, the folder of its sign-off parasitics, and the six models
 if {[llength $argv] < 3} {
-  puts "model_check: FAIL give the final database, its SPEF and the hand-off models"
+  puts "model_check: FAIL give the final database, the folder of its sign-off SPEFs and the hand-off models"
   exit 1
 }
 set db [file normalize [lindex $argv 0]]
-set spef [file normalize [lindex $argv 1]]
+set spef_dir [file normalize [lindex $argv 1]]
+set spefs [dict create slow $spef_dir/ss_100C_1v60.spef fast $spef_dir/ff_n40C_1v95.spef]
 set failures 0
-foreach file [list $db $spef] {
+foreach file [list $db {*}[dict values $spefs]] {
   if {![file readable $file]} {
     puts "model_check: FAIL cannot read $file"
     exit 1
@@ -549,7 +550,7 @@ file mkdir $build
 if {![info exists env(MACRO_DIR)]} {
   set env(MACRO_DIR) $root/build/flow/macros
 }
-puts "model_check: reading $db and $spef"
+puts "model_check: reading $db and the sign-off parasitics in $spef_dir"
 
 set sessions {}
 foreach mode $modes {
@@ -575,7 +576,7 @@ proc run_sessions {side sessions} {
       set env(MODEL_CHECK_CORNER) $corner
       set env(MODEL_CHECK_BUILD) $build
       set env(MODEL_CHECK_DB) $::db
-      set env(MODEL_CHECK_SPEF) $::spef
+      set env(MODEL_CHECK_SPEF) [dict get $::spefs $corner]
       set env(MODEL_CHECK_LIB) [dict get $models $mode $corner]
       set tool [dict get {flat {openroad -exit -no_init -threads 1} model {sta -exit -no_init -no_splash}} $side]
       set channel [open [list | {*}$tool $build/session.tcl 2>@1] r]
