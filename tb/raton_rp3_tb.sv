@@ -916,6 +916,7 @@ module raton_rp3_tb;
     #4000;
     model.finish("loopback");
     loop_other_links('{delay_words, 23, 52, 64});
+    loop_near_frame();
   endtask
 
   // Loop back links 1 to 3 as well, each with its own delay, and check every figure
@@ -943,6 +944,191 @@ module raton_rp3_tb;
     for (int n = 0; n < 4; n++) wait_rtt(n, delays[n], $sformatf("loopback link %0d", n));
     read_reg(REG_IRQ_STATUS, data);
     if (data[7:5] != 3'b111) fail($sformatf("loopback: IRQ_STATUS %h does not record a figure on each of links 1 to 3", data));
+  endtask
+
+  // Round trips of loops just shorter than a frame of 800 words
+  task automatic loop_near_frame();
+    int delays [4] = '{799, 798, 797, 795};
+    int bad_reads [4] = '{default: 0};
+    int reads = 0;
+    realtime middle = 0;
+    realtime word_time = 2.0 * R4_HALF;
+    bit [31:0] data = 0;
+    $display("[%0.3f ns] loopback: frames of 800 words, loops of %0d, %0d, %0d and %0d words", $realtime,
+             delays[0], delays[1], delays[2], delays[3]);
+    set_frame_groups(8);
+
+    // Refill every loop while its RX side is held in reset
+    rx_rst_n = 4'h0;
+    for (int n = 0; n < 4; n++) begin
+      loop_pipe[n].delete();
+      loop_delay[n] = delays[n];
+    end
+    #((GROUP_WORDS * 8 + 30) * word_time);
+    write_reg(REG_IRQ_STATUS, 32'h1FF);
+    rx_rst_n = 4'hF;
+    for (int n = 0; n < 4; n++) wait_rtt(n, delays[n], $sformatf("loopback near a frame, link %0d", n));
+    read_reg(REG_IRQ_STATUS, data);
+    if (data[7:4] != 4'hF) fail($sformatf("loopback near a frame: IRQ_STATUS %h does not record a figure on every link", data));
+
+    // Poll every figure over two frames, with an RP1 burst in between
+    fork
+      begin
+        #(GROUP_WORDS * 8 * word_time * 0.7);
+        send_burst(8'b1011_0101, 8, middle);
+        for (int n = 0; n < 4; n++) begin
+          sinks[n].burst_pending = 1;
+          sinks[n].burst_time_min = middle;
+          sinks[n].burst_time_max = middle + 8 * core_period + 16 * R4_HALF;
+        end
+        $display("[%0.3f ns] loopback near a frame: RP1 burst accepted", $realtime);
+      end
+      begin
+        realtime poll_end = $realtime + GROUP_WORDS * 8 * word_time * 2.2;
+        while ($realtime < poll_end) begin
+          for (int n = 0; n < 4; n++) begin
+            read_reg(REG_RTT + 13'(4 * n), data);
+            reads++;
+            if (data[31] && (int'(data[19:0]) < delays[n] - 1 || int'(data[19:0]) > delays[n] + 1)) begin
+              if (bad_reads[n] == 0)
+                fail($sformatf("loopback near a frame: RTT[%0d] reads %h, valid with %0d words for a loop of %0d",
+                               n, data, data[19:0], delays[n]));
+              bad_reads[n]++;
+            end
+          end
+        end
+      end
+    join
+    for (int n = 0; n < 4; n++) begin
+      if (bad_reads[n] > 0) fail($sformatf("loopback near a frame: %0d wrong valid reads of RTT[%0d]", bad_reads[n], n));
+      if (sinks[n].burst_pending) fail($sformatf("loopback near a frame: no K28.7 on TX link %0d after the burst", n));
+    end
+    $display("[%0.3f ns] loopback near a frame: %0d reads of RTT polled over two frames", $realtime, reads);
+    lone_markers_before_frame(0);
+  endtask
+
+  // Drive one RX K28.7 a few words ahead of the next TX K28.7, with no loop
+  task automatic lone_markers_before_frame(input int link);
+    bit [31:0] data = 0;
+    int expected = 0;
+    rx_rst_n[link] = 0;
+    rx_mode[link] = 2;
+    for (int lead = 1; lead <= 3; lead++) begin
+      expected = GROUP_WORDS * 8 - lead;
+      rx_rst_n[link] = 0;
+      expect_rtt_cleared(link, $realtime, "loopback lone marker");
+      rx_data[link] = '0;
+      rx_k[link] = '0;
+      rx_rst_n[link] = 1;
+
+      // Count TX words from a TX K28.7, then send the RX marker
+      do @(negedge tx_clk[link]); while (!(tx_k[link][3] && tx_data[link][31:24] == K28_7));
+      repeat (expected - 1) @(negedge tx_clk[link]);
+      rx_data[link] = {K28_7, 24'h0};
+      rx_k[link] = 4'b1000;
+      @(negedge tx_clk[link]);
+      rx_data[link] = '0;
+      rx_k[link] = '0;
+
+      // Wait for the figure
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        read_reg(REG_RTT + 13'(4 * link), data);
+        if (data[31]) break;
+        #200;
+      end
+      $display("[%0.3f ns] loopback lone marker %0d words ahead of the TX K28.7: RTT[%0d] reads %h", $realtime, lead, link, data);
+      if (!data[31])
+        fail($sformatf("loopback lone marker: RTT[%0d] not valid after an RX K28.7 %0d words ahead of the TX K28.7", link, lead));
+      else if (int'(data[19:0]) < expected - 1 || int'(data[19:0]) > expected + 1)
+        fail($sformatf("loopback lone marker: RTT[%0d] valid with %0d words for an RX K28.7 %0d words after the TX K28.7",
+                       link, data[19:0], expected));
+    end
+  endtask
+
+  // Every pulse of tx_clk and aclk around a block reset
+  bit      clock_runt_check = 0;
+  realtime runt_check_start = 0;
+  realtime aclk_edge = 0;
+  realtime tx_clk_edge [4] = '{default: 0};
+
+  for (genvar n = 0; n < 4; n++) begin : runt
+    always @(tx_clk[n]) begin
+      realtime width = 0;
+      width = $realtime - tx_clk_edge[n];
+      if (clock_runt_check && tx_clk_edge[n] > runt_check_start && width < 6.505)
+        fail($sformatf("tx_clk[%0d]: %0s pulse of %0.3f ns around rst_n, the least allowed is 6.51 ns", n,
+                       tx_clk[n] ? "low" : "high", width));
+      tx_clk_edge[n] = $realtime;
+    end
+  end
+
+  always @(aclk) begin
+    realtime width = 0;
+    width = $realtime - aclk_edge;
+    if (clock_runt_check && aclk_edge > runt_check_start && width < core_period - 0.05)
+      fail($sformatf("aclk: %0s phase of %0.3f ns around rst_n, expected %0.4f ns", aclk ? "low" : "high", width, core_period));
+    aclk_edge = $realtime;
+  end
+
+  // Assert rst_n a given time after a rising clock edge, and check that a stopped clock is low
+  task automatic reset_after_edge(input int clock, input realtime offset);
+    realtime length = 8 * 26.0417 + 0.1;
+    if (clock < 4) @(posedge tx_clk[clock]);
+    else @(posedge aclk);
+    #(offset);
+    fork
+      block_reset(length);
+      begin
+        #(length - 0.5);
+        for (int n = 0; n < 4; n++)
+          if (tx_clk[n] === 1'b1 && $realtime - tx_clk_edge[n] > 30.0)
+            fail($sformatf("tx_clk[%0d] stopped high in reset", n));
+        if (aclk === 1'b1 && $realtime - aclk_edge > 30.0) fail("aclk stopped high in reset");
+      end
+    join
+    #600;
+  endtask
+
+  task automatic reset_clock_pulses();
+    runt_check_start = $realtime;
+    clock_runt_check = 1;
+    $display("[%0.3f ns] resets: rst_n swept against tx_clk and aclk", $realtime);
+    for (int step = 0; step < 12; step++) reset_after_edge(step % 4, 0.5 * (step + 1));
+    for (int step = 0; step < 10; step++) reset_after_edge(4, 1.0 * (step + 1));
+
+    // Links 2 and 3 at R2
+    sinks[2].lenient = 1;
+    sinks[3].lenient = 1;
+    for (int step = 0; step < 4; step++) begin
+      set_link_rate(4'b0011);
+      #1500;
+      reset_after_edge(2 + step % 2, 0.5 + 3.8 * step);
+    end
+    sinks[2].lenient = 0;
+    sinks[3].lenient = 0;
+    clock_runt_check = 0;
+    $display("[%0.3f ns] resets: 26 resets at swept offsets, tx_clk and aclk pulses checked", $realtime);
+    start_traffic_setup('{1, 4, 9, 0}, 70, "resets after the sweep");
+    #3000;
+    drain(2000);
+    #5000;
+    model.finish("resets after the sweep");
+    check_counters("resets after the sweep", 0);
+  endtask
+
+  // DELAY writes above the cap, up to the whole word
+  task automatic delay_writes_above_cap();
+    bit [31:0] values [$] = '{32'h100, 32'h12C, 32'h1000, 32'h1_0000, 32'h8000_0000};
+    bit [31:0] data = 0;
+    int cap = 0;
+    read_reg(REG_WINDOW, data);
+    cap = 116 - int'(data);
+    repeat (4) values.push_back($urandom_range(32'hFFFF_FFFF, cap + 1));
+    foreach (values[index]) begin
+      write_reg(REG_DELAY + 13'(4 * (12 + index)), values[index]);
+      expect_reg(REG_DELAY + 13'(4 * (12 + index)), cap, $sformatf("slots: DELAY write of 0x%08h", values[index]));
+    end
+    $display("[%0.3f ns] slots: %0d DELAY writes above the cap read back %0d", $realtime, values.size(), cap);
   endtask
 
   // resets: rst_n and rx_rst_n alone and together in mid-traffic
@@ -1044,6 +1230,7 @@ module raton_rp3_tb;
     #5000;
     model.finish("resets together");
     check_counters("resets together", 0);
+    reset_clock_pulses();
   endtask
 
   // tx_resets: TX_RESET alone, two links at once, and a sweep against the slot
@@ -1290,6 +1477,7 @@ module raton_rp3_tb;
     #9000;
     model.finish("slots");
     check_counters("slots");
+    delay_writes_above_cap();
   endtask
 
   // Departure slot less the TX slot in progress at the port when the message entered
@@ -2035,7 +2223,7 @@ module raton_rp3_tb;
     #1;
     case (test_name)
       "workload": watchdog_ns = 80_000;
-      "loopback": watchdog_ns = 150_000;
+      "loopback": watchdog_ns = 300_000;
       "resets": watchdog_ns = 200_000;
       "tx_resets": watchdog_ns = 250_000;
       "frames": watchdog_ns = 250_000;
