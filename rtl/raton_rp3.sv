@@ -162,7 +162,7 @@ module raton_rp3 (
   logic pointer_available;
   logic hold_local;
   logic route_write_waiting;
-  logic local_hold_ingress;
+  logic local_queue_high;
   logic i0_valid;
   logic [151:0] i0_message;
   logic [2:0] i0_source;
@@ -355,11 +355,12 @@ module raton_rp3 (
     .message_valid    (local_valid),
     .message          (local_message),
     .message_taken    (local_taken),
+    .queue_high_next  (local_queue_high),
     .message_accepted (local_accepted)
   );
 
-  // Hold local grants while a route table write waits for a lookup-free cycle, and while the local queue is nearly full.
-  assign hold_local = route_write_waiting | local_hold_ingress;
+  // Hold local grants while a route table write waits for a lookup-free cycle. A full local queue lowers s_axis_tready instead, because a held message may be bound for a TX link.
+  assign hold_local = route_write_waiting;
 
   rp3_ingress_arbiter u_ingress_arbiter (
     .clock             (core_clock),
@@ -474,7 +475,7 @@ module raton_rp3 (
     .push_pointer      (local_push_pointer),
     .push_source       (local_push_source),
     .queue_full        (local_queue_full),
-    .hold_ingress      (local_hold_ingress),
+    .queue_high_next   (local_queue_high),
     .read_request      (read_request[4]),
     .read_pointer      (read_pointer[4]),
     .read_grant        (read_grant[4]),

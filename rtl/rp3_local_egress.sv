@@ -6,7 +6,7 @@ module rp3_local_egress (
   input  logic [8:0]   push_pointer,
   input  logic [2:0]   push_source,
   output logic         queue_full,
-  output logic         hold_ingress,
+  output logic         queue_high_next,
   output logic         read_request,
   output logic [8:0]   read_pointer,
   input  logic         read_grant,
@@ -22,7 +22,8 @@ module rp3_local_egress (
 
   import rp3_pkg::*;
 
-  localparam int HOLD_LEVEL = LOCAL_QUEUE_DEPTH - 4;
+  // Lower s_axis_tready at 28 pointers. At most four local messages are then still on their way to the queue (I0 to I2 and the ingress slice, whose skid entry fills only while I0 holds no local message), so s_axis traffic alone never overflows it.
+  localparam int READY_LEVEL = LOCAL_QUEUE_DEPTH - 4;
   localparam int QUEUE_INDEX_BITS = $clog2(LOCAL_QUEUE_DEPTH);
   localparam int QUEUE_COUNT_BITS = QUEUE_INDEX_BITS + 1;
 
@@ -108,7 +109,11 @@ module rp3_local_egress (
   end
 
   assign queue_full = (queue_count == QUEUE_COUNT_BITS'(LOCAL_QUEUE_DEPTH));
-  assign hold_ingress = (queue_count >= QUEUE_COUNT_BITS'(HOLD_LEVEL));
+
+  // Give the level that the count takes at this edge, so that the registered tready has no cycle of lag. The present count is decoded instead of the sum to keep the adder off this path.
+  assign queue_high_next = (queue_count > QUEUE_COUNT_BITS'(READY_LEVEL))
+                         | ((queue_count == QUEUE_COUNT_BITS'(READY_LEVEL)) & (push | ~read_issue))
+                         | ((queue_count == QUEUE_COUNT_BITS'(READY_LEVEL - 1)) & push & ~read_issue);
 
   // count reads granted and not yet sent on m_axis
   always_ff @(posedge clock or negedge reset_n) begin

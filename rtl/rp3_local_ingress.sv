@@ -9,6 +9,7 @@ module rp3_local_ingress (
   output logic         message_valid,
   output logic [151:0] message,
   input  logic         message_taken,
+  input  logic         queue_high_next,
   output logic         message_accepted
 );
 
@@ -72,7 +73,7 @@ module rp3_local_ingress (
     end else begin
       head_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
-      s_axis_tready <= ~(head_valid_next & skid_valid_next);
+      s_axis_tready <= ~(head_valid_next & skid_valid_next) & ~queue_high_next;
       assert (!(incoming_write & skid_valid))
         else $error("local ingress written while full");
     end
