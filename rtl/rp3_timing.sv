@@ -23,9 +23,11 @@ module rp3_timing (
   // RP1 burst pattern, first bit in bit 7
   localparam logic [7:0] BURST_PATTERN = 8'b1011_0101;
 
-  // Subtract the marker's own path through the block: the RX input and toggle registers, two synchronizer stages and
-  // the edge register, less the word after tx_marker in which the count stands at 0.
-  localparam logic [19:0] LOOP_LATENCY = 20'd4;
+  // Start the count this many TX words after tx_marker, which is the returned marker's own path through the block (the
+  // RX input and toggle registers, two synchronizer stages and the edge register) plus one word. Counting from 1 then
+  // gives the loop delay rounded up, and a marker that arrives before the next tx_marker always closes the measurement
+  // that it belongs to.
+  localparam int START_DELAY = 5;
 
   // Hold each published figure for eight TX words, so that the core has sampled it before it changes.
   localparam logic [2:0] PUBLISH_HOLD = 3'd7;
@@ -104,6 +106,7 @@ module rp3_timing (
     logic        rate_last;
     logic        abort;
     logic        measuring;
+    logic [START_DELAY-1:0] start_delay;
     logic [19:0] count;
     logic [19:0] figure;
     logic        figure_valid;
@@ -150,6 +153,7 @@ module rp3_timing (
         rx_toggle_last <= 1'b0;
         rate_last <= 1'b1;
         measuring <= 1'b0;
+        start_delay <= '0;
         count <= '0;
         figure <= '0;
         figure_valid <= 1'b0;
@@ -177,22 +181,24 @@ module rp3_timing (
         // measure from tx_marker to the next returned marker
         if (abort) begin
           measuring <= 1'b0;
+          start_delay <= '0;
           if (figure_valid) begin
             figure_valid <= 1'b0;
             publish_pending <= 1'b1;
           end
         end else begin
+          start_delay <= {start_delay[START_DELAY-2:0], tx_marker[link]};
           if (measuring && rx_edge) begin
             measuring <= 1'b0;
-            figure <= (count > LOOP_LATENCY) ? count - LOOP_LATENCY : '0;
+            figure <= count;
             figure_valid <= 1'b1;
             publish_pending <= 1'b1;
           end else if (measuring && (count != 20'hFFFFF)) begin
             count <= count + 20'd1;
           end
-          if (tx_marker[link]) begin
+          if (start_delay[START_DELAY-1]) begin
             measuring <= 1'b1;
-            count <= '0;
+            count <= 20'd1;
           end
         end
       end
