@@ -8,9 +8,17 @@ module rp3_clock_divider (
 );
 
   logic toggle;
+  logic clear_n;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  // Take the reset on the clock edge, so that a reset never cuts aclk's high phase short. A high phase ends at the next
+  // edge as usual and aclk stays low until the reset is released. The clear pin acts only in test mode, where rst_n
+  // clears every register.
+  assign clear_n = reset_n | ~test_mode;
+
+  always_ff @(posedge clock or negedge clear_n) begin
+    if (!clear_n) begin
+      toggle <= 1'b0;
+    end else if (!reset_n) begin
       toggle <= 1'b0;
     end else begin
       toggle <= ~toggle;

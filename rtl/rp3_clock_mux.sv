@@ -26,17 +26,30 @@ module rp3_clock_mux (
   rp3_sync u_slow_select_sync (.clock(clock_slow), .reset_n(reset_slow_n), .async_in(~select_fast), .sync_out(slow_select));
   rp3_sync u_slow_other_sync (.clock(clock_slow), .reset_n(reset_slow_n), .async_in(fast_enable), .sync_out(slow_other));
 
-  // Change each enable on its own clock's falling edge, while that clock is low, so that the AND output never gets a short pulse.
-  always_ff @(negedge clock_fast or negedge reset_fast_n) begin
-    if (!reset_fast_n) begin
+  // Change each enable on its own clock's falling edge, while that clock is low, so that the AND output never gets a short
+  // pulse. The reset is taken on that edge too, because a clear at any other time would cut a high phase short, so a side
+  // stops on its low phase at the first falling edge after its reset asserts. The clear pin acts only in test mode,
+  // where rst_n clears every register, and it keeps the enables on falling-edge cells with a clear for the scan flow.
+  logic fast_clear_n;
+  logic slow_clear_n;
+
+  assign fast_clear_n = reset_fast_n | ~test_mode;
+  assign slow_clear_n = reset_slow_n | ~test_mode;
+
+  always_ff @(negedge clock_fast or negedge fast_clear_n) begin
+    if (!fast_clear_n) begin
+      fast_enable <= 1'b0;
+    end else if (!reset_fast_n) begin
       fast_enable <= 1'b0;
     end else begin
       fast_enable <= fast_select & ~fast_other;
     end
   end
 
-  always_ff @(negedge clock_slow or negedge reset_slow_n) begin
-    if (!reset_slow_n) begin
+  always_ff @(negedge clock_slow or negedge slow_clear_n) begin
+    if (!slow_clear_n) begin
+      slow_enable <= 1'b0;
+    end else if (!reset_slow_n) begin
       slow_enable <= 1'b0;
     end else begin
       slow_enable <= slow_select & ~slow_other;
