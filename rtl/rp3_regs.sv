@@ -73,6 +73,7 @@ module rp3_regs (
   logic read_accept;
   logic [12:2] address;
   logic [12:0] write_data;
+  logic        write_data_high;
   logic slave_error;
 
   assign idle = ~(access_pending | route_request | route_release | s_axil_bvalid | s_axil_rvalid);
@@ -163,7 +164,8 @@ module rp3_regs (
   end
 
   assign delay_index = entry;
-  assign delay_value = write_data[7:0];
+  // Pass 8'hFF for any write above bit 7, so that the router saturates it like the 8-bit values.
+  assign delay_value = (write_data_high || (write_data[12:8] != '0)) ? 8'hFF : write_data[7:0];
   assign route_write = access_write;
   assign route_index = address[11:2];
   assign route_write_data = write_data[7:0];
@@ -296,6 +298,7 @@ module rp3_regs (
       access_write <= 1'b0;
       address <= '0;
       write_data <= '0;
+      write_data_high <= 1'b0;
       route_request <= 1'b0;
       route_release <= 1'b0;
       s_axil_bvalid <= 1'b0;
@@ -309,6 +312,7 @@ module rp3_regs (
         access_write <= 1'b1;
         address <= s_axil_awaddr[12:2];
         write_data <= s_axil_wdata[12:0];
+        write_data_high <= |s_axil_wdata[31:13];
       end else if (read_accept) begin
         access_pending <= 1'b1;
         access_write <= 1'b0;

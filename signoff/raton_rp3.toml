@@ -37,7 +37,7 @@ reason = "The SRAMs' typical Liberty limits the address and mask pins to 0.04 ns
 # A register clocked apart on purpose
 [[timing.offset]]
 name = ["u_aclk_divider.toggle*"]
-reason = "The aclk divider's register is clocked from the core_clk root mux through one buffer, about 2.8 ns ahead of the core_clk leaves at ss, because it is aclk's source and the aclk tree after it must end among the core_clk leaves (aclk and core_clk form one skew group). In scan_shift its reset comes from rst_n like every register's, which makes it a port register there; its recovery and removal against rst_n are still timed."
+reason = "The aclk divider's register is clocked from the core_clk root mux through one buffer, about 2.8 ns ahead of the core_clk leaves at ss, because it is aclk's source and the aclk tree after it must end among the core_clk leaves (aclk and core_clk form one skew group). In scan_shift its clear comes from rst_n like every register's, which makes it a port register there; its recovery and removal against rst_n are still timed. In the functional modes its clear is held off and the reset reaches it as data, timed for setup and hold."
 
 # SRAMs from the kit
 [[macro]]
@@ -89,8 +89,8 @@ reason = "m_axis_tuser bits 31:27 are 0 by the interface specification. The slav
 
 [[allow]]
 what = "unread_input"
-names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb", "s_axis_tuser[24]", "s_axis_tuser[25]", "s_axis_tuser[26]", "s_axis_tuser[27]", "s_axis_tuser[28]", "s_axis_tuser[29]", "s_axis_tuser[30]", "s_axis_tuser[31]"]
-reason = "Only aligned 32-bit accesses are decoded, so address bits 1:0 are ignored, and write strobes are ignored by the interface specification. No writable register field lies above bit 12. s_axis_tuser bits 31:24 are ignored by the interface specification."
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb", "s_axis_tuser[24]", "s_axis_tuser[25]", "s_axis_tuser[26]", "s_axis_tuser[27]", "s_axis_tuser[28]", "s_axis_tuser[29]", "s_axis_tuser[30]", "s_axis_tuser[31]"]
+reason = "Only aligned 32-bit accesses are decoded, so address bits 1:0 are ignored, and write strobes are ignored by the interface specification. s_axis_tuser bits 31:24 are ignored by the interface specification."
 
 # clock-domain crossings
 [[crossing]]
