@@ -7,18 +7,29 @@ module rp3_clock_divider (
   output logic divided_clock
 );
 
-  logic toggle;
-  logic clear_n;
+  logic       toggle;
+  logic       clear_n;
+  logic [1:0] reset_stages;
 
-  // Take the reset on the clock edge, so that a reset never cuts aclk's high phase short. A high phase ends at the next
-  // edge as usual and aclk stays low until the reset is released. The clear pin acts only in test mode, where rst_n
-  // clears every register.
+  // The clear pins act only in test mode, where rst_n clears every register.
   assign clear_n = reset_n | ~test_mode;
 
+  // Retime the reset's assertion, which is asynchronous, so that it never reaches the toggle inside its setup window
+  // and leaves aclk with a short pulse.
+  always_ff @(posedge clock or negedge clear_n) begin
+    if (!clear_n) begin
+      reset_stages <= 2'b00;
+    end else begin
+      reset_stages <= {reset_stages[0], reset_n};
+    end
+  end
+
+  // Take the reset on the clock edge, so that a reset never cuts aclk's high phase short. A high phase ends at the next
+  // edge as usual and aclk stays low until the reset is released.
   always_ff @(posedge clock or negedge clear_n) begin
     if (!clear_n) begin
       toggle <= 1'b0;
-    end else if (!reset_n) begin
+    end else if (!reset_stages[1]) begin
       toggle <= 1'b0;
     end else begin
       toggle <= ~toggle;
