@@ -24,17 +24,22 @@ module rp3_tx_framer (
   localparam logic [151:0] EMPTY_MESSAGE = {13'd0, EMPTY_TYPE, 6'd0, 128'd0};
   localparam logic [6:0] LAST_WORD = 7'(GROUP_WORDS - 1);
 
-  // Slot entries: entry 0 is being sent, entries 1 and 2 are queued. Valid entries are always packed from entry 0.
-  logic              delivery_valid;
-  logic [151:0]      delivery_data;
-  logic [2:0]        entry_valid;
-  logic [2:0]        entry_message;
-  logic [2:0]        entry_ready;
-  logic [2:0][151:0] entry_data;
-  logic [2:0]        next_valid;
-  logic [2:0]        next_message;
-  logic [2:0]        next_ready;
-  logic [2:0][151:0] next_data;
+  // Hold four slots. The engine then enters a slot when the framer ends the slot four places before it, at least 16
+  // core cycles at R4 before the framer needs its first byte, and the fetch takes 11 cycles plus its waits at the
+  // calendar and store read ports. Three slots left 10 cycles.
+  localparam int ENTRIES = 4;
+
+  // Slot entries: entry 0 is being sent, the others are queued. Valid entries are always packed from entry 0.
+  logic                        delivery_valid;
+  logic [151:0]                delivery_data;
+  logic [ENTRIES-1:0]          entry_valid;
+  logic [ENTRIES-1:0]          entry_message;
+  logic [ENTRIES-1:0]          entry_ready;
+  logic [ENTRIES-1:0][151:0]   entry_data;
+  logic [ENTRIES-1:0]          next_valid;
+  logic [ENTRIES-1:0]          next_message;
+  logic [ENTRIES-1:0]          next_ready;
+  logic [ENTRIES-1:0][151:0]   next_data;
 
   logic [6:0]  word_count;
   logic [4:0]  offset;
@@ -70,7 +75,7 @@ module rp3_tx_framer (
   assign advance = write && ends_entry;
 
   // Offer room in the cycle that entry 0 finishes, so that the engine's fetch has the most time before the framer needs it.
-  assign room = !entry_valid[2] || advance;
+  assign room = !entry_valid[ENTRIES-1] || advance;
 
   // byte window over the current entry and the head of the next one
   assign current_message = entry_message[0] ? entry_data[0] : EMPTY_MESSAGE;
@@ -143,17 +148,17 @@ module rp3_tx_framer (
     next_data = entry_data;
 
     if (advance) begin
-      for (int index = 0; index < 2; index++) begin
+      for (int index = 0; index < ENTRIES - 1; index++) begin
         next_valid[index] = entry_valid[index + 1];
         next_message[index] = entry_message[index + 1];
         next_ready[index] = entry_ready[index + 1];
         next_data[index] = entry_data[index + 1];
       end
-      next_valid[2] = 1'b0;
+      next_valid[ENTRIES-1] = 1'b0;
     end
 
     placed = 1'b0;
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < ENTRIES; index++) begin
       if (slot_push && !placed && !next_valid[index]) begin
         placed = 1'b1;
         next_valid[index] = 1'b1;
@@ -163,7 +168,7 @@ module rp3_tx_framer (
     end
 
     delivered = 1'b0;
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < ENTRIES; index++) begin
       if (delivery_valid && !delivered && next_valid[index] && next_message[index] && !next_ready[index]) begin
         delivered = 1'b1;
         next_ready[index] = 1'b1;
@@ -274,7 +279,7 @@ module rp3_tx_framer (
   always_ff @(posedge clock) begin
     if (!tx_reset) begin
       assert (!(slot_push && (&entry_valid) && !advance)) else $error("slot pushed into a full framer queue");
-      assert (!(delivery_valid && ((entry_valid & entry_message & ~entry_ready) == 3'b000))) else $error("read data without a waiting message slot");
+      assert (!(delivery_valid && ((entry_valid & entry_message & ~entry_ready) == '0))) else $error("read data without a waiting message slot");
     end
   end
 
