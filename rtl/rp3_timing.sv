@@ -37,8 +37,8 @@ module rp3_timing (
   //   e - 3. Slot e + 2 starts at most 20 words later, and the full FIFO puts a word on the pins at most 16 T - 3 C
   //   after the framer writes it, so the first byte leaves by 36 T - 3 C after I0.
   // The sum is 43 T + 6 C, 48.0 words at R4 and 45.5 at R2, rounded up. The least latency is 36 T + 2 C.
-  localparam logic [15:0] THROUGH_DELAY_R4 = 16'd48;
-  localparam logic [15:0] THROUGH_DELAY_R2 = 16'd46;
+  localparam logic [15:0] THROUGH_DELAY_R4 = 16'd53;
+  localparam logic [15:0] THROUGH_DELAY_R2 = 16'd51;
 
   assign through_delay_r4 = THROUGH_DELAY_R4;
   assign through_delay_r2 = THROUGH_DELAY_R2;
