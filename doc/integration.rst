@@ -22,9 +22,9 @@ Hand-off views
    * - raton_rp3.spef
      - parasitics of the routed block, from the flow's extraction
    * - raton_rp3_slow.spef, raton_rp3_fast.spef
-     - the sign-off's parasitics at ss (maximum RC) and ff (minimum RC), written only when the sign-off has extracted the same layout
+     - the sign-off's parasitics at ss (maximum RC) and ff (minimum RC), from which the timing models of that corner are written
    * - raton_rp3_<mode>_<corner>.lib
-     - timing model with the late delays, for func_r4, func_r2 and scan_shift at slow (ss, 100 C, 1.60 V) and fast (ff, -40 C, 1.95 V), each written in a session with that corner alone
+     - timing model with the late delays, for func_r4, func_r2 and scan_shift at slow (ss, 100 C, 1.60 V) and fast (ff, -40 C, 1.95 V), each written in a session with that corner and its sign-off parasitics alone
    * - raton_rp3_<mode>_<corner>_early.lib
      - the same model with the early delays
    * - raton_rp3_<mode>_top.sdc
@@ -32,7 +32,7 @@ Hand-off views
    * - raton_rp3_<mode>.sdc
      - the constraints of the mode, as the model was written with them
 
-The SRAMs have typical Liberty only, so every view that times them is an estimate at slow and fast, with the macros derated by 10%.
+The SRAMs have typical Liberty only, so every view that times them is an estimate at slow and fast, with the macros' delays and their setup and hold checks derated by 10%.
 
 Use the views of the mode that the block is in:
 
@@ -61,7 +61,7 @@ When the links run at different rates, time each link's ports in the mode of its
 Timing models
 -------------
 
-Each model is one cell, raton_rp3, that gives the flat block's timing at its pins as the sign-off times it: on the final layout and its extraction, with the mode's constraints, propagated clocks and the derates (5% on cells and nets, 10% on the SRAMs). The hand-off measures every value with OpenSTA on the block's worst path for each port and clock (flow/timing_model.tcl), and writes no value that the block's paths do not give.
+Each model is one cell, raton_rp3, that gives the flat block's timing at its pins as the sign-off times it: on the final layout and the sign-off's extraction of it at that corner (ss at maximum RC, ff at minimum RC), with the mode's constraints, propagated clocks and the derates (5% on cells and nets, 10% on the SRAMs). The hand-off measures every value with OpenSTA on the block's worst path for each port and clock (flow/timing_model.tcl), and writes no value that the block's paths do not give.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +300,7 @@ Resets and start-up
      - until STATUS.TX_RESET_DONE[N] reads 1, at most 1,300 core cycles (14.1 us)
      - link N's TX side. Its messages are discarded and their pointers released
 
-rst_n and rx_rst_n are asserted asynchronously and released through a synchronizer in each clock domain. s_axis_tready stays 0 until the third rising edge of core_clk after rst_n rises, and the AXI4-Lite readies until the third rising edge of aclk, so the first transfer can be taken at the fourth edge. The valids, irq and the TX words stay 0 at least as long. Start the block in this order:
+rst_n and rx_rst_n are asserted asynchronously and released through a synchronizer in each clock domain. s_axis_tready stays 0 until the third rising edge of core_clk after rst_n rises, and the AXI4-Lite readies until the third rising edge of aclk, so the first transfer can be taken at the fourth edge. The valids, irq and the TX words stay 0 at least as long. aclk and tx_clk[N] stop low while rst_n is low, after a whole final high phase, and restart without a short pulse when rst_n rises. Keep core_clk, txref_r4 and txref_r2 running while rst_n is low, because each clock's stop is taken on that clock's own edge. Start the block in this order:
 
 1. Run core_clk, txref_r4 and txref_r2, and hold rst_n low for at least 208 ns.
 2. Write the route table (ROUTE[0] to ROUTE[1023]) and the DELAY registers that the routes use.

@@ -200,7 +200,7 @@ The fixed part of the latency from a message's first byte at rxN_data to its fir
 Local messages
 ~~~~~~~~~~~~~~
 
-A transfer on s_axis is one message, routed as a link message. Messages routed to destination 4 enter a queue of 32 pointers and leave on m_axis in the order in which they were routed. When the queue is full, a message for it is discarded and counted in LOCAL_QUEUE_FULL. The block lowers s_axis_tready when the queue holds 28 pointers or more, so that a steady local stream is throttled and not dropped. s_axis_tready is also low while no store pointer is free, while a route table write waits (below), and while the block is in reset.
+A transfer on s_axis is one message, routed as a link message, so a message for a TX link never waits for m_axis. Messages routed to destination 4 enter a queue of 32 pointers and leave on m_axis in the order in which they were routed. Beside the queue, the m_axis side holds up to six messages already read from the store (the output register and five spare entries). When the queue is full, a message for it is discarded and counted in LOCAL_QUEUE_FULL. The block lowers s_axis_tready in every cycle in which the queue holds 28 pointers or more. At most four messages taken on s_axis are then still on their way to the queue, so a steady local stream is throttled and not dropped. s_axis_tready is also low while no store pointer is free, while a route table write waits (below), and while the block is in reset.
 
 Throughput
 ~~~~~~~~~~
@@ -228,6 +228,8 @@ Resets
 
 rst_n is asserted asynchronously and released through a reset synchronizer in each clock domain. s_axis_tready is 0 while rst_n is low and until the third rising edge of core_clk after it rises, and s_axil_awready, s_axil_wready and s_axil_arready until the third rising edge of aclk, so the first transfer can be taken at the fourth edge. m_axis_tvalid, s_axil_bvalid, s_axil_rvalid, irq, txN_data and txN_k are 0 for at least as long.
 
+While rst_n is low, aclk and tx_clk[N] are held low. Each clock finishes the high phase in progress when rst_n falls, and can give at most one more whole high phase, so no pulse is shortened. tx_clk[N] stops within one period of its reference and aclk within three core_clk periods. Both start again after rst_n rises, aclk after about four core_clk periods and tx_clk[N] after a few cycles of its reference. Each clock stops on its own edge, so core_clk, txref_r4 and txref_r2 must run while rst_n is low.
+
 A transfer is accepted in the first cycle after the ports' readies rise. An access in the first aclk cycle after the aclk reset ends is accepted normally.
 
 After rx_rst_n[N] rises, link N reacquires lock as after rst_n. Nothing on the other links changes, and no message of another link is lost.
@@ -249,7 +251,7 @@ Each accepted burst is a frame boundary. Every TX framer ends its current messag
 Round trip
 ~~~~~~~~~~
 
-For each link the block measures the round trip from a K28.7 word leaving txN_data to the next K28.7 word arriving on rxN_data, in TX word periods at the link's rate. The figure excludes the block's own latency, so on a loopback with a delay of D words it reads D to within one word period. When the RX side of the link runs at the other rate, the figure is within two TX word periods. Any K28.7 with its K flag on rxN_data ends the measurement, whatever the framer's lock. A measurement is valid only when both markers were seen with both the RX and the TX side out of reset and with no rate change in between. A rate change, rx_rst_n[N] or TX_RESET[N] during a measurement clears RTT[N].VALID until the next complete measurement. VALID reads 0 within 1 us of the LINK_RATE write, the fall of rx_rst_n[N] or the TX_RESET write, because the event must cross into the TX word domain, which a rate change also stops for a few cycles, and back. The round trip must be shorter than a frame.
+For each link the block measures the round trip from a K28.7 word leaving txN_data to the next K28.7 word arriving on rxN_data, in TX word periods at the link's rate. The figure excludes the block's own latency, so on a loopback with a delay of D words it reads D to within one word period. When the RX side of the link runs at the other rate, the figure is within two TX word periods. Any K28.7 with its K flag on rxN_data ends the measurement, whatever the framer's lock. A measurement is valid only when both markers were seen with both the RX and the TX side out of reset and with no rate change in between. A rate change, rx_rst_n[N] or TX_RESET[N] during a measurement clears RTT[N].VALID until the next complete measurement. VALID reads 0 within 1 us of the LINK_RATE write, the fall of rx_rst_n[N] or the TX_RESET write, because the event must cross into the TX word domain, which a rate change also stops for a few cycles, and back. The round trip must be shorter than a frame. A valid figure lies between 1 and the frame length in TX word periods, and is never 0.
 
 Registers
 ---------
