@@ -80,6 +80,7 @@
       "+test=slots",
       "+test=route",
       "+test=registers",
+      "+test=local",
       "+test=frames",
       "+test=scan",
       "+test=random +seed=1",

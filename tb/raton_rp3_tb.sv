@@ -26,6 +26,7 @@ module raton_rp3_tb;
 
   localparam realtime R4_HALF = 13.0208 / 2.0;
   localparam realtime R2_HALF = 26.0417 / 2.0;
+  realtime    txref_half [2] = '{R2_HALF, R4_HALF};
 
   // resets and test
   logic       rst_n = 0;
@@ -146,13 +147,13 @@ module raton_rp3_tb;
   initial begin
     txref_r4 = 0;
     #1.7;
-    forever #(R4_HALF) txref_r4 = ~txref_r4;
+    forever #(txref_half[1]) txref_r4 = ~txref_r4;
   end
 
   initial begin
     txref_r2 = 0;
     #4.3;
-    forever #(R2_HALF) txref_r2 = ~txref_r2;
+    forever #(txref_half[0]) txref_r2 = ~txref_r2;
   end
 
   initial begin
@@ -1676,6 +1677,260 @@ module raton_rp3_tb;
     check_counters("registers local queue");
   endtask
 
+  // sustain: every RX slot full for milliseconds, links 0 and 3 at R4, 1 and 2 at R2, unlocked TX references
+  function automatic real sustain_length_ms();
+    real length = 3.0;
+    void'($value$plusargs("ms=%f", length));
+    return length;
+  endfunction
+
+  bit sustain_local_on = 0;
+
+  // Offer an s_axis message in every other core cycle
+  task automatic sustain_local_stream();
+    forever begin
+      repeat (2) @(posedge core_clk);
+      if (sustain_local_on && local_queue.size() == 0) local_queue.push_back(make_message(address_of($urandom_range(31))));
+    end
+  endtask
+
+  // Forget messages that left long ago, to bound the model's memory
+  function automatic void sustain_prune(realtime cutoff);
+    int unsigned tags [$];
+    foreach (model.entries[tag])
+      if (model.entries[tag].delivered && model.entries[tag].out_time < cutoff) tags.push_back(tag);
+    foreach (tags[index]) model.entries.delete(tags[index]);
+  endfunction
+
+  function automatic int unsigned sustain_sent();
+    return sinks[0].sent_count + sinks[1].sent_count + sinks[2].sent_count + sinks[3].sent_count;
+  endfunction
+
+  task automatic sustain_traffic(input bit on);
+    bit [12:0] list [$];
+    bit [12:0] every [$];
+    for (int index = 0; index < 32; index++) begin
+      addresses_for(index, list);
+      foreach (list[position]) every.push_back(list[position]);
+    end
+    for (int n = 0; n < 4; n++) set_traffic(n, on ? 100 : 0, every);
+    sustain_local_on = on;
+  endtask
+
+  // Every link message that did not leave must be counted in WINDOW_FULL
+  task automatic sustain_check_window(input string where);
+    bit [31:0] data = 0;
+    int unsigned low = 0;
+    int unsigned high = 0;
+    foreach (model.entries[tag]) begin
+      rp3_expectation expectation = model.entries[tag];
+      if (expectation.delivered || expectation.epoch != model.epoch || expectation.ports[3:0] == 0) continue;
+      if (expectation.drops[DROP_WINDOW]) high++;
+      if (expectation.drops == DROP_REASONS'(1) << DROP_WINDOW) low++;
+    end
+    read_reg(REG_WINDOW_FULL, data);
+    $display("[%0.3f ns] %s: WINDOW_FULL %0d, %0d to %0d link messages did not leave", $realtime, where, data, low, high);
+    if (data < low || data > high)
+      fail($sformatf("%s: WINDOW_FULL is %0d, but %0d to %0d link messages did not leave", where, data, low, high));
+  endtask
+
+  task automatic test_sustain();
+    real length_ms = sustain_length_ms();
+    int steps = int'(length_ms * 10.0 + 0.5);
+    realtime start = 0;
+    realtime r4_half = (6508 + $urandom_range(1, 2)) / 1000.0;
+    int r2_offset = $urandom_range(1, 3) * ($urandom_range(1) ? 1 : -1);
+
+    // Free-running references, txref_r2 a few ps off twice txref_r4
+    txref_half[1] = r4_half;
+    txref_half[0] = 2.0 * r4_half + r2_offset / 1000.0;
+    $display("[%0.3f ns] sustain: txref_r4 %0.3f ns, txref_r2 %0.3f ns, %0.2f ms", $realtime, 2.0 * txref_half[1],
+             2.0 * txref_half[0], length_ms);
+    power_up();
+    read_design_constants();
+
+    // Entry i to link i mod 4 with delay select i / 4, and every other entry of the 4 by 8 grid discarded
+    for (int index = 0; index < 32; index++)
+      set_route(index, (index % 4 + index / 4) % 2 ? 5 : index % 4, index / 4);
+    set_delay(0, 0);
+    for (int select = 1; select < 7; select++) set_delay(select, $urandom_range(1, 107));
+    set_delay(7, 108);
+    set_link_rate(4'b1001);
+    set_forward(1);
+    wait_lock(4'hF, "sustain");
+    for (int n = 0; n < 4; n++) begin
+      model.lossy[n] = 1;
+      sinks[n].frame_check = 1;
+    end
+    fork
+      sustain_local_stream();
+    join_none
+
+    // Full load with no register write, progress every 100 us
+    sustain_traffic(1);
+    start = $realtime;
+    for (int step = 1; step <= steps && error_count == 0; step++) begin
+      #100_000;
+      sustain_prune($realtime - 50_000);
+      $display("[%0.3f ns] sustain: %0.1f ms, %0d TX messages, latency less delay against THROUGH_DELAY %0.2f to %0.2f words",
+               $realtime, ($realtime - start) / 1.0e6, sustain_sent(), model.margin_low, model.margin_high);
+      $fflush();
+    end
+    sustain_traffic(0);
+    drain(20_000);
+    model.finish("sustain");
+    sustain_check_window("sustain");
+    check_counters("sustain");
+    if (error_count > 0) return;
+
+    // TX reset walks on link 1 while link 0, which shares its calendar, stays loaded
+    sustain_traffic(1);
+    #50_000;
+    for (int walk = 0; walk < 6 && error_count == 0; walk++) begin
+      wait_group_start(1);
+      repeat (11 * walk) @(negedge aclk);
+      tx_reset_links(4'b0010, $sformatf("sustain walk %0d", walk));
+      #($urandom_range(8000, 15000));
+    end
+    #20_000;
+    $display("[%0.3f ns] sustain: walks done, %0d TX messages, latency less delay against THROUGH_DELAY %0.2f to %0.2f words",
+             $realtime, sustain_sent(), model.margin_low, model.margin_high);
+    sustain_traffic(0);
+    drain(20_000);
+    model.finish("sustain walks");
+    check_counters("sustain walks", 0);
+  endtask
+
+  // local: s_axis messages for a TX link pass a stalled m_axis, and s_axis_tready follows the local queue
+  realtime local_stall_start = 0;
+  real     local_latency_max = 0;
+
+  // Every s_axis message for a TX link taken during the stall leaves within the limit
+  task automatic local_check_links(input real limit_words, input string where);
+    int late = 0;
+    foreach (model.entries[tag]) begin
+      rp3_expectation expectation = model.entries[tag];
+      realtime entry = expectation.message.entry_time;
+      real words = 0;
+      if (expectation.message.source != LOCAL || expectation.ports[3:0] == 0 || entry < local_stall_start) continue;
+      words = ((expectation.delivered ? expectation.out_time : $realtime) - entry) / 13.0208;
+      if (expectation.delivered && words > local_latency_max) local_latency_max = words;
+      if (words <= limit_words) continue;
+      late++;
+      if (late <= 4)
+        fail($sformatf("%s: %s taken on s_axis at %0.1f ns %0s after %0.1f words, the limit is %0.1f, m_axis stalled", where,
+                       expectation.message.describe(), entry, expectation.delivered ? "left tx0" : "still held", words,
+                       limit_words));
+    end
+    $display("[%0.3f ns] %s: s_axis to tx0 latency up to %0.1f words with m_axis stalled", $realtime, where,
+             local_latency_max);
+  endtask
+
+  // A transfer is waiting and the local queue is full, so s_axis_tready must stay low
+  task automatic local_expect_throttled(input string where);
+    int high = 0;
+    int unsigned count = local_in_count;
+    bit [31:0] data = 0;
+    repeat (40) begin
+      @(posedge core_clk);
+      #0.01;
+      if (s_axis_tready !== 1'b0) high++;
+    end
+    if (high > 0 || local_in_count != count)
+      fail($sformatf("%s: s_axis_tready high in %0d of 40 cycles, %0d transfers taken, with the local queue full",
+                     where, high, local_in_count - count));
+    read_reg(REG_FREE_POINTERS, data);
+    $display("[%0.3f ns] %s: s_axis_tready low, FREE_POINTERS %0d", $realtime, where, data);
+  endtask
+
+  task automatic local_stall();
+    m_ready_percent = 0;
+    #200;
+    local_stall_start = $realtime;
+  endtask
+
+  task automatic test_local();
+    rp3_message probe;
+    bit [12:0] list [$];
+    bit [31:0] data = 0;
+    bit [31:0] free = 0;
+    bit [31:0] earlier = 0;
+    int unsigned taken = 0;
+    power_up();
+    read_design_constants();
+    set_route(0, 4, 0);
+    set_route(1, 0, 0);
+    set_delay(0, 0);
+    set_forward(1);
+    wait_lock(4'h1, "local");
+
+    // 34 messages for m_axis and then one for TX link 0, m_axis stalled
+    local_stall();
+    taken = local_in_count;
+    repeat (34) local_queue.push_back(make_message(13'h0000));
+    probe = make_message(13'h0008);
+    local_queue.push_back(probe);
+    #4000;
+    $display("[%0.3f ns] local: s_axis took %0d of 35 messages with m_axis stalled", $realtime, local_in_count - taken);
+    local_check_links(model.through_delay[1], "local 35 messages");
+    if (local_valid) begin
+      local_expect_throttled("local 35 messages");
+      read_reg(REG_FREE_POINTERS, free);
+      if (free < STORE_POINTERS - 32 || free > STORE_POINTERS - 28)
+        fail($sformatf("local 35 messages: FREE_POINTERS reads %0d with s_axis_tready low, expected %0d to %0d", free,
+                       STORE_POINTERS - 32, STORE_POINTERS - 28));
+    end
+    expect_reg(REG_LOCAL_QUEUE_FULL, 0, "local 35 messages: LOCAL_QUEUE_FULL");
+    m_ready_percent = 100;
+    #4000;
+    model.finish("local 35 messages");
+    check_counters("local 35 messages");
+
+    // Link messages fill the local queue with s_axis idle
+    local_stall();
+    model.lossy[LOCAL] = 1;
+    addresses_for(0, list);
+    set_traffic(0, 100, list);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      read_reg(REG_LOCAL_QUEUE_FULL, data);
+      read_reg(REG_FREE_POINTERS, free);
+      if (data > 0 && free == STORE_POINTERS - 32) break;
+      #200;
+    end
+    sources[0].load_percent = 0;
+    $display("[%0.3f ns] local queue full: LOCAL_QUEUE_FULL %0d, FREE_POINTERS %0d", $realtime, data, free);
+    if (data == 0 || free != STORE_POINTERS - 32)
+      fail($sformatf("local queue full: LOCAL_QUEUE_FULL %0d and FREE_POINTERS %0d, the queue never held 32 pointers",
+                     data, free));
+    #300;
+    repeat (2) local_queue.push_back(make_message(13'h0008));
+    local_expect_throttled("local queue full");
+    m_ready_percent = 100;
+    #4000;
+    model.finish("local queue full");
+    check_counters("local queue full");
+    model.lossy[LOCAL] = 0;
+
+    // A steady stream into a stalled m_axis, one message in 16 for TX link 0
+    local_stall();
+    read_reg(REG_LOCAL_QUEUE_FULL, earlier);
+    local_addresses.delete();
+    repeat (15) local_addresses.push_back(address_of(0));
+    local_addresses.push_back(address_of(1));
+    local_load = 100;
+    local_enable = 1;
+    #6000;
+    local_check_links(model.through_delay[1] + SLOT_WORDS * (model.window - 1), "local steady stream");
+    local_expect_throttled("local steady stream");
+    read_reg(REG_LOCAL_QUEUE_FULL, data);
+    if (data != earlier) fail($sformatf("local steady stream: LOCAL_QUEUE_FULL moved from %0d to %0d", earlier, data));
+    local_enable = 0;
+    m_ready_percent = 100;
+    #4000;
+    model.finish("local steady stream");
+    check_counters("local steady stream");
+  endtask
+
   // frames: frame lock at both rates, RP1 bursts and TX frame markers
   task automatic send_burst_now(input bit [7:0] pattern, input int length, output realtime last_middle);
     realtime bit_time = 16 * core_period;
@@ -2037,6 +2292,7 @@ module raton_rp3_tb;
       "workload": watchdog_ns = 80_000;
       "loopback": watchdog_ns = 150_000;
       "resets": watchdog_ns = 200_000;
+      "sustain": watchdog_ns = 400_000 + 1.0e6 * sustain_length_ms();
       "tx_resets": watchdog_ns = 250_000;
       "frames": watchdog_ns = 250_000;
       default: watchdog_ns = 120_000;
@@ -2065,6 +2321,8 @@ module raton_rp3_tb;
       "slots": test_slots();
       "route": test_route();
       "registers": test_registers();
+      "local": test_local();
+      "sustain": test_sustain();
       "frames": test_frames();
       "scan": test_scan();
       "random": test_random();
