@@ -30,7 +30,7 @@ export RATON_RP3_CONSTRAINTS := $(ROOT)/constraints
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: all synth floorplan pdn scan place place-report check-floorplan check-floorplan-cases \
-  cts scan-balance input-hold route eco gds handoff ci ci-bench ci-place model formal clean FORCE
+  cts scan-balance input-hold route eco gds handoff ci ci-bench ci-place sustain-sim model formal clean FORCE
 
 all: place-report check-floorplan
 
@@ -336,11 +336,37 @@ model:
 # Continuous integration: the RTL checks and the placement side by side, then the checks on the placed block
 ci:
 	$(MAKE) --no-print-directory -j2 ci-bench ci-place
+	$(MAKE) --no-print-directory sustain-sim SUSTAIN_BENCH=$(ROOT)/build/signoff/ci_bench/bench/obj/bench SUSTAIN_MS=2
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-cases
 
 ci-bench:
 	signoff run signoff/raton_rp3.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
+
+# Sustained full traffic on every link, a run of the bench too long for the sign-off's bench check. The bench is
+# built by the sign-off's bench check unless SUSTAIN_BENCH names a binary that it built already.
+SUSTAIN_MS ?= 3
+SUSTAIN_SEED ?= 1
+SUSTAIN_BENCH ?=
+SUSTAIN_OUT := $(ROOT)/build/signoff/sustain
+
+.PHONY: sustain-sim
+sustain-sim:
+	@bench="$(SUSTAIN_BENCH)"; \
+	if [ -z "$$bench" ]; then \
+	  signoff run signoff/raton_rp3.toml --only design,bench --out $(SUSTAIN_OUT) || echo "sustain-sim: the bench check failed"; \
+	  bench=$(SUSTAIN_OUT)/bench/obj/bench; \
+	fi; \
+	test -x "$$bench" || { echo "sustain-sim: no bench binary at $$bench"; exit 1; }; \
+	mkdir -p $(LOG_DIR); \
+	log=$(LOG_DIR)/sustain_$(SUSTAIN_MS)ms_seed$(SUSTAIN_SEED).log; \
+	echo "sustain-sim: $(SUSTAIN_MS) ms, seed $(SUSTAIN_SEED), log in $$log"; \
+	timeout $$(( 600 + 120 * $(firstword $(subst ., ,$(SUSTAIN_MS))) )) "$$bench" +test=sustain +ms=$(SUSTAIN_MS) +seed=$(SUSTAIN_SEED) \
+	  +period_ns=10.8507 > $$log 2>&1 & pid=$$!; \
+	tail --pid=$$pid -n +1 -f $$log | grep --line-buffered -E 'sustain|ERROR|BENCH' || true; \
+	wait $$pid || { echo "sustain-sim: the run stopped with status $$?"; exit 1; }; \
+	test "$$(grep -E '^BENCH ' $$log | tail -1)" = "BENCH PASS" || { echo "sustain-sim: FAIL"; exit 1; }; \
+	echo "sustain-sim: PASS"
 
 ci-place:
 	$(MAKE) --no-print-directory place-report
@@ -355,6 +381,8 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DB=$(STAGE_DIR)/6_final.odb || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory scan-shift-sim SCAN_DB=$(STAGE_DIR)/6_final.odb || failed="$$failed scan-shift-sim"; \
 	$(MAKE) --no-print-directory xcheck-sim || failed="$$failed xcheck-sim"; \
+	$(MAKE) --no-print-directory sustain-sim SUSTAIN_BENCH=$(ROOT)/build/signoff/full/bench/obj/bench SUSTAIN_MS=8 \
+	  || failed="$$failed sustain-sim"; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(STAGE_DIR)/6_final.odb CLOCK_SPEF=$(STAGE_DIR)/6_final.spef \
 	  || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory model-check || failed="$$failed model-check"; \
