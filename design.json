@@ -80,7 +80,6 @@
       "+test=slots",
       "+test=route",
       "+test=registers",
-      "+test=local",
       "+test=frames",
       "+test=scan",
       "+test=random +seed=1",

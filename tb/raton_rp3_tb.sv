@@ -1860,6 +1860,7 @@ module raton_rp3_tb;
     #3000;
     model.finish("registers local queue");
     check_counters("registers local queue");
+    local_cases();
   endtask
 
   // sustain: every RX slot full for milliseconds, links 0 and 3 at R4, 1 and 2 at R2, unlocked TX references
@@ -2035,13 +2036,19 @@ module raton_rp3_tb;
   endtask
 
   task automatic test_local();
+    power_up();
+    local_cases();
+  endtask
+
+  // Local messages against a stalled m_axis, after a run or from power-up
+  task automatic local_cases();
     rp3_message probe;
     bit [12:0] list [$];
     bit [31:0] data = 0;
     bit [31:0] free = 0;
     bit [31:0] earlier = 0;
     int unsigned taken = 0;
-    power_up();
+    rx_rst_n = 4'hF;
     read_design_constants();
     set_route(0, 4, 0);
     set_route(1, 0, 0);
@@ -2480,6 +2487,7 @@ module raton_rp3_tb;
       "sustain": watchdog_ns = 400_000 + 1.0e6 * sustain_length_ms();
       "tx_resets": watchdog_ns = 250_000;
       "frames": watchdog_ns = 250_000;
+      "registers": watchdog_ns = 200_000;
       default: watchdog_ns = 120_000;
     endcase
     #(watchdog_ns);
