@@ -2,6 +2,9 @@
 include = "signoff/raton_rp3.limits.toml"
 design = "design.json"
 
+# The bench and coverage builds compile one large C++ file each, which took up to an hour on a loaded machine
+patience = 6
+
 # the database that layout checks read; a run on an earlier stage sets it with -D odb=...
 [vars]
 odb = "build/raton_rp3/6_final.odb"
