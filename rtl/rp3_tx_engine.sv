@@ -30,7 +30,6 @@ module rp3_tx_engine (
     IDLE,
     CALENDAR_REQUEST,
     CALENDAR_WAIT,
-    READ_REQUEST,
     RESET_WAIT,
     WALK_SCAN,
     WALK_CALENDAR_REQUEST,
@@ -39,12 +38,16 @@ module rp3_tx_engine (
     WALK_DONE
   } engine_state_t;
 
-  localparam logic [2:0] ENTRY_GAP = 3'd4;
+  // Enter a slot at most every four cycles. Slot e + 2 of a message sampled at I0 is then checked no earlier than
+  // the cycle after I3 sets its bit, and its calendar row is read after the I4 write.
+  localparam logic [2:0] ENTRY_GAP = 3'd3;
 
   engine_state_t state;
   logic [7:0] scan_slot;
   logic [2:0] gap;
   logic [8:0] pointer;
+  logic [7:0] pointer_slot;
+  logic read_pending;
   logic answer_pending;
   logic [1:0] reset_age;
   logic in_walk;
@@ -60,9 +63,10 @@ module rp3_tx_engine (
   assign in_walk = (state == RESET_WAIT) || (state == WALK_SCAN) || (state == WALK_CALENDAR_REQUEST)
                 || (state == WALK_CALENDAR_WAIT) || (state == WALK_RELEASE) || (state == WALK_DONE);
 
-  // enter the next slot
-  assign work_done = (state == IDLE) || ((state == READ_REQUEST) && read_grant);
-  assign enter = !tx_reset && work_done && !answer_pending && (gap == 3'd0) && framer_room;
+  // Enter the next slot as soon as the calendar answer is in and leave the store read waiting in read_pending. The
+  // round robin grants it within 3 cycles, before the next answer can load the pointer register 4 cycles on.
+  assign work_done = ((state == IDLE) && !answer_pending) || ((state == CALENDAR_WAIT) && calendar_valid);
+  assign enter = !tx_reset && work_done && (gap == 3'd0) && framer_room;
 
   // Start the walk once I3 and I4 hold nothing for this link and no calendar answer is still due.
   assign walk_start = (reset_age == 2'd2) && !link_busy && !answer_pending;
@@ -77,8 +81,16 @@ module rp3_tx_engine (
       reset_age <= '0;
       slot_push <= 1'b0;
       slot_is_message <= 1'b0;
+      read_pending <= 1'b0;
     end else begin
       slot_push <= enter;
+
+      // hold the store read request until its grant
+      if (calendar_valid && (state == CALENDAR_WAIT) && !tx_reset) begin
+        read_pending <= 1'b1;
+      end else if (read_grant || tx_reset) begin
+        read_pending <= 1'b0;
+      end
 
       // track the calendar answer in flight
       if (calendar_grant) begin
@@ -160,14 +172,9 @@ module rp3_tx_engine (
             end
           end
           CALENDAR_WAIT: begin
-            if (calendar_valid) begin
-              state <= READ_REQUEST;
-            end
-          end
-          READ_REQUEST: begin
             if (enter && slot_occupied) begin
               state <= CALENDAR_REQUEST;
-            end else if (read_grant) begin
+            end else if (calendar_valid) begin
               state <= IDLE;
             end
           end
@@ -181,22 +188,31 @@ module rp3_tx_engine (
     end
   end
 
-  // pointer from the calendar answer
+  // pointer and slot from the calendar answer
   always_ff @(posedge clock) begin
     if (calendar_valid && ((state == CALENDAR_WAIT) || (state == WALK_CALENDAR_WAIT))) begin
       pointer <= calendar_pointer;
+      pointer_slot <= slot_count;
     end
   end
 
   // requests
   assign calendar_request = ((state == CALENDAR_REQUEST) && !tx_reset) || (state == WALK_CALENDAR_REQUEST);
   assign calendar_slot = in_walk ? scan_slot : slot_count;
-  assign read_request = (state == READ_REQUEST) && !tx_reset;
+  assign read_request = read_pending && !tx_reset;
   assign read_pointer = pointer;
-  assign read_slot = slot_count;
+  assign read_slot = pointer_slot;
   assign walk_request = state == WALK_RELEASE;
   assign walk_pointer = pointer;
   assign walk_slot = scan_slot;
   assign walk_done = state == WALK_DONE;
+
+  // check that no answer overwrites a pointer whose store read still waits
+  always_ff @(posedge clock) begin
+    if (!tx_reset) begin
+      assert (!(calendar_valid && (state == CALENDAR_WAIT) && read_pending && !read_grant))
+        else $error("TX engine: calendar answer for slot %0d while the store read of slot %0d still waits", slot_count, pointer_slot);
+    end
+  end
 
 endmodule
