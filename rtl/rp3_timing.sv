@@ -35,10 +35,13 @@ module rp3_timing (
   // Through-delay in word periods T and core cycles C, from the rx word with the first byte (word 0):
   // - The last byte is in rx word 5 at most. The input register and FIFO write take 2 T, the pointer crossing and
   //   empty flag 3 C, the raw word and offer registers 2 C and the arbiter 3 C at most, so I0 is loaded by 7 T + 9 C.
-  // - The engine can have entered slot e at that edge, in the cycle in which the framer wrote the last word of slot
-  //   e - 3. Slot e + 2 starts at most 20 words later, and the full FIFO puts a word on the pins at most 16 T - 3 C
-  //   after the framer writes it, so the first byte leaves by 36 T - 3 C after I0.
-  // The sum is 43 T + 6 C, 48.0 words at R4 and 45.5 at R2, rounded up. The least latency is 36 T + 2 C.
+  // - The framer queue holds four slots, so the engine can have entered slot e at that edge, in the cycle in which
+  //   the framer wrote the last word of slot e - 4. Slot e + 2 starts 96 or 97 bytes after the end of slot e - 4, at
+  //   most 25 words later, and the full FIFO puts a word on the pins at most 16 T - 3 C after the framer writes it,
+  //   so the first byte leaves by 41 T - 3 C after I0.
+  // The sum is 48 T + 6 C, 53.0 words at R4 and 50.5 at R2, rounded up. With no other traffic for the link the least
+  // latency is 41 T + 2 C, since the engine enters a slot at most every four cycles and keeps pace with four-word
+  // slots at R4 too.
   localparam logic [15:0] THROUGH_DELAY_R4 = 16'd53;
   localparam logic [15:0] THROUGH_DELAY_R2 = 16'd51;
 
