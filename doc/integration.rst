@@ -338,7 +338,7 @@ Scan
 
 test_mode selects scan_clk at all twelve clock roots and passes rst_n and rx_rst_n straight to the registers. scan_en shifts the eight chains from scan_in[7:0] to scan_out[7:0] at 25 MHz, and it is also the test enable of every clock gate. In route-12 the chains hold 1,952 to 1,954 flops each, with 20 lockup latches where a chain moves from one clock tree to another (scan shift simulation and floorplan check on route-12). Each chain is ordered by placement within each clock domain and ends in core_clk. scan_out is gated with test_mode and reads 0 in functional use.
 
-While you shift, hold rst_n and rx_rst_n at 1, or the chains are cleared, and hold core_clk, txref_r4, txref_r2 and rx_clk at 0, as the scan_shift constraints assume. In functional use hold test_mode and scan_en at 0.
+While you shift, hold rst_n and rx_rst_n at 1, or the chains are cleared, and hold core_clk, txref_r4, txref_r2 and rx_clk at 0, as the scan_shift constraints assume. In functional use hold test_mode and scan_en at 0. To leave test mode, pull rst_n low first, then lower test_mode, and release rst_n after its minimum length.
 
 Open items
 ----------

@@ -47,7 +47,7 @@ Clocks, resets and test
    * - test_mode
      - in
      - 1
-     - 1 selects scan_clk at every clock root and bypasses the reset synchronizers. 0 in functional use
+     - 1 selects scan_clk at every clock root and bypasses the reset synchronizers. 0 in functional use. Lower it only while rst_n is low, and keep rst_n low for its minimum length after, because shifting leaves arbitrary data in every register
    * - scan_en
      - in
      - 1

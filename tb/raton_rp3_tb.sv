@@ -898,6 +898,10 @@ module raton_rp3_tb;
     expect_rtt_cleared(looped, tx_reset_written, "loopback TX_RESET");
     tx_reset_wait(4'(1 << looped), "loopback");
     tx_reset_clear(4'(1 << looped));
+
+    // The looped RX framer keeps its old group phase until it misses four idle bytes, and the interface specification
+    // forwards every message that it cuts in lock, so messages cut across the restarted groups are accepted until then
+    model.foreign_until = $realtime + 20000;
     wait_rtt(looped, delay_words, "loopback after TX_RESET");
 
     // Change the rate while a marker is in the loop
@@ -1270,9 +1274,10 @@ module raton_rp3_tb;
       edges[n] = tx_edges[n];
       if (links[n]) sinks[n].restart(5);
     end
+    // Count the edges over 300 ns, which are 46 at R4 and 23 at R2
     #300;
     for (int n = 0; n < 4; n++)
-      if (links[n] && tx_edges[n] - edges[n] < 30) fail($sformatf("%s: tx_clk[%0d] stopped in TX reset", where, n));
+      if (links[n] && tx_edges[n] - edges[n] < 16) fail($sformatf("%s: tx_clk[%0d] stopped in TX reset", where, n));
   endtask
 
   task automatic tx_reset_clear(input bit [3:0] links);
@@ -2412,6 +2417,11 @@ module raton_rp3_tb;
     scan_en = 1;
     repeat (10) @(negedge scan_clk);
     scan_en = 0;
+
+    // Leave test mode with rst_n low, as the interface specification asks, because the chains leave shifted data in
+    // every register and the roots switch from scan_clk back to the functional clocks
+    rst_n = 0;
+    @(negedge scan_clk);
     test_mode = 0;
     scan_in = 0;
     #200;

@@ -183,6 +183,7 @@ package rp3_tb_pkg;
     realtime        settle_until = 0;
     realtime        settle_margin = 400.0;
     realtime        disturbed_until [5] = '{default: 0};
+    realtime        foreign_until = 0;
     bit             lossy [5] = '{default: 0};
     rp3_expectation entries [int unsigned];
     int             last_sequence [string];
@@ -325,13 +326,14 @@ package rp3_tb_pkg;
       rp3_expectation expectation;
       string key;
       if (!entries.exists(message.tag)) begin
-        if (lenient) note($sformatf("port %0d: unknown message tag %0d ignored while the link is disturbed", port, message.tag));
+        if (lenient || $realtime < foreign_until)
+          note($sformatf("port %0d: unknown message tag %0d ignored while the link is disturbed", port, message.tag));
         else fail($sformatf("port %0d: message tag %0d (address 0x%04h) was never sent", port, message.tag, message.address));
         return;
       end
       expectation = entries[message.tag];
       if (expectation.message.bits() != message.bits()) begin
-        if (lenient) note($sformatf("port %0d: garbled message ignored while the link is disturbed", port));
+        if (lenient || $realtime < foreign_until) note($sformatf("port %0d: garbled message ignored while the link is disturbed", port));
         else fail($sformatf("port %0d: %s arrived changed: expected %h, got %h", port,
                             expectation.message.describe(), expectation.message.bits(), message.bits()));
         return;
