@@ -324,12 +324,12 @@ The hop budget takes the block's fixed through-delay from the word with a messag
      - Fixed part, at least
    * - R4
      - 13.0208 ns
-     - 48 words, 625.0 ns
-     - 35 words, 455.7 ns
+     - 53 words, 690.1 ns
+     - 40 words, 520.8 ns
    * - R2
      - 26.0417 ns
-     - 46 words, 1,197.9 ns
-     - 33 words, 859.4 ns
+     - 51 words, 1,328.1 ns
+     - 38 words, 989.6 ns
 
 Both values lie above the derived and the measured ranges given there. Each slot of programmed delay adds 19 bytes (4.75 words), and each idle byte that the delay passes adds one more byte, so 21 slots add 100 words. A message that finds earlier messages for its link in the slots of its window leaves up to 7 slots (33.25 words) later.
 

@@ -195,7 +195,7 @@ A slot is the 19-byte time of one message on a TX link (4.75 words, 61.85 ns at 
 
 A delay register holds 0 to 108 slots (116 − W). A larger write saturates to 108. With this cap the store cannot run out of pointers under any route setting. If it still does, a link message is dropped and counted in RX_DROP, and s_axis_tready is held low.
 
-The fixed part of the latency from a message's first byte at rxN_data to its first byte at txM_data, with delay 0 and no other traffic for link M, is given in word periods by THROUGH_DELAY_R4 and THROUGH_DELAY_R2. The value is the largest such latency, so every measured latency at delay 0 is at most the register value and at least the register value minus 13 words (the arrival phase within a slot, the framer's word phase, the FIFO crossings and the arbiter wait). Each slot of delay adds 19 bytes (4.75 words), and each idle byte that the delay passes adds one more byte, so 21 slots add 100 words.
+The fixed part of the latency from a message's first byte at rxN_data to its first byte at txM_data, with delay 0 and no other traffic for link M, is given in word periods by THROUGH_DELAY_R4 and THROUGH_DELAY_R2. The value is the largest such latency, so every measured latency at delay 0 is at most the register value and at least the register value minus 13 words (the arrival phase within a slot, the framer's word phase, the FIFO crossings and the arbiter wait). Each slot of delay adds 19 bytes (4.75 words), and each idle byte that the delay passes adds one more byte, so 21 slots add 100 words. The bounds hold from the first microsecond after a TX link restart on. When you clear TX_RESET[N], the TX engine of link N starts at slot 0 at once, so a message for the link takes arrival slot 1 at the earliest, and the link starts sending once its TX word FIFO has filled. A message taken in the first microsecond after the clear can leave up to 12 words after THROUGH_DELAY_R4 at R4 and up to 4 words after THROUGH_DELAY_R2 at R2.
 
 Local messages
 ~~~~~~~~~~~~~~

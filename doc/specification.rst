@@ -153,7 +153,7 @@ The ingress pipeline takes one message per core cycle. Its stages count from the
    * - I4
      - The calendar write. The entry is in the calendar at the end of I4, five cycles after I0, against a limit of six.
 
-The arrival slot of a message is A = e + 2, where e is the slot count of the destination link's TX engine sampled at I0, and its target is t = A + delay (mod 256). A TX engine enters a new slot at most every five cycles, so slot e + 2 is checked no earlier than six cycles after I0, after the bit set in I3 and the calendar write in I4. A delay-zero message therefore always makes the second slot after its arrival, and the search never lands on a slot that has been checked.
+The arrival slot of a message is A = e + 2, where e is the slot count of the destination link's TX engine sampled at I0, and its target is t = A + delay (mod 256). A TX engine enters a new slot at most every four cycles, so slot e + 2 is checked no earlier than five cycles after I0, in the cycle after I3 sets its bit, and its calendar row is read no earlier than seven cycles after I0, after the I4 write. A delay-zero message therefore always makes the second slot after its arrival, and the search never lands on a slot that has been checked.
 
 The search loop reads the window occupancy[L][t .. t + W - 1] (wrapping at 256), takes the first free slot and sets its bit in the same cycle, so back-to-back messages for one link are placed in consecutive cycles. It is a hand-built datapath: the window's groups and mask are predecoded in I2 and registered, and I3 selects the groups with AND-OR selects, finds the first free bit and writes the set back through one-hot decodes. The bitmap is clock gated in groups of 16 slots. Each gate's enable is decoded from the registered target and link and from the releases, never from the search result.
 
@@ -162,7 +162,7 @@ The search window W is 8 slots. The delay registers saturate at 116 - W slots (1
 Egress
 ~~~~~~
 
-Each TX engine runs two slots ahead of its TX framer. Per slot it checks the occupancy bit, reads the calendar on port 1, requests the store read port, and the message reaches the framer through the store's distribution register. The pointer is released, and the bit cleared, once the read data has been captured. Store read data is captured next to the macros after the falling edge and distributed in the following cycle to the four TX framers and the local egress. Each TX framer registers its own link's read data once more, in the cycle after, before its queue takes it: without that register the placer spread each framer's queue along the five slices and its control paths crossed 1 to 2 mm (global routes of runs grt-5 and grt-6). The two-slot lead covers the extra cycle, and the time at which a slot is sent does not change. Four R4 links need 0.70 store reads per cycle, so the local egress gets at least 0.30 per cycle.
+Each TX engine enters a slot when its TX framer ends the slot four places before it, because the framer's queue holds four slots. Per slot it checks the occupancy bit, reads the calendar on port 1 and requests the store read port. It enters the next slot as soon as the calendar answer is in, and holds the store read request, with its pointer and slot, until the round robin grants it, at most three cycles later and so before the next answer can arrive. The message then reaches the framer through the store's distribution register. The pointer is released, and the bit cleared, once the read data has been captured. Store read data is captured next to the macros after the falling edge and distributed in the following cycle to the four TX framers and the local egress. Each TX framer registers its own link's read data once more, in the cycle after, before its queue takes it: without that register the placer spread each framer's queue along the five slices and its control paths crossed 1 to 2 mm (global routes of runs grt-5 and grt-6). The four-slot queue leaves at least 16 core cycles at R4 between an entry and the framer's need of the slot's first bytes, against a fetch of 11 cycles and waits of up to 5 at the calendar port and the store read port together, so the framer never waits for message data and its TX word FIFO stays full. Four R4 links need 0.70 store reads per cycle, so the local egress gets at least 0.30 per cycle.
 
 Through-delay
 ~~~~~~~~~~~~~
@@ -192,22 +192,22 @@ The fixed part is the sum of the steps below.
    * - arbiter and I0 register, with up to three links ahead in the round robin
      - 1 C
      - 4 C
-   * - TX framer's words from the end of slot e - 2 (least) or e - 3 (most) to the word with the first byte of slot e + 2
-     - 14 T
-     - 20 T
+   * - TX framer's words from the end of slot e - 3 (least) or e - 4 (most) to the word with the first byte of slot e + 2
+     - 19 T
+     - 25 T
    * - I0 ahead of the framer's write of the word at that slot end
-     - C - D
+     - C
      - 0
    * - TX word FIFO, from a word's write to its launch
      - 16 T - 4 C
      - 16 T - 3 C
    * - fixed part
-     - 35 T + 2 C - D
-     - 42 T + 6 C
+     - 40 T + 2 C
+     - 47 T + 6 C
 
-The RX side holds no queue, because the framer pops a word in every cycle in which the FIFO shows one, and the core cycle is shorter than the word period at both rates. The ingress pipeline from I1 to I4 adds nothing of its own, because the slot of a message is set by the slot count e that I0 samples, and the engine checks slot e + 2 no earlier than six cycles after I0.
+The RX side holds no queue, because the framer pops a word in every cycle in which the FIFO shows one, and the core cycle is shorter than the word period at both rates. The ingress pipeline from I1 to I4 adds nothing of its own, because the slot of a message is set by the slot count e that I0 samples, and the engine checks slot e + 2 no earlier than five cycles after I0.
 
-The TX side rests on the two-slot lead. The TX framer's queue holds three slots, so a TX engine enters slot e in the cycle in which the framer writes the word that ends slot e - 3, and the framer then holds slots e - 2, e - 1 and e. The slot count is registered into I1, so an entry at the I0 edge counts, and the message's arrival slot is e + 2. At the latest, I0 falls on the edge at which the engine entered slot e, and the first byte of slot e + 2 lies 76 or 77 bytes after the end of slot e - 3, at most 20 words on. At the earliest, I0 falls one cycle before the engine enters slot e + 1 at the word that ends slot e - 2, and slot e + 2 starts 14 or 15 words after that word. A slot of 19 bytes ends 4 or 5 words after the one before. The engine enters a slot at most every five core cycles, while a slot of four words lasts 4.8 core cycles at R4, so at R4 the engine can enter one cycle after the framer's word. This entry delay D is C at R4 and 0 at R2.
+The TX side rests on the four-slot framer queue. A TX engine enters slot e in the cycle in which the framer writes the word that ends slot e - 4, and the framer then holds slots e - 3 to e. The slot count is registered into I1, so an entry at the I0 edge counts, and the message's arrival slot is e + 2. At the latest, I0 falls on the edge at which the engine entered slot e, and the first byte of slot e + 2 lies 96 or 97 bytes after the end of slot e - 4, at most 25 words on. At the earliest, I0 falls one cycle before the engine enters slot e + 1 at the word that ends slot e - 3, and slot e + 2 starts 19 or 20 words after that word. A slot of 19 bytes ends 4 or 5 words after the one before. The engine enters a slot at most every four core cycles, while a slot of four words lasts 4.8 core cycles at R4, so with no other traffic for the link it enters at the framer's word at both rates. Under load an entry can wait for the previous slot's calendar answer, which lowers the latency by the wait.
 
 The framer writes into a full TX word FIFO, so the port paces its writes. The port's read pointer reaches core_clk through two synchronizer stages and the full flag, so each word is written 3 to 4 core cycles after the read that freed its entry, and it is launched 16 word periods after that read.
 
@@ -219,31 +219,31 @@ The framer writes into a full TX word FIFO, so the port paces its writes. The po
      - R4 (ns)
      - R2 (words)
      - R2 (ns)
-   * - least, derived (35 T + 2 C - D)
-     - 35.83
-     - 466.6
-     - 35.83
-     - 933.2
-   * - most, derived (42 T + 6 C)
-     - 47.00
-     - 612.0
-     - 44.50
-     - 1,158.9
+   * - least, derived (40 T + 2 C)
+     - 41.67
+     - 542.5
+     - 40.83
+     - 1,063.3
+   * - most, derived (47 T + 6 C)
+     - 52.00
+     - 677.1
+     - 49.50
+     - 1,289.1
    * - THROUGH_DELAY_R4 and THROUGH_DELAY_R2
-     - 48
-     - 625.0
-     - 46
-     - 1,197.9
+     - 53
+     - 690.1
+     - 51
+     - 1,328.1
    * - least that the interface specification allows (register value less 13 words)
-     - 35
-     - 455.7
-     - 33
-     - 859.4
+     - 40
+     - 520.8
+     - 38
+     - 989.6
    * - range that the testbench accepts at delay 0
-     - 34 to 49
-     - 442.7 to 638.0
-     - 32 to 47
-     - 833.3 to 1,224.0
+     - 39 to 54
+     - 507.8 to 703.1
+     - 37 to 52
+     - 963.5 to 1,354.2
    * - measured, run resets (rst_n swept, R4)
      - 35.88 to 44.95
      - 467.2 to 585.3
@@ -260,7 +260,7 @@ The framer writes into a full TX word FIFO, so the port paces its writes. The po
      - 38.71 to 40.62
      - 1,008.1 to 1,057.8
 
-THROUGH_DELAY_R4 and THROUGH_DELAY_R2 are constants of ``rp3_timing``. They count the same steps from one word period earlier, the edge at which the PCS launches the word with the first byte, which gives 43 T + 6 C (48.0 words at R4, 45.5 words at R2, rounded up to 46). Against the testbench's reference the registers therefore read one word above the derived most at R4 and 1.5 words above at R2, and they are the upper bound that a hop budget should take. The interface specification bounds every latency at delay 0 by the register value above and by the register value less 13 words below (section Routing and delay), and the derived range lies within both bounds at both rates, with 0.83 words to spare below at R4. The testbench reads both registers after reset and checks every link message between the register value less 14 words plus 4.75d and the register value plus 1 word plus 4.75(d + W - 1), where the window term applies only to messages that can meet other traffic for their link. The word on each side is its allowance for measuring at the ports.
+THROUGH_DELAY_R4 and THROUGH_DELAY_R2 are constants of ``rp3_timing``. They count the same steps from one word period earlier, the edge at which the PCS launches the word with the first byte, which gives 48 T + 6 C (53.0 words at R4, 50.5 words at R2, rounded up to 51). Against the testbench's reference the registers therefore read one word above the derived most at R4 and 1.5 words above at R2, and they are the upper bound that a hop budget should take. The interface specification bounds every latency at delay 0 by the register value above and by the register value less 13 words below (section Routing and delay), and the derived range lies within both bounds at both rates, with 1.67 words to spare below at R4 and 2.83 words at R2. The testbench reads both registers after reset and checks every link message between the register value less 14 words plus 4.75d and the register value plus 1 word plus 4.75(d + W - 1), where the window term applies only to messages that can meet other traffic for their link. The word on each side is its allowance for measuring at the ports.
 
 The derived figures come from the RTL as described above. The measured rows come from the testbench's runs at commit 71d030b, built with Verilator 5.046, in which all twelve runs passed. The testbench prints one range for a run over both rates, so the split by rate was read from a copy of it that also prints each message's latency. No run went below the derived least, and the lowest figure, 35.88 words at R4 in run resets, is 0.05 words above it. Design review row P2 quotes 35.53 words after a block reset from an earlier run, and that figure was not seen again. Messages that meet other traffic for their link leave later, up to 29.53 words above the register value in run slots, within the testbench's window allowance. The testbench's notes give its lower limit as the register value less 12 words, while its code checks 14.
 
