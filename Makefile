@@ -348,6 +348,7 @@ model:
 # Continuous integration: the RTL checks and the placement side by side, then the checks on the placed block
 ci:
 	$(MAKE) --no-print-directory -j2 ci-bench ci-place
+	$(MAKE) --no-print-directory sustain-sim SUSTAIN_BENCH=$(ROOT)/build/signoff/ci_bench/bench/obj/bench SUSTAIN_MS=3
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-cases
 

@@ -1075,17 +1075,25 @@ module raton_rp3_tb;
   // Assert rst_n a given time after a rising clock edge, and check that a stopped clock is low
   task automatic reset_after_edge(input int clock, input realtime offset);
     realtime length = 8 * 26.0417 + 0.1;
+    realtime start = 0;
     if (clock < 4) @(posedge tx_clk[clock]);
     else @(posedge aclk);
     #(offset);
+    start = $realtime;
     fork
       block_reset(length);
       begin
         #(length - 0.5);
-        for (int n = 0; n < 4; n++)
+        for (int n = 0; n < 4; n++) begin
           if (tx_clk[n] === 1'b1 && $realtime - tx_clk_edge[n] > 30.0)
             fail($sformatf("tx_clk[%0d] stopped high in reset", n));
+
+          // Stop within one period of the slower reference
+          if (tx_clk_edge[n] > start + 26.0417 + 1.0)
+            fail($sformatf("tx_clk[%0d] ran %0.3f ns into rst_n", n, tx_clk_edge[n] - start));
+        end
         if (aclk === 1'b1 && $realtime - aclk_edge > 30.0) fail("aclk stopped high in reset");
+        if (aclk_edge > start + 3 * core_period + 1.0) fail($sformatf("aclk ran %0.3f ns into rst_n", aclk_edge - start));
       end
     join
     #600;
