@@ -2514,31 +2514,18 @@ module raton_rp3_tb;
     $finish;
   end
 
-  // Run the chosen test
-  initial begin
-    #0.002;
+  // Build the models and announce the run
+  task automatic start_run();
     model = new;
     for (int n = 0; n < 4; n++) begin
       sources[n] = new(n, model);
       sinks[n] = new(n, model);
     end
     $display("[%0.3f ns] run %s, seed %0d, core_clk period %0.4f ns", $realtime, test_name, seed, core_period);
-    case (test_name)
-      "workload": test_workload();
-      "rate_switch": test_rate_switch();
-      "loopback": test_loopback();
-      "resets": test_resets();
-      "tx_resets": test_tx_resets();
-      "slots": test_slots();
-      "route": test_route();
-      "registers": test_registers();
-      "local": test_local();
-      "sustain": test_sustain();
-      "frames": test_frames();
-      "scan": test_scan();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+  endtask
+
+  // Report the run and stop
+  task automatic end_run();
     $display("[%0.3f ns] run %s done: %0d TX messages on the links, %0d on m_axis, %0d latencies checked, %0d errors",
              $realtime, test_name, model.delivered_count[0] + model.delivered_count[1] + model.delivered_count[2] +
              model.delivered_count[3], model.delivered_count[4], model.timing_checked, error_count);
@@ -2551,6 +2538,134 @@ module raton_rp3_tb;
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
+  endtask
+
+  // Run the chosen test. Each test has a process of its own, because Verilator compiles one process with every task
+  // that it calls into one C++ function, and one function for all the tests took most of an hour to compile.
+  initial begin
+    #0.002;
+    if (test_name == "workload") begin
+      start_run();
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "rate_switch") begin
+      start_run();
+      test_rate_switch();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "loopback") begin
+      start_run();
+      test_loopback();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "resets") begin
+      start_run();
+      test_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "tx_resets") begin
+      start_run();
+      test_tx_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "slots") begin
+      start_run();
+      test_slots();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "route") begin
+      start_run();
+      test_route();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "registers") begin
+      start_run();
+      test_registers();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "local") begin
+      start_run();
+      test_local();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "sustain") begin
+      start_run();
+      test_sustain();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "frames") begin
+      start_run();
+      test_frames();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "scan") begin
+      start_run();
+      test_scan();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "random") begin
+      start_run();
+      test_random();
+      end_run();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (!(test_name inside {"workload", "rate_switch", "loopback", "resets", "tx_resets", "slots", "route", "registers", "local", "sustain", "frames", "scan", "random"})) begin
+      start_run();
+      fail($sformatf("unknown test %s", test_name));
+      end_run();
+    end
   end
 
 endmodule
