@@ -8,7 +8,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 
 ## Targets and results
 
-Release 1.0 is commit f99e62b (release notes: `doc/release.rst`). signoff-13 is the sign-off run of `make signoff` in a clean checkout of that commit, which rebuilt route-12, the hand-off layout (record `runs/route-12.rst`), byte for byte from the RTL. The block is flat, so the sign-off run times the whole block in each mode and corner from its extracted parasitics.
+The figures below are release 1.0's, and the RTL has changed since (section Status). Release 1.0 is commit f99e62b (release notes: `doc/release.rst`). signoff-13 is the sign-off run of `make signoff` in a clean checkout of that commit, which rebuilt route-12, the hand-off layout (record `runs/route-12.rst`), byte for byte from the RTL. The block is flat, so the sign-off run times the whole block in each mode and corner from its extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -21,8 +21,8 @@ Release 1.0 is commit f99e62b (release notes: `doc/release.rst`). signoff-13 is 
 | Rate switch (exit criterion 2) | no tx_clk pulse under 6.51 ns, no loss on other links | passes on the RTL and the final netlist | signoff-13 (bench and gate-level bench, run rate_switch) |
 | Round trip (exit criterion 3) | within one word period | 36 for a 37-word loop at R4 and R2 | signoff-13 (run loopback) |
 | Ingress register to calendar | at most 6 core cycles | 5 cycles by design (I0 to I4) | specification |
-| Setup, 92.16 MHz at ss, every mode | met | +0.105 ns in func_r4 and func_r2, scan_shift met | signoff-13 |
-| Hold, 50 ps uncertainty | met | met in every mode and corner, least +0.024 ns (scan_shift at ff) | signoff-13 |
+| Setup, 92.16 MHz at ss, every mode | met | +0.105 ns in func_r4 and func_r2, scan_shift met, an estimate (typical-only SRAM model, derated on its delays only) | signoff-13 |
+| Hold, 50 ps uncertainty | met | met in every mode and corner, least +0.024 ns (scan_shift at ff), an estimate as setup is | signoff-13 |
 | core_clk insertion and skew | 3.5 ns, 0.5 ns | 4.21 ns and 1.33 ns at ss; 1.75 ns and 0.55 ns at ff | clock report in signoff-13's build |
 | TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | up to 4.03 ns, spreads 0.68 to 0.89 ns at ss in func_r4 and func_r2; within both at ff | clock report in signoff-13's build |
 | RX word clocks | 4.0 ns, 0.5 ns | within both at ss and ff (about 2.0 ns and 0.25 ns at ss) | clock report in signoff-13's build |
@@ -39,21 +39,29 @@ Release 1.0 is commit f99e62b (release notes: `doc/release.rst`). signoff-13 is 
 | Slew and capacitance | the SDC's 0.5 ns and the cells' limits | 383 pins over the slew limit at ss and 15 at tt (322 of those at ss are antenna diodes on about 20 long signal nets); capacitance met | signoff-13 |
 | Scan | eight chains, shift through every chain | 8 chains of 1,952 to 1,954 flops, every chain shifts its pattern | scan shift simulation and floorplan check in signoff-13's build |
 | No control output unknown after reset | none | none in 5,000 ns after reset | four-state simulation in signoff-13's build |
-| Hand-off timing models | each port within 0.02 ns of the flat block | every port but rx_rst_n[2] setup at slow, 0.042 ns apart | model check in signoff-13's build |
+| Hand-off timing models | each port within 0.02 ns of the flat block | every port but rx_rst_n[2] setup at slow, 0.042 ns apart, both sides on the flow's nominal extraction | model check in signoff-13's build |
 | Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-13 |
 
 The run history (`runs/history.rst`) gives the figures of other runs, and the run table (`runs/runs.csv`) the commit of every run.
 
 ## Status
 
-The block is not signed off. signoff-13 ends SIGNOFF OPEN, with every check passing but clocks and electrical, whose misses stand in `signoff/pending` with the project's own clock report and model check, and `make signoff` fails on those two checks:
+The block is not signed off, and the RTL at the head of main has not been laid out. The figures above are those of release 1.0 (route-12, commit f99e62b). Since then the RTL changed for five defects (section RTL freeze below), the SRAM derate covers the macros' setup and hold checks as well as their delays, each timing model is written from the sign-off's parasitics of its corner, and detailed placement moves an input port's only buffer to its pin. A new layout with every one of these changes, and `make signoff` on it, are still to be run.
+
+At commit 6c90e8a, the sign-off's RTL checks in a clean clone (`make ci`'s bench, coverage and mutant checks) pass: every run of the bench, 64.516 messages per us on the TX links and 92.089 and 92.166 per us into and out of the store, 99.45% of lines and 98.42% of branches, and 90% of the mutants (95% in control logic), and the 3 ms sustained run passes. The sustained run fails on commit 08af424 (a latency 0.08 words under the testbench's bound at 2.77 ms, seed 1).
+
+route-16 is a layout of commit f0591e0, which has every change above except the TX engine's (the framer queue of four slots is in, the engine still waits for its store read grant). Its build reached the first ECO pass: global route -0.52 ns at ss on 108 core_clk endpoints (from the route table write's index compare in the AXI4-Lite unit to the local ingress), 0 router markers after detailed routing and three antenna rounds, and the pass's repair at +0.20 ns on the sign-off's parasitics, before the build was stopped while it routed the repaired nets again (record `runs/route-16.rst`). It has no finished database and no sign-off run.
+
+signoff-13 ends SIGNOFF OPEN, with every check passing but clocks and electrical, whose misses stand in `signoff/pending` with the project's own clock report and model check, and `make signoff` fails on those two checks:
 
 - 383 pins over the slew limit at ss, most of them antenna diodes and loads on about 20 long signal nets whose detailed routes run longer and lower than every estimate before routing, and 5 on one clock tree net. Three attempts missed it (the electrical ECO pass, route-13 and route-14).
 - 32 clock pins at 157 ps at tt, against 150 ps, and core_clk port skew 0.633 ns, whose latest registers hang below one slow level 3 tree node (route-14 tried doubling it and made the latest pin 0.7 ns later).
 - core_clk and TX word clock insertion and skew, after three attempts at the core_clk targets (runs cts-4, cts-5 and cts-7).
-- The hand-off model of rx_rst_n[2], 0.042 ns more pessimistic than the flat block, because its first buffer sits 175 um from its pin; with that buffer moved to its pin (run route-15, not in this release and not yet judged by a sign-off run) the model check passes with every port within 0.012 ns.
+- The hand-off model of rx_rst_n[2], 0.042 ns more pessimistic than the flat block, because its first buffer sits 175 um from its pin. The placement step that moves it to its pin is now in the flow (run route-15 passed the model check with it, every port within 0.012 ns, on the flow's extraction).
 
-The hand-off views of route-12 (abstract, Liberty models and SDCs of each mode) are committed in `handoff/`, and the sign-off's rebuilt check compares them with every build's. Release 1.0 (`doc/release.rst`) is commit f99e62b, built by `make signoff` in a clean checkout; its release notes give the verdicts, what is open and the checksums of the hand-off files.
+Release 1.0's setup and hold figures are estimates, because the SRAMs have typical Liberty only, and in that release the 10% derate scaled the macros' delays but not their setup and hold checks. Its model check and clock report read the flow's nominal extraction, not the sign-off's extraction at each corner, which differs by 0.2 to 0.36 ns on some paths (`runs/eco-trials.rst`, trial 9), so they could not see that difference. Both are changed in the flow and take effect with the next layout.
+
+The hand-off views of route-12 (abstract, Liberty models and SDCs of each mode) are committed in `handoff/`, and the sign-off's rebuilt check compares them with every build's, so a build of the present RTL fails that check until its views are committed. Release 1.0 (`doc/release.rst`) is commit f99e62b, built by `make signoff` in a clean checkout; its release notes give the verdicts, what is open and the checksums of the hand-off files. The trial patches in `runs/` are kept outside the build; each applies at the commit that its run record gives.
 
 ## RTL freeze
 
@@ -64,11 +72,22 @@ The RTL and the testbench are frozen at commit e259c13. Coverage runs in CI from
 
 On that RTL (commit 0d66138) the bench passed all 18 runs, coverage reached 99.06% of lines and 97.95% of branches, and the mutant check caught 90% of both draws (signoff-3 and signoff-4). Commit 3e87996 added testbench checks for the mutants that survived signoff-3: the loopback run checks every link, and the frames run makes every link lose group lock and lock again.
 
+After release 1.0 the RTL changed for five defects, each found by simulation against the interface specification, each with a testbench check that fails on commit 08af424 and passes now:
+
+| Defect | Change | Testbench check |
+|---|---|---|
+| Under sustained full traffic a TX framer waited for message data, its TX word FIFO ran dry, latencies fell below THROUGH_DELAY less 13 words and the port sent zero words inside a group | the TX framer queue holds four slots, and the TX engine enters the next slot on its calendar answer and holds its store read apart; THROUGH_DELAY_R4 and THROUGH_DELAY_R2 read 53 and 51 words | `make sustain-sim` (the bench's sustain run, outside the twelve runs of the sign-off's bench check) |
+| A local message for a TX link waited while m_axis was stalled, and s_axis_tready stayed high with the local queue full | s_axis_tready follows the local queue's level for the next cycle, and local messages are no longer held at the arbiter for the queue | local message cases at the end of the registers run |
+| A round trip of a loop just under a frame read a valid 0 | the count starts five TX words after the TX marker and nothing is subtracted | loopback run, loops of 795 to 799 words in 800-word frames |
+| rst_n cut the high phase of aclk and tx_clk[N] short | the clock mux enables and the aclk divider take rst_n on their own clock edge | resets run, rst_n swept against tx_clk and aclk edges |
+| DELAY writes of 256 and above did not saturate | the saturation takes the whole written word | slots run |
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks beside the flow through detailed placement, then the early sign-off run on the placed database and the floorplan check with its bad cases |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks beside the flow through detailed placement, then the bench's sustained run for 3 ms, the early sign-off run on the placed database and the floorplan check with its bad cases |
+| `make sustain-sim` | the bench's sustained full-traffic run on every link with mixed rates and free-running references (SUSTAIN_MS, 3 by default, and SUSTAIN_SEED), outside the sign-off's bench check because it runs for milliseconds |
 | `make place-report` | synthesis, floorplan, power grid, scan, placement and the placement report |
 | `make route`, `make eco`, `make gds` | clock tree, scan clock balance, global and detailed routing, the three ECO passes on the routed block (clock gate skew and functional timing; scan_shift hold; then slew, capacitance, setup and hold in every mode at each corner; each timed on the sign-off's parasitics of its input), antenna repair, fill, final views, GDS and its picture |
 | `make handoff` | abstract LEF, netlist, SPEF, GDS, and a Liberty timing model and SDC for each mode and corner |
@@ -86,6 +105,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | unknown outputs after reset | `scripts/xcheck_sim` (Icarus, four-state) | any control output that is X after reset |
 | clock insertion, skew and slew | `scripts/clock_report.tcl`, one corner per session | a clock over its insertion or skew target, or a clock pin over an SDC clock-path slew limit |
 | floorplan, utilization, aspect and scan | `scripts/check_floorplan.tcl` | utilization, aspect, macro rows, spacing and grid, pin edges, routing layers, east-strip density, chain count and lengths |
+| sustained traffic | `make sustain-sim`, 8 ms | a group out of alignment, a message lost, changed or sent twice, a latency outside the testbench's bounds, or a counter that disagrees |
 | hand-off timing models | `scripts/model_check.tcl` | a port whose setup or hold slack, or a forwarded clock whose arrival, in a top that reads the Liberty model differs from the flat block's by more than 0.02 ns, or is missing |
 
 Each check is seen to fail on a bad input in `tests/cases/` (`make checks-cases`, `make check-floorplan-cases`). CI runs the floorplan check on the placed database, and `make signoff` on the final layout, where fill and decap cells are left out of the east-strip density.
