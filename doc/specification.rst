@@ -244,25 +244,15 @@ The framer writes into a full TX word FIFO, so the port paces its writes. The po
      - 507.8 to 703.1
      - 37 to 52
      - 963.5 to 1,354.2
-   * - measured, run resets (rst_n swept, R4)
-     - 35.88 to 44.95
-     - 467.2 to 585.3
+   * - measured, run workload (four R4 links at line rate)
+     - 43.52 to 49.06
+     - 566.7 to 638.8
      - 
      - 
-   * - measured, run slots (single messages on idle links, R4)
-     - 37.77 to 42.79
-     - 491.8 to 557.2
-     - 
-     - 
-   * - measured, run frames (links at R2)
-     - 
-     - 
-     - 38.71 to 40.62
-     - 1,008.1 to 1,057.8
 
 THROUGH_DELAY_R4 and THROUGH_DELAY_R2 are constants of ``rp3_timing``. They count the same steps from one word period earlier, the edge at which the PCS launches the word with the first byte, which gives 48 T + 6 C (53.0 words at R4, 50.5 words at R2, rounded up to 51). Against the testbench's reference the registers therefore read one word above the derived most at R4 and 1.5 words above at R2, and they are the upper bound that a hop budget should take. The interface specification bounds every latency at delay 0 by the register value above and by the register value less 13 words below (section Routing and delay), and the derived range lies within both bounds at both rates, with 1.67 words to spare below at R4 and 2.83 words at R2. The testbench reads both registers after reset and checks every link message between the register value less 14 words plus 4.75d and the register value plus 1 word plus 4.75(d + W - 1), where the window term applies only to messages that can meet other traffic for their link. The word on each side is its allowance for measuring at the ports.
 
-The derived figures come from the RTL as described above. The measured rows come from the testbench's runs at commit 71d030b, built with Verilator 5.046, in which all twelve runs passed. The testbench prints one range for a run over both rates, so the split by rate was read from a copy of it that also prints each message's latency. No run went below the derived least, and the lowest figure, 35.88 words at R4 in run resets, is 0.05 words above it. Design review row P2 quotes 35.53 words after a block reset from an earlier run, and that figure was not seen again. Messages that meet other traffic for their link leave later, up to 29.53 words above the register value in run slots, within the testbench's window allowance. The testbench's notes give its lower limit as the register value less 12 words, while its code checks 14.
+The derived figures come from the RTL as described above. The measured row comes from the testbench's workload run at commit 6c90e8a, built with Verilator 5.046, in which all twelve runs passed. The testbench prints one range for a run over both rates, so no run gives an R2 figure alone. Over all twelve runs the latency less the delay's share lay between 11.12 words below the register value (run resets) and 29.53 words above it (run slots), where the testbench allows messages that can meet other traffic for their link up to W - 1 slots more. The 3 ms sustained run, with every slot of every link full, ranged from 11.50 words below the register value to 30.99 words above it.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
