@@ -32,7 +32,7 @@ Hand-off views
    * - raton_rp3_<mode>.sdc
      - the constraints of the mode, as the model was written with them
 
-The SRAMs have typical Liberty only, so every view that times them is an estimate at slow and fast, with the macros' delays and their setup and hold checks derated by 10%.
+The SRAMs have typical Liberty only, so every view that times them is an estimate at slow and fast, with the macros' delays and their setup checks derated by 10% and their hold checks at the Liberty's value.
 
 Use the views of the mode that the block is in:
 

@@ -284,7 +284,7 @@ Memories
      - 0: write, 1: read
      - store slices 0 to 4, slice k holds entry bits 32k + 31 to 32k
 
-The SRAMs have Liberty only at the typical corner (25 C, 1.8 V), so timing at ss and ff derates their delays and their setup and hold checks by 10% (a factor of 1.10 on late and 0.90 on early values; the macros' hold times are negative, so 0.90 raises the hold requirement). The 10% is a margin taken for the corner difference, not a characterized figure, so every setup and hold figure of a path that starts or ends at a macro is an estimate. Read data is valid after the falling edge, so every read port feeds a register placed at its pins, with no logic between. The global placement stage moves each such register beside its data pin, just outside the macro edge, because the macros drive at most 0.0276 pF and leave no room for a long wire.
+The SRAMs have Liberty only at the typical corner (25 C, 1.8 V), so timing at ss and ff derates their delays by 10% (1.10 on late and 0.90 on early values) and their setup checks by 1.10. Their hold checks keep the Liberty's value (-0.056 ns). Because that value is negative, an early factor of 0.90 would raise the requirement by 6 ps, but the sign-off's constraint check counts every early check derate below 1 as optimistic, so none is applied. The 10% is a margin taken for the corner difference, not a characterized figure, so every setup and hold figure of a path that starts or ends at a macro is an estimate. Read data is valid after the falling edge, so every read port feeds a register placed at its pins, with no logic between. The global placement stage moves each such register beside its data pin, just outside the macro edge, because the macros drive at most 0.0276 pF and leave no room for a long wire.
 
 Floorplan
 ---------

@@ -46,7 +46,7 @@ The run history (`runs/history.rst`) gives the figures of other runs, and the ru
 
 ## Status
 
-The block is not signed off, and the RTL at the head of main has not been laid out. The figures above are those of release 1.0 (route-12, commit f99e62b). Since then the RTL changed for five defects (section RTL freeze below), the SRAM derate covers the macros' setup and hold checks as well as their delays, each timing model is written from the sign-off's parasitics of its corner, and detailed placement moves an input port's only buffer to its pin. A new layout with every one of these changes, and `make signoff` on it, are still to be run.
+The block is not signed off, and the RTL at the head of main has not been laid out. The figures above are those of release 1.0 (route-12, commit f99e62b). Since then the RTL changed for five defects (section RTL freeze below), the SRAM derate covers the macros' setup checks as well as their delays (their hold checks keep the Liberty's negative value, because the sign-off's constraint check rejects an early check derate below 1, section Memories of the specification), each timing model is written from the sign-off's parasitics of its corner, and detailed placement moves an input port's only buffer to its pin. A new layout with every one of these changes, and `make signoff` on it, are still to be run.
 
 At commit 6c90e8a, the sign-off's RTL checks in a clean clone (`make ci`'s bench, coverage and mutant checks) pass: every run of the bench, 64.516 messages per us on the TX links and 92.089 and 92.166 per us into and out of the store, 99.45% of lines and 98.42% of branches, and 90% of the mutants (95% in control logic), and the 3 ms sustained run passes. The sustained run fails on commit 08af424 (a latency 0.08 words under the testbench's bound at 2.77 ms, seed 1).
 
@@ -59,7 +59,7 @@ signoff-13 ends SIGNOFF OPEN, with every check passing but clocks and electrical
 - core_clk and TX word clock insertion and skew, after three attempts at the core_clk targets (runs cts-4, cts-5 and cts-7).
 - The hand-off model of rx_rst_n[2], 0.042 ns more pessimistic than the flat block, because its first buffer sits 175 um from its pin. The placement step that moves it to its pin is now in the flow (run route-15 passed the model check with it, every port within 0.012 ns, on the flow's extraction).
 
-Release 1.0's setup and hold figures are estimates, because the SRAMs have typical Liberty only, and in that release the 10% derate scaled the macros' delays but not their setup and hold checks. Its model check and clock report read the flow's nominal extraction, not the sign-off's extraction at each corner, which differs by 0.2 to 0.36 ns on some paths (`runs/eco-trials.rst`, trial 9), so they could not see that difference. Both are changed in the flow and take effect with the next layout.
+Release 1.0's setup and hold figures are estimates, because the SRAMs have typical Liberty only, and in that release the 10% derate scaled the macros' delays but not their setup and hold checks. Its model check and clock report read the flow's nominal extraction, not the sign-off's extraction at each corner, which differs by 0.2 to 0.36 ns on some paths (`runs/eco-trials.rst`, trial 9), so they could not see that difference. The setup check derate and the per-corner parasitics are in the flow now and take effect with the next layout.
 
 The hand-off views of route-12 (abstract, Liberty models and SDCs of each mode) are committed in `handoff/`, and the sign-off's rebuilt check compares them with every build's, so a build of the present RTL fails that check until its views are committed. Release 1.0 (`doc/release.rst`) is commit f99e62b, built by `make signoff` in a clean checkout; its release notes give the verdicts, what is open and the checksums of the hand-off files. The trial patches in `runs/` are kept outside the build; each applies at the commit that its run record gives.
 
