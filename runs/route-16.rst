@@ -1,7 +1,7 @@
 route-16: the RTL and flow changes after release 1.0, laid out
 ==============================================================
 
-route-16 is the first layout after release 1.0. It was built from an empty build folder by ``make gds handoff`` at commit f0591e0, with the flow's thread counts (8 for placement and the tree, 10 for routing). That commit holds four of the five RTL changes listed in the README (local messages, round trip, clock stop under rst_n, DELAY saturation) and the TX framer's queue of four slots, but not the TX engine that enters its next slot on the calendar answer, which was merged later (commit f768db9). It also holds the flow changes: the SRAM derate on the macros' setup and hold checks, the detailed placement step that moves an input port's only buffer to its pin, and timing models written from the sign-off's parasitics of each corner.
+route-16 is the first layout after release 1.0. It was built from an empty build folder by ``make gds handoff`` at commit f0591e0, with the flow's thread counts (8 for placement and the tree, 10 for routing). That commit holds four of the five RTL changes listed in the README (local messages, round trip, clock stop under rst_n, DELAY saturation) and the TX framer's queue of four slots, but not the TX engine that enters its next slot on the calendar answer, which was merged later (commit f768db9). It also holds the flow changes: the SRAM derate on the macros' setup and hold checks (the hold part, an early factor of 0.90, was taken out afterwards in commit a118952, because the sign-off's constraint check counts it as optimistic), the detailed placement step that moves an input port's only buffer to its pin, and timing models written from the sign-off's parasitics of each corner.
 
 Synthesis gave 66,364 cells (route-12: 64,118), most of the difference being the fourth entry of each TX framer queue (152 flops a link). Detailed placement moved two port buffers to their pins: ``wire10188`` of m_axis_tready by 521 um and ``wire10178`` of rx_rst_n[0] by 80 um.
 
