@@ -2,7 +2,8 @@
 include = "signoff/raton_rp3.limits.toml"
 design = "design.json"
 
-# The bench and coverage builds compile one large C++ file each, which took up to an hour on a loaded machine
+# Allow the bench, coverage and gate-level builds twice the default time. The coverage build once ran past the
+# default on a loaded machine, before each test had a process of its own, and the gate-level builds were not timed since.
 patience = 6
 
 # the database that layout checks read; a run on an earlier stage sets it with -D odb=...

@@ -325,15 +325,16 @@ package rp3_tb_pkg;
     function void route_out(int port, rp3_message message, realtime out_time, longint out_slot = 0, bit lenient = 0);
       rp3_expectation expectation;
       string key;
+      bit tolerant = lenient || $realtime < foreign_until;
       if (!entries.exists(message.tag)) begin
-        if (lenient || $realtime < foreign_until)
+        if (tolerant)
           note($sformatf("port %0d: unknown message tag %0d ignored while the link is disturbed", port, message.tag));
         else fail($sformatf("port %0d: message tag %0d (address 0x%04h) was never sent", port, message.tag, message.address));
         return;
       end
       expectation = entries[message.tag];
       if (expectation.message.bits() != message.bits()) begin
-        if (lenient || $realtime < foreign_until) note($sformatf("port %0d: garbled message ignored while the link is disturbed", port));
+        if (tolerant) note($sformatf("port %0d: garbled message ignored while the link is disturbed", port));
         else fail($sformatf("port %0d: %s arrived changed: expected %h, got %h", port,
                             expectation.message.describe(), expectation.message.bits(), message.bits()));
         return;
