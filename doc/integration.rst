@@ -331,7 +331,7 @@ The hop budget takes the block's fixed through-delay from the word with a messag
      - 51 words, 1,328.1 ns
      - 38 words, 989.6 ns
 
-Both values lie above the derived and the measured ranges given there. Each slot of programmed delay adds 19 bytes (4.75 words), and each idle byte that the delay passes adds one more byte, so 21 slots add 100 words. A message that finds earlier messages for its link in the slots of its window leaves up to 7 slots (33.25 words) later.
+Both values lie above the derived and the measured ranges given there. Each slot of programmed delay adds 19 bytes (4.75 words), and each idle byte that the delay passes adds one more byte, so 21 slots add 100 words. A message that finds earlier messages for its link in the slots of its window leaves up to 7 slots (33.5 words) later.
 
 Scan
 ----

@@ -251,7 +251,7 @@ Each accepted burst is a frame boundary. Every TX framer ends its current messag
 Round trip
 ~~~~~~~~~~
 
-For each link the block measures the round trip from a K28.7 word leaving txN_data to the next K28.7 word arriving on rxN_data, in TX word periods at the link's rate. The figure excludes the block's own latency, so on a loopback with a delay of D words it reads D to within one word period. When the RX side of the link runs at the other rate, the figure is within two TX word periods. Any K28.7 with its K flag on rxN_data ends the measurement, whatever the framer's lock. A measurement is valid only when both markers were seen with both the RX and the TX side out of reset and with no rate change in between. A rate change, rx_rst_n[N] or TX_RESET[N] during a measurement clears RTT[N].VALID until the next complete measurement. VALID reads 0 within 1 us of the LINK_RATE write, the fall of rx_rst_n[N] or the TX_RESET write, because the event must cross into the TX word domain, which a rate change also stops for a few cycles, and back. The round trip must be shorter than a frame. A valid figure lies between 1 and the frame length in TX word periods, and is never 0.
+For each link the block measures the round trip from a K28.7 word leaving txN_data to the next K28.7 word arriving on rxN_data, in TX word periods at the link's rate. The figure excludes the block's own latency, so on a loopback with a delay of D words it reads D to within one word period. When the RX side of the link runs at the other rate, the figure is within two TX word periods. Any K28.7 with its K flag on rxN_data ends the measurement, whatever the framer's lock. A measurement is valid only when both markers were seen with both the RX and the TX side out of reset and with no rate change in between. A rate change, rx_rst_n[N] or TX_RESET[N] during a measurement clears RTT[N].VALID until the next complete measurement. VALID reads 0 within 1 us of the LINK_RATE write, the fall of rx_rst_n[N] or the TX_RESET write, because the event must cross into the TX word domain, which a rate change also stops for a few cycles, and back. The round trip must be at least three TX word periods and shorter than a frame by at least two TX word periods. A valid figure lies between 1 and the frame length in TX word periods, and is never 0.
 
 Registers
 ---------
