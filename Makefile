@@ -30,7 +30,7 @@ export RATON_RP3_CONSTRAINTS := $(ROOT)/constraints
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: all synth floorplan pdn scan place place-report check-floorplan check-floorplan-cases \
-  cts scan-balance input-hold route eco gds handoff ci ci-bench ci-place sustain-sim model formal clean FORCE
+  cts scan-balance input-hold route eco gds handoff ci ci-bench ci-rtl ci-place sustain-sim model formal clean FORCE
 
 all: place-report check-floorplan
 
@@ -345,15 +345,18 @@ formal:
 model:
 	$(MAKE) -C model
 
-# Continuous integration: the RTL checks and the placement side by side, then the checks on the placed block
+# Continuous integration: the RTL checks and the sustained run beside the placement, then the checks on the placed
+# block
 ci:
-	$(MAKE) --no-print-directory -j2 ci-bench ci-place
-	$(MAKE) --no-print-directory sustain-sim SUSTAIN_BENCH=$(ROOT)/build/signoff/ci_bench/bench/obj/bench SUSTAIN_MS=3
+	$(MAKE) --no-print-directory -j2 ci-rtl ci-place
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-cases
 
 ci-bench:
 	signoff run signoff/raton_rp3.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_bench
+
+ci-rtl: ci-bench
+	$(MAKE) --no-print-directory sustain-sim SUSTAIN_BENCH=$(ROOT)/build/signoff/ci_bench/bench/obj/bench SUSTAIN_MS=3
 
 # Sustained full traffic on every link, a run of the bench too long for the sign-off's bench check. The bench is
 # built by the sign-off's bench check unless SUSTAIN_BENCH names a binary that it built already.

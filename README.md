@@ -86,7 +86,7 @@ After release 1.0 the RTL changed for five defects, each found by simulation aga
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks beside the flow through detailed placement, then the bench's sustained run for 3 ms, the early sign-off run on the placed database and the floorplan check with its bad cases |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks and then the bench's sustained run for 3 ms, beside the flow through detailed placement and the early sign-off run on the placed database, then the floorplan check with its bad cases |
 | `make sustain-sim` | the bench's sustained full-traffic run on every link with mixed rates and free-running references (SUSTAIN_MS, 3 by default, and SUSTAIN_SEED), outside the sign-off's bench check because it runs for milliseconds |
 | `make place-report` | synthesis, floorplan, power grid, scan, placement and the placement report |
 | `make route`, `make eco`, `make gds` | clock tree, scan clock balance, global and detailed routing, the three ECO passes on the routed block (clock gate skew and functional timing; scan_shift hold; then slew, capacitance, setup and hold in every mode at each corner; each timed on the sign-off's parasitics of its input), antenna repair, fill, final views, GDS and its picture |
