@@ -1876,11 +1876,18 @@ module raton_rp3_tb;
     local_cases();
   endtask
 
-  // sustain: every RX slot full for milliseconds, links 0 and 3 at R4, 1 and 2 at R2, unlocked TX references
+  // sustain: every RX slot full for milliseconds, links 0 and 3 at R4, 1 and 2 at R2 unless +rates says otherwise,
+  // unlocked TX references
   function automatic real sustain_length_ms();
     real length = 3.0;
     void'($value$plusargs("ms=%f", length));
     return length;
+  endfunction
+
+  function automatic logic [3:0] sustain_rates();
+    logic [3:0] rates = 4'b1001;
+    void'($value$plusargs("rates=%h", rates));
+    return rates;
   endfunction
 
   bit sustain_local_on = 0;
@@ -1943,8 +1950,8 @@ module raton_rp3_tb;
     // Free-running references, txref_r2 a few ps off twice txref_r4
     txref_half[1] = r4_half;
     txref_half[0] = 2.0 * r4_half + r2_offset / 1000.0;
-    $display("[%0.3f ns] sustain: txref_r4 %0.3f ns, txref_r2 %0.3f ns, %0.2f ms", $realtime, 2.0 * txref_half[1],
-             2.0 * txref_half[0], length_ms);
+    $display("[%0.3f ns] sustain: txref_r4 %0.3f ns, txref_r2 %0.3f ns, %0.2f ms, LINK_RATE %b", $realtime,
+             2.0 * txref_half[1], 2.0 * txref_half[0], length_ms, sustain_rates());
     power_up();
     read_design_constants();
 
@@ -1954,7 +1961,7 @@ module raton_rp3_tb;
     set_delay(0, 0);
     for (int select = 1; select < 7; select++) set_delay(select, $urandom_range(1, 107));
     set_delay(7, 108);
-    set_link_rate(4'b1001);
+    set_link_rate(sustain_rates());
     set_forward(1);
     wait_lock(4'hF, "sustain");
     for (int n = 0; n < 4; n++) begin
