@@ -357,11 +357,14 @@ ci-bench:
 
 ci-rtl: ci-bench
 	$(MAKE) --no-print-directory sustain-sim SUSTAIN_BENCH=$(ROOT)/build/signoff/ci_bench/bench/obj/bench SUSTAIN_MS=3
+	$(MAKE) --no-print-directory sustain-sim SUSTAIN_BENCH=$(ROOT)/build/signoff/ci_bench/bench/obj/bench SUSTAIN_MS=3 \
+	  SUSTAIN_RATES=f
 
 # Sustained full traffic on every link, a run of the bench too long for the sign-off's bench check. The bench is
 # built by the sign-off's bench check unless SUSTAIN_BENCH names a binary that it built already.
 SUSTAIN_MS ?= 3
 SUSTAIN_SEED ?= 1
+SUSTAIN_RATES ?= 9
 SUSTAIN_BENCH ?=
 SUSTAIN_OUT := $(ROOT)/build/signoff/sustain
 
@@ -374,9 +377,9 @@ sustain-sim:
 	fi; \
 	test -x "$$bench" || { echo "sustain-sim: no bench binary at $$bench"; exit 1; }; \
 	mkdir -p $(LOG_DIR); \
-	log=$(LOG_DIR)/sustain_$(SUSTAIN_MS)ms_seed$(SUSTAIN_SEED).log; \
-	echo "sustain-sim: $(SUSTAIN_MS) ms, seed $(SUSTAIN_SEED), log in $$log"; \
-	timeout $$(( 600 + 120 * $(firstword $(subst ., ,$(SUSTAIN_MS))) )) "$$bench" +test=sustain +ms=$(SUSTAIN_MS) +seed=$(SUSTAIN_SEED) \
+	log=$(LOG_DIR)/sustain_$(SUSTAIN_MS)ms_rates$(SUSTAIN_RATES)_seed$(SUSTAIN_SEED).log; \
+	echo "sustain-sim: $(SUSTAIN_MS) ms, LINK_RATE $(SUSTAIN_RATES), seed $(SUSTAIN_SEED), log in $$log"; \
+	timeout $$(( 600 + 120 * $(firstword $(subst ., ,$(SUSTAIN_MS))) )) "$$bench" +test=sustain +ms=$(SUSTAIN_MS) +seed=$(SUSTAIN_SEED) +rates=$(SUSTAIN_RATES) \
 	  +period_ns=10.8507 > $$log 2>&1 & pid=$$!; \
 	tail --pid=$$pid -n +1 -f $$log | grep --line-buffered -E 'sustain|ERROR|BENCH' || true; \
 	wait $$pid || { echo "sustain-sim: the run stopped with status $$?"; exit 1; }; \
@@ -398,6 +401,8 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory xcheck-sim || failed="$$failed xcheck-sim"; \
 	$(MAKE) --no-print-directory sustain-sim SUSTAIN_BENCH=$(ROOT)/build/signoff/full/bench/obj/bench SUSTAIN_MS=8 \
 	  || failed="$$failed sustain-sim"; \
+	$(MAKE) --no-print-directory sustain-sim SUSTAIN_BENCH=$(ROOT)/build/signoff/full/bench/obj/bench SUSTAIN_MS=8 \
+	  SUSTAIN_RATES=f || failed="$$failed sustain-sim-r4"; \
 	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(STAGE_DIR)/6_final.odb CLOCK_SPEF=$(FINAL_PARASITICS) \
 	  || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory model-check || failed="$$failed model-check"; \

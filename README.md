@@ -86,8 +86,8 @@ After release 1.0 the RTL changed for five defects, each found by simulation aga
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks and then the bench's sustained run for 3 ms, beside the flow through detailed placement and the early sign-off run on the placed database, then the floorplan check with its bad cases |
-| `make sustain-sim` | the bench's sustained full-traffic run on every link with mixed rates and free-running references (SUSTAIN_MS, 3 by default, and SUSTAIN_SEED), outside the sign-off's bench check because it runs for milliseconds |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks and then the bench's sustained run for 3 ms at mixed rates and at R4 on every link, beside the flow through detailed placement and the early sign-off run on the placed database, then the floorplan check with its bad cases |
+| `make sustain-sim` | the bench's sustained full-traffic run on every link with free-running references (SUSTAIN_MS, 3 by default, SUSTAIN_RATES, the LINK_RATE value in hexadecimal, 9 by default for links 0 and 3 at R4 and 1 and 2 at R2, and SUSTAIN_SEED), outside the sign-off's bench check because it runs for milliseconds |
 | `make place-report` | synthesis, floorplan, power grid, scan, placement and the placement report |
 | `make route`, `make eco`, `make gds` | clock tree, scan clock balance, global and detailed routing, the three ECO passes on the routed block (clock gate skew and functional timing; scan_shift hold; then slew, capacitance, setup and hold in every mode at each corner; each timed on the sign-off's parasitics of its input), antenna repair, fill, final views, GDS and its picture |
 | `make handoff` | abstract LEF, netlist, SPEF, GDS, and a Liberty timing model and SDC for each mode and corner |
@@ -105,7 +105,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | unknown outputs after reset | `scripts/xcheck_sim` (Icarus, four-state) | any control output that is X after reset |
 | clock insertion, skew and slew | `scripts/clock_report.tcl`, one corner per session | a clock over its insertion or skew target, or a clock pin over an SDC clock-path slew limit |
 | floorplan, utilization, aspect and scan | `scripts/check_floorplan.tcl` | utilization, aspect, macro rows, spacing and grid, pin edges, routing layers, east-strip density, chain count and lengths |
-| sustained traffic | `make sustain-sim`, 8 ms | a group out of alignment, a message lost, changed or sent twice, a latency outside the testbench's bounds, or a counter that disagrees |
+| sustained traffic | `make sustain-sim`, 8 ms at LINK_RATE 9 and 8 ms at LINK_RATE F | a group out of alignment, a message lost, changed or sent twice, a latency outside the testbench's bounds, or a counter that disagrees |
 | hand-off timing models | `scripts/model_check.tcl` | a port whose setup or hold slack, or a forwarded clock whose arrival, in a top that reads the Liberty model differs from the flat block's by more than 0.02 ns, or is missing |
 
 Each check is seen to fail on a bad input in `tests/cases/` (`make checks-cases`, `make check-floorplan-cases`). CI runs the floorplan check on the placed database, and `make signoff` on the final layout, where fill and decap cells are left out of the east-strip density.
