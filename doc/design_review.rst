@@ -238,3 +238,48 @@ Clock tree v5 (run cts-6) changed the tree's structure for the slew limits: doub
      - low
      - The table is restated per stage from route-12's sign-off parasitics at ss, on the path through the slowest node (3.87 ns) and on the earliest path (3.34 ns).
      - Specification, section Clock trees (signoff-12's parasitics of route-12).
+
+Review of the egress and local ingress repairs
+----------------------------------------------
+
+After release 1.0 the egress changed: the TX framer queue holds four slots, a TX engine enters its next slot on the previous slot's calendar answer at most every four cycles and holds that slot's store read until it is granted, and THROUGH_DELAY_R4 and THROUGH_DELAY_R2 were derived again (53 and 51 words). s_axis_tready now follows the local queue's level for the next cycle, and local messages are no longer held at the arbiter for the queue. One reviewer with only the requirements and the specification worked cases through the change, and read the RTL of the TX engine, the TX framer, the local ingress and egress and the ingress arbiter only to confirm a case. None of the rows below changed the RTL of the layout that followed. Row E6 came from reading the top level and the local ingress against an item that the reviewer had left unchecked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The 16 cycles of lead at R4 count from the framer's word, but an entry also waits for the previous slot's calendar answer. Group slots 10 to 13 of one R4 link each wait two cycles at the calendar port (a lost meeting, then a row hold), and slot 13's store read waits three: its data is usable one cycle after the TX word FIFO could take the word, so the framer waits and the FIFO drops a word. With two-cycle waits on every slot the engine takes six cycles a slot against 5.7 and falls further behind.
+     - moderate
+     - Not fixed in the RTL. The arbitration gives a meeting to the link not granted last, and the loser is granted next, so one link can lose every meeting. A row hold needs the other link to place a message in the row being read, in that same cycle, and no link places a message in a slot that its own engine has checked. Two links at one rate whose slot counts agree, as after a common reset, therefore meet at every slot but are never held. After a TX reset of one of them the counts can differ, and then a hold is possible. The specification's Egress and Where requests meet sections state the case.
+     - Sustained runs at LINK_RATE 1111, 0000, 1001, 0110 and 0011 (run sustain-1, 4 and 20 ms, TX reset walks on link 1): no group broken, no latency out of bounds. ``make ci`` and ``make signoff`` run the sustained run at 1001 and at 1111. The sequence itself was not constructed, so the fault stays open.
+   * - E2
+     - The least through-delay, 40 T + 2 C (41.67 words at R4), assumes the entry at the framer's word. One two-cycle entry wait at R4 takes a delay-zero message to 40.00 words, the interface's bound, and five in a row to 39.17 words. The testbench's bound of the register value less 14 words passes that.
+     - moderate
+     - The specification's Through-delay section states the wait, the 40.00 words and that longer runs would go lower. The interface's bound stays at the register value less 13 words, so a latency under it would be a fault of the block.
+     - run sustain-1: least 11.75 words below THROUGH_DELAY_R4 (41.25 words), 1.25 words above the interface's bound, open as E1.
+   * - E3
+     - The pointer count of 117 a link leaves out the engine's own pointers: the slot it has entered, the previous slot while its read is held, and the one before while its data is captured. Four links at 119 or 120, the local queue of 32 and I0 to I3 need 512 or more, so the statement that the store cannot fill does not hold.
+     - moderate
+     - The specification and the interface state the count and the condition under which the store can run out (every link's slots full up to its largest window and the local queue full at once), and what then happens (a link message dropped and counted in RX_DROP, a local message waiting at the ingress). The reviewer's fix, a delay cap of 113 - W, would change the DELAY range, and was not taken.
+     - None built: no test fills every link's slots and the local queue at once. Open.
+   * - E4
+     - A link message routed to destination 4 can enter the local queue ahead of four local messages already on their way, so the fifth local transfer, taken while the queue held 27, finds the queue full and is discarded.
+     - low
+     - The interface's Local messages paragraph says that a steady local stream is not dropped as long as no link message is routed to destination 4 meanwhile. No threshold can cover link traffic, which is not flow controlled.
+     - Registers run, local cases (s_axis alone into a stalled m_axis, no drop). The mixed case has no test.
+   * - E5
+     - The Through-delay section gave the range over the twelve runs and a sustained run's range outside it, without saying that the sustained run is not one of the twelve.
+     - low
+     - The section says so, and gives the sustained runs of run sustain-1.
+     - Specification, section Through-delay.
+   * - E6
+     - The interface said that s_axis_tready is low while no store pointer is free or a route table write waits. The RTL holds local grants then, and s_axis_tready falls only once the two-entry buffer of the local ingress is full, so two more transfers can be taken. They wait and are not lost.
+     - low
+     - The interface says what the RTL does.
+     - No test exhausts the free list or checks s_axis_tready during a route table write wait.

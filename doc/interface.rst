@@ -193,14 +193,14 @@ The route table is not reset. It holds arbitrary values after power-up, so nothi
 
 A slot is the 19-byte time of one message on a TX link (4.75 words, 61.85 ns at R4). Each TX link has a calendar of 256 slots that repeats. A message for link L gets a target slot t = A + DELAY[delay_select] (mod 256), where A, its arrival slot, is two slots after the slot that link L's TX engine was handling when the message entered the block's ingress register. It is sent in the first slot from t to t + 7 (the search window W = 8) that no earlier message holds. When all 8 are held, the message is dropped and counted in WINDOW_FULL. Messages for one link leave in the order of the slots that they were given, so two messages with the same target slot leave in arrival order, in consecutive free slots.
 
-A delay register holds 0 to 108 slots (116 − W). A larger write saturates to 108. With this cap the store cannot run out of pointers under any route setting. If it still does, a link message is dropped and counted in RX_DROP, and s_axis_tready is held low.
+A delay register holds 0 to 108 slots (116 − W). A larger write saturates to 108. With this cap the store can run out of pointers only when every link's slots are full up to its largest window and the local queue is full at the same time. A link message is then dropped and counted in RX_DROP, and a local message waits at the ingress.
 
 The fixed part of the latency from a message's first byte at rxN_data to its first byte at txM_data, with delay 0 and no other traffic for link M, is given in word periods by THROUGH_DELAY_R4 and THROUGH_DELAY_R2. The value is the largest such latency, so every measured latency at delay 0 is at most the register value and at least the register value minus 13 words (the arrival phase within a slot, the framer's word phase, the FIFO crossings and the arbiter wait). Each slot of delay adds 19 bytes (4.75 words), and each idle byte that the delay passes adds one more byte, so 21 slots add 100 words. The bounds hold from the first microsecond after a TX link restart on. When you clear TX_RESET[N], the TX engine of link N starts at slot 0 at once, so a message for the link takes arrival slot 1 at the earliest, and the link starts sending once its TX word FIFO has filled. A message taken in the first microsecond after the clear can leave up to 12 words after THROUGH_DELAY_R4 at R4 and up to 4 words after THROUGH_DELAY_R2 at R2.
 
 Local messages
 ~~~~~~~~~~~~~~
 
-A transfer on s_axis is one message, routed as a link message, so a message for a TX link never waits for m_axis. Messages routed to destination 4 enter a queue of 32 pointers and leave on m_axis in the order in which they were routed. Beside the queue, the m_axis side holds up to six messages already read from the store (the output register and five spare entries). When the queue is full, a message for it is discarded and counted in LOCAL_QUEUE_FULL. The block lowers s_axis_tready in every cycle in which the queue holds 28 pointers or more. At most four messages taken on s_axis are then still on their way to the queue, so a steady local stream is throttled and not dropped. s_axis_tready is also low while no store pointer is free, while a route table write waits (below), and while the block is in reset.
+A transfer on s_axis is one message, routed as a link message, so a message for a TX link never waits for m_axis. Messages routed to destination 4 enter a queue of 32 pointers and leave on m_axis in the order in which they were routed. Beside the queue, the m_axis side holds up to six messages already read from the store (the output register and five spare entries). When the queue is full, a message for it is discarded and counted in LOCAL_QUEUE_FULL. The block lowers s_axis_tready in every cycle in which the queue holds 28 pointers or more. At most four messages taken on s_axis are then still on their way to the queue, so a steady local stream is throttled and not dropped, as long as no link message is routed to destination 4 meanwhile. While no store pointer is free or a route table write waits (below), a local message waits at the ingress, and s_axis_tready falls once two messages wait there. s_axis_tready is also low while the block is in reset.
 
 Throughput
 ~~~~~~~~~~
