@@ -162,7 +162,7 @@ The search window W is 8 slots. The delay registers saturate at 116 - W slots (1
 Egress
 ~~~~~~
 
-Each TX engine enters a slot when its TX framer ends the slot four places before it, because the framer's queue holds four slots. Per slot it checks the occupancy bit, reads the calendar on port 1 and requests the store read port. It enters the next slot as soon as the calendar answer is in, and holds the store read request, with its pointer and slot, until the round robin grants it, at most three cycles later and so no later than the cycle in which the next answer can arrive. The store takes the held pointer in the grant cycle, and the engine's own assertion checks that the next answer never finds a read still waiting. The message then reaches the framer through the store's distribution register. The pointer is released, and the bit cleared, once the read data has been captured. Store read data is captured next to the macros after the falling edge and distributed in the following cycle to the four TX framers and the local egress. Each TX framer registers its own link's read data once more, in the cycle after, before its queue takes it: without that register the placer spread each framer's queue along the five slices and its control paths crossed 1 to 2 mm (global routes of runs grt-5 and grt-6). The four-slot queue leaves at least 16 core cycles at R4 between an entry and the framer's need of the slot's first bytes, against a fetch of 11 cycles and waits of up to 5 at the calendar port and the store read port together, so the framer does not wait for message data while the engine enters each slot at the framer's word. An entry can wait for the previous slot's calendar answer, up to two cycles when that read met the other link of its calendar and was then held for a write of its row. One such wait is absorbed by the next slot of five words. Two-cycle waits on several slots in a row at R4, with a store read wait of three cycles, would make the framer wait and drain its TX word FIFO by a word. The design does not exclude that sequence, and none of the sustained runs met it (design review, row E1). At R2 the framer's word comes at least nine cycles after the previous entry, so the entry never waits. Four R4 links need 0.70 store reads per cycle, so the local egress gets at least 0.30 per cycle.
+Each TX engine enters a slot when its TX framer ends the slot four places before it, because the framer's queue holds four slots. Per slot it checks the occupancy bit, reads the calendar on port 1 and requests the store read port. It enters the next slot as soon as the calendar answer is in, and holds the store read request, with its pointer and slot, until the round robin grants it, at most three cycles later and so no later than the cycle in which the next answer can arrive. The store takes the held pointer in the grant cycle, and the engine's own assertion checks that the next answer never finds a read still waiting. The message then reaches the framer through the store's distribution register. The pointer is released, and the bit cleared, once the read data has been captured. Store read data is captured next to the macros after the falling edge and distributed in the following cycle to the four TX framers and the local egress. Each TX framer registers its own link's read data once more, in the cycle after, before its queue takes it: without that register the placer spread each framer's queue along the five slices and its control paths crossed 1 to 2 mm (global routes of runs grt-5 and grt-6). The four-slot queue leaves at least 16 core cycles at R4 between an entry and the framer's need of the slot's first bytes, against a fetch of 11 cycles and waits of up to 5 at the calendar port and the store read port together, so the framer does not wait for message data while the engine enters each slot at the framer's word. An entry can wait for the previous slot's calendar answer, up to two cycles when that read lost a meeting with the other link of its calendar and was then held for a write of its row. Meetings alternate (section Where requests meet), so a link never waits two cycles on two slots in a row, and the next slots of five words absorb the wait. Two-cycle waits on several slots in a row at R4, which alternation rules out, would make the framer wait and drain its TX word FIFO (design review, row E1). The margin rests on a cycle model of one engine and its framer and on the sustained runs, not on a proof over every word phase. At R2 the framer's word comes at least nine cycles after the previous entry, so the entry never waits. Four R4 links need 0.70 store reads per cycle, so the local egress gets at least 0.30 per cycle.
 
 Through-delay
 ~~~~~~~~~~~~~
@@ -250,7 +250,7 @@ The framer writes into a full TX word FIFO, so the port paces its writes. The po
      - 
      - 
 
-THROUGH_DELAY_R4 and THROUGH_DELAY_R2 are constants of ``rp3_timing``. They count the same steps from one word period earlier, the edge at which the PCS launches the word with the first byte, which gives 48 T + 6 C (53.0 words at R4, 50.5 words at R2, rounded up to 51). Against the testbench's reference the registers therefore read one word above the derived most at R4 and 1.5 words above at R2, and they are the upper bound that a hop budget should take. The interface specification bounds every latency at delay 0 by the register value above and by the register value less 13 words below (section Routing and delay), and the derived range lies within both bounds at both rates, with 1.67 words to spare below at R4 and 2.83 words at R2. The least assumes that the engine enters each slot at the framer's word. At R4 an entry that waits two cycles for the previous slot's calendar answer (section Egress) takes the least to 40.00 words, the interface's bound, and such waits on several slots in a row would take it lower. The design does not exclude that (design review, row E2). At R2 the entry never waits. The testbench reads both registers after reset and checks every link message between the register value less 14 words plus 4.75d and the register value plus 1 word plus 4.75(d + W - 1), where the window term applies only to messages that can meet other traffic for their link. The word on each side is its allowance for measuring at the ports.
+THROUGH_DELAY_R4 and THROUGH_DELAY_R2 are constants of ``rp3_timing``. They count the same steps from one word period earlier, the edge at which the PCS launches the word with the first byte, which gives 48 T + 6 C (53.0 words at R4, 50.5 words at R2, rounded up to 51). Against the testbench's reference the registers therefore read one word above the derived most at R4 and 1.5 words above at R2, and they are the upper bound that a hop budget should take. The interface specification bounds every latency at delay 0 by the register value above and by the register value less 13 words below (section Routing and delay), and the derived range lies within both bounds at both rates, with 1.67 words to spare below at R4 and 2.83 words at R2. The least assumes that the engine enters each slot at the framer's word. At R4 an entry that waits two cycles for the previous slot's calendar answer (section Egress) takes the least to 40.00 words, the interface's bound. Because meetings at the calendar port alternate, such waits do not follow one another (design review, row E2). At R2 the entry never waits. The testbench reads both registers after reset and checks every link message between the register value less 14 words plus 4.75d and the register value plus 1 word plus 4.75(d + W - 1), where the window term applies only to messages that can meet other traffic for their link. The word on each side is its allowance for measuring at the ports.
 
 The derived figures come from the RTL as described above. The measured row comes from the testbench's workload run at commit 6c90e8a, built with Verilator 5.046, in which all twelve runs passed. The testbench prints one range for a run over both rates, so no run gives an R2 figure alone. Over all twelve runs the latency less the delay's share lay between 11.12 words below the register value (run resets) and 29.53 words above it (run slots), where the testbench allows messages that can meet other traffic for their link up to W - 1 slots more. The sustained runs, which are not among the twelve and fill every slot of every link, ranged from 11.75 words below the register value to 31.76 words above it over ten runs of 4 or 20 ms at five rate settings (run sustain-1).
 
@@ -259,7 +259,7 @@ Where requests meet
 
 The free list takes one allocation and two releases per cycle. Port A carries the ingress releases, one per cycle at I3. Port B carries the one store read that can complete per cycle. A walk release is granted only in a cycle in which port A or port B is unused, and only one walk release is granted in a cycle, whichever links are in TX reset. The Murphi message model showed that two walks each taking the same free port, in a cycle where I3 also releases, give the free list three releases. The walk of a link starts when its engine is idle and no message for the link is past I2, because I2 discards every later one.
 
-The two links of a calendar share its port 1. When both request in one cycle, the link that was not granted last wins, and the other is granted in the next cycle, so a link can lose every meeting and wait one cycle each time. A calendar port 1 read is held for one cycle when its row equals the row that port 0 writes in that cycle, whichever half is written, because the macro does not define a read and a write of one row at one edge. A route table write from the registers is performed only in a cycle in which port 1 does not look up its index. While it waits, local messages are held back, so the wait ends within six cycles.
+The two links of a calendar share its port 1. When both request in one cycle, the link that lost the last such meeting wins, and the other is granted in the next cycle, so no link loses two meetings in a row. A calendar port 1 read is held for one cycle when its row equals the row that port 0 writes in that cycle, whichever half is written, because the macro does not define a read and a write of one row at one edge. A route table write from the registers is performed only in a cycle in which port 1 does not look up its index. While it waits, local messages are held back, so the wait ends within six cycles.
 
 Memories
 --------

@@ -327,9 +327,15 @@ module rp3_scheduler (
         if (pick_valid[calendar]) begin
           read_valid[calendar] <= 1'b1;
           read_owner[calendar] <= pick_owner[calendar];
-          read_turn[calendar] <= ~pick_owner[calendar];
         end else if (read_fire[calendar]) begin
           read_valid[calendar] <= 1'b0;
+        end
+      end
+      // Give the next meeting to the link that lost this one. Turning on every grant would let one link lose every
+      // meeting, because the loser is granted alone in the next cycle.
+      for (int calendar = 0; calendar < 2; calendar++) begin
+        if (pick_valid[calendar] && calendar_request[2 * calendar] && calendar_request[2 * calendar + 1]) begin
+          read_turn[calendar] <= ~pick_owner[calendar];
         end
       end
       latched_valid <= read_fire;
