@@ -242,7 +242,7 @@ Clock tree v5 (run cts-6) changed the tree's structure for the slew limits: doub
 Review of the egress and local ingress repairs
 ----------------------------------------------
 
-After release 1.0 the egress changed: the TX framer queue holds four slots, a TX engine enters its next slot on the previous slot's calendar answer at most every four cycles and holds that slot's store read until it is granted, and THROUGH_DELAY_R4 and THROUGH_DELAY_R2 were derived again (53 and 51 words). s_axis_tready now follows the local queue's level for the next cycle, and local messages are no longer held at the arbiter for the queue. One reviewer with only the requirements and the specification worked cases through the change, and read the RTL of the TX engine, the TX framer, the local ingress and egress and the ingress arbiter only to confirm a case. None of the rows below changed the RTL of the layout that followed. Row E6 came from reading the top level and the local ingress against an item that the reviewer had left unchecked.
+After release 1.0 the egress changed: the TX framer queue holds four slots, a TX engine enters its next slot on the previous slot's calendar answer at most every four cycles and holds that slot's store read until it is granted, and THROUGH_DELAY_R4 and THROUGH_DELAY_R2 were derived again (53 and 51 words). s_axis_tready now follows the local queue's level for the next cycle, and local messages are no longer held at the arbiter for the queue. One reviewer with only the requirements and the specification worked cases through the change, and read the RTL of the TX engine, the TX framer, the local ingress and egress and the ingress arbiter only to confirm a case. Row E1 changed the scheduler's calendar arbitration, and the other rows changed documents only. Row E6 came from reading the top level and the local ingress against an item that the reviewer had left unchecked.
 
 .. list-table::
    :header-rows: 1
@@ -256,13 +256,13 @@ After release 1.0 the egress changed: the TX framer queue holds four slots, a TX
    * - E1
      - The 16 cycles of lead at R4 count from the framer's word, but an entry also waits for the previous slot's calendar answer. Group slots 10 to 13 of one R4 link each wait two cycles at the calendar port (a lost meeting, then a row hold), and slot 13's store read waits three: its data is usable one cycle after the TX word FIFO could take the word, so the framer waits and the FIFO drops a word. With two-cycle waits on every slot the engine takes six cycles a slot against 5.7 and falls further behind.
      - moderate
-     - Not fixed in the RTL. The arbitration gives a meeting to the link not granted last, and the loser is granted next, so one link can lose every meeting. A row hold needs the other link to place a message in the row being read, in that same cycle, and no link places a message in a slot that its own engine has checked. Two links at one rate whose slot counts agree, as after a common reset, therefore meet at every slot but are never held. After a TX reset of one of them the counts can differ, and then a hold is possible. The specification's Egress and Where requests meet sections state the case.
-     - Sustained runs at LINK_RATE 1111, 0000, 1001, 0110 and 0011 (run sustain-1, 4 and 20 ms, TX reset walks on link 1): no group broken, no latency out of bounds. ``make ci`` and ``make signoff`` run the sustained run at 1001 and at 1111. The sequence itself was not constructed, so the fault stays open.
+     - The arbitration gave a meeting to the link not granted last, and the loser is granted next, so one link could lose every meeting. A meeting now goes to the link that lost the last one (commit 53f086d), so no link waits two cycles on two slots in a row, and the reviewer's cycle model of one engine and its framer found no sequence without two such waits in a row that makes the framer wait. A row hold needs the other link to place a message in the row being read, in that same cycle, and no link places a message in a slot that its own engine has checked. Two links at one rate whose slot counts agree, as after a common reset, therefore meet at every slot but are never held. After a TX reset of one of them the counts can differ, and then a hold is possible. The specification's Egress and Where requests meet sections state the rule.
+     - Sustained runs at LINK_RATE 1111, 0000, 1001, 0110 and 0011 before and after the change (runs sustain-1 and sustain-2, 4 and 20 ms, TX reset walks on link 1): no group broken, no latency out of bounds. ``make ci`` and ``make signoff`` run the sustained run at 1001 and at 1111. No test constructs the sequence, so none fails on the commit before the change, and the margin rests on the cycle model, not on a proof.
    * - E2
      - The least through-delay, 40 T + 2 C (41.67 words at R4), assumes the entry at the framer's word. One two-cycle entry wait at R4 takes a delay-zero message to 40.00 words, the interface's bound, and five in a row to 39.17 words. The testbench's bound of the register value less 14 words passes that.
      - moderate
-     - The specification's Through-delay section states the wait, the 40.00 words and that longer runs would go lower. The interface's bound stays at the register value less 13 words, so a latency under it would be a fault of the block.
-     - run sustain-1: least 11.75 words below THROUGH_DELAY_R4 (41.25 words), 1.25 words above the interface's bound, open as E1.
+     - With meetings alternating (row E1), two-cycle waits do not follow one another. The specification's Through-delay section states the wait and the 40.00 words. The interface's bound stays at the register value less 13 words, so a latency under it would be a fault of the block.
+     - Runs sustain-1 and sustain-2: least 11.75 words below THROUGH_DELAY_R4 (41.25 words), 1.25 words above the interface's bound, 0.42 words under the derived least, for a cause that the bench does not show.
    * - E3
      - The pointer count of 117 a link leaves out the engine's own pointers: the slot it has entered, the previous slot while its read is held, and the one before while its data is captured. Four links at 119 or 120, the local queue of 32 and I0 to I3 need 512 or more, so the statement that the store cannot fill does not hold.
      - moderate

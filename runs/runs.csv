@@ -87,3 +87,4 @@ signoff-15,f99e62b,sign-off run with --release on release 1.0's build,0.105,0.00
 route-15,f99e62b with the detailed placement step of runs/route-14-tree-port.patch,finish and hand-off views (trial),0.180,0.000,0.01,0,0 (router markers),,"rx_rst_n[2]'s buffer moved 479 um to its pin; GRT -0.27 ns on 111 endpoints; ECO passes to +0.22 ns (flow extraction); model check PASS (0.012 ns); no sign-off run"
 route-16,f0591e0 (RTL without the TX engine change of f768db9),functional ECO pass (stopped while rerouting),-0.550,-5.000,-0.08,0,0 (router markers),,"timing columns: the functional ECO pass before its repair, on the sign-off's parasitics; 66,364 cells after synthesis; GRT -0.52 ns on 108 endpoints from u_regs.address[2] to the local ingress; ECO repair +0.20 ns in its own view before rerouting 13,001 nets; no finish, views or sign-off run (runs/route-16.rst)"
 sustain-1,0875447,simulation: the bench's sustained run,,,,,,,"ten runs of 4 or 20 ms at LINK_RATE 1111, 0000, 1001, 0110 and 0011, all pass; latency less delay against THROUGH_DELAY -11.75 to 31.76 words (runs/sustain-1.rst)"
+sustain-2,53f086d,simulation: the bench's sustained run,,,,,,,"sustain-1's ten runs after the calendar meeting change, all pass with the same latency ranges (runs/sustain-2.rst)"

@@ -86,6 +86,6 @@ The runs with every link at R4 (LINK_RATE 1111) were added because the default s
      - -11.35 to 31.31
      - pass
 
-No run lost a message, broke a group or sent a latency outside the bounds. The least figure, 11.75 words below THROUGH_DELAY_R4 (41.25 words at delay 0 at R4), lies 0.42 words under the derived least of 41.67 words and 1.25 words above the interface specification's bound of 40 words. It fits entries that waited one cycle (0.83 words) for a calendar answer after a lost meeting, although the bench, which sees only the ports, cannot show the cause. The largest figures include the window, since messages that meet other traffic for their link may leave up to W - 1 slots later.
+No run lost a message, broke a group or sent a latency outside the bounds. The least figure, 11.75 words below THROUGH_DELAY_R4 (41.25 words at delay 0 at R4), lies 0.42 words under the derived least of 41.67 words and 1.25 words above the interface specification's bound of 40 words. The bench sees only the ports, so it does not show which step gave that figure. The largest figures include the window, since messages that meet other traffic for their link may leave up to W - 1 slots later.
 
 What the runs do not show: the bench sees only the ports, so a framer that waits for message data without draining its TX word FIFO far enough to move a latency is not counted. The sequence in which several consecutive calendar reads of one R4 link each wait two cycles (a lost meeting and a row hold), which would make the framer wait, was not constructed, and no run is known to have met it (design review, rows E1 and E2).

@@ -82,6 +82,8 @@ After release 1.0 the RTL changed for five defects, each found by simulation aga
 | rst_n cut the high phase of aclk and tx_clk[N] short | the clock mux enables and the aclk divider take rst_n on their own clock edge | resets run, rst_n swept against tx_clk and aclk edges |
 | DELAY writes of 256 and above did not saturate | the saturation takes the whole written word | slots run |
 
+A review of the egress change then showed that one link of a calendar could lose every meeting at the calendar's read port, and with a row hold wait two cycles on every slot, which at R4 would starve its TX framer again (design review, row E1). Meetings now alternate between the two links (commit 53f086d). No test constructs that sequence, so no test fails on the commit before. The sustained run at every rate setting, with both links of each calendar at R4 as well, passes before and after (runs sustain-1 and sustain-2).
+
 ## Using the repository
 
 | Command | What it does |
