@@ -4,28 +4,29 @@ BUILD ?= $(abspath ../build/model)
 THREADS ?= 4
 CHECK = BUILD=$(BUILD) THREADS=$(THREADS) ./check.sh
 
-PASSING = pipeline-traffic pipeline-reset pipeline-hold-once \
+PASSING = pipeline-traffic pipeline-progress pipeline-reset pipeline-hold-once \
           pointers-reset pointers-ingress pointers-four
-FAILING = pipeline-entry-gap pipeline-no-hold pipeline-stall \
+FAILING = pipeline-entry-gap pipeline-no-hold pipeline-stall pipeline-read-wait \
           pointers-walk-literal
 
-.PHONY: all $(PASSING) $(FAILING) pipeline-entry-gap-4 clean
+.PHONY: all $(PASSING) $(FAILING) clean
 
 all: $(PASSING) $(FAILING)
 
 # Cycle model
 
 pipeline-traffic:
-	$(CHECK) $@ pipeline.m pass
+	$(CHECK) $@ pipeline.m pass CHECK_LIVENESS=0
+
+pipeline-progress:
+	$(CHECK) $@ pipeline.m pass POINTERS=2
 
 pipeline-reset:
-	$(CHECK) $@ pipeline.m pass RESET_LINKS=2 LOCAL_TRAFFIC=0 CHECK_LIVENESS=0
+	$(CHECK) $@ pipeline.m pass POINTERS=2 RESET_LINKS=2 LOCAL_TRAFFIC=0 \
+	  CHECK_LIVENESS=0
 
 pipeline-hold-once:
 	$(CHECK) $@ pipeline.m pass HOLD_MODE=2 CHECK_LIVENESS=0
-
-pipeline-entry-gap-4:
-	$(CHECK) $@ pipeline.m pass ENTRY_GAP=4 CHECK_LIVENESS=0
 
 pipeline-entry-gap:
 	$(CHECK) $@ pipeline.m "placed in a slot its engine has checked" \
@@ -37,7 +38,11 @@ pipeline-no-hold:
 
 pipeline-stall:
 	$(CHECK) $@ pipeline.m "TX reset walk stalls" \
-	  RESET_LINKS=2 LOCAL_TRAFFIC=0 CHECK_LIVENESS=0 STALL_LIMIT=3
+	  POINTERS=2 RESET_LINKS=2 LOCAL_TRAFFIC=0 CHECK_LIVENESS=0 STALL_LIMIT=5
+
+pipeline-read-wait:
+	$(CHECK) $@ pipeline.m "held store read pointer overwritten before its grant" \
+	  OTHER_ENGINES=3 CHECK_LIVENESS=0
 
 # Message model
 

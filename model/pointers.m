@@ -8,10 +8,10 @@
 -- free list act on what was posted in that cycle, and walks release last.
 --
 -- The ingress sample of a slot count is only valid if its engine enters
--- at most one new slot while the message is between I0 and the end of
--- I4. The cycle model checks this for the 5-cycle entry gap, and here an
--- engine is simply not allowed to enter a slot while a message for its
--- link carries an older sample.
+-- at most one new slot before I3 sets the bit, and reads the row only
+-- after the I4 write. The cycle model checks both for the 4-cycle entry
+-- gap, and here an engine is simply not allowed to enter a slot while a
+-- message for its link carries an older sample.
 --
 -- Left out: the store contents, the framer, the forwarding enable, links
 -- 2 and 3 with calendar 1, and delays above zero. To finish in five
