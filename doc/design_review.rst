@@ -16,7 +16,7 @@ The plan was reviewed before design work against the requirements, by reviewers 
      - The TX engine checked slots two ahead of the framer and the target was the slot count plus the delay. A delay-zero message entering one cycle after the engine moved on was placed in a slot already checked and left one calendar turn (15.9 us at R4) late. A set and a clear could also meet on one bit.
      - critical
      - Slots are counted at the calendar reader. The arrival slot is A = e + 2, with e sampled at I0 and carried down the pipeline. The engine enters a slot at most every 4 cycles, so slot e + 2 is checked after the I3 set and its calendar row is read after the I4 write. The gap was 5 cycles until the engine stopped waiting for its store read grant, which a sustained full load needs.
-     - Testbench run slots (delay 0 and 1 at every arrival phase, idle and loaded link) and the sustained run. Cycle-level Murphi model, whose default run keeps the 5-cycle gap and waits for the store read; its 4-cycle case (pipeline-entry-gap-4) passed in the model's last run, and the held store read is not modelled. RTL assertion against a set and a clear of one bit in one cycle.
+     - Testbench run slots (delay 0 and 1 at every arrival phase, idle and loaded link) and the sustained run. Cycle-level Murphi model, whose engine follows the RTL (4-cycle gap, entry on the calendar answer, held store read with its own pointer register, the store's read round robin), with port-1 ties left free, so it covers the alternating meetings too; every configuration gives its expected result, with TX resets and liveness checked at 2 pointers only (model README). RTL assertion against a set and a clear of one bit in one cycle.
    * - R2
      - Delay registers up to 239 slots let four R4 links at delay 200 hold about 804 pointers against 512, so links lost messages because of other links.
      - high
