@@ -88,3 +88,6 @@ route-15,f99e62b with the detailed placement step of runs/route-14-tree-port.pat
 route-16,f0591e0 (RTL without the TX engine change of f768db9),functional ECO pass (stopped while rerouting),-0.550,-5.000,-0.08,0,0 (router markers),,"timing columns: the functional ECO pass before its repair, on the sign-off's parasitics; 66,364 cells after synthesis; GRT -0.52 ns on 108 endpoints from u_regs.address[2] to the local ingress; ECO repair +0.20 ns in its own view before rerouting 13,001 nets; no finish, views or sign-off run (runs/route-16.rst)"
 sustain-1,0875447,simulation: the bench's sustained run,,,,,,,"ten runs of 4 or 20 ms at LINK_RATE 1111, 0000, 1001, 0110 and 0011, all pass; latency less delay against THROUGH_DELAY -11.75 to 31.76 words (runs/sustain-1.rst)"
 sustain-2,53f086d,simulation: the bench's sustained run,,,,,,,"sustain-1's ten runs after the calendar meeting change, all pass with the same latency ranges (runs/sustain-2.rst)"
+route-17,53f086d,sign-off run and make signoff's checks (signoff-16),-0.656,-3.164,0.010,0,0,1140100,"66,415 cells after synthesis; tree stage core_clk 3.007 to 3.883 ns at ss; GRT 2 congested gcells, -0.18 ns on 3 endpoints; DRT 0 markers; ECO functional -0.44 to -0.54 ns (+0.105 ns in its own view before the routes), electrical -0.44 ns (flow extraction); finish -0.52 ns on 9 endpoints; setup misses on 10 endpoints from u_regs.address[4] to the local ingress; 401 pins over the slew limit at ss, core_clk port skew 1.831 ns from one tree net of 0.487 pF; DRC and LVS clean; model check passes (0.020 ns); clock report core_clk to 5.446 ns at ss (runs/route-17.rst)"
+signoff-16,484bcdd (build inputs of 53f086d),sign-off run of make signoff on route-17,-0.656,-3.164,0.010,0,0,1140100,"SIGNOFF FAIL: 25 checks pass; slack, gatesim (loopback from one start state, a testbench cause), rebuilt (its pending row only) and record fail; clocks and electrical open; make signoff's floorplan, scan shift, four-state, sustained (8 ms at LINK_RATE 9 and F) and model checks pass, the clock report fails"
+gs-3,ec185f1 testbench on route-17's synthesized netlist,gate-level loopback from signoff-16's third start state,,,,,,,"passes (1473 TX messages, 0 errors) with the loopback run's discard of route indices 15 and 768; fails without it (signoff-16)"

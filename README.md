@@ -2,66 +2,60 @@
 
 raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio unit's interface chip. It receives messages on four SerDes links (R4 at 3072 Mbps or R2 at 1536 Mbps) and on a local AXI4-Stream port, looks up each message's address in a route table, holds it in a 512-entry store and sends it on its output link in the slot given by its arrival slot plus a programmed delay. It is one flat hardened block, `raton_rp3`, in sky130hd at 92.16 MHz (ss, 1.60 V, 100 C), with eight SRAM macros, in three modes (func_r4, func_r2, scan_shift) on one layout.
 
-![Cells of route-12 by unit](runs/route-12-units.png)
+![Cells of route-17 by unit](runs/route-17-units.png)
 
-*route-12, the hand-off layout (record `runs/route-12.rst`), drawn by `flow/layout_image.py`: standard cells coloured by unit, SRAM macros outlined. Gates without a hierarchical name take the unit of most of their neighbours.*
+*route-17, the layout of the repaired RTL (record `runs/route-17.rst`), drawn by `flow/layout_image.py`: standard cells coloured by unit, SRAM macros outlined. Gates without a hierarchical name take the unit of most of their neighbours.*
 
 ## Targets and results
 
-The figures below are release 1.0's, and the RTL has changed since (section Status). Release 1.0 is commit f99e62b (release notes: `doc/release.rst`). signoff-13 is the sign-off run of `make signoff` in a clean checkout of that commit, which rebuilt route-12, the hand-off layout (record `runs/route-12.rst`), byte for byte from the RTL. The block is flat, so the sign-off run times the whole block in each mode and corner from its extracted parasitics.
+The figures below are those of route-17, the layout of commit 53f086d, which holds every RTL repair listed under RTL freeze below. It was built from an empty build folder by `make gds handoff` and judged by `make signoff` (sign-off run signoff-16, record `runs/route-17.rst`). The block is flat, so the sign-off run times the whole block in each mode and corner from its extracted parasitics. The setup, hold and IR drop figures are estimates, because the SRAMs have typical Liberty only (specification, section Memories). Release 1.0 (route-12) gave the figures in `doc/release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | signoff-13 (bench workload) |
-| Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | signoff-13 |
-| Testbench | twelve self-checking runs on the RTL | all pass (18 of 18 items) | signoff-13 |
-| Gate-level bench | every run on both netlists | every run passes on the synthesized and the final netlist, from four start states (24 of 24 items) | signoff-13 |
-| Coverage | 90% of lines and branches | 99.25% and 98.17%, no exclusion | signoff-13 |
-| Mutants | 85%, and 70% in control logic | 90% and 95%; the survivors are listed in `tb/README.rst` | signoff-13 |
-| Rate switch (exit criterion 2) | no tx_clk pulse under 6.51 ns, no loss on other links | passes on the RTL and the final netlist | signoff-13 (bench and gate-level bench, run rate_switch) |
-| Round trip (exit criterion 3) | within one word period | 36 for a 37-word loop at R4 and R2 | signoff-13 (run loopback) |
+| Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | signoff-16 (bench workload) |
+| Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | signoff-16 |
+| Testbench | twelve self-checking runs on the RTL | all pass (18 of 18 items) | signoff-16 |
+| Gate-level bench | every run on both netlists | **missed**: every run passes from four start states but loopback, which loses one message of link 1 from the third start state on both netlists (22 of 24 items); the cause is in the testbench, and with commit ec185f1's testbench the synthesized netlist passes loopback from that state | signoff-16, gs-3 |
+| Sustained traffic | whole groups, every message, latency in range | 8 ms at LINK_RATE 9 and 8 ms at F pass, latency less delay -11.75 to +30.99 words against THROUGH_DELAY | make signoff after signoff-16 |
+| Coverage | 90% of lines and branches | 99.45% and 98.655%, no exclusion | signoff-16 |
+| Mutants | 85%, and 70% in control logic | 90% and 95%; the survivors are listed in `tb/README.rst` | signoff-16 |
+| Rate switch (exit criterion 2) | no tx_clk pulse under 6.51 ns, no loss on other links | passes on the RTL and on both netlists from every start state | signoff-16 (bench and gate-level bench, run rate_switch) |
+| Round trip (exit criterion 3) | within one word period | 36 for a 37-word loop at R4 and R2, 794 to 798 for loops of 795 to 799 words in 800-word frames | signoff-16 (bench, run loopback) |
 | Ingress register to calendar | at most 6 core cycles | 5 cycles by design (I0 to I4) | specification |
-| Setup, 92.16 MHz at ss, every mode | met | +0.105 ns in func_r4 and func_r2, scan_shift met, an estimate (typical-only SRAM model, derated on its delays only) | signoff-13 |
-| Hold, 50 ps uncertainty | met | met in every mode and corner, least +0.024 ns (scan_shift at ff), an estimate as setup is | signoff-13 |
-| core_clk insertion and skew | 3.5 ns, 0.5 ns | 4.21 ns and 1.33 ns at ss; 1.75 ns and 0.55 ns at ff | clock report in signoff-13's build |
-| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | up to 4.03 ns, spreads 0.68 to 0.89 ns at ss in func_r4 and func_r2; within both at ff | clock report in signoff-13's build |
-| RX word clocks | 4.0 ns, 0.5 ns | within both at ss and ff (about 2.0 ns and 0.25 ns at ss) | clock report in signoff-13's build |
-| aclk with core_clk | one skew group within 0.5 ns | aclk inside core_clk's range, whose own spread misses | clock report in signoff-13's build |
-| Clock-pin slew | 150 ps at typical | 157 ps (32 of 15,648 pins over) | signoff-13 |
-| Port skew at port registers | 0.5 ns | core_clk 0.633 ns at ss (77 of 1,250 port registers); every other clock met | signoff-13 |
-| Starting utilization | 48% | 48.00% at the floorplan (56.6% with taps, scan, buffers and trees after routing) | route-12 |
-| Aspect ratio | 1.4:1 | 1.400 (core) | route-12 |
-| Die area | at most 5.70e6 um2 | 5.68e6 um2 (2,815.20 x 2,018.24 um), the outline of the RTL freeze, fixed in the floorplan script | route-12 |
-| Cell count | about 38,000 (an estimate) | 64,118 after synthesis at W = 8 (60,225 without buffers and ties) | signoff-13 |
-| DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-13 |
-| Antennas | clean | clean | signoff-13 |
-| Static IR drop | 3% per rail | 0.05% on VPWR and VGND, an estimate (typical-only SRAM models, 224.0 mW on the workload at tt) | signoff-13 |
-| Slew and capacitance | the SDC's 0.5 ns and the cells' limits | 383 pins over the slew limit at ss and 15 at tt (322 of those at ss are antenna diodes on about 20 long signal nets); capacitance met | signoff-13 |
-| Scan | eight chains, shift through every chain | 8 chains of 1,952 to 1,954 flops, every chain shifts its pattern | scan shift simulation and floorplan check in signoff-13's build |
-| No control output unknown after reset | none | none in 5,000 ns after reset | four-state simulation in signoff-13's build |
-| Hand-off timing models | each port within 0.02 ns of the flat block | every port but rx_rst_n[2] setup at slow, 0.042 ns apart, both sides on the flow's nominal extraction | model check in signoff-13's build |
-| Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-13 |
+| Setup, 92.16 MHz at ss, every mode | met | **missed**: -0.656 ns on 10 endpoints in func_r4 and func_r2 (TNS -3.164 ns), from the AXI4-Lite unit's address register to the local ingress; scan_shift met; an estimate | signoff-16 |
+| Hold, 50 ps uncertainty | met | met in every mode and corner, least +0.010 ns (scan_shift at ff), an estimate | signoff-16 |
+| core_clk insertion and skew | 3.5 ns, 0.5 ns | **missed**: 5.446 ns and 2.449 ns at ss, 2.014 ns and 0.866 ns at ff | clock report after signoff-16 |
+| TX word clocks, muxes included | 4.0 ns, 0.5 ns at both rates | **spread missed**: up to 3.977 ns, spreads 0.64 to 0.85 ns at ss in func_r4 and func_r2; within both at ff | clock report after signoff-16 |
+| RX word clocks | 4.0 ns, 0.5 ns | within both at ss and ff (up to 2.29 ns and 0.27 ns at ss) | clock report after signoff-16 |
+| aclk with core_clk | one skew group within 0.5 ns | **missed**: 2.449 ns at ss, 0.909 ns at ff | clock report after signoff-16 |
+| Clock-pin slew | 150 ps at typical | 146.85 ps, 0 of 16,323 pins over | signoff-16 |
+| Port skew at port registers | 0.5 ns | **missed**: core_clk 1.831 ns at ss (1,241 of 1,250 port registers), 1.006 ns at tt, 0.618 ns at ff; scan_clk 1.828 ns against 1.2 ns | signoff-16 |
+| Starting utilization | 48% | 48.48% at the floorplan on the outline of the RTL freeze (57.4% with taps, scan, buffers and trees after routing) | route-17 |
+| Aspect ratio | 1.4:1 | 1.400 (core) | route-17 |
+| Die area | at most 5.70e6 um2 | 5.68e6 um2 (2,815.20 x 2,018.24 um), fixed in the floorplan script | route-17 |
+| Cell count | about 38,000 (an estimate) | 66,407 after synthesis at W = 8 (62,322 without buffers and ties) | signoff-16 |
+| DRC and LVS | clean | 0 DRC violations, LVS clean | signoff-16 |
+| Antennas | clean | clean | signoff-16 |
+| Static IR drop | 3% per rail | 0.050% on VPWR and VGND, an estimate (typical-only SRAM models, 229.9 mW on the workload at tt) | signoff-16 |
+| Slew and capacitance | the SDC's 0.5 ns and the cells' limits | **missed**: 401 pins over the slew limit at ss, 33 at tt and 4 at ff; capacitance met | signoff-16 |
+| Scan | eight chains, shift through every chain | 8 chains of 2,037 to 2,039 flops, every chain shifts its pattern | scan shift simulation and floorplan check after signoff-16 |
+| No control output unknown after reset | none | none in 5,000 ns after reset | four-state simulation after signoff-16 |
+| Hand-off timing models | each port within 0.02 ns of the flat block | every port within 0.020 ns in every mode and corner, each corner's model and the flat block on that corner's sign-off parasitics | model check after signoff-16 |
+| Port budgets, derates, uncertainty | as specified | the constraints pass the sdc, constrained and exceptions checks | signoff-16 |
 
 The run history (`runs/history.rst`) gives the figures of other runs, and the run table (`runs/runs.csv`) the commit of every run.
 
 ## Status
 
-The block is not signed off, and the RTL at the head of main has not been laid out. The figures above are those of release 1.0 (route-12, commit f99e62b). Since then the RTL changed for five defects (section RTL freeze below), the SRAM derate covers the macros' setup checks as well as their delays (their hold checks keep the Liberty's negative value, because the sign-off's constraint check rejects an early check derate below 1, section Memories of the specification), each timing model is written from the sign-off's parasitics of its corner, and detailed placement moves an input port's only buffer to its pin. A new layout with every one of these changes, and `make signoff` on it, are still to be run.
+The block is not signed off. signoff-16 ends SIGNOFF FAIL on route-17: slack, gatesim, record and rebuilt fail, and clocks and electrical are open on their pending rows. The rebuilt check failed only because its pending row was still listed, since the hand-off views of route-17 are the ones now committed in `handoff/`, and that row is gone. `make signoff` ran every one of its own checks on route-17, and all pass but the clock report. Every miss stands with its figure and reason in `signoff/pending`:
 
-At commit 6c90e8a, the sign-off's RTL checks in a clean clone (`make ci`'s bench, coverage and mutant checks) pass: every run of the bench, 64.516 messages per us on the TX links and 92.089 and 92.166 per us into and out of the store, 99.45% of lines and 98.42% of branches, and 90% of the mutants (95% in control logic), and the 3 ms sustained run passes. The sustained run fails on commit 08af424 (a latency 0.08 words under the testbench's bound at 2.77 ms, seed 1).
+- Setup, -0.656 ns at ss on 10 endpoints. Every failing path runs from the address register of the AXI4-Lite unit on the south side, through the route table write's index compare, the write wait and the local hold, to the local ingress's message register on the west side. Commit 94cb480 registers the compare beside the I0 register, which takes the address register and the compare off that path. It needs a new layout.
+- The gate-level loopback run from one start state. The loopback run left route indices 15 and 768 unwritten, and the framer of the looped link cuts empty messages there during its TX reset. From some power-up contents of the route table, which is not reset, they are routed into another link's window. Commit ec185f1 discards them in the run. The sign-off's gate-level check has not yet run with that testbench.
+- Port skew, the core_clk insertion and spread and part of the slew misses, which come from one clock tree net (`core_tree_net_1079`) whose detailed route carries 0.487 pF for three loads within 140 um, and clock its local ingress registers at up to 5.31 ns. The tree stage read 3.007 to 3.883 ns at ss before routing.
+- The other slew misses, on SRAM address pins and long signal nets, as in earlier layouts (three attempts listed in the pending row).
+- The sign-off record, whose figures are route-12's. They are recorded again once a layout is signed off.
 
-route-16 is a layout of commit f0591e0, which has every change above except the TX engine's (the framer queue of four slots is in, the engine still waits for its store read grant). Its build reached the first ECO pass: global route -0.52 ns at ss on 108 core_clk endpoints (from the route table write's index compare in the AXI4-Lite unit to the local ingress), 0 router markers after detailed routing and three antenna rounds, and the pass's repair at +0.20 ns on the sign-off's parasitics, before the build was stopped while it routed the repaired nets again (record `runs/route-16.rst`). It has no finished database and no sign-off run.
-
-signoff-13 ends SIGNOFF OPEN, with every check passing but clocks and electrical, whose misses stand in `signoff/pending` with the project's own clock report and model check, and `make signoff` fails on those two checks:
-
-- 383 pins over the slew limit at ss, most of them antenna diodes and loads on about 20 long signal nets whose detailed routes run longer and lower than every estimate before routing, and 5 on one clock tree net. Three attempts missed it (the electrical ECO pass, route-13 and route-14).
-- 32 clock pins at 157 ps at tt, against 150 ps, and core_clk port skew 0.633 ns, whose latest registers hang below one slow level 3 tree node (route-14 tried doubling it and made the latest pin 0.7 ns later).
-- core_clk and TX word clock insertion and skew, after three attempts at the core_clk targets (runs cts-4, cts-5 and cts-7).
-- The hand-off model of rx_rst_n[2], 0.042 ns more pessimistic than the flat block, because its first buffer sits 175 um from its pin. The placement step that moves it to its pin is now in the flow (run route-15 passed the model check with it, every port within 0.012 ns, on the flow's extraction).
-
-Release 1.0's setup and hold figures are estimates, because the SRAMs have typical Liberty only, and in that release the 10% derate scaled the macros' delays but not their setup and hold checks. Its model check and clock report read the flow's nominal extraction, not the sign-off's extraction at each corner, which differs by 0.2 to 0.36 ns on some paths (`runs/eco-trials.rst`, trial 9), so they could not see that difference. The setup check derate and the per-corner parasitics are in the flow now and take effect with the next layout.
-
-The hand-off views of route-12 (abstract, Liberty models and SDCs of each mode) are committed in `handoff/`, and the sign-off's rebuilt check compares them with every build's, so a build of the present RTL fails that check until its views are committed. Release 1.0 (`doc/release.rst`) is commit f99e62b, built by `make signoff` in a clean checkout; its release notes give the verdicts, what is open and the checksums of the hand-off files. The trial patches in `runs/` are kept outside the build; each applies at the commit that its run record gives.
+The sign-off's RTL checks on commit ec185f1 (the two commits above on the RTL of route-17) are listed under RTL freeze. The trial patches in `runs/` are kept outside the build, and each applies at the commit that its run record gives.
 
 ## RTL freeze
 
