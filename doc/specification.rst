@@ -259,7 +259,7 @@ Where requests meet
 
 The free list takes one allocation and two releases per cycle. Port A carries the ingress releases, one per cycle at I3. Port B carries the one store read that can complete per cycle. A walk release is granted only in a cycle in which port A or port B is unused, and only one walk release is granted in a cycle, whichever links are in TX reset. The Murphi message model showed that two walks each taking the same free port, in a cycle where I3 also releases, give the free list three releases. The walk of a link starts when its engine is idle and no message for the link is past I2, because I2 discards every later one.
 
-The two links of a calendar share its port 1. When both request in one cycle, the link that lost the last such meeting wins, and the other is granted in the next cycle, so no link loses two meetings in a row. A calendar port 1 read is held for one cycle when its row equals the row that port 0 writes in that cycle, whichever half is written, because the macro does not define a read and a write of one row at one edge. A route table write from the registers is performed only in a cycle in which port 1 does not look up its index. While it waits, local messages are held back, so the wait ends within six cycles.
+The two links of a calendar share its port 1. When both request in one cycle, the link that lost the last such meeting wins, and the other is granted in the next cycle, so no link loses two meetings in a row. A calendar port 1 read is held for one cycle when its row equals the row that port 0 writes in that cycle, whichever half is written, because the macro does not define a read and a write of one row at one edge. A route table write from the registers is performed only in a cycle in which port 1 does not look up its index. While it waits, local messages are held back, so the wait ends within six cycles. The ingress arbiter compares the index of the message that enters I0 with the write's index and registers the result beside I0, so that the router's wait and the local hold start from registers near the router and not from the AXI4-Lite unit's address register across the die. The registered compare equals the compare of the I0 index, because the registers keep the index still from one aclk cycle before the request until the write is done; an RTL assertion in the router checks the two against each other in every cycle in which an access is pending.
 
 Memories
 --------

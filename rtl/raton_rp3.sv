@@ -165,6 +165,7 @@ module raton_rp3 (
   logic local_queue_high;
   logic i0_valid;
   logic [151:0] i0_message;
+  logic i0_index_match;
   logic [2:0] i0_source;
   logic [8:0] i0_pointer;
   logic [3:0] link_dropped;
@@ -373,8 +374,10 @@ module raton_rp3 (
     .local_taken       (local_taken),
     .pointer_available (pointer_available),
     .hold_local        (hold_local),
+    .match_index       (route_index),
     .i0_valid          (i0_valid),
     .i0_message        (i0_message),
+    .i0_index_match    (i0_index_match),
     .i0_source         (i0_source),
     .link_dropped      (link_dropped)
   );
@@ -384,6 +387,7 @@ module raton_rp3 (
     .reset_n             (core_reset_n),
     .i0_valid            (i0_valid),
     .i0_message          (i0_message),
+    .i0_index_match      (i0_index_match),
     .i0_source           (i0_source),
     .i0_pointer          (i0_pointer),
     .engine_slot         (engine_slot),

@@ -10,8 +10,10 @@ module rp3_ingress_arbiter (
   output logic             local_taken,
   input  logic             pointer_available,
   input  logic             hold_local,
+  input  logic [9:0]       match_index,
   output logic             i0_valid,
   output logic [151:0]     i0_message,
+  output logic             i0_index_match,
   output logic [2:0]       i0_source,
   output logic [3:0]       link_dropped
 );
@@ -68,6 +70,9 @@ module rp3_ingress_arbiter (
 
   always_ff @(posedge clock) begin
     i0_message <= granted_message;
+    // the router's route table write compares its index with the I0 lookup index; compare here, one register stage
+    // earlier, since match_index holds still from an aclk cycle before the write's request until the write is done
+    i0_index_match <= (granted_message[151:142] == match_index);
     i0_source <= link_grant ? {1'b0, granted_link} : SOURCE_LOCAL;
   end
 

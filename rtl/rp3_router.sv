@@ -4,6 +4,7 @@ module rp3_router (
   input  logic            reset_n,
   input  logic            i0_valid,
   input  logic [151:0]    i0_message,
+  input  logic            i0_index_match,
   input  logic [2:0]      i0_source,
   input  logic [8:0]      i0_pointer,
   input  logic [3:0][7:0] engine_slot,
@@ -72,7 +73,7 @@ module rp3_router (
 
   // Hold a register write while port 1 looks up the same row, because the macro does not define a write and a read of one row at one edge.
   assign access_pending = route_request & (access_state == ACCESS_IDLE);
-  assign access_conflict = lookup_enable & (lookup_index == route_index);
+  assign access_conflict = lookup_enable & i0_index_match;
   assign route_write_waiting = access_pending & route_write & access_conflict;
 
   assign access_enable = access_pending & ~(route_write & access_conflict);
@@ -99,6 +100,11 @@ module rp3_router (
           end
         end
       endcase
+
+      // check that the arbiter's registered compare equals the I0 lookup index compare whenever a route table access
+      // is pending, which holds because the registers keep route_index still from an aclk cycle before route_request
+      assert (!(access_pending & lookup_enable & (i0_index_match != (lookup_index == route_index))))
+        else $error("route index compare of the I0 register differs from the lookup index compare");
 
       // check that port 0 never writes the row port 1 reads
       assert (!(access_enable & access_write & lookup_enable & (route_index == lookup_index)))
