@@ -860,8 +860,12 @@ module raton_rp3_tb;
     read_design_constants();
     route_one_to_one('{1, 1, 1, 1});
     set_route(16 * looped, 6, 0);
-    // A looped link in TX reset returns zero words, which its framer cuts as address-0 messages
+    // A looped link in TX reset returns zero words, which its framer cuts as address-0 messages, and empty messages
+    // cut one or two bytes late (indices 15 and 768). Discard all three, because the route table powers up with
+    // arbitrary entries that could send them into another link's window.
     set_route(0, 6, 0);
+    set_route(15, 6, 0);
+    set_route(768, 6, 0);
     set_frame_groups(4);
     set_forward(1);
     write_reg(REG_IRQ_ENABLE, 32'h0F0);
