@@ -1,7 +1,7 @@
 Release 1.0 of raton-rp3
 ========================
 
-Release 1.0 of raton-rp3 is commit f99e62b. Its layout is route-12, which a ``make signoff`` in a clean checkout of that commit built again from the RTL: the final database and DEF of that build are byte for byte those of route-12, and the hand-off views that it wrote are byte for byte the ones committed in ``handoff/``. The block is not signed off. The sign-off ends SIGNOFF OPEN with the clock and electrical rows open, and the project's clock report and model check fail, as listed below. Use this release where those open figures are acceptable to your chip, and read the integration notes (Integration notes, section Hand-off views) for how to use them.
+Release 1.0 of raton-rp3 is commit f99e62b. Its layout is route-12, which a ``make signoff`` in a clean checkout of that commit built again from the RTL: the final database and DEF of that build are byte for byte those of route-12, and the hand-off views that it wrote are byte for byte the ones committed in ``handoff/`` at that commit. The block is not signed off. The sign-off ends SIGNOFF OPEN with the clock and electrical rows open, and the project's clock report and model check fail, as listed below. Use this release where those open figures are acceptable to your chip, and read the integration notes (Integration notes, section Hand-off views) for how to use them.
 
 Build and verdicts
 ------------------
@@ -115,7 +115,7 @@ Exit criterion 1, all three modes closed on one routed database, is met for setu
 Hand-off files
 --------------
 
-The LEF, the Liberty models and the SDCs are committed in ``handoff/``. The GDS, netlist and parasitics are build outputs of ``make handoff`` and of the sign-off run, which you rebuild with ``make signoff``. The GDS records the time at which it was written, so its checksum changes with each build while its DEF does not. The sign-off's parasitics of signoff-13 at ss, tt and ff are the SPEF of each corner, and ``raton_rp3.spef`` is the flow's own extraction, which the timing models were written from. The committed copies in ``handoff/`` have the checksums of the files of the same name below.
+The LEF, the Liberty models and the SDCs of release 1.0 are committed in ``handoff/`` at commit f99e62b. At later commits that folder holds the views of later layouts (section route-17, after release 1.0). The GDS, netlist and parasitics are build outputs of ``make handoff`` and of the sign-off run, which you rebuild with ``make signoff``. The GDS records the time at which it was written, so its checksum changes with each build while its DEF does not. The sign-off's parasitics of signoff-13 at ss, tt and ff are the SPEF of each corner, and ``raton_rp3.spef`` is the flow's own extraction, which the timing models were written from. The committed copies in ``handoff/`` have the checksums of the files of the same name below.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +198,73 @@ The LEF, the Liberty models and the SDCs are committed in ``handoff/``. The GDS,
    * - ``build/signoff/full/parasitics/tt_025C_1v80.spef``
      - 124,372,030
      - ``c5d9d8669f1b12f41cf8e42f345e1c23225007b18ce51e42038150fc9e7f3b05``
+
+route-17, after release 1.0
+---------------------------
+
+route-17 is the layout of commit 53f086d, which holds the repairs of the TX egress, the local messages, the round trip, the clock stop under rst_n and the DELAY saturation. It is not a release, because it misses setup and its gate-level bench fails one run. Its build started from an empty build folder and ran ``make gds handoff`` on the committed files of 53f086d, and ``make signoff`` then judged it at commit 484bcdd, whose build inputs are those of 53f086d (record ``runs/route-17.rst``). Its hand-off views are the ones committed in ``handoff/`` from commit ea23b53 on. They suit work on the top's floorplan and pins, not timing closure at the top, because the block misses setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - signoff-16
+     - ``make signoff`` (its sign-off run)
+     - SIGNOFF FAIL: 25 checks pass; slack, gatesim, rebuilt and record fail, and clocks and electrical are open on their pending rows. The rebuilt check failed only on its own pending row, which is removed.
+   * - the project's checks
+     - ``make signoff`` (after the sign-off run)
+     - floorplan, scan shift, four-state reset, the two sustained runs of 8 ms and the model check pass; the clock report fails; ``make signoff`` ends with ``make signoff: failed: signoff clock-report``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - What limits it
+   * - Setup at ss in func_r4 and func_r2 (an estimate)
+     - -0.656 ns on 10 of 44,309 endpoints, TNS -3.164 ns; hold met, least +0.010 ns
+     - the path from the AXI4-Lite unit's address register through the route table write's index compare and the local hold to the local ingress; commit 94cb480 registers the compare beside I0
+   * - Gate-level bench
+     - loopback fails from one of four start states on both netlists (22 of 24 items)
+     - the testbench: route indices 15 and 768 were left unwritten while the looped link's framer cuts messages there; commit ec185f1 writes them, and route-17's synthesized netlist then passes from that start state (run gs-3)
+   * - core_clk port skew and insertion
+     - port skew 1.831 ns at ss; the clock report reads core_clk up to 5.446 ns with a spread of 2.449 ns at ss
+     - one tree net of 0.487 pF after detailed routing (``core_tree_net_1079``), three attempts at the tree before it
+   * - Slew at ss, tt and ff
+     - 401 pins over 0.5 ns at ss, 33 at tt, 4 at ff; capacitance met
+     - that tree net, SRAM address pins held to the SDC's limit, and long signal nets
+   * - TX word clock spread
+     - 0.64 to 0.85 ns at ss, up to 3.977 ns; met at ff
+     - the spread inside each TX tree
+
+Clock-pin slew (146.85 ps at tt), DRC, LVS, antennas, IR drop (0.050%, an estimate), the model check (every port within 0.020 ns, on each corner's sign-off parasitics) and every other check pass. The files below are build outputs of that build, under its build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``build/raton_rp3/6_final.odb``
+     - 263,999,656
+     - ``a25c06e11c723d3d2b861cbf8cdabdd7f1a5902736eff5203386a8c3d6c6a242``
+   * - ``build/raton_rp3/handoff/raton_rp3.gds``
+     - 179,890,676
+     - ``4d1f37bbaf26b9971bb95e2ec68784992d6f66283ae588c9128347d35b34e731``
+   * - ``build/raton_rp3/handoff/raton_rp3.lef``
+     - 126,020
+     - ``6920e1d0a58312ddd7fd2eb0fe20eab1eed37cf208aaa826cf1ad3a76951843d``
+   * - ``build/raton_rp3/handoff/raton_rp3.v``
+     - 31,593,090
+     - ``80da235da17be91d8c17b40d816f4e965dd1d329a9c8e003c289448265f67c68``
+   * - ``build/signoff/full/parasitics/ss_100C_1v60.spef``
+     - 130,892,594
+     - ``4021f1b1a6a05ed8b7153cf4a2d899f3afb758b6569eb2fd08e6878cd6dc52e6``
+   * - ``build/signoff/full/parasitics/tt_025C_1v80.spef``
+     - 129,002,885
+     - ``0ca4df62c37bfbfc7479af33b33357c1b0bb3232c79f2060c88b564e5249ff2a``
+   * - ``build/signoff/full/parasitics/ff_n40C_1v95.spef``
+     - 127,378,269
+     - ``28f70e7f5968dd9a7c8cf21f3bb93ad506da5e0856a3d2bc9faf383a114a5eec``

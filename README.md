@@ -78,6 +78,15 @@ After release 1.0 the RTL changed for five defects, each found by simulation aga
 
 A review of the egress change then showed that one link of a calendar could lose every meeting at the calendar's read port, and with a row hold wait two cycles on every slot, which at R4 would starve its TX framer again (design review, row E1). Meetings now alternate between the two links (commit 53f086d). No test constructs that sequence, so no test fails on the commit before. The sustained run at every rate setting, with both links of each calendar at R4 as well, passes before and after (runs sustain-1 and sustain-2).
 
+After route-17 the RTL changed once more, for route-17's setup miss, and the testbench once, for its gate-level miss:
+
+| Change | Reason | Check |
+|---|---|---|
+| the ingress arbiter registers the compare of the index that enters I0 with the route table write's index, and the router's write wait reads that register (commit 94cb480) | signoff-16's ten failing setup paths run from the address register of the AXI4-Lite unit through that compare and the local hold to the local ingress | a router assertion compares the register with the compare of the I0 index in every cycle in which an access is pending; the bad case `tests/cases/route_index_match.sed` makes it fire in the route run |
+| the loopback run discards route indices 15 and 768 as well as 0 (commit ec185f1) | the looped link's framer cuts empty messages there during its TX reset, and from some power-up contents of the route table they reach another link's window | the gate-level loopback from signoff-16's failing start state passes on route-17's synthesized netlist (run gs-3) |
+
+The registered compare equals the old one whenever it is read, because the index holds still from an aclk cycle before the write's request until the write is done. The bench's eighteen runs pass on it with the same throughput figures. No layout of it has finished yet.
+
 ## Using the repository
 
 | Command | What it does |
