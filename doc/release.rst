@@ -228,7 +228,7 @@ route-17 is the layout of commit 53f086d, which holds the repairs of the TX egre
      - the path from the AXI4-Lite unit's address register through the route table write's index compare and the local hold to the local ingress; commit 94cb480 registers the compare beside I0
    * - Gate-level bench
      - loopback fails from one of four start states on both netlists (22 of 24 items)
-     - the testbench: route indices 15 and 768 were left unwritten while the looped link's framer cuts messages there; commit ec185f1 writes them, and route-17's synthesized netlist then passes from that start state (run gs-3)
+     - the testbench: route indices 15 and 768 were left unwritten while the looped link's framer cuts messages there; commit ec185f1 writes them, and the sign-off's gate-level check then passes on route-17's netlists from every start state (run gatesim-17)
    * - core_clk port skew and insertion
      - port skew 1.831 ns at ss; the clock report reads core_clk up to 5.446 ns with a spread of 2.449 ns at ss
      - one tree net of 0.487 pF after detailed routing (``core_tree_net_1079``), three attempts at the tree before it

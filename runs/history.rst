@@ -34,6 +34,13 @@ The skew moved the worst setup paths off the scheduler's slot bitmaps (326 faili
 
 route-8 failed LVS and the routing check on one short, which a load that the split moved left behind. It also missed hold by up to 0.54 ns on five paths whose hold cells its electrical pass's setup repair had removed. route-8 is therefore not the hand-off layout, which stays route-6. The flow has since been changed to fix both causes. Its functional pass has run once on the same detailed route (run eco-fix-1), and that database passes the sign-off's routing check where route-8's failed on the short. The later passes were not run, and the fixed flow has not been built to GDS.
 
+After release 1.0
+-----------------
+
+Release 1.0 (route-12, signoff-13) met setup at +0.105 ns. The RTL then changed for five defects found in simulation, and route-16 and route-17 laid it out. On both, setup was limited by one path from the AXI4-Lite unit's address register on the south side to the local ingress on the west side, through the route table write's index compare and the local hold, which the local ingress's new ready term lengthened: route-16 read -0.52 ns on its global routes, route-17 -0.18 ns, and signoff-16 read -0.656 ns on route-17 after the ECO passes, whose repair the routes of the touched nets took back. Commit 94cb480 registers the compare beside I0. Its layout, route-18, met setup on its global routes (0.000 ns, no failing endpoint, no congested gcell), where route-17 read -0.18 ns on 3 endpoints.
+
+route-17 also showed a new kind of clock miss. One tree net, a clkbuf_8 driving three clkbuf_16 within 140 um, came out of detailed routing with 0.487 pF, so its registers in the local ingress are clocked at up to 5.31 ns at ss, and core_clk port skew reached 1.83 ns. The tree stage had read 3.007 to 3.883 ns.
+
 Figures of other runs
 ---------------------
 

@@ -89,7 +89,7 @@ Project checks
 
 ``make signoff`` ends with ``make signoff: failed: signoff clock-report``.
 
-After the run, the loopback failure of the gate-level bench was traced at RTL level, with the bench built from random start values. Link 0's framer, looped back during its TX reset, cuts empty messages one and two bytes late, at route indices 15 and 768, which the loopback run did not write. The route table is not reset, so with seed 7 those entries sent the messages into link 3's window, which then released four expected messages with window_full. The testbench's model does not follow those messages. The run now discards both indices as it already discarded index 0 (commit ec185f1), and the synthesized netlist of route-17 then passes loopback from the failing start state (run gs-3: 1,473 TX messages, 0 errors). The gate-level failure itself was not traced, and the sign-off's gate-level check has not been run again with the change. RTL runs from random start values also showed a simulator effect that silicon does not have: the testbench starts with rst_n already low, so Verilator applies no asynchronous reset in the TX word clock and aclk domains, whose clocks stop in reset. The sign-off's gate-level check does not show it, and the testbench was not changed for it.
+After the run, the loopback failure of the gate-level bench was traced at RTL level, with the bench built from random start values. Link 0's framer, looped back during its TX reset, cuts empty messages one and two bytes late, at route indices 15 and 768, which the loopback run did not write. The route table is not reset, so with seed 7 those entries sent the messages into link 3's window, which then released four expected messages with window_full. The testbench's model does not follow those messages. The run now discards both indices as it already discarded index 0 (commit ec185f1), and the synthesized netlist of route-17 then passes loopback from the failing start state (run gs-3: 1,473 TX messages, 0 errors). The gate-level failure itself was not traced. The sign-off's gate-level check, run alone on route-17's netlists with that testbench (run gatesim-17), passes every run from all four start states. RTL runs from random start values also showed a simulator effect that silicon does not have: the testbench starts with rst_n already low, so Verilator applies no asynchronous reset in the TX word clock and aclk domains, whose clocks stop in reset. The sign-off's gate-level check does not show it, and the testbench was not changed for it.
 
 Not checked
 -----------

@@ -91,3 +91,6 @@ sustain-2,53f086d,simulation: the bench's sustained run,,,,,,,"sustain-1's ten r
 route-17,53f086d,sign-off run and make signoff's checks (signoff-16),-0.656,-3.164,0.010,0,0,1140100,"66,415 cells after synthesis; tree stage core_clk 3.007 to 3.883 ns at ss; GRT 2 congested gcells, -0.18 ns on 3 endpoints; DRT 0 markers; ECO functional -0.44 to -0.54 ns (+0.105 ns in its own view before the routes), electrical -0.44 ns (flow extraction); finish -0.52 ns on 9 endpoints; setup misses on 10 endpoints from u_regs.address[4] to the local ingress; 401 pins over the slew limit at ss, core_clk port skew 1.831 ns from one tree net of 0.487 pF; DRC and LVS clean; model check passes (0.020 ns); clock report core_clk to 5.446 ns at ss (runs/route-17.rst)"
 signoff-16,484bcdd (build inputs of 53f086d),sign-off run of make signoff on route-17,-0.656,-3.164,0.010,0,0,1140100,"SIGNOFF FAIL: 25 checks pass; slack, gatesim (loopback from one start state, a testbench cause), rebuilt (its pending row only) and record fail; clocks and electrical open; make signoff's floorplan, scan shift, four-state, sustained (8 ms at LINK_RATE 9 and F) and model checks pass, the clock report fails"
 gs-3,ec185f1 testbench on route-17's synthesized netlist,gate-level loopback from signoff-16's third start state,,,,,,,"passes (1473 TX messages, 0 errors) with the loopback run's discard of route indices 15 and 768; fails without it (signoff-16)"
+gatesim-17,ea23b53 testbench (ec185f1) on route-17's netlists,sign-off gate-level check alone (signoff run --only gatesim),,,,,,,"every run on the synthesized and the final netlist passes from all four start states (24 items); the only failing item is the pending row of signoff-16's loopback miss, which is then removed"
+ci-head,0b17fdf,sign-off RTL checks and sustained runs (make ci-rtl),,,,,,,"bench 18 of 18, 64.516 and 92.089/92.166 per us; 99.45% lines, 98.655% branches; mutants 90% and 95%, survivors 1, 10, 26 and 94; sustained 3 ms at LINK_RATE 9 and F pass with the message counts and latency ranges of route-17's RTL at 3 ms"
+route-18,94cb480 (build inputs of 0b17fdf),global route (detailed route running),0.000,0.000,0.05,0,,,"66,309 cells after synthesis; tree stage core_clk 3.013 to 3.620 ns at ss; GRT 0 congested gcells, no failing endpoint after repair; route-17's address-to-local-ingress paths gone from the worst paths (runs/route-18.rst)"

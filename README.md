@@ -15,7 +15,7 @@ The figures below are those of route-17, the layout of commit 53f086d, which hol
 | Throughput on the TX links | at least 64.5 M messages/s | 64.516 per us | signoff-16 (bench workload) |
 | Store writes and reads | at least 90 per us each | 92.089 and 92.166 per us | signoff-16 |
 | Testbench | twelve self-checking runs on the RTL | all pass (18 of 18 items) | signoff-16 |
-| Gate-level bench | every run on both netlists | **missed**: every run passes from four start states but loopback, which loses one message of link 1 from the third start state on both netlists (22 of 24 items); the cause is in the testbench, and with commit ec185f1's testbench the synthesized netlist passes loopback from that state | signoff-16, gs-3 |
+| Gate-level bench | every run on both netlists | every run passes on both netlists from all four start states with the testbench of commit ec185f1 (24 of 24 items); signoff-16, on the testbench before it, lost one message of link 1 in loopback from the third start state, a testbench cause | gatesim-17 (sign-off gate-level check alone), signoff-16 |
 | Sustained traffic | whole groups, every message, latency in range | 8 ms at LINK_RATE 9 and 8 ms at F pass, latency less delay -11.75 to +30.99 words against THROUGH_DELAY | make signoff after signoff-16 |
 | Coverage | 90% of lines and branches | 99.45% and 98.655%, no exclusion | signoff-16 |
 | Mutants | 85%, and 70% in control logic | 90% and 95%; the survivors are listed in `tb/README.rst` | signoff-16 |
@@ -47,15 +47,15 @@ The run history (`runs/history.rst`) gives the figures of other runs, and the ru
 
 ## Status
 
-The block is not signed off. signoff-16 ends SIGNOFF FAIL on route-17: slack, gatesim, record and rebuilt fail, and clocks and electrical are open on their pending rows. The rebuilt check failed only because its pending row was still listed, since the hand-off views of route-17 are the ones now committed in `handoff/`, and that row is gone. `make signoff` ran every one of its own checks on route-17, and all pass but the clock report. Every miss stands with its figure and reason in `signoff/pending`:
+The block is not signed off. signoff-16 ends SIGNOFF FAIL on route-17: slack, gatesim, record and rebuilt fail, and clocks and electrical are open on their pending rows. The rebuilt check failed only because its pending row was still listed, since the hand-off views of route-17 are the ones now committed in `handoff/`. That row is back for the head of main, whose RTL has changed since route-17 (below). `make signoff` ran every one of its own checks on route-17, and all pass but the clock report. Every miss stands with its figure and reason in `signoff/pending`:
 
 - Setup, -0.656 ns at ss on 10 endpoints. Every failing path runs from the address register of the AXI4-Lite unit on the south side, through the route table write's index compare, the write wait and the local hold, to the local ingress's message register on the west side. Commit 94cb480 registers the compare beside the I0 register, which takes the address register and the compare off that path. It needs a new layout.
-- The gate-level loopback run from one start state. The loopback run left route indices 15 and 768 unwritten, and the framer of the looped link cuts empty messages there during its TX reset. From some power-up contents of the route table, which is not reset, they are routed into another link's window. Commit ec185f1 discards them in the run. The sign-off's gate-level check has not yet run with that testbench.
+- The gate-level loopback run from one start state, in signoff-16. The loopback run left route indices 15 and 768 unwritten, and the framer of the looped link cuts empty messages there during its TX reset. From some power-up contents of the route table, which is not reset, they are routed into another link's window. Commit ec185f1 discards them in the run, and the sign-off's gate-level check then passes on route-17's netlists from every start state (run gatesim-17), so that row is gone.
 - Port skew, the core_clk insertion and spread and part of the slew misses, which come from one clock tree net (`core_tree_net_1079`) whose detailed route carries 0.487 pF for three loads within 140 um, and clock its local ingress registers at up to 5.31 ns. The tree stage read 3.007 to 3.883 ns at ss before routing.
 - The other slew misses, on SRAM address pins and long signal nets, as in earlier layouts (three attempts listed in the pending row).
 - The sign-off record, whose figures are route-12's. They are recorded again once a layout is signed off.
 
-The sign-off's RTL checks on commit ec185f1 (the two commits above on the RTL of route-17) are listed under RTL freeze. The trial patches in `runs/` are kept outside the build, and each applies at the commit that its run record gives.
+At the head of main (commit 0b17fdf, with commits 94cb480 and ec185f1 after route-17), `make ci-rtl` passes: the bench's 18 items with the same throughput figures, 99.45% of lines and 98.655% of branches, 90% of the mutants (95% in control logic, survivors 1, 10, 26 and 94), and the sustained runs of 3 ms at LINK_RATE 9 and F with the message counts and latency ranges that route-17's RTL gives at 3 ms (run ci-head). route-18, the layout of that RTL, is being built (record `runs/route-18.rst`). The trial patches in `runs/` are kept outside the build, and each applies at the commit that its run record gives.
 
 ## RTL freeze
 
