@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-raton_rp3 is delivered as one flat hardened block for the chip's top level. It is 2,815.20 x 2,018.24 um in sky130hd, holds its eight SRAM macros inside, and is designed for a core clock of 92.16 MHz. The layout handed off is route-12, and its views are in the repository's ``handoff/`` folder. Release 1.0 (commit f99e62b, release notes in Release 1.0 of raton-rp3) rebuilt it byte for byte in a clean checkout, and its sign-off runs, signoff-12 and signoff-13, end open with the same figures, so the block is not signed off, and the items that stay open are listed at the end of this page. The ports and registers are specified in the interface specification (Interface of raton-rp3), and the structure behind them in the specification (Specification of raton-rp3).
+raton_rp3 is delivered as one flat hardened block for the chip's top level. It is 2,815.20 x 2,018.24 um in sky130hd, holds its eight SRAM macros inside, and is designed for a core clock of 92.16 MHz. The views in the repository's ``handoff/`` folder are those of route-17, the layout of the RTL with the repairs made after release 1.0. Its sign-off run, signoff-16, fails on setup at ss (-0.656 ns on 10 internal paths), so the block is not signed off, and the items that stay open are listed at the end of this page. Use these views for the top's floorplan, pins and power, and expect new timing models from the next layout. Release 1.0 (commit f99e62b, release notes in Release 1.0 of raton-rp3) holds route-12's views, on RTL with the defects that the later repairs mend. The ports and registers are specified in the interface specification (Interface of raton-rp3), and the structure behind them in the specification (Specification of raton-rp3).
 
 Hand-off views
 --------------
@@ -111,7 +111,7 @@ The data of aclk and tx_clk[N] is related to the forwarded clock's own pin. Its 
    set raton_rp3_instance u_raton_rp3
    source raton_rp3_func_r4_top.sdc
 
-The model check (``make model-check``) times each model in a top of its own, with the mode's constraints moved to the top's ports and raton_rp3_<mode>_top.sdc read, and compares every port's worst setup and hold slack, and the forwarded clocks' early and late arrival at their pins, with the flat block. Every figure must agree within 0.02 ns, which leaves room for the driver's delay into the pin's lumped capacitance at the top, where the block's own timing sees the port's RC network. On route-12's final layout the committed models agree with the flat block in every mode and corner but one port: 1,350 port checks each in func_r4 and func_r2 and 1,378 in scan_shift, none timed on one side only. rx_rst_n[2] setup at slow reads 0.042 ns less slack in the model than in the flat block (9.403 against 9.444 ns), because its port net runs 175 um to its first buffer and carries 0.037 pF, which the top lumps at the pin. Every other check is within 0.020 ns. The figure is listed as open at the end of this page.
+The model check (``make model-check``) times each model in a top of its own, with the mode's constraints moved to the top's ports and raton_rp3_<mode>_top.sdc read, and compares every port's worst setup and hold slack, and the forwarded clocks' early and late arrival at their pins, with the flat block. Every figure must agree within 0.02 ns, which leaves room for the driver's delay into the pin's lumped capacitance at the top, where the block's own timing sees the port's RC network. On route-17's final layout the committed models agree with the flat block within 0.020 ns at every port in every mode and corner, each corner's model and the flat block on that corner's sign-off parasitics: 1,388 port checks each in func_r4 and func_r2 and 1,416 in scan_shift, none timed on one side only. The largest difference is s_axis_tdata[100] setup at slow, where the model reads 0.019 ns less slack (0.020 ns in scan_shift).
 
 Pins
 ----
@@ -171,7 +171,7 @@ The block's grid has met1 rails, met4 vertical straps (1.6 um wide, 27.14 um pit
 
    * - Pin
      - Layer
-     - Straps in route-12's abstract
+     - Straps in route-17's abstract
    * - VGND
      - met5
      - centred at y = 24.48 + 27.2k um, x = 10.12 to 2,805.08 um
@@ -186,13 +186,13 @@ met5 is the kit's top metal, and the block uses it everywhere, so your straps me
 
    * - Figure
      - Limit
-     - signoff-12 (route-12, handed off)
+     - signoff-16 (route-17, handed off)
    * - power on the workload at tt
      - none
-     - 224.0 mW
+     - 229.9 mW
    * - static IR drop, each of VPWR and VGND
      - 3%
-     - 0.05%
+     - 0.050%
 
 The workload is the testbench's workload run, with four R4 links at line rate and an s_axis stream in every cycle. The analysis counts 5 mW for each SRAM macro, and the SRAMs have typical models only, so both figures are estimates. The drop is measured from the met5 straps, and your grid adds its own drop on top, so the chip's budget must allow for both.
 
@@ -277,7 +277,7 @@ An input delay is the part of the period that the outside takes after the refere
      - 10.8507 ns from the pin to every register, hold not checked
      - the same
 
-A reference "at the block's registers" is the register clock pin nearest the clock's mean arrival, so the block's own clock insertion counts on your side. For the PCS this means that at R4 rxN_data and rxN_k must settle within 5.209 ns after the rx_clk[N] edge reaches the block's registers and must hold until that edge, that is, for the block's rx_clk insertion after the edge at the pin (1.99 to 2.20 ns at ss in route-12's clock report). It samples txN_data and txN_k on tx_clk[N] as it leaves the block, with 5.209 ns for its wire and setup and no hold of its own beyond 0 ns. At R2 both figures are 10.417 ns. For the front end, core_clk reaches the block's registers 2.88 to 4.21 ns after its pin at ss in route-12's clock report, against a 3.5 ns target, so the chip's tree must bring the front end's core_clk edge to the same time, and the front end then has 4.3 ns of the 10.85 ns period on each side. The AXI4-Lite master runs on aclk from the aclk pin and has 9.8 ns of the 21.70 ns period on each side.
+A reference "at the block's registers" is the register clock pin nearest the clock's mean arrival, so the block's own clock insertion counts on your side. For the PCS this means that at R4 rxN_data and rxN_k must settle within 5.209 ns after the rx_clk[N] edge reaches the block's registers and must hold until that edge, that is, for the block's rx_clk insertion after the edge at the pin (1.83 to 2.29 ns at ss in route-17's clock report). It samples txN_data and txN_k on tx_clk[N] as it leaves the block, with 5.209 ns for its wire and setup and no hold of its own beyond 0 ns. At R2 both figures are 10.417 ns. For the front end, core_clk reaches the block's registers 3.00 to 5.45 ns after its pin at ss in route-17's clock report, against a 3.5 ns target. The late end is the local ingress behind one clock net (see Open items), and most registers lie near the mean of 3.48 ns. The chip's tree must bring the front end's core_clk edge to that mean, and the front end then has about 4.3 ns of the 10.85 ns period on each side, less at the late local ingress registers. The AXI4-Lite master runs on aclk from the aclk pin and has 9.8 ns of the 21.70 ns period on each side.
 
 In scan_shift every port but the clocks and the held inputs (test_mode, scan_en, rst_n and rx_rst_n) is timed against scan_clk at the block's registers with 16.0 ns (40% of the period) on each side, and aclk and tx_clk[N] forward scan_clk.
 
@@ -336,35 +336,32 @@ Both values lie above the derived and the measured ranges given there. Each slot
 Scan
 ----
 
-test_mode selects scan_clk at all twelve clock roots and passes rst_n and rx_rst_n straight to the registers. scan_en shifts the eight chains from scan_in[7:0] to scan_out[7:0] at 25 MHz, and it is also the test enable of every clock gate. In route-12 the chains hold 1,952 to 1,954 flops each, with 20 lockup latches where a chain moves from one clock tree to another (scan shift simulation and floorplan check on route-12). Each chain is ordered by placement within each clock domain and ends in core_clk. scan_out is gated with test_mode and reads 0 in functional use.
+test_mode selects scan_clk at all twelve clock roots and passes rst_n and rx_rst_n straight to the registers. scan_en shifts the eight chains from scan_in[7:0] to scan_out[7:0] at 25 MHz, and it is also the test enable of every clock gate. In route-17 the chains hold 2,037 to 2,039 flops each, with 20 lockup latches where a chain moves from one clock tree to another (scan shift simulation and floorplan check on route-17). Each chain is ordered by placement within each clock domain and ends in core_clk. scan_out is gated with test_mode and reads 0 in functional use.
 
 While you shift, hold rst_n and rx_rst_n at 1, or the chains are cleared, and hold core_clk, txref_r4, txref_r2 and rx_clk at 0, as the scan_shift constraints assume. In functional use hold test_mode and scan_en at 0. To leave test mode, pull rst_n low first, then lower test_mode, and release rst_n after its minimum length.
 
 Open items
 ----------
 
-The block is not signed off. signoff-12 ends open, and every check that fails there fails only on these items:
+The block is not signed off. signoff-16 fails on setup, and every other check that fails there fails only on these items:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Target
-     - signoff-12 on route-12
-   * - clock-pin slew at tt
-     - 150 ps
-     - 157 ps, 32 of 15,648 pins over (registers of two free-list groups)
-   * - slew at ss and tt
+     - signoff-16 on route-17
+   * - setup at ss in func_r4 and func_r2
+     - met
+     - -0.656 ns on 10 endpoints, from the AXI4-Lite unit's address register to the local ingress; the next layout carries a change for it
+   * - slew at ss, tt and ff
      - 0.5 ns
-     - 383 pins over at ss and 15 at tt, most of them antenna diodes on about 20 long signal nets; capacitance met
-   * - core_clk port skew at ss
+     - 401 pins over at ss, 33 at tt and 4 at ff; capacitance met
+   * - core_clk port skew
      - 0.5 ns
-     - 0.633 ns, 77 of 1,250 port registers over
+     - 1.831 ns at ss, 1.006 ns at tt and 0.618 ns at ff, from one clock net whose route carries 0.487 pF, so that local ingress registers are clocked at up to 5.31 ns at ss
    * - clock insertion and skew at ss (the project's clock report)
      - core_clk 3.5 ns and 0.5 ns, TX word clocks 4.0 ns and 0.5 ns, aclk with core_clk within 0.5 ns
-     - core_clk 2.88 to 4.21 ns, TX word clocks up to 4.03 ns with spreads of 0.72 to 0.89 ns, aclk inside core_clk's range
-   * - hand-off timing models (the project's model check)
-     - within 0.02 ns of the flat block at every port
-     - rx_rst_n[2] setup at slow 0.042 ns apart in func_r4 and func_r2, the model being the more pessimistic; every other port agrees
+     - core_clk up to 5.446 ns with a spread of 2.449 ns, TX word clocks up to 3.977 ns with spreads of 0.64 to 0.85 ns, aclk with core_clk 2.449 ns
 
-Setup and hold are met in every mode and corner (setup +0.105 ns at ss, hold +0.024 ns at worst). DRC, LVS, antennas, the bench on the RTL and the final netlist, equivalence and crossings pass.
+Hold is met in every mode and corner (+0.010 ns at worst, scan_shift at ff). Clock-pin slew (146.85 ps at tt), DRC, LVS, antennas, the bench on the RTL, the gate-level bench with the current testbench (run gatesim-17), equivalence and crossings pass. The setup, hold and IR drop figures are estimates, because the SRAMs have typical models only.
