@@ -51,7 +51,7 @@ The block is not signed off. signoff-16 ends SIGNOFF FAIL on route-17: slack, ga
 
 - Setup, -0.656 ns at ss on 10 endpoints. Every failing path runs from the address register of the AXI4-Lite unit on the south side, through the route table write's index compare, the write wait and the local hold, to the local ingress's message register on the west side. Commit 94cb480 registers the compare beside the I0 register, which takes the address register and the compare off that path. It needs a new layout.
 - The gate-level loopback run from one start state, in signoff-16. The loopback run left route indices 15 and 768 unwritten, and the framer of the looped link cuts empty messages there during its TX reset. From some power-up contents of the route table, which is not reset, they are routed into another link's window. Commit ec185f1 discards them in the run, and the sign-off's gate-level check then passes on route-17's netlists from every start state (run gatesim-17), so that row is gone.
-- Port skew, the core_clk insertion and spread and part of the slew misses, which come from one clock tree net (`core_tree_net_1079`) whose detailed route carries 0.487 pF for three loads within 140 um, and clock its local ingress registers at up to 5.31 ns. The tree stage read 3.007 to 3.883 ns at ss before routing.
+- Port skew, the core_clk insertion and spread and part of the slew misses, which come from one clock tree net (`core_tree_net_1079`). Its detailed route runs 2,268 um and carries 0.487 pF for three loads within 140 um (`scripts/clock_wire.py`), so its local ingress registers are clocked at up to 5.31 ns. The tree stage read 3.007 to 3.883 ns at ss before routing.
 - The other slew misses, on SRAM address pins and long signal nets, as in earlier layouts (three attempts listed in the pending row).
 - The sign-off record, whose figures are route-12's. They are recorded again once a layout is signed off.
 
