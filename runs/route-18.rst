@@ -21,6 +21,10 @@ Synthesis gave 66,309 cells (route-17: 66,415) at the same 48.49% utilization at
      - ``u_local_egress.queue_read_index[0]`` to ``u_local_egress.read_pointer[5]`` (-0.177 ns), ``u_regs.address[4]`` to ``u_local_ingress.message[122]`` (-0.089 ns)
      - ``u_regs.tx_reset[0]`` to ``g_link[0].u_tx_framer.entry_data[55]`` (0.000 ns), ``g_link[0].u_tx_engine.query_slot[1]`` to ``slot_is_message`` (+0.002 ns)
 
-The paths of route-17's setup miss no longer appear among the worst on the global routes. Detailed routing started at 17:51. The build had not finished when this record was written, so route-18 has no detailed route figures, ECO passes, views or sign-off run yet. Its stages are saved in its build folder, and a build of the same commit starts from the first stage whose inputs differ.
+The paths of route-17's setup miss no longer appear among the worst on the global routes.
 
-Stage times, on a machine shared with route-17's sign-off run and the project's checks: global placement 37 min, detailed placement 2.5 min, clock tree, scan balance and input hold 12 min, global route 14 min.
+Detailed routing left 0 markers after the first route (56 min) and after each of three antenna rounds (1,778, 157 and 29 antenna violations found before them), 2 h 3 min in all. ``scripts/clock_wire.py`` on the routed database's DEF finds no clock net like route-17's ``core_tree_net_1079``: no clock net's route exceeds three times its pin spread by more than 2.1 um.
+
+The build had not finished when this record was written, so route-18 has no ECO passes, views or sign-off run yet. Its stages are saved in its build folder, and a build of the same commit starts from the first stage whose inputs differ.
+
+Stage times, on a machine shared with route-17's sign-off run and the project's checks: global placement 37 min, detailed placement 2.5 min, clock tree, scan balance and input hold 12 min, global route 14 min, detailed route 2 h 3 min.

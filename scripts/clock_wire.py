@@ -15,7 +15,7 @@ nstart = text.index("\nNETS"); nend = text.index("END NETS")
 for block in text[nstart:nend].split(";\n"):
     if "+ USE CLOCK" not in block:
         continue
-    head = block.strip().split("\n")[0]
+    head = block.strip().split("+")[0]
     name = head.split()[1]
     pins = re.findall(r"\( (\S+) (\S+) \)", head)
     pts = [comps[c] for c, p in pins if c in comps]
