@@ -62,7 +62,7 @@ Setup. Every failing path starts at the AXI4-Lite unit's address register (aclk,
 
 Gate-level bench. The loopback run loses a message of link 1 from one of the four start states on both netlists, and passes from the other three. The RTL bench, which starts from zeros, passes. signoff-13 passed this check on release 1.0's RTL. The cause is in the testbench (below).
 
-Clocks and slew. The clock tree net ``core_tree_net_1079`` (a clkbuf_8 driving three clkbuf_16 within 140 um) carries 0.487 pF at ss after detailed routing, so its output slew is 1.32 ns and its local ingress registers are clocked at up to 5.31 ns, against a mean of 3.48 ns. That one net makes the core_clk port skew 1.83 ns (1,241 of 1,250 port registers over the 0.5 ns limit at ss, because the mean moves) and gives the four worst slew pins. ``scripts/clock_wire.py`` on the final DEF reads its route as 2,267.8 um of wire for a pin spread of 177.0 um, where no other core_clk tree net runs more than 718 um. Its parasitics are the same in the sign-off's extraction of the routed database before the ECO passes (0.494 pF), so the detailed route made it, and no pass repairs clock nets. The remaining slew misses are those of earlier layouts: SRAM address pins held to the SDC's limit and long signal nets with antenna diodes.
+Clocks and slew. The clock tree net ``core_tree_net_1079`` (a clkbuf_8 driving three clkbuf_16 within 140 um) carries 0.487 pF at ss after detailed routing, so its output slew is 1.32 ns and its local ingress registers are clocked at up to 5.31 ns, against a mean of 3.48 ns. That one net makes the core_clk port skew 1.83 ns (1,241 of 1,250 port registers over the 0.5 ns limit at ss, because the mean moves) and gives the four worst slew pins. ``scripts/clock_wire.py`` on the final DEF reads its route as 2,267.8 um of wire for a pin spread of 177.0 um (12.8 times). The only other clock net whose route exceeds three times its pin spread by more than 2.1 um is ``core_tree_net_1291``, a branch net of 2,757.6 um for 903.3 um (3.1 times). Its parasitics are the same in the sign-off's extraction of the routed database before the ECO passes (0.494 pF), so the detailed route made it, and no pass repairs clock nets. The remaining slew misses are those of earlier layouts: SRAM address pins held to the SDC's limit and long signal nets with antenna diodes.
 
 Project checks
 --------------
