@@ -25,6 +25,8 @@ The paths of route-17's setup miss no longer appear among the worst on the globa
 
 Detailed routing left 0 markers after the first route (56 min) and after each of three antenna rounds (1,778, 157 and 29 antenna violations found before them), 2 h 3 min in all. ``scripts/clock_wire.py`` on the routed database's DEF finds no clock net like route-17's ``core_tree_net_1079``: no clock net's route exceeds three times its pin spread by more than 2.1 um.
 
+The sign-off's extraction and timing of the routed database, which the functional ECO pass reads before its repair, give setup -0.307 ns at ss on 5 endpoints (route-17: -0.44 ns on 54). The worst path stays inside link 0's TX engine (``query_slot[1]`` to ``slot_is_message``), then the store's queue pointers from ``group_select[3]`` (-0.093 ns). Hold is met in the functional modes (least +0.038 ns at ff), and scan_shift misses it by 0.163 ns at ff, which the scan ECO pass repairs.
+
 The build had not finished when this record was written, so route-18 has no ECO passes, views or sign-off run yet. Its stages are saved in its build folder, and a build of the same commit starts from the first stage whose inputs differ.
 
 Stage times, on a machine shared with route-17's sign-off run and the project's checks: global placement 37 min, detailed placement 2.5 min, clock tree, scan balance and input hold 12 min, global route 14 min, detailed route 2 h 3 min.

@@ -93,4 +93,4 @@ signoff-16,484bcdd (build inputs of 53f086d),sign-off run of make signoff on rou
 gs-3,ec185f1 testbench on route-17's synthesized netlist,gate-level loopback from signoff-16's third start state,,,,,,,"passes (1473 TX messages, 0 errors) with the loopback run's discard of route indices 15 and 768; fails without it (signoff-16)"
 gatesim-17,ea23b53 testbench (ec185f1) on route-17's netlists,sign-off gate-level check alone (signoff run --only gatesim),,,,,,,"every run on the synthesized and the final netlist passes from all four start states (24 items); the only failing item is the pending row of signoff-16's loopback miss, which is then removed"
 ci-head,0b17fdf,sign-off RTL checks and sustained runs (make ci-rtl),,,,,,,"bench 18 of 18, 64.516 and 92.089/92.166 per us; 99.45% lines, 98.655% branches; mutants 90% and 95%, survivors 1, 10, 26 and 94; sustained 3 ms at LINK_RATE 9 and F pass with the message counts and latency ranges of route-17's RTL at 3 ms"
-route-18,94cb480 (build inputs of 0b17fdf),global route (detailed route running),0.000,0.000,0.05,0,,,"66,309 cells after synthesis; tree stage core_clk 3.013 to 3.620 ns at ss; GRT 0 congested gcells, no failing endpoint after repair; route-17's address-to-local-ingress paths gone from the worst paths (runs/route-18.rst)"
+route-18,94cb480 (build inputs of 0b17fdf),detailed route (functional ECO pass running),-0.307,,0.038,0,0,,"66,309 cells after synthesis; tree stage core_clk 3.013 to 3.620 ns at ss; GRT 0 congested gcells, no failing endpoint after repair; route-17's address-to-local-ingress paths gone from the worst paths; DRT 0 markers, no clock net detour; sign-off parasitics of the routed database: setup -0.307 ns on 5 endpoints in link 0's TX engine, scan_shift hold -0.163 ns at ff before the scan ECO pass; columns: that timing (runs/route-18.rst)"

@@ -55,7 +55,7 @@ The block is not signed off. signoff-16 ends SIGNOFF FAIL on route-17: slack, ga
 - The other slew misses, on SRAM address pins and long signal nets, as in earlier layouts (three attempts listed in the pending row).
 - The sign-off record, whose figures are route-12's. They are recorded again once a layout is signed off.
 
-At the head of main (commit 0b17fdf, with commits 94cb480 and ec185f1 after route-17), `make ci-rtl` passes: the bench's 18 items with the same throughput figures, 99.45% of lines and 98.655% of branches, 90% of the mutants (95% in control logic, survivors 1, 10, 26 and 94), and the sustained runs of 3 ms at LINK_RATE 9 and F with the message counts and latency ranges that route-17's RTL gives at 3 ms (run ci-head). route-18, the layout of that RTL, met setup on its global routes (0.000 ns, no congested gcell), and its detailed route has 0 markers and no clock net detour. Its ECO passes, finish, views and sign-off run are still to come (record `runs/route-18.rst`). The trial patches in `runs/` are kept outside the build, and each applies at the commit that its run record gives.
+At the head of main (commit 0b17fdf, with commits 94cb480 and ec185f1 after route-17), `make ci-rtl` passes: the bench's 18 items with the same throughput figures, 99.45% of lines and 98.655% of branches, 90% of the mutants (95% in control logic, survivors 1, 10, 26 and 94), and the sustained runs of 3 ms at LINK_RATE 9 and F with the message counts and latency ranges that route-17's RTL gives at 3 ms (run ci-head). route-18, the layout of that RTL, met setup on its global routes (0.000 ns, no congested gcell), and its detailed route has 0 markers and no clock net detour. On the sign-off's parasitics of that route, before the ECO passes, setup reads -0.307 ns on 5 endpoints inside link 0's TX engine (route-17: -0.44 ns on 54). Its ECO passes, finish, views and sign-off run are still to come (record `runs/route-18.rst`). The trial patches in `runs/` are kept outside the build, and each applies at the commit that its run record gives.
 
 ## RTL freeze
 
