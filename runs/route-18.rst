@@ -27,6 +27,8 @@ Detailed routing left 0 markers after the first route (56 min) and after each of
 
 The sign-off's extraction and timing of the routed database, which the functional ECO pass reads before its repair, give setup -0.307 ns at ss on 5 endpoints (route-17: -0.44 ns on 54). The worst path stays inside link 0's TX engine (``query_slot[1]`` to ``slot_is_message``), then the store's queue pointers from ``group_select[3]`` (-0.093 ns). Hold is met in the functional modes (least +0.038 ns at ff), and scan_shift misses it by 0.163 ns at ff, which the scan ECO pass repairs.
 
+The functional ECO pass delayed 2 of the 7 clock gates short of setup, routed 12,021 nets again with 0 router markers, and then read core_clk setup +0.090 ns with no failing endpoint and hold -0.01 ns on the flow's extraction (route-17: -0.54 ns on 8 endpoints). The scan and electrical ECO passes repair hold and slew after it.
+
 The build had not finished when this record was written, so route-18 has no ECO passes, views or sign-off run yet. Its stages are saved in its build folder, and a build of the same commit starts from the first stage whose inputs differ.
 
 Stage times, on a machine shared with route-17's sign-off run and the project's checks: global placement 37 min, detailed placement 2.5 min, clock tree, scan balance and input hold 12 min, global route 14 min, detailed route 2 h 3 min.
