@@ -5,8 +5,6 @@ import re, sys
 path = sys.argv[1]
 comps = {}
 rows = []
-state = None
-net = None
 text = open(path).read()
 cstart = text.index("\nCOMPONENTS"); cend = text.index("END COMPONENTS")
 for m in re.finditer(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text[cstart:cend]):
