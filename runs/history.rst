@@ -34,6 +34,61 @@ The skew moved the worst setup paths off the scheduler's slot bitmaps (326 faili
 
 route-8 failed LVS and the routing check on one short, which a load that the split moved left behind. It also missed hold by up to 0.54 ns on five paths whose hold cells its electrical pass's setup repair had removed. route-8 is therefore not the hand-off layout, which stays route-6. The flow has since been changed to fix both causes. Its functional pass has run once on the same detailed route (run eco-fix-1), and that database passes the sign-off's routing check where route-8's failed on the short. The later passes were not run, and the fixed flow has not been built to GDS.
 
+RTL changes after the freeze
+----------------------------
+
+The RTL and the testbench were frozen at commit e259c13. Before release 1.0 the RTL changed twice, each time for a reason that a global route gave:
+
+- each TX framer registers its link's store read data before its queue (grt-5 and grt-6)
+- each RX framer holds a spare message register, so that its stall no longer waits for the arbiter's answer (grt-7)
+
+On that RTL (commit 0d66138) the bench passed all 18 runs, coverage reached 99.06% of lines and 97.95% of branches, and the mutant check caught 90% of both draws (signoff-3 and signoff-4). Commit 3e87996 added testbench checks for the mutants that survived signoff-3: the loopback run checks every link, and the frames run makes every link lose group lock and lock again.
+
+After release 1.0 the RTL changed for five defects, each found by simulation against the interface specification, each with a testbench check that fails on commit 08af424 and passes now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect
+     - Change
+     - Testbench check
+   * - Under sustained full traffic a TX framer waited for message data, its TX word FIFO ran dry, latencies fell below THROUGH_DELAY less 13 words and the port sent zero words inside a group
+     - the TX framer queue holds four slots, and the TX engine enters the next slot on its calendar answer and holds its store read apart; THROUGH_DELAY_R4 and THROUGH_DELAY_R2 read 53 and 51 words
+     - ``make sustain-sim`` (the bench's sustain run, outside the twelve runs of the sign-off's bench check)
+   * - A local message for a TX link waited while m_axis was stalled, and s_axis_tready stayed high with the local queue full
+     - s_axis_tready follows the local queue's level for the next cycle, and local messages are no longer held at the arbiter for the queue
+     - local message cases at the end of the registers run
+   * - A round trip of a loop just under a frame read a valid 0
+     - the count starts five TX words after the TX marker and nothing is subtracted
+     - loopback run, loops of 795 to 799 words in 800-word frames
+   * - rst_n cut the high phase of aclk and tx_clk[N] short
+     - the clock mux enables and the aclk divider take rst_n on their own clock edge
+     - resets run, rst_n swept against tx_clk and aclk edges
+   * - DELAY writes of 256 and above did not saturate
+     - the saturation takes the whole written word
+     - slots run
+
+A review of the egress change then showed that one link of a calendar could lose every meeting at the calendar's read port, and with a row hold wait two cycles on every slot, which at R4 would starve its TX framer again (design review, row E1). Meetings now alternate between the two links (commit 53f086d). No test constructs that sequence, so no test fails on the commit before. The sustained run at every rate setting, with both links of each calendar at R4 as well, passes before and after (runs sustain-1 and sustain-2).
+
+After route-17 the RTL changed once more, for route-17's setup miss, and the testbench once, for its gate-level miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Check
+   * - the ingress arbiter registers the compare of the index that enters I0 with the route table write's index, and the router's write wait reads that register (commit 94cb480)
+     - signoff-16's ten failing setup paths run from the address register of the AXI4-Lite unit through that compare and the local hold to the local ingress
+     - a router assertion compares the register with the compare of the I0 index in every cycle in which an access is pending; the bad case ``tests/cases/route_index_match.sed`` makes it fire in the route run
+   * - the loopback run discards route indices 15 and 768 as well as 0 (commit ec185f1)
+     - the looped link's framer cuts empty messages there during its TX reset, and from some power-up contents of the route table they reach another link's window
+     - the gate-level loopback from signoff-16's failing start state passes on route-17's synthesized netlist (run gs-3)
+
+The registered compare equals the old one whenever it is read, because the index holds still from an aclk cycle before the write's request until the write is done. The bench's eighteen runs pass on it with the same throughput figures. No layout of it has finished yet.
+
+
+
 After release 1.0
 -----------------
 

@@ -8,7 +8,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 
 ## Targets and results
 
-The figures below are those of route-17, the layout of commit 53f086d, which holds every RTL repair listed under RTL freeze below. It was built from an empty build folder by `make gds handoff` and judged by `make signoff` (sign-off run signoff-16, record `runs/route-17.rst`). The block is flat, so the sign-off run times the whole block in each mode and corner from its extracted parasitics. The setup, hold and IR drop figures are estimates, because the SRAMs have typical Liberty only (specification, section Memories). Release 1.0 (route-12) gave the figures in `doc/release.rst`.
+The figures below are those of route-17, the layout of commit 53f086d, which holds every RTL repair before commit 94cb480 (run history, section RTL changes after the freeze). It was built from an empty build folder by `make gds handoff` and judged by `make signoff` (sign-off run signoff-16, record `runs/route-17.rst`). The block is flat, so the sign-off run times the whole block in each mode and corner from its extracted parasitics. The setup, hold and IR drop figures are estimates, because the SRAMs have typical Liberty only (specification, section Memories). Release 1.0 (route-12) gave the figures in `doc/release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,37 +55,29 @@ The block is not signed off. signoff-16 ends SIGNOFF FAIL on route-17: slack, ga
 - The other slew misses, on SRAM address pins and long signal nets, as in earlier layouts (three attempts listed in the pending row).
 - The sign-off record, whose figures are route-12's. They are recorded again once a layout is signed off.
 
-At the head of main (commit 0b17fdf, with commits 94cb480 and ec185f1 after route-17), `make ci-rtl` passes: the bench's 18 items with the same throughput figures, 99.45% of lines and 98.655% of branches, 90% of the mutants (95% in control logic, survivors 1, 10, 26 and 94), and the sustained runs of 3 ms at LINK_RATE 9 and F with the message counts and latency ranges that route-17's RTL gives at 3 ms (run ci-head). route-18, the layout of that RTL, met setup on its global routes (0.000 ns, no congested gcell), and its detailed route has 0 markers and no clock net detour. On the sign-off's parasitics of that route, before the ECO passes, setup reads -0.307 ns on 5 endpoints inside link 0's TX engine (route-17: -0.44 ns on 54). Its ECO passes, finish, views and sign-off run are still to come (record `runs/route-18.rst`). The trial patches in `runs/` are kept outside the build, and each applies at the commit that its run record gives.
+At the head of main (commit 0b17fdf, with commits 94cb480 and ec185f1 after route-17), `make ci-rtl` passes: the bench's 18 items with the same throughput figures, 99.45% of lines and 98.655% of branches, 90% of the mutants (95% in control logic, survivors 1, 10, 26 and 94), and the sustained runs of 3 ms at LINK_RATE 9 and F with the message counts and latency ranges that route-17's RTL gives at 3 ms (run ci-head). route-18, the layout of that RTL, met setup on its global routes (0.000 ns, no congested gcell), and its detailed route has 0 markers and no clock net detour. On the sign-off's parasitics of that route, before the ECO passes, setup reads -0.307 ns on 5 endpoints inside link 0's TX engine (route-17: -0.44 ns on 54). Its ECO passes, finish, views and sign-off run are still to come (record `runs/route-18.rst`).
 
 ## RTL freeze
 
-The RTL and the testbench are frozen at commit e259c13. Coverage runs in CI from then on, and every change to the RTL needs its reason from a report, a review or a failing test (specification, section RTL freeze). The RTL has changed twice since, each time for a reason that a global route gave:
+The RTL and the testbench are frozen at commit e259c13. Coverage runs in CI from then on, and every change to the RTL needs its reason from a report, a review or a failing test (specification, section RTL freeze). The run history (`runs/history.rst`, section RTL changes after the freeze) lists each change since then with its reason and its test. The last RTL change, commit 94cb480, registers the route index compare that route-17's failing setup paths ran through.
 
-- each TX framer registers its link's store read data before its queue (grt-5 and grt-6)
-- each RX framer holds a spare message register, so that its stall no longer waits for the arbiter's answer (grt-7)
+## Trial patches and scripts
 
-On that RTL (commit 0d66138) the bench passed all 18 runs, coverage reached 99.06% of lines and 97.95% of branches, and the mutant check caught 90% of both draws (signoff-3 and signoff-4). Commit 3e87996 added testbench checks for the mutants that survived signoff-3: the loopback run checks every link, and the frames run makes every link lose group lock and lock again.
+These files in `runs/` belong to trials that the current flow does not use. They stay outside the build and CI, and each applies to, or runs at, the commit below (its run record gives the details). `make formal` applies the slot search patch to the RTL of the head.
 
-After release 1.0 the RTL changed for five defects, each found by simulation against the interface specification, each with a testbench check that fails on commit 08af424 and passes now:
-
-| Defect | Change | Testbench check |
+| File | Runs | Commit |
 |---|---|---|
-| Under sustained full traffic a TX framer waited for message data, its TX word FIFO ran dry, latencies fell below THROUGH_DELAY less 13 words and the port sent zero words inside a group | the TX framer queue holds four slots, and the TX engine enters the next slot on its calendar answer and holds its store read apart; THROUGH_DELAY_R4 and THROUGH_DELAY_R2 read 53 and 51 words | `make sustain-sim` (the bench's sustain run, outside the twelve runs of the sign-off's bench check) |
-| A local message for a TX link waited while m_axis was stalled, and s_axis_tready stayed high with the local queue full | s_axis_tready follows the local queue's level for the next cycle, and local messages are no longer held at the arbiter for the queue | local message cases at the end of the registers run |
-| A round trip of a loop just under a frame read a valid 0 | the count starts five TX words after the TX marker and nothing is subtracted | loopback run, loops of 795 to 799 words in 800-word frames |
-| rst_n cut the high phase of aclk and tx_clk[N] short | the clock mux enables and the aclk divider take rst_n on their own clock edge | resets run, rst_n swept against tx_clk and aclk edges |
-| DELAY writes of 256 and above did not saturate | the saturation takes the whole written word | slots run |
-
-A review of the egress change then showed that one link of a calendar could lose every meeting at the calendar's read port, and with a row hold wait two cycles on every slot, which at R4 would starve its TX framer again (design review, row E1). Meetings now alternate between the two links (commit 53f086d). No test constructs that sequence, so no test fails on the commit before. The sustained run at every rate setting, with both links of each calendar at R4 as well, passes before and after (runs sustain-1 and sustain-2).
-
-After route-17 the RTL changed once more, for route-17's setup miss, and the testbench once, for its gate-level miss:
-
-| Change | Reason | Check |
-|---|---|---|
-| the ingress arbiter registers the compare of the index that enters I0 with the route table write's index, and the router's write wait reads that register (commit 94cb480) | signoff-16's ten failing setup paths run from the address register of the AXI4-Lite unit through that compare and the local hold to the local ingress | a router assertion compares the register with the compare of the I0 index in every cycle in which an access is pending; the bad case `tests/cases/route_index_match.sed` makes it fire in the route run |
-| the loopback run discards route indices 15 and 768 as well as 0 (commit ec185f1) | the looped link's framer cuts empty messages there during its TX reset, and from some power-up contents of the route table they reach another link's window | the gate-level loopback from signoff-16's failing start state passes on route-17's synthesized netlist (run gs-3) |
-
-The registered compare equals the old one whenever it is read, because the index holds still from an aclk cycle before the write's request until the write is done. The bench's eighteen runs pass on it with the same throughput figures. No layout of it has finished yet.
+| `runs/floorplan-trials.tcl` | floorplan-1 | 582879b |
+| `runs/place-6-slot-search.patch` | place-6, grt-5s | 882edb2, 4f844d7 |
+| `runs/place-7-framer-fence.patch` | place-7 | 4f844d7 |
+| `runs/place-12-regions.patch` | place-12 | 705afdf |
+| `runs/eco-clock-split.patch` | eco-split | a2a01f2 |
+| `runs/clock-split-1.patch` | clock-split-1 | 78d83f3 |
+| `runs/route-7-clock-split.patch` | route-7 | 76b3315 |
+| `runs/eco-skew-1.tcl` | eco-skew-1 | 3bd8f49 |
+| `runs/route-13-eco-slew.patch` | route-13 | 9917fe6 |
+| `runs/route-14-tree-port.patch` | route-14c, route-15 | f99e62b |
+| `runs/cts-7-tap-balance.patch` | cts-7a to cts-7d | ae0074d |
 
 ## Using the repository
 
