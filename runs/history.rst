@@ -32,7 +32,7 @@ The flow now has a clock split that clones each stretched net's driver, a skew o
 
 The skew moved the worst setup paths off the scheduler's slot bitmaps (326 failing endpoints in signoff-6, 1 in signoff-8) and the store's free-list clock gates. Setup is now limited by the RX framers (59 endpoints, the worst -0.636 ns inside ``g_link[1].u_rx_framer``), the local ingress (63) and the store (38). Cloning the split nets' drivers kept the port registers within the sign-off's port skew limit, where route-7's stage split had not. The clones' input nets are long, though. Their inputs are the worst slew pins (1.31 ns at ss), and 44 clock pins stay over 150 ps at tt. The skew also widens the core_clk spread that the clock report measures, from 1.20 to 2.10 ns at ss, against a 0.5 ns target that was missed already.
 
-route-8 failed LVS and the routing check on one short, which a load that the split moved left behind. It also missed hold by up to 0.54 ns on five paths whose hold cells its electrical pass's setup repair had removed. route-8 is therefore not the hand-off layout, which stays route-6. The flow has since been changed to fix both causes. Its functional pass has run once on the same detailed route (run eco-fix-1), and that database passes the sign-off's routing check where route-8's failed on the short. The later passes were not run, and the fixed flow has not been built to GDS.
+route-8 failed LVS and the routing check on one short, which a load that the split moved left behind. It also missed hold by up to 0.54 ns on five paths whose hold cells its electrical pass's setup repair had removed. route-8 is therefore not the hand-off layout, which stays route-6. The flow was then changed to fix both causes. Its functional pass on the same detailed route (run eco-fix-1) passes the sign-off's routing check where route-8's failed on the short, and every later layout was built with the fixed flow.
 
 RTL changes after the freeze
 ----------------------------
