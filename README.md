@@ -55,7 +55,7 @@ The block is not signed off. signoff-16 ends SIGNOFF FAIL on route-17: slack, ga
 - The other slew misses, on SRAM address pins and long signal nets, as in earlier layouts (three attempts listed in the pending row).
 - The sign-off record, whose figures are route-12's. They are recorded again once a layout is signed off.
 
-At the head of main (commit 0b17fdf, with commits 94cb480 and ec185f1 after route-17), `make ci-rtl` passes: the bench's 18 items with the same throughput figures, 99.45% of lines and 98.655% of branches, 90% of the mutants (95% in control logic, survivors 1, 10, 26 and 94), and the sustained runs of 3 ms at LINK_RATE 9 and F with the message counts and latency ranges that route-17's RTL gives at 3 ms (run ci-head). route-18, the layout of that RTL, met setup on its global routes (0.000 ns, no congested gcell), and its detailed route has 0 markers and no clock net detour. On the sign-off's parasitics of that route, before the ECO passes, setup reads -0.307 ns on 5 endpoints inside link 0's TX engine (route-17: -0.44 ns on 54). Its ECO passes, finish, views and sign-off run are still to come (record `runs/route-18.rst`).
+The last layout with a full sign-off run is route-17 (commit 53f086d), whose figures the table gives and whose views are in `handoff/`. route-18, the layout of the head's build inputs (commit 94cb480, the registered route index compare), was built to GDS and hand-off views from an empty build folder, but the full sign-off run and `make signoff`'s layout checks have not been run on it. Its sign-off parasitics, slack, electrical and clocks checks alone (run so-18) read setup -0.066 ns at ss on 1 of 44,318 endpoints (`m_axis_tready` to a clock gate enable in the AXI4-Lite unit), hold +0.007 ns, 175 slew pins over at ss and 1 at tt, core_clk port skew 0.830 ns at ss, and clock-pin slew 164.43 ps at tt on 71 pins, which route-17 met. At the head, the RTL checks of `make ci-rtl` pass (run ci-head), and `make signoff`'s sustained runs of 8 ms at LINK_RATE 9 and F and its four-state check pass with route-17's figures (run checks-head). Record: `runs/route-18.rst`. The two local message defects are repaired in the RTL but carried by no signed-off layout.
 
 ## RTL freeze
 
