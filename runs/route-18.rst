@@ -48,7 +48,7 @@ The first build's folder did not survive to the next session, so the same build 
      - scan_shift hold -0.16 ns before, -0.01 ns after (28 hold buffers, 699 nets routed again, 0 markers)
    * - electrical ECO pass, before its repair (sign-off parasitics of the scan pass's database, both corners loaded)
      - -0.560 ns on 246 endpoints, TNS -72.23 ns
-     - 
+     - the functional pass's +0.090 ns was on the flow's extraction
    * - electrical ECO pass, after its repair and routes (flow extraction)
      - +0.160 ns, no failing endpoint
      - 2,520 nets routed again, 0 markers, 0 delay cells for hold
