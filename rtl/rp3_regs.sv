@@ -202,9 +202,19 @@ module rp3_regs (
 
   // count events
   logic [COUNTERS-1:0] count_event;
+  logic [COUNTERS-1:0] count_event_q;
   logic [COUNTERS-1:0][31:0] counter;
 
   assign count_event = {count_local_full, count_tx_reset_discard, count_window_full, count_route_discard, count_local_out, count_local_in, count_lock_loss, count_tx_message, count_rx_drop, count_rx_message};
+
+  // Register every event before its counter's clock gate, so that no enable is a same-cycle function of a port (LOCAL_IN and LOCAL_OUT count s_axis and m_axis handshakes); a counter counts each event one core cycle later.
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      count_event_q <= '0;
+    end else begin
+      count_event_q <= count_event;
+    end
+  end
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic counter_clock;
@@ -216,7 +226,7 @@ module rp3_regs (
     // Clock the counter while reset is asserted, as the scheduler's bitmap groups are, so that simulation from any start state resets it.
     rp3_clock_gate u_gate (
       .clock       (core_clock),
-      .enable      (count_event[index] | ~core_reset_n),
+      .enable      (count_event_q[index] | ~core_reset_n),
       .scan_enable (scan_enable),
       .gated_clock (counter_clock)
     );
