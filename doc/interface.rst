@@ -392,7 +392,7 @@ Addresses are byte offsets. Reset values are in hexadecimal. Writes to read-only
      - not reset
      - [7:0] route entry for address[12:3] = i
 
-Counters are 32 bits, count on core_clk and wrap. A read returns the value of one core_clk edge within the access, so all 32 bits are consistent. Counting goes on during the read.
+Counters are 32 bits, count on core_clk and wrap. Each counts its event one core_clk cycle after the event, from a register of the event. A read returns the value of one core_clk edge within the access, so all 32 bits are consistent. Counting goes on during the read.
 
 Where requests meet
 -------------------

@@ -70,7 +70,7 @@ After release 1.0 the RTL changed for five defects, each found by simulation aga
 
 A review of the egress change then showed that one link of a calendar could lose every meeting at the calendar's read port, and with a row hold wait two cycles on every slot, which at R4 would starve its TX framer again (design review, row E1). Meetings now alternate between the two links (commit 53f086d). No test constructs that sequence, so no test fails on the commit before. The sustained run at every rate setting, with both links of each calendar at R4 as well, passes before and after (runs sustain-1 and sustain-2).
 
-After route-17 the RTL changed once more, for route-17's setup miss, and the testbench once, for its gate-level miss:
+After route-17 the RTL changed twice, for the setup misses of route-17 and route-18, and the testbench once, for route-17's gate-level miss:
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +84,9 @@ After route-17 the RTL changed once more, for route-17's setup miss, and the tes
    * - the loopback run discards route indices 15 and 768 as well as 0 (commit ec185f1)
      - the looped link's framer cuts empty messages there during its TX reset, and from some power-up contents of the route table they reach another link's window
      - the gate-level loopback from signoff-16's failing start state passes on route-17's synthesized netlist (run gs-3)
+   * - the AXI4-Lite unit registers every counter's count event before the counter's clock gate, so each counter counts one core cycle after its event (commit c2dfc33)
+     - route-18's one setup miss at ss (run so-18, -0.066 ns) ran from the m_axis_tready port through its input hold cell across the die to the LOCAL_OUT counter's clock gate enable, which is required earlier than a register's data input; LOCAL_IN's s_axis_tvalid & s_axis_tready reached its gate in the same way
+     - the bench's counter checks (check_counters, in every run that moves traffic) compare every counter with the bench's own counts after each run's traffic, and pass with the same throughput figures (run ci-c2); the sign-off's slack check on the layout of the commit (route-19)
 
 The registered compare equals the old one whenever it is read, because the index holds still from an aclk cycle before the write's request until the write is done. The bench's eighteen runs pass on it with the same throughput figures. No layout of it has finished yet.
 
