@@ -96,3 +96,5 @@ ci-head,0b17fdf,sign-off RTL checks and sustained runs (make ci-rtl),,,,,,,"benc
 route-18,94cb480 (build inputs of bd621ba; second build from an empty folder),final database and hand-off views; sign-off parasitics slack electrical and clocks checks only (so-18),-0.066,-0.066,0.007,0,0,,"66,309 cells; GRT 0 congested gcells, 0.000 ns; DRT 0 markers, no clock net detour; electrical ECO pass before its repair -0.560 ns on 246 endpoints (sign-off parasitics of the scan pass database), after +0.160 ns (flow extraction); sign-off slack on the electrical pass database -0.068 ns on 1 endpoint; final: setup -0.066 ns on 1 endpoint (m_axis_tready to a u_regs counter clock gate), hold +0.007 ns; 175 slew pins at ss, 1 at tt; core_clk port skew 0.830 ns at ss; clock-pin slew 164.43 ps on 71 pins at tt; full sign-off run not made (runs/route-18.rst)"
 so-18,bd621ba,sign-off parasitics slack electrical and clocks checks on route-18's 6_final.odb,-0.066,-0.066,0.007,,,,"SIGNOFF PARTIAL: slack, clocks and electrical open on the pending rows of route-17; see route-18"
 checks-head,bd621ba (RTL of 94cb480),make sustain-sim at 8 ms (LINK_RATE 9 and F) and make xcheck-sim,,,,,,,"both sustained runs pass with the message counts and latency ranges of route-17 at 8 ms (319,075 and 372,469 TX messages); four-state: 0 control outputs unknown in 5,000 ns"
+ci-c2,c2dfc33,"sign-off lock, design, bench, coverage and mutants checks (make ci-bench's checks)",,,,,,,"bench 18 of 18, 64.516 and 92.089/92.166 per us; 99.45% lines, 98.661% branches; mutants 90% and 95%, survivors 1, 10, 26 and 94 (survivor 1 now at rp3_regs.sv line 352, the same mutant ten lines lower)"
+checks-c2,c2dfc33,make sustain-sim at 8 ms (LINK_RATE 9 and F) and make xcheck-sim,,,,,,,"both sustained runs pass with the message counts and latency ranges of checks-head (319,075 TX messages, -11.54 to +30.99 words; 372,469, -11.75 to +29.90); four-state: 0 control outputs unknown in 5,000 ns"
