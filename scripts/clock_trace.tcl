@@ -32,6 +32,9 @@ proc um {value} { return [expr {$value / 1000.0}] }
 proc exact_pin {name} {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {[llength $pin] != 1} {
+    set pin [get_pins -quiet $name]
+  }
+  if {[llength $pin] != 1} {
     error "trace: no single pin named $name"
   }
   return $pin
