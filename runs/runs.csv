@@ -98,3 +98,7 @@ so-18,bd621ba,sign-off parasitics slack electrical and clocks checks on route-18
 checks-head,bd621ba (RTL of 94cb480),make sustain-sim at 8 ms (LINK_RATE 9 and F) and make xcheck-sim,,,,,,,"both sustained runs pass with the message counts and latency ranges of route-17 at 8 ms (319,075 and 372,469 TX messages); four-state: 0 control outputs unknown in 5,000 ns"
 ci-c2,c2dfc33,"sign-off lock, design, bench, coverage and mutants checks (make ci-bench's checks)",,,,,,,"bench 18 of 18, 64.516 and 92.089/92.166 per us; 99.45% lines, 98.661% branches; mutants 90% and 95%, survivors 1, 10, 26 and 94 (survivor 1 now at rp3_regs.sv line 352, the same mutant ten lines lower)"
 checks-c2,c2dfc33,make sustain-sim at 8 ms (LINK_RATE 9 and F) and make xcheck-sim,,,,,,,"both sustained runs pass with the message counts and latency ranges of checks-head (319,075 TX messages, -11.54 to +30.99 words; 372,469, -11.75 to +29.90); four-state: 0 control outputs unknown in 5,000 ns"
+route-19,c2dfc33,electrical ECO pass (build stopped with the session; no final database),,,,0,0,,"66,304 standard cell and SRAM instances in the synthesized netlist (a count of its instance lines); CTS core_clk 2.998 to 3.825 ns at ss (flow estimate); GRT -0.033 ns, 0 congested gcells; DRT 0 markers, no clock net detour; functional ECO pass -0.290 ns on 10 endpoints before (sign-off parasitics, flow constraints), +0.100 ns after (flow extraction); electrical ECO pass -0.170 ns on 1 endpoint before its repair; no sign-off slack check run (runs/route-19.rst)"
+clk-19,c2dfc33,sign-off parasitics and clocks checks on route-19's 5_2_route.odb,,,,,,,"core_clk port skew 0.530 ns at ss (1 of 1,252 over, u_local_ingress.s_axis_tready), clock-pin slew 151.98 ps at tt on 16 pins; every other clocks item passes"
+route-19-leaf,c2dfc33 with runs/route-19-leaf-span.patch,detailed route (from route-19's detailed placement),,,,0,0,,"leaf span 250 um: 943 leaves, 237 clock gate clones; GRT -0.071 ns, 0 congested gcells; DRT 0 markers; core_tree_net_1275 routed 2,282 um for a pin spread of 243 um; not taken"
+clk-19-leaf,c2dfc33 with runs/route-19-leaf-span.patch,sign-off parasitics and clocks checks on route-19-leaf's 5_2_route.odb,,,,,,,"clock-pin slew 137.47 ps at tt, 0 of 16,346 pins over; core_clk port skew 1.784 ns at ss (27 registers below core_tree_net_1275), 0.979 at tt, 0.608 at ff; scan_clk 1.796 ns"

@@ -55,11 +55,17 @@ The block is not signed off. signoff-16 ends SIGNOFF FAIL on route-17: slack, ga
 - The other slew misses, on SRAM address pins and long signal nets, as in earlier layouts (three attempts listed in the pending row).
 - The sign-off record, whose figures are route-12's. They are recorded again once a layout is signed off.
 
-The last layout with a full sign-off run is route-17 (commit 53f086d), whose figures the table gives and whose views are in `handoff/`. route-18, the layout of the head's build inputs (commit 94cb480, the registered route index compare), was built to GDS and hand-off views from an empty build folder, but the full sign-off run and `make signoff`'s layout checks have not been run on it. Its sign-off parasitics, slack, electrical and clocks checks alone (run so-18) read setup -0.066 ns at ss on 1 of 44,318 endpoints (`m_axis_tready` to a clock gate enable in the AXI4-Lite unit), hold +0.007 ns, 175 slew pins over at ss and 1 at tt, core_clk port skew 0.830 ns at ss, and clock-pin slew 164.43 ps at tt on 71 pins, which route-17 met. At the head, the RTL checks of `make ci-rtl` pass (run ci-head), and `make signoff`'s sustained runs of 8 ms at LINK_RATE 9 and F and its four-state check pass with route-17's figures (run checks-head). Record: `runs/route-18.rst`. The two local message defects are repaired in the RTL but carried by no signed-off layout.
+The last layout with a full sign-off run is route-17 (commit 53f086d), whose figures the table gives and whose views are in `handoff/`. The two local message defects are repaired in the RTL but carried by no signed-off layout, and setup at ss is met by no layout of the repaired RTL:
+
+- route-18, the layout of commit 94cb480 (the registered route index compare), was built to GDS and hand-off views, and only the sign-off's parasitics, slack, electrical and clocks checks were run on it (run so-18): setup -0.066 ns at ss on 1 of 44,318 endpoints, from the `m_axis_tready` port through its input hold cell to the LOCAL_OUT counter's clock gate enable, hold +0.007 ns, 175 slew pins over at ss and 1 at tt, core_clk port skew 0.830 ns at ss, and clock-pin slew 164.43 ps at tt on 71 pins, which route-17 met. Record: `runs/route-18.rst`.
+- Commit c2dfc33 registers every counter's event before its clock gate, so that no clock gate enable is a same-cycle function of a port. The bench, coverage and mutant checks (run ci-c2) and `make signoff`'s sustained and four-state checks (run checks-c2) pass at it with checks-head's figures. Its layout, route-19, reached the finish stage in the session that built it; its flow tables read -0.170 ns on 1 endpoint before the electrical ECO pass (route-18: -0.560 ns on 246), but no sign-off check has timed it, and it has no final database or views. Record: `runs/route-19.rst`.
+- The clock trace of route-19 (`scripts/clock_trace.tcl`) puts its core_clk port registers within 0.6 ns at ss on its routed database, and shows the clock-pin slew following the leaf span. The trial route-19-leaf, with leaves within 250 um, met the clock-pin slew limit at tt (137.47 ps, 0 pins over) on its detailed route, but one of its branch nets detoured 2,282 um for loads within 243 um, as route-17's did, for a port skew of 1.784 ns. No flow stage yet checks clock net routes after detailed routing, and the port skew row stays open.
+
+At the head, the RTL checks of `make ci-rtl` and `make signoff`'s sustained runs and four-state check pass (runs ci-c2 and checks-c2).
 
 ## RTL freeze
 
-The RTL and the testbench are frozen at commit e259c13. Coverage runs in CI from then on, and every change to the RTL needs its reason from a report, a review or a failing test (specification, section RTL freeze). The run history (`runs/history.rst`, section RTL changes after the freeze) lists each change since then with its reason and its test. The last RTL change, commit 94cb480, registers the route index compare that route-17's failing setup paths ran through.
+The RTL and the testbench are frozen at commit e259c13. Coverage runs in CI from then on, and every change to the RTL needs its reason from a report, a review or a failing test (specification, section RTL freeze). The run history (`runs/history.rst`, section RTL changes after the freeze) lists each change since then with its reason and its test. The last two RTL changes register the route index compare that route-17's failing setup paths ran through (commit 94cb480) and every counter's event before its clock gate, which route-18's one failing setup path reached from a port (commit c2dfc33).
 
 ## Trial patches and scripts
 
@@ -78,6 +84,7 @@ These files in `runs/` belong to trials that the current flow does not use. They
 | `runs/route-13-eco-slew.patch` | route-13 | 9917fe6 |
 | `runs/route-14-tree-port.patch` | route-14c, route-15 | f99e62b |
 | `runs/cts-7-tap-balance.patch` | cts-7a to cts-7d | ae0074d |
+| `runs/route-19-leaf-span.patch` | route-19-leaf | c2dfc33 |
 
 ## Using the repository
 
