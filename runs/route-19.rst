@@ -3,7 +3,7 @@ route-19: the counter event register, laid out (not finished), and a leaf span t
 
 route-19 is the layout of commit c2dfc33, which registers every counter's count event before the counter's clock gate (run history, section RTL changes after the freeze). It mends the cause of route-18's one setup miss, a port input (``m_axis_tready``) that reached a counter clock gate's enable in the same cycle, across the die, behind its input hold cell. Its build inputs are those of every later commit of this session, which changed documents, the run records and ``scripts/clock_trace.tcl`` only. It was started from an empty build folder by ``make gds handoff`` at the flow's thread counts (8 for placement and the tree, 10 for routing), on cores 0 to 7, beside the trial route-19-leaf below on cores 8 to 14. The thread counts were not changed, so the figures repeat; the stage times do not, since the two builds shared the machine.
 
-The build had reached the finish stage when the session's work stopped. Neither the final database, its hand-off views nor any full sign-off exist for route-19, and ``handoff/`` still holds route-17's views.
+The build was in the electrical ECO pass's routing, its last pass before finish, when the session's work stopped, and was stopped there. route-19 has no electrical pass database, no final database, no hand-off views and no sign-off run beyond the checks below, and ``handoff/`` still holds route-17's views. The early sign-off run on its placed database, which CI makes, passes (run early-19).
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ The build had reached the finish stage when the session's work stopped. Neither 
 
 The figures above are the flow's own tables, which time the flow's constraints; the sign-off's slack check has not been run on any route-19 database, so whether the sign-off meets setup at ss on it is not known.
 
-Stage times, on a machine shared with the trial: synthesis 1.8 min, global placement 36 min, detailed placement 3 min, clock tree, scan balance and input hold 12 min, global route 18 min, detailed route 2 h 22 min (route-18 alone: 1 h 53 min), functional ECO pass 69 min (36).
+Stage times, on a machine shared with the trial: synthesis 1.8 min, global placement 36 min, detailed placement 3 min, clock tree, scan balance and input hold 12 min, global route 18 min, detailed route 2 h 22 min (route-18 alone: 1 h 53 min), functional ECO pass 42 min (36), scan ECO pass 17 min (16).
 
 Clock trace
 -----------
@@ -100,6 +100,6 @@ What the three layouts show about port skew: the tree itself puts the port regis
 Not done
 --------
 
-- route-19's electrical ECO pass, finish, GDS and hand-off views, and every sign-off check on them; the build was left running when the session's work stopped.
+- route-19's electrical ECO pass, finish, GDS and hand-off views, and every sign-off check on them; the build was stopped in the electrical pass.
 - The sign-off's slack check on any route-19 database, so section 2's failing test (the slack check that failed on route-18, run so-18) has not yet been run on the mend.
 - ``make signoff`` on route-19.

@@ -102,3 +102,4 @@ route-19,c2dfc33,electrical ECO pass (build stopped with the session; no final d
 clk-19,c2dfc33,sign-off parasitics and clocks checks on route-19's 5_2_route.odb,,,,,,,"core_clk port skew 0.530 ns at ss (1 of 1,252 over, u_local_ingress.s_axis_tready), clock-pin slew 151.98 ps at tt on 16 pins; every other clocks item passes"
 route-19-leaf,c2dfc33 with runs/route-19-leaf-span.patch,detailed route (from route-19's detailed placement),,,,0,0,,"leaf span 250 um: 943 leaves, 237 clock gate clones; GRT -0.071 ns, 0 congested gcells; DRT 0 markers; core_tree_net_1275 routed 2,282 um for a pin spread of 243 um; not taken"
 clk-19-leaf,c2dfc33 with runs/route-19-leaf-span.patch,sign-off parasitics and clocks checks on route-19-leaf's 5_2_route.odb,,,,,,,"clock-pin slew 137.47 ps at tt, 0 of 16,346 pins over; core_clk port skew 1.784 ns at ss (27 registers below core_tree_net_1275), 0.979 at tt, 0.608 at ff; scan_clk 1.796 ns"
+early-19,c2dfc33,early sign-off run on route-19's 3_5_place_dp.odb (make ci-place's run),,,,,,,"lock, placement, exceptions, constrained and sdc pass"
