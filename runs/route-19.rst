@@ -1,7 +1,7 @@
 route-19: the counter event register, laid out (not finished), and a leaf span trial
 ====================================================================================
 
-route-19 is the layout of commit c2dfc33, which registers every counter's count event before the counter's clock gate (run history, section RTL changes after the freeze). It mends the cause of route-18's one setup miss, a port input (``m_axis_tready``) that reached a counter clock gate's enable in the same cycle, across the die, behind its input hold cell. Its build inputs are those of every later commit of this session, which changed documents, the run records and ``scripts/clock_trace.tcl`` only. It was started from an empty build folder by ``make gds handoff`` at the flow's thread counts (8 for placement and the tree, 10 for routing), on cores 0 to 7, beside the trial route-19-leaf below on cores 8 to 14. The thread counts were not changed, so the figures repeat; the stage times do not, since the two builds shared the machine.
+route-19 is the layout of commit c2dfc33, which registers every counter's count event before the counter's clock gate (run history, section RTL changes after the freeze). It is meant to take away the cause of route-18's one setup miss, a port input (``m_axis_tready``) that reached a counter clock gate's enable in the same cycle, across the die, behind its input hold cell. Its build inputs are those of every later commit of this session, which changed documents, the run records and ``scripts/clock_trace.tcl`` only. It was started from an empty build folder by ``make gds handoff`` at the flow's thread counts (8 for placement and the tree, 10 for routing), on cores 0 to 7, beside the trial route-19-leaf below on cores 8 to 14. The thread counts were not changed, so the figures repeat; the stage times do not, since the two builds shared the machine.
 
 The build was in the electrical ECO pass's routing, its last pass before finish, when the session's work stopped, and was stopped there. route-19 has no electrical pass database, no final database, no hand-off views and no sign-off run beyond the checks below, and ``handoff/`` still holds route-17's views. The early sign-off run on its placed database, which CI makes, passes (run early-19).
 
