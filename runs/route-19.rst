@@ -19,7 +19,7 @@ The build was in the electrical ECO pass's routing, its last pass before finish,
      - -0.033 ns, 0 congested gcells
    * - detailed route
      - 0 markers after antenna rounds of 1,778, 157 and 29 violations
-     - 0 markers after three antenna rounds (31 antenna violations found by the global router before its last)
+     - 0 markers after three antenna rounds
    * - functional ECO pass, core_clk setup before (sign-off parasitics, flow constraints) and after (flow extraction)
      - -0.307 ns on 5 endpoints, then +0.090 ns
      - -0.290 ns on 10 endpoints (TNS -0.970 ns), then +0.100 ns; 5 of 21 clock gates delayed with 8 cells, 12,568 nets routed again, 0 markers
@@ -59,7 +59,7 @@ The sign-off's parasitics and clocks checks alone on route-19's detailed route d
 
 On the routed database the core_clk port registers sit within 0.6 ns of each other, and no clock net's route is more than 4.1 times its pin spread (``scripts/clock_wire.py``; those nets are under 12 um). route-18's port skew of 0.830 ns at ss (latest ``u_local_ingress.message[98]`` at 4.322 ns, so-18) was measured on its final database, after the three ECO passes and finish; whether route-19's final database has it again was not measured, because the build did not reach it in the session.
 
-The clock-pin slew follows the leaf's span more than anything else. On route-19's routed database, at ss on the sign-off's parasitics, the leaves whose worst clock pin is over 0.2 ns are:
+The clock-pin slew rises with the leaf's span; other causes, such as the slew into the leaf, were not separated. On route-19's routed database, at ss on the sign-off's parasitics, the leaves whose worst clock pin is over 0.2 ns are:
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ route-19-leaf took route-19's detailed placement (the same build inputs up to th
 - clock-pin slew at tt 137.47 ps, 0 of 16,346 pins over 150 ps (route-18's final database: 164.43 ps on 71 pins);
 - core_clk port skew 1.784 ns at ss, 0.979 ns at tt and 0.608 ns at ff, and scan_clk 1.796 ns, all from 27 registers of the local egress (latest ``u_local_egress.spare_beat[124]`` at 5.255 ns at ss against a mean of 3.471 ns) below one branch net, ``core_tree_net_1275``: a clkbuf_8 driving three leaves within 243 um, whose detailed route runs 2,282 um (``scripts/clock_wire.py``, 9.4 times its pin spread) and whose output slew is 1.31 ns at ss.
 
-The shorter leaves met the clock-pin slew limit. The port skew miss is the kind that route-17 showed (``core_tree_net_1079``, 2,268 um for three loads within 177 um, also in the local ingress, whose registers and those of the local egress stand on the west side), which no stage of the flow checks or repairs. The trial was not taken into the flow and was stopped after detailed route, because a layout with that net would miss route-12's port skew by far.
+The shorter leaves met the clock-pin slew limit. The port skew miss is the kind that route-17 showed (``core_tree_net_1079``, 2,268 um for three loads within 177 um, also in the local ingress, whose registers and those of the local egress stand on the west side), which no stage of the flow checks or repairs. The trial was built only as far as detailed route (``make route``) and is not taken into the flow, because a layout with that net would miss route-12's port skew by far.
 
 What the three layouts show about port skew: the tree itself puts the port registers within 0.6 ns at ss on the routed database (route-19), and the misses come from single clock nets that the detailed router takes far round (route-17 and route-19-leaf), or from what the ECO passes and finish change after routing (route-18, not traced to a net). A mend therefore belongs after detailed routing: a check of every clock net's route against its pin spread, with the net routed again where it runs far round, and the port registers' arrivals measured on the final database. It has not been written.
 
