@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-raton_rp3 is delivered as one flat hardened block for the chip's top level. It is 2,815.20 x 2,018.24 um in sky130hd, holds its eight SRAM macros inside, and is designed for a core clock of 92.16 MHz. The views in the repository's ``handoff/`` folder are those of route-17, the layout of the RTL with the repairs made after release 1.0. Its sign-off run, signoff-16, fails on setup at ss (-0.656 ns on 10 internal paths), so the block is not signed off, and the items that stay open are listed at the end of this page. Use these views for the top's floorplan, pins and power, and expect new timing models from the next layout. Release 1.0 (commit f99e62b, release notes in Release 1.0 of raton-rp3) holds route-12's views, on RTL with the defects that the later repairs mend. The ports and registers are specified in the interface specification (Interface of raton-rp3), and the structure behind them in the specification (Specification of raton-rp3).
+raton_rp3 is delivered as one flat hardened block for the chip's top level. It is 2,815.20 x 2,018.24 um in sky130hd, holds its eight SRAM macros inside, and is designed for a core clock of 92.16 MHz. The views in the repository's ``handoff/`` folder are those of route-20, the layout of the RTL with every repair made after release 1.0. Its sign-off run, signoff-17, meets setup and hold at ss, tt and ff in every mode, but the block is not signed off: clock skew, clock-pin slew and signal slew stay open, and the items that stay open are listed at the end of this page. Release 1.0 (commit f99e62b, release notes in Release 1.0 of raton-rp3) holds route-12's views, on RTL with the defects that the later repairs mend. The ports and registers are specified in the interface specification (Interface of raton-rp3), and the structure behind them in the specification (Specification of raton-rp3).
 
 Hand-off views
 --------------
@@ -111,7 +111,7 @@ The data of aclk and tx_clk[N] is related to the forwarded clock's own pin. Its 
    set raton_rp3_instance u_raton_rp3
    source raton_rp3_func_r4_top.sdc
 
-The model check (``make model-check``) times each model in a top of its own, with the mode's constraints moved to the top's ports and raton_rp3_<mode>_top.sdc read, and compares every port's worst setup and hold slack, and the forwarded clocks' early and late arrival at their pins, with the flat block. Every figure must agree within 0.02 ns, which leaves room for the driver's delay into the pin's lumped capacitance at the top, where the block's own timing sees the port's RC network. On route-17's final layout the committed models agree with the flat block within 0.020 ns at every port in every mode and corner, each corner's model and the flat block on that corner's sign-off parasitics: 1,388 port checks each in func_r4 and func_r2 and 1,416 in scan_shift, none timed on one side only. The largest difference is s_axis_tdata[100] setup at slow, where the model reads 0.019 ns less slack (0.020 ns in scan_shift).
+The model check (``make model-check``) times each model in a top of its own, with the mode's constraints moved to the top's ports and raton_rp3_<mode>_top.sdc read, and compares every port's worst setup and hold slack, and the forwarded clocks' early and late arrival at their pins, with the flat block. Every figure must agree within 0.02 ns, which leaves room for the driver's delay into the pin's lumped capacitance at the top, where the block's own timing sees the port's RC network. On route-20's final layout the committed models agree with the flat block within 0.012 ns at every port in every mode and corner, each corner's model and the flat block on that corner's sign-off parasitics: 1,388 port checks each in func_r4 and func_r2 and 1,416 in scan_shift, none timed on one side only. The largest difference is 0.012 ns, at rx_rst_n[2] setup at slow (0.010 ns at scan_in[7] setup in scan_shift).
 
 Pins
 ----
@@ -171,7 +171,7 @@ The block's grid has met1 rails, met4 vertical straps (1.6 um wide, 27.14 um pit
 
    * - Pin
      - Layer
-     - Straps in route-17's abstract
+     - Straps in route-20's abstract
    * - VGND
      - met5
      - centred at y = 24.48 + 27.2k um, x = 10.12 to 2,805.08 um
@@ -186,10 +186,10 @@ met5 is the kit's top metal, and the block uses it everywhere, so your straps me
 
    * - Figure
      - Limit
-     - signoff-16 (route-17, handed off)
+     - signoff-17 (route-20, handed off)
    * - power on the workload at tt
      - none
-     - 229.9 mW
+     - 229.2 mW
    * - static IR drop, each of VPWR and VGND
      - 3%
      - 0.050%
@@ -277,7 +277,7 @@ An input delay is the part of the period that the outside takes after the refere
      - 10.8507 ns from the pin to every register, hold not checked
      - the same
 
-A reference "at the block's registers" is the register clock pin nearest the clock's mean arrival, so the block's own clock insertion counts on your side. For the PCS this means that at R4 rxN_data and rxN_k must settle within 5.209 ns after the rx_clk[N] edge reaches the block's registers and must hold until that edge, that is, for the block's rx_clk insertion after the edge at the pin (1.83 to 2.29 ns at ss in route-17's clock report). It samples txN_data and txN_k on tx_clk[N] as it leaves the block, with 5.209 ns for its wire and setup and no hold of its own beyond 0 ns. At R2 both figures are 10.417 ns. For the front end, core_clk reaches the block's registers 3.00 to 5.45 ns after its pin at ss in route-17's clock report, against a 3.5 ns target. The late end is the local ingress behind one clock net (see Open items), and most registers lie near the mean of 3.48 ns. The chip's tree must bring the front end's core_clk edge to that mean, and the front end then has about 4.3 ns of the 10.85 ns period on each side, less at the late local ingress registers. The AXI4-Lite master runs on aclk from the aclk pin and has 9.8 ns of the 21.70 ns period on each side.
+A reference "at the block's registers" is the register clock pin nearest the clock's mean arrival, so the block's own clock insertion counts on your side. For the PCS this means that at R4 rxN_data and rxN_k must settle within 5.209 ns after the rx_clk[N] edge reaches the block's registers and must hold until that edge, that is, for the block's rx_clk insertion after the edge at the pin (1.78 to 2.06 ns at ss in route-20's clock report). It samples txN_data and txN_k on tx_clk[N] as it leaves the block, with 5.209 ns for its wire and setup and no hold of its own beyond 0 ns. At R2 both figures are 10.417 ns. For the front end, core_clk reaches the block's registers 2.96 to 4.18 ns after its pin at ss in route-20's clock report, against a 3.5 ns target. The port registers lie near their mean of 3.46 ns, the latest (u_local_ingress.s_axis_tready) at 4.01 ns (see Open items). The chip's tree must bring the front end's core_clk edge to that mean, and the front end then has about 4.3 ns of the 10.85 ns period on each side, less at that register. The AXI4-Lite master runs on aclk from the aclk pin and has 9.8 ns of the 21.70 ns period on each side.
 
 In scan_shift every port but the clocks and the held inputs (test_mode, scan_en, rst_n and rx_rst_n) is timed against scan_clk at the block's registers with 16.0 ns (40% of the period) on each side, and aclk and tx_clk[N] forward scan_clk.
 
@@ -336,32 +336,32 @@ Both values lie above the derived and the measured ranges given there. Each slot
 Scan
 ----
 
-test_mode selects scan_clk at all twelve clock roots and passes rst_n and rx_rst_n straight to the registers. scan_en shifts the eight chains from scan_in[7:0] to scan_out[7:0] at 25 MHz, and it is also the test enable of every clock gate. In route-17 the chains hold 2,037 to 2,039 flops each, with 20 lockup latches where a chain moves from one clock tree to another (scan shift simulation and floorplan check on route-17). Each chain is ordered by placement within each clock domain and ends in core_clk. scan_out is gated with test_mode and reads 0 in functional use.
+test_mode selects scan_clk at all twelve clock roots and passes rst_n and rx_rst_n straight to the registers. scan_en shifts the eight chains from scan_in[7:0] to scan_out[7:0] at 25 MHz, and it is also the test enable of every clock gate. In route-20 the chains hold 2,040 to 2,042 flops each, with 20 lockup latches where a chain moves from one clock tree to another (scan shift simulation and floorplan check on route-20). Each chain is ordered by placement within each clock domain and ends in core_clk. scan_out is gated with test_mode and reads 0 in functional use.
 
 While you shift, hold rst_n and rx_rst_n at 1, or the chains are cleared, and hold core_clk, txref_r4, txref_r2 and rx_clk at 0, as the scan_shift constraints assume. In functional use hold test_mode and scan_en at 0. To leave test mode, pull rst_n low first, then lower test_mode, and release rst_n after its minimum length.
 
 Open items
 ----------
 
-The block is not signed off. signoff-16 fails on setup, and every other check that fails there fails only on these items:
+The block is not signed off. signoff-17 ends SIGNOFF OPEN on these items alone, each open with its figure in the project's pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Target
-     - signoff-16 on route-17
-   * - setup at ss in func_r4 and func_r2
-     - met
-     - -0.656 ns on 10 endpoints, from the AXI4-Lite unit's address register to the local ingress; the next layout carries a change for it
+     - signoff-17 on route-20
    * - slew at ss, tt and ff
      - 0.5 ns
-     - 401 pins over at ss, 33 at tt and 4 at ff; capacitance met
+     - 333 pins over at ss, 50 at tt and 0 at ff; capacitance met; at tt, 48 of the 50 lie on three long nets into the ingress arbiter's I0 message register and 2 on one clock tree net
    * - core_clk port skew
      - 0.5 ns
-     - 1.831 ns at ss, 1.006 ns at tt and 0.618 ns at ff, from one clock net whose route carries 0.487 pF, so that local ingress registers are clocked at up to 5.31 ns at ss
+     - 0.547 ns at ss on one port register (u_local_ingress.s_axis_tready), 0.336 ns at tt and 0.228 ns at ff
+   * - clock-pin slew at tt
+     - 150 ps
+     - 155.04 ps on 16 of 16,346 pins
    * - clock insertion and skew at ss (the project's clock report)
      - core_clk 3.5 ns and 0.5 ns, TX word clocks 4.0 ns and 0.5 ns, aclk with core_clk within 0.5 ns
-     - core_clk up to 5.446 ns with a spread of 2.449 ns, TX word clocks up to 3.977 ns with spreads of 0.64 to 0.85 ns, aclk with core_clk 2.449 ns
+     - core_clk up to 4.180 ns with a spread of 1.221 ns, TX word clocks up to 3.944 ns with spreads of 0.675 to 0.804 ns, aclk with core_clk 1.221 ns; within both at ff
 
-Hold is met in every mode and corner (+0.010 ns at worst, scan_shift at ff). Clock-pin slew (146.85 ps at tt), DRC, LVS, antennas, the bench on the RTL, the gate-level bench with the current testbench (run gatesim-17), equivalence and crossings pass. The setup, hold and IR drop figures are estimates, because the SRAMs have typical models only.
+Setup is met in every mode and corner (+0.060 ns at ss in func_r4 and func_r2), and so is hold (+0.018 ns at worst, scan_shift at ff). DRC, LVS, antennas, the bench on the RTL, the gate-level bench on both netlists, equivalence and crossings pass. The setup, hold and IR drop figures are estimates, because the SRAMs have typical models only.

@@ -115,7 +115,7 @@ Exit criterion 1, all three modes closed on one routed database, is met for setu
 Hand-off files
 --------------
 
-The LEF, the Liberty models and the SDCs of release 1.0 are committed in ``handoff/`` at commit f99e62b. At later commits that folder holds the views of later layouts (section route-17, after release 1.0). The GDS, netlist and parasitics are build outputs of ``make handoff`` and of the sign-off run, which you rebuild with ``make signoff``. The GDS records the time at which it was written, so its checksum changes with each build while its DEF does not. The sign-off's parasitics of signoff-13 at ss, tt and ff are the SPEF of each corner, and ``raton_rp3.spef`` is the flow's own extraction, which the timing models were written from. The committed copies in ``handoff/`` have the checksums of the files of the same name below.
+The LEF, the Liberty models and the SDCs of release 1.0 are committed in ``handoff/`` at commit f99e62b. At later commits that folder holds the views of later layouts (section route-20, after release 1.0). The GDS, netlist and parasitics are build outputs of ``make handoff`` and of the sign-off run, which you rebuild with ``make signoff``. The GDS records the time at which it was written, so its checksum changes with each build while its DEF does not. The sign-off's parasitics of signoff-13 at ss, tt and ff are the SPEF of each corner, and ``raton_rp3.spef`` is the flow's own extraction, which the timing models were written from. The committed copies in ``handoff/`` have the checksums of the files of the same name below.
 
 .. list-table::
    :header-rows: 1
@@ -199,10 +199,10 @@ The LEF, the Liberty models and the SDCs of release 1.0 are committed in ``hando
      - 124,372,030
      - ``c5d9d8669f1b12f41cf8e42f345e1c23225007b18ce51e42038150fc9e7f3b05``
 
-route-17, after release 1.0
+route-20, after release 1.0
 ---------------------------
 
-route-17 is the layout of commit 53f086d, which holds the repairs of the TX egress, the local messages, the round trip, the clock stop under rst_n and the DELAY saturation. It is not a release, because it misses setup and its gate-level bench fails one run. Its build started from an empty build folder and ran ``make gds handoff`` on the committed files of 53f086d, and ``make signoff`` then judged it at commit 484bcdd, whose build inputs are those of 53f086d (record ``runs/route-17.rst``). Its hand-off views are the ones committed in ``handoff/`` from commit ea23b53 on. They suit work on the top's floorplan and pins, not timing closure at the top, because the block misses setup.
+route-20 is the layout of commit 648fb6c, whose RTL (that of commit c2dfc33) holds every repair after release 1.0: the TX egress, the local messages, the round trip, the clock stop under rst_n, the DELAY saturation, the registered route index compare and the counter events registered before their clock gates. It is not a release, because clock skew, clock-pin slew and signal slew stay open. Its build started from an empty build folder and ran ``make gds handoff`` on the committed files of 648fb6c; the finish stage, built again at commit 40df183, wrote a byte-identical final database, and ``make signoff`` then judged it in a clean checkout of commit 1db6085, whose build inputs are those of 40df183 (record ``runs/route-20.rst``). Its hand-off views are the ones committed in ``handoff/`` from commit 1db6085 on. Setup and hold are met at ss, tt and ff in every mode (estimates), so the views serve timing at the top as well as its floorplan, pins and power. The layout before it, route-17 (commit 53f086d, sign-off run signoff-16), missed setup; its record is ``runs/route-17.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -210,12 +210,12 @@ route-17 is the layout of commit 53f086d, which holds the repairs of the TX egre
    * - Run
      - Command
      - Verdict
-   * - signoff-16
+   * - signoff-17
      - ``make signoff`` (its sign-off run)
-     - SIGNOFF FAIL: 25 checks pass; slack, gatesim, rebuilt and record fail, and clocks and electrical are open on their pending rows. The rebuilt check failed only on its own pending row, which is removed.
+     - SIGNOFF OPEN: 28 checks pass; clocks, electrical and record are open on their pending rows
    * - the project's checks
      - ``make signoff`` (after the sign-off run)
-     - floorplan, scan shift, four-state reset, the two sustained runs of 8 ms and the model check pass; the clock report fails; ``make signoff`` ends with ``make signoff: failed: signoff clock-report``
+     - floorplan, scan shift, four-state reset, the two sustained runs of 8 ms and the model check pass; the clock report fails; ``make signoff`` ends with ``make signoff: failed: clock-report``
 
 .. list-table::
    :header-rows: 1
@@ -223,23 +223,20 @@ route-17 is the layout of commit 53f086d, which holds the repairs of the TX egre
    * - Item
      - Figure
      - What limits it
-   * - Setup at ss in func_r4 and func_r2 (an estimate)
-     - -0.656 ns on 10 of 44,309 endpoints, TNS -3.164 ns; hold met, least +0.010 ns
-     - the path from the AXI4-Lite unit's address register through the route table write's index compare and the local hold to the local ingress; commit 94cb480 registers the compare beside I0
-   * - Gate-level bench
-     - loopback fails from one of four start states on both netlists (22 of 24 items)
-     - the testbench: route indices 15 and 768 were left unwritten while the looped link's framer cuts messages there; commit ec185f1 writes them, and the sign-off's gate-level check then passes on route-17's netlists from every start state (run gatesim-17)
-   * - core_clk port skew and insertion
-     - port skew 1.831 ns at ss; the clock report reads core_clk up to 5.446 ns with a spread of 2.449 ns at ss
-     - one tree net of 0.487 pF after detailed routing (``core_tree_net_1079``), three attempts at the tree before it
    * - Slew at ss, tt and ff
-     - 401 pins over 0.5 ns at ss, 33 at tt, 4 at ff; capacitance met
-     - that tree net, SRAM address pins held to the SDC's limit, and long signal nets
-   * - TX word clock spread
-     - 0.64 to 0.85 ns at ss, up to 3.977 ns; met at ff
-     - the spread inside each TX tree
+     - 333 pins over 0.5 ns at ss (route-12: 383), 50 at tt (route-12: 15), 0 at ff; capacitance met
+     - SRAM address pins held to the SDC's limit and long signal nets at ss; at tt, three single-load nets of about 1,360 to 1,400 um into the ingress arbiter's I0 message register (48 pins with their antenna diodes) and one clock tree net of 2,300 um (2 pins)
+   * - core_clk port skew
+     - 0.547 ns at ss on 1 of 1,252 port registers (route-12: 0.633 ns on 77)
+     - the clock arrival at u_local_ingress.s_axis_tready, 4.011 ns against a mean of 3.464 ns
+   * - Clock-pin slew at tt
+     - 155.04 ps on 16 of 16,346 pins (route-12: 157 ps on 32)
+     - not traced pin by pin; the worst is u_store.g_free_group[1].group_state[48]
+   * - core_clk insertion and spread, TX word clock spread (clock report)
+     - core_clk 2.959 to 4.180 ns at ss (spread 1.221 ns), TX word clocks up to 3.944 ns with spreads of 0.675 to 0.804 ns; within both at ff
+     - three attempts at the tree before route-12 (cts-4, cts-5, cts-7)
 
-Clock-pin slew (146.85 ps at tt), DRC, LVS, antennas, IR drop (0.050%, an estimate), the model check (every port within 0.020 ns, on each corner's sign-off parasitics) and every other check pass. The files below are build outputs of that build, under its build folder.
+Setup (+0.060 ns at ss), hold (+0.018 ns at worst), DRC, LVS, antennas, IR drop (0.050%, an estimate), the gate-level bench on both netlists from every start state, the model check (every port within 0.012 ns, on each corner's sign-off parasitics) and every other check pass. The files below are build outputs of that build, under its build folder.
 
 .. list-table::
    :header-rows: 1
@@ -248,23 +245,23 @@ Clock-pin slew (146.85 ps at tt), DRC, LVS, antennas, IR drop (0.050%, an estima
      - Bytes
      - SHA-256
    * - ``build/raton_rp3/6_final.odb``
-     - 263,999,656
-     - ``a25c06e11c723d3d2b861cbf8cdabdd7f1a5902736eff5203386a8c3d6c6a242``
+     - 262,360,189
+     - ``f599ec30fc9a866fdb17fffc1a03d6899e960ecb8844cc230a1a1dde66bd062e``
    * - ``build/raton_rp3/handoff/raton_rp3.gds``
-     - 179,890,676
-     - ``4d1f37bbaf26b9971bb95e2ec68784992d6f66283ae588c9128347d35b34e731``
+     - 178,794,134
+     - ``013ec3586c5f29edb722bc5fcdf5d848ecbc1b6486639ae602c4dd54bf048b83``
    * - ``build/raton_rp3/handoff/raton_rp3.lef``
      - 126,020
-     - ``6920e1d0a58312ddd7fd2eb0fe20eab1eed37cf208aaa826cf1ad3a76951843d``
+     - ``ea3b4ef51deab47a04bf41c463ec72b0a72d1ac71ca31f1755c76b2c997dd27d``
    * - ``build/raton_rp3/handoff/raton_rp3.v``
-     - 31,593,090
-     - ``80da235da17be91d8c17b40d816f4e965dd1d329a9c8e003c289448265f67c68``
+     - 31,554,503
+     - ``725dcf19c198c8757752c38d5dcb1557b51c35d6b77898f122ab368eb0bd6106``
    * - ``build/signoff/full/parasitics/ss_100C_1v60.spef``
-     - 130,892,594
-     - ``4021f1b1a6a05ed8b7153cf4a2d899f3afb758b6569eb2fd08e6878cd6dc52e6``
+     - 130,068,329
+     - ``34090855a7b762b3fb5eb34679a41912acaed4cfa4173d262883e68f596df0f9``
    * - ``build/signoff/full/parasitics/tt_025C_1v80.spef``
-     - 129,002,885
-     - ``0ca4df62c37bfbfc7479af33b33357c1b0bb3232c79f2060c88b564e5249ff2a``
+     - 128,169,120
+     - ``699d3816c32ce8e79f88354f0ac552c673b6b9cea959868651d24d87529ab349``
    * - ``build/signoff/full/parasitics/ff_n40C_1v95.spef``
-     - 127,378,269
-     - ``28f70e7f5968dd9a7c8cf21f3bb93ad506da5e0856a3d2bc9faf383a114a5eec``
+     - 126,523,428
+     - ``02f3b5aa9e23b9dfdc542a2670ef8875142bb24ce17ba5447a0484c2f6576637``

@@ -252,7 +252,7 @@ The framer writes into a full TX word FIFO, so the port paces its writes. The po
 
 THROUGH_DELAY_R4 and THROUGH_DELAY_R2 are constants of ``rp3_timing``. They count the same steps from one word period earlier, the edge at which the PCS launches the word with the first byte, which gives 48 T + 6 C (53.0 words at R4, 50.5 words at R2, rounded up to 51). Against the testbench's reference the registers therefore read one word above the derived most at R4 and 1.5 words above at R2, and they are the upper bound that a hop budget should take. The interface specification bounds every latency at delay 0 by the register value above and by the register value less 13 words below (section Routing and delay), and the derived range lies within both bounds at both rates, with 1.67 words to spare below at R4 and 2.83 words at R2. The least assumes that the engine enters each slot at the framer's word. At R4 an entry that waits two cycles for the previous slot's calendar answer (section Egress) takes the least to 40.00 words, the interface's bound. Because meetings at the calendar port alternate, such waits do not follow one another (design review, row E2). At R2 the entry never waits. The testbench reads both registers after reset and checks every link message between the register value less 14 words plus 4.75d and the register value plus 1 word plus 4.75(d + W - 1), where the window term applies only to messages that can meet other traffic for their link. The word on each side is its allowance for measuring at the ports.
 
-The derived figures come from the RTL as described above. The measured row comes from the testbench's workload run at commit 6c90e8a, built with Verilator 5.046, in which all twelve runs passed. The testbench prints one range for a run over both rates, so no run gives an R2 figure alone. Over all twelve runs the latency less the delay's share lay between 11.12 words below the register value (run resets) and 29.53 words above it (run slots), where the testbench allows messages that can meet other traffic for their link up to W - 1 slots more. The sustained runs, which are not among the twelve and fill every slot of every link, ranged from 11.75 words below the register value to 31.76 words above it over ten runs of 4 or 20 ms at five rate settings (run sustain-1). On the RTL of route-17, the layout judged by signoff-16, ``make signoff``'s two sustained runs of 8 ms gave 11.54 words below to 30.99 words above at LINK_RATE 9 (links 0 and 3 at R4, 1 and 2 at R2) and 11.75 words below to 29.90 words above with every link at R4.
+The derived figures come from the RTL as described above. The measured row comes from the testbench's workload run at commit 6c90e8a, built with Verilator 5.046, in which all twelve runs passed. The testbench prints one range for a run over both rates, so no run gives an R2 figure alone. Over all twelve runs the latency less the delay's share lay between 11.12 words below the register value (run resets) and 29.53 words above it (run slots), where the testbench allows messages that can meet other traffic for their link up to W - 1 slots more. The sustained runs, which are not among the twelve and fill every slot of every link, ranged from 11.75 words below the register value to 31.76 words above it over ten runs of 4 or 20 ms at five rate settings (run sustain-1). On the RTL of route-20, the layout judged by signoff-17, ``make signoff``'s two sustained runs of 8 ms gave 11.54 words below to 30.99 words above at LINK_RATE 9 (links 0 and 3 at R4, 1 and 2 at R2) and 11.75 words below to 29.90 words above with every link at R4.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

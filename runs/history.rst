@@ -1,7 +1,7 @@
 Run history
 ===========
 
-Setup at 92.16 MHz and the clock tree targets of raton_rp3 have stayed open on every layout so far. This history follows the layouts from placement to sign-off. You can find the commit of every run in the run table, and the details of each run that decided something in its own record.
+The clock tree targets of raton_rp3 have stayed open on every layout so far. Setup at 92.16 MHz at ss was met first by route-12 (release 1.0) and then by route-20, the layout of the RTL with every later repair. This history follows the layouts from placement to sign-off. You can find the commit of every run in the run table, and the details of each run that decided something in its own record.
 
 Setup on the global routes
 --------------------------
@@ -86,9 +86,9 @@ After route-17 the RTL changed twice, for the setup misses of route-17 and route
      - the gate-level loopback from signoff-16's failing start state passes on route-17's synthesized netlist (run gs-3)
    * - the AXI4-Lite unit registers every counter's count event before the counter's clock gate, so each counter counts one core cycle after its event (commit c2dfc33)
      - route-18's one setup miss at ss (run so-18, -0.066 ns) ran from the m_axis_tready port through its input hold cell across the die to the LOCAL_OUT counter's clock gate enable, which is required earlier than a register's data input; LOCAL_IN's s_axis_tvalid & s_axis_tready reached its gate in the same way
-     - the bench's counter checks (check_counters, in every run that moves traffic) compare every counter with the bench's own counts after each run's traffic, and pass with the same throughput figures (run ci-c2); the sign-off's slack check on the layout of the commit (route-19)
+     - the bench's counter checks (check_counters, in every run that moves traffic) compare every counter with the bench's own counts after each run's traffic, and pass with the same throughput figures (run ci-c2); the sign-off's slack check on the layout of the commit (route-20: +0.060 ns at ss, runs so-20 and signoff-17)
 
-The registered compare equals the old one whenever it is read, because the index holds still from an aclk cycle before the write's request until the write is done. The bench's eighteen runs pass on it with the same throughput figures. No layout of it has finished yet.
+The registered compare equals the old one whenever it is read, because the index holds still from an aclk cycle before the write's request until the write is done. The bench's eighteen runs pass on it with the same throughput figures. route-20 lays out both changes, and its sign-off meets setup and hold at every corner in every mode.
 
 
 
@@ -98,6 +98,8 @@ After release 1.0
 Release 1.0 (route-12, signoff-13) met setup at +0.105 ns. The RTL then changed for five defects found in simulation, and route-16 and route-17 laid it out. On both, setup was limited by one path from the AXI4-Lite unit's address register on the south side to the local ingress on the west side, through the route table write's index compare and the local hold, which the local ingress's new ready term lengthened: route-16 read -0.52 ns on its global routes, route-17 -0.18 ns, and signoff-16 read -0.656 ns on route-17 after the ECO passes, whose repair the routes of the touched nets took back. Commit 94cb480 registers the compare beside I0. Its layout, route-18, met setup on its global routes (0.000 ns, no failing endpoint, no congested gcell), where route-17 read -0.18 ns on 3 endpoints.
 
 route-17 also showed a new kind of clock miss. One tree net, a clkbuf_8 driving three clkbuf_16 within 140 um, came out of detailed routing with 0.487 pF, so its registers in the local ingress are clocked at up to 5.31 ns at ss, and core_clk port skew reached 1.83 ns. The tree stage had read 3.007 to 3.883 ns.
+
+route-20, the layout of both later RTL changes, met setup at +0.060 ns at ss on the sign-off's parasitics (run so-20, and signoff-17 in ``make signoff``), with core_clk port skew 0.547 ns at ss on one register and clock-pin slew 155.04 ps at tt on 16 pins, both within route-12's figures. Its slew at tt (50 pins) is past route-12's 15, on three long nets into the ingress arbiter and one clock tree net (``runs/route-20.rst``).
 
 Figures of other runs
 ---------------------

@@ -38,4 +38,88 @@ route-20 is the layout of commit 648fb6c, built from an empty build folder by ``
 
 Stage times: synthesis 1.5 min, global placement 35 min, detailed placement 4 min, clock tree, scan balance and input hold 15 min, global route 16 min, detailed route 2 h 11 min, functional ECO pass 42 min, scan ECO pass 17 min.
 
-The electrical ECO pass ended at +0.230 ns core_clk setup in its own extraction (65 min). The finish stage's antenna rounds found 170, 5, 1, 1, 1, 1 and 1 nets over a rule before its seven rounds and ended after 7 rounds with 0 markers (the one net left after the second round got 12 diodes in the third round and 11 in each later one, and the log does not name it; 0 nets over a rule and 0 markers after the seventh). ``signoff run --only antenna`` on ``6_final.odb`` passes (run ant-20). No other sign-off check, no hand-off view and no ``make signoff`` had been run on route-20 when this record was written.
+The electrical ECO pass ended at +0.230 ns core_clk setup in its own extraction (65 min). The finish stage's antenna rounds found 170, 5, 1, 1, 1, 1 and 1 nets over a rule before its seven rounds and ended after 7 rounds with 0 markers (the one net left after the second round got 12 diodes in the third round and 11 in each later one, and the log does not name it; 0 nets over a rule and 0 markers after the seventh). ``signoff run --only antenna`` on ``6_final.odb`` passes (run ant-20). 
+
+A second build of the same stages at commit 40df183, whose build inputs differ from 648fb6c's only in comments of ``flow/finish.tcl``, ran the finish stage again on a copy of this build folder and wrote a final database, DEF and netlist byte for byte equal to the first (finish 117 min beside the sign-off run so-20).
+
+Sign-off
+--------
+
+The sign-off run so-20 (``signoff run`` in full, in a checkout of 648fb6c on the first build) ended SIGNOFF FAIL: 26 checks pass; slack failed only because its pending row had nothing under it; clocks, electrical, record and rebuilt were open on their pending rows (rebuilt because ``handoff/`` still held route-17's views). Setup and hold are met at every corner in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at ss, tt, ff (ns)
+     - Hold at ss, tt, ff (ns)
+   * - func_r4 and func_r2
+     - +0.060, +2.848, +3.494
+     - +0.397, +0.130, +0.044
+   * - scan_shift
+     - +14.053, +16.357, +17.258
+     - +0.059, +0.020, +0.018
+
+.. code-block:: text
+
+   OPEN  clocks       64 of 69 items passed
+         fail port_skew/func_r4/ss_100C_1v60/core_clk: 0.54679 ns (at most 0.5), u_local_ingress.s_axis_tready$_DFF_PN0_/CLK
+         at 4.011, mean 3.464; 1 of 1252 port registers over
+         fail slew/func_r4/tt_025C_1v80: 155.04 ps (at most 150), u_store.g_free_group[1].group_state[48]$_DFF_PN1_/CLK;
+         16 of 16346 pins over
+   OPEN  electrical   22 of 28 items passed
+         fail slew/func_r4/ss_100C_1v60: 333 pins over; worst ANTENNA_5404/DIODE 0.8072 ns (at most 0.5)
+         fail slew/func_r4/tt_025C_1v80: 50 pins over; worst ANTENNA_5404/DIODE 0.5484 ns (at most 0.5)
+
+Port skew (0.547 ns at ss on 1 register) and clock-pin slew (155.04 ps at tt on 16 pins) are within route-12's figures (0.633 ns on 77 registers, 157 ps on 32 pins). Slew at ss (333 pins) is within route-12's 383, and slew at tt (50 pins) is past route-12's 15. The 50 pins at tt, read from the sign-off's slew report of func_r4 at tt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins over at tt
+     - Driver and wire
+   * - ``net34429`` into ``u_ingress_arbiter.i0_message[116]``
+     - 13 (12 diodes and the register's D), 0.548 ns
+     - ``place34429`` (``clkbuf_16``), one register, 1,402 um of routed wire
+   * - ``net34425`` into ``u_ingress_arbiter.i0_message[114]``
+     - 12 (11 diodes and D), 0.506 ns
+     - ``place34425`` (``clkbuf_16``), one register, 1,380 um
+   * - ``net55886`` into ``u_ingress_arbiter.i0_message[118]``
+     - 23 (22 diodes and D), 0.503 ns
+     - ``wire55892`` (``buf_16``), one register, 1,357 um
+   * - ``core_tree_net_1287``
+     - 2 (``core_tree_1283/A``, ``core_tree_1284/A``), 0.505 ns
+     - ``core_tree_1287`` (``clkinv_16``), four tree inverters, 2,300 um
+
+The script ``runs/route-20-nets.py`` (outside the build and CI) read these nets from the stage databases of the first build. After detailed route, ``net34425`` and ``net34429`` ran 1,367 and 1,395 um from a ``buf_12`` with 11 diodes each; the functional ECO pass sized both drivers to ``clkbuf_16`` and created ``net55886`` with its buffer, and the electrical ECO pass and the finish stage left all three within 21 um and one diode of that. ``core_tree_net_1287`` has 2,300 um of wire on every database from detailed route on. So the finish stage's antenna rounds did not make these misses, and the electrical ECO pass, which repairs slew at 20% inside the limits on the sign-off's parasitics of its input, did not repair them.
+
+The script ``runs/route-20-slew-view.tcl`` (outside the build and CI) read the slew at the three registers' D pins and at ``core_tree_1283/A`` on the electrical ECO pass's input database (``5_4_eco_scan.odb``), first on the placement estimate that the pass makes before it reads the sign-off's parasitics, then on those parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Placement estimate
+     - Sign-off parasitics
+   * - ``u_ingress_arbiter.i0_message[116]`` D
+     - 0.233 ns
+     - 0.502 ns
+   * - ``u_ingress_arbiter.i0_message[114]`` D
+     - 0.227 ns
+     - 0.717 ns
+   * - ``u_ingress_arbiter.i0_message[118]`` D
+     - 0.246 ns
+     - 0.711 ns
+   * - ``core_tree_1283/A``
+     - 0.399 ns
+     - 0.768 ns
+
+The pass's timing therefore sees these pins over its 0.4 ns target, while the placement estimate of their nets puts the three signal nets well inside it. That fits a repair that sizes its fix of a net from the estimate, but the resizer's choice for each net was not traced in its code or its log, and no mend has been tried.
+
+The project's checks, each run by its make target on the first build in the checkout of 648fb6c, beside the sign-off run so-20 and the second build: the clock report (run clk-20) fails on core_clk (2.959 to 4.180 ns, spread 1.221 ns at ss; 0.433 ns at ff), the TX word clocks' spreads at ss (0.707 to 0.804 ns in func_r4, 0.675 to 0.774 ns in func_r2, up to 3.944 ns) and aclk with core_clk at ss (1.221 ns), all within route-12's figures (core_clk 2.88 to 4.21 ns, spread 1.33 ns; TX up to 4.03 ns, spreads 0.68 to 0.89 ns); the model check passes (largest difference 0.012 ns, rx_rst_n[2] setup at slow); the floorplan check passes (8 chains of 2,040 to 2,042 flops); the scan shift simulation passes on every chain; the four-state check reads 0 control outputs unknown in 5,000 ns; both sustained runs of 8 ms pass (319,075 TX messages, -11.54 to +30.99 words at LINK_RATE 9; 372,469, -11.75 to +29.90 words at F).
+
+make signoff
+------------
+
+``make signoff`` ran in a clean checkout of commit 1db6085, whose build inputs are those of 40df183, on the second build, where every stage was up to date, so it went straight to its sign-off run signoff-17 and its own checks. signoff-17 ends SIGNOFF OPEN: 28 checks pass, among them rebuilt (the committed views equal the built ones), slack (setup and hold met in every mode and corner, the figures of so-20), antenna, DRC, LVS and gatesim, and clocks, electrical and record are open on their pending rows with so-20's figures. Its own checks then ran, every one: the floorplan check, the scan shift simulation (every chain), the four-state check (0 control outputs unknown in 5,000 ns), both sustained runs of 8 ms (319,075 TX messages, -11.54 to +30.99 words at LINK_RATE 9; 372,469, -11.75 to +29.90 words at F) and the model check (within 0.012 ns) pass, and the clock report fails with clk-20's figures, so ``make signoff`` ends with ``make signoff: failed: clock-report``.

@@ -103,5 +103,9 @@ clk-19,c2dfc33,sign-off parasitics and clocks checks on route-19's 5_2_route.odb
 route-19-leaf,c2dfc33 with runs/route-19-leaf-span.patch,detailed route (from route-19's detailed placement),,,,0,0,,"leaf span 250 um: 943 leaves, 237 clock gate clones; GRT -0.071 ns, 0 congested gcells; DRT 0 markers; core_tree_net_1275 routed 2,282 um for a pin spread of 243 um; not taken"
 clk-19-leaf,c2dfc33 with runs/route-19-leaf-span.patch,sign-off parasitics and clocks checks on route-19-leaf's 5_2_route.odb,,,,,,,"clock-pin slew 137.47 ps at tt, 0 of 16,346 pins over; core_clk port skew 1.784 ns at ss (27 registers below core_tree_net_1275), 0.979 at tt, 0.608 at ff; scan_clk 1.796 ns"
 early-19,c2dfc33,early sign-off run on route-19's 3_5_place_dp.odb (make ci-place's run),,,,,,,"lock, placement, exceptions, constrained and sdc pass"
-route-20,648fb6c,finish (final database),-0.033 (global route),,,0,0,,"finish stage runs up to twelve antenna rounds; stages before finish repeat route-19's figures; detailed route left 5 nets over an antenna rule, none into an SRAM"
+route-20,648fb6c,final database and hand-off views; sign-off run so-20 and make signoff (signoff-17),0.060,0.000,0.018,0,0,1133397,"finish stage runs up to twelve antenna rounds (7 ran); stages before finish repeat route-19's figures; a rebuild of the finish stage at 40df183 gave a byte-identical final database, DEF and netlist (runs/route-20.rst)"
 ant-20,648fb6c,sign-off antenna check on route-20's 6_final.odb,,,,,,,"passes: 0 nets over an antenna rule; finish ran 7 antenna rounds"
+so-20,648fb6c,full sign-off run on route-20 (first build),0.060,0.000,0.018,0,0,1133397,"SIGNOFF FAIL: 26 checks pass; slack failed only on its pending row (nothing under it); clocks, electrical, record and rebuilt (route-17's views still committed) open; setup and hold met in every mode and corner; port skew 0.547 ns at ss on 1 register, clock-pin slew 155.04 ps at tt on 16 pins; slew 333 pins at ss, 50 at tt, 0 at ff"
+clk-20,648fb6c,make clock-report on route-20's final database and sign-off parasitics,,,,,,,"core_clk 2.959 to 4.180 ns (spread 1.221 ns) at ss, 0.433 ns at ff; TX word clocks up to 3.944 ns, spreads 0.675 to 0.804 ns at ss; RX within; aclk with core_clk 1.221 ns at ss; fails on these, within route-12's figures"
+checks-20,648fb6c,"make model-check, check-floorplan, scan-shift-sim, xcheck-sim and two sustain-sim runs of 8 ms on route-20",,,,,,,"all pass: models within 0.012 ns; 8 chains of 2,040 to 2,042 flops; every chain shifts; 0 control outputs unknown; 319,075 TX messages (-11.54 to +30.99 words) at LINK_RATE 9 and 372,469 (-11.75 to +29.90) at F"
+signoff-17,1db6085 (build inputs of 40df183),make signoff in a clean checkout on route-20 (finish stage rebuilt at 40df183),0.060,0.000,0.018,0,0,1133397,"SIGNOFF OPEN: 28 checks pass; clocks, electrical and record open on their pending rows with so-20's figures; make signoff's floorplan, scan shift, four-state, sustained and model checks pass and the clock report fails (clk-20's figures)"
