@@ -216,6 +216,9 @@ route-20 is the layout of commit 648fb6c, whose RTL (that of commit c2dfc33) hol
    * - the project's checks
      - ``make signoff`` (after the sign-off run)
      - floorplan, scan shift, four-state reset, the two sustained runs of 8 ms and the model check pass; the clock report fails; ``make signoff`` ends with ``make signoff: failed: clock-report``
+   * - signoff-18
+     - ``signoff run --record`` on the same build
+     - SIGNOFF FAIL: 28 checks pass, clocks and electrical open, and record failed only because its pending row had nothing under it in a recording run, which compares no figure (16 figures written); it wrote route-20's figures to ``runs/signoff.csv``
 
 .. list-table::
    :header-rows: 1

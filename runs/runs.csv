@@ -109,3 +109,4 @@ so-20,648fb6c,full sign-off run on route-20 (first build),0.060,0.000,0.018,0,0,
 clk-20,648fb6c,make clock-report on route-20's final database and sign-off parasitics,,,,,,,"core_clk 2.959 to 4.180 ns (spread 1.221 ns) at ss, 0.433 ns at ff; TX word clocks up to 3.944 ns, spreads 0.675 to 0.804 ns at ss; RX within; aclk with core_clk 1.221 ns at ss; fails on these, within route-12's figures"
 checks-20,648fb6c,"make model-check, check-floorplan, scan-shift-sim, xcheck-sim and two sustain-sim runs of 8 ms on route-20",,,,,,,"all pass: models within 0.012 ns; 8 chains of 2,040 to 2,042 flops; every chain shifts; 0 control outputs unknown; 319,075 TX messages (-11.54 to +30.99 words) at LINK_RATE 9 and 372,469 (-11.75 to +29.90) at F"
 signoff-17,1db6085 (build inputs of 40df183),make signoff in a clean checkout on route-20 (finish stage rebuilt at 40df183),0.060,0.000,0.018,0,0,1133397,"SIGNOFF OPEN: 28 checks pass; clocks, electrical and record open on their pending rows with so-20's figures; make signoff's floorplan, scan shift, four-state, sustained and model checks pass and the clock report fails (clk-20's figures)"
+signoff-18,1db6085 (build inputs of 40df183),sign-off run with --record on signoff-17's build,0.060,0.000,0.018,0,0,1133397,"SIGNOFF FAIL: 28 checks pass, clocks and electrical open, and record failed only because its pending row had nothing under it in a recording run, which compares no figure (16 figures written); it wrote route-20's figures to runs/signoff.csv"
