@@ -124,4 +124,4 @@ make signoff
 
 ``make signoff`` ran in a clean checkout of commit 1db6085, whose build inputs are those of 40df183, on the second build, where every stage was up to date, so it went straight to its sign-off run signoff-17 and its own checks. signoff-17 ends SIGNOFF OPEN: 28 checks pass, among them rebuilt (the committed views equal the built ones), slack (setup and hold met in every mode and corner, the figures of so-20), antenna, DRC, LVS and gatesim, and clocks, electrical and record are open on their pending rows with so-20's figures. Its own checks then ran, every one: the floorplan check, the scan shift simulation (every chain), the four-state check (0 control outputs unknown in 5,000 ns), both sustained runs of 8 ms (319,075 TX messages, -11.54 to +30.99 words at LINK_RATE 9; 372,469, -11.75 to +29.90 words at F) and the model check (within 0.012 ns) pass, and the clock report fails with clk-20's figures, so ``make signoff`` ends with ``make signoff: failed: clock-report``.
 
-The recording run signoff-18 (``signoff run --record`` on the same build, with its own output folder) then ended SIGNOFF FAIL: 28 checks pass, clocks and electrical open, and record failed only because its pending row had nothing under it in a recording run, which compares no figure (16 figures written), and wrote route-20's figures to ``runs/signoff.csv``, so the record row is removed from the pending list.
+The recording run signoff-18 (``signoff run --record`` on the same build, with its own output folder) then ended SIGNOFF FAIL: 28 checks pass, clocks and electrical open, and record failed only because its pending row had nothing under it in a recording run, which compares no figure (16 figures written), and wrote route-20's figures to ``runs/signoff.csv``, so the record row is removed from the pending list. No sign-off run has compared figures with the new record since (``signoff run --only record`` cannot: it reports that the checks that ran gave no figure).

@@ -47,7 +47,7 @@ The run history (`runs/history.rst`) gives the figures of other runs, and the ru
 
 ## Status
 
-The block is not signed off. route-20 carries every RTL repair, and its hand-off views are the ones committed in `handoff/`. signoff-17, the sign-off run of `make signoff` on route-20, ends SIGNOFF OPEN: 28 checks pass, and clocks, electrical and record are open on their pending rows. Setup and hold are met at ss, tt and ff in every mode. The recording run signoff-18 then wrote route-20's figures to `runs/signoff.csv`, so the record row is removed. Of `make signoff`'s own checks, all pass but the clock report. What stays open, each with its figure and reason in `signoff/pending`:
+The block is not signed off. route-20 carries every RTL repair, and its hand-off views are the ones committed in `handoff/`. signoff-17, the sign-off run of `make signoff` on route-20, ends SIGNOFF OPEN: 28 checks pass, and clocks, electrical and record are open on their pending rows. Setup and hold are met at ss, tt and ff in every mode. The recording run signoff-18 then wrote route-20's figures to `runs/signoff.csv`, so the record row is removed. No sign-off run has yet compared a layout's figures with that record. Of `make signoff`'s own checks, all pass but the clock report. What stays open, each with its figure and reason in `signoff/pending`:
 
 - Clock-pin slew at tt, 155.04 ps on 16 pins, and core_clk port skew at ss, 0.547 ns on one port register (`u_local_ingress.s_axis_tready`), against 150 ps and 0.5 ns. Both are within release 1.0's figures (157 ps on 32 pins; 0.633 ns on 77 registers).
 - Clock insertion and spread in the clock report: core_clk up to 4.180 ns with a spread of 1.221 ns at ss against 3.5 and 0.5 ns, the TX word clocks' spreads of 0.675 to 0.804 ns at ss, and aclk with core_clk 1.221 ns at ss. These are within release 1.0's figures (4.21 ns, 1.33 ns; 0.68 to 0.89 ns). Three attempts at the tree are listed in the pending row.
