@@ -51,7 +51,7 @@ The block is not signed off. route-20 carries every RTL repair, and its hand-off
 
 - Clock-pin slew at tt, 155.04 ps on 16 pins, and core_clk port skew at ss, 0.547 ns on one port register (`u_local_ingress.s_axis_tready`), against 150 ps and 0.5 ns. Both are within release 1.0's figures (157 ps on 32 pins; 0.633 ns on 77 registers).
 - Clock insertion and spread in the clock report: core_clk up to 4.180 ns with a spread of 1.221 ns at ss against 3.5 and 0.5 ns, the TX word clocks' spreads of 0.675 to 0.804 ns at ss, and aclk with core_clk 1.221 ns at ss. These are within release 1.0's figures (4.21 ns, 1.33 ns; 0.68 to 0.89 ns). Three attempts at the tree are listed in the pending row.
-- Slew on signal nets: 333 pins over 0.5 ns at ss, within release 1.0's 383, but 50 at tt, past release 1.0's 15. 48 of the 50 at tt lie on three nets into the ingress arbiter's I0 message register, each one buffer driving one register over 1,357 to 1,402 um of routed wire with 11 to 22 antenna diodes; the other 2 are loads of one clock tree net with 2,300 um of wire. The electrical ECO pass, which times the sign-off's parasitics, leaves the three nets with the wire and diodes that they have in the final layout (within 21 um and one diode). Three attempts at long nets are listed in the pending row, and no mend has yet been tried for the tt figure.
+- Slew on signal nets: 333 pins over 0.5 ns at ss, within release 1.0's 383, but 50 at tt, past release 1.0's 15. 48 of the 50 at tt lie on three nets into the ingress arbiter's I0 message register, each one buffer driving one register over 1,357 to 1,402 um of routed wire with 11 to 22 antenna diodes; the other 2 are loads of one clock tree net with 2,300 um of wire. The electrical ECO pass, which times the sign-off's parasitics, leaves the three nets with the wire and diodes that they have in the final layout (within 21 um and one diode). On its input database the placement estimate reads their slew at 0.23 to 0.25 ns and the sign-off's parasitics at 0.50 to 0.72 ns (`runs/route-20.rst`). Three attempts at long nets are listed in the pending row, and no mend has yet been tried for the tt figure.
 
 ## RTL freeze
 
