@@ -228,7 +228,7 @@ route-20 is the layout of commit 648fb6c, whose RTL (that of commit c2dfc33) hol
      - What limits it
    * - Slew at ss, tt and ff
      - 333 pins over 0.5 ns at ss (route-12: 383), 50 at tt (route-12: 15), 0 at ff; capacitance met
-     - SRAM address pins held to the SDC's limit and long signal nets at ss; at tt, three single-load nets of about 1,360 to 1,400 um into the ingress arbiter's I0 message register (48 pins with their antenna diodes) and one clock tree net of 2,300 um (2 pins)
+     - SRAM address pins held to the SDC's limit and long signal nets at ss; at tt, three single-load nets of 1,357 to 1,402 um into the ingress arbiter's I0 message register (48 pins with their antenna diodes) and one clock tree net of 2,300 um (2 pins)
    * - core_clk port skew
      - 0.547 ns at ss on 1 of 1,252 port registers (route-12: 0.633 ns on 77)
      - the clock arrival at u_local_ingress.s_axis_tready, 4.011 ns against a mean of 3.464 ns

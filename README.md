@@ -8,7 +8,7 @@ raton-rp3 is the OBSAI RP3 message router and delay engine of a remote radio uni
 
 ## Targets and results
 
-The figures below are those of route-20, the layout of the RTL of commit c2dfc33, which holds every RTL repair listed in the run history (section RTL changes after the freeze). It was built from an empty build folder by `make gds handoff` at commit 648fb6c, built again from the same state at commit 40df183 to a byte-identical final database, DEF and netlist, and judged by `make signoff` in a clean checkout of commit 1db6085, whose build inputs are those of 40df183 (sign-off run signoff-17, record `runs/route-20.rst`). The block is flat, so the sign-off run times the whole block in each mode and corner from its extracted parasitics. The setup, hold and IR drop figures are estimates, because the SRAMs have typical Liberty only (specification, section Memories). Release 1.0 (route-12) gave the figures in `doc/release.rst`.
+The figures below are those of route-20, the layout of the RTL of commit c2dfc33, which holds every RTL repair listed in the run history (section RTL changes after the freeze). It was built from an empty build folder by `make gds handoff` at commit 648fb6c, its finish stage was run again at commit 40df183 and wrote a byte-identical final database, DEF and netlist, and it was judged by `make signoff` in a clean checkout of commit 1db6085, whose build inputs are those of 40df183 (sign-off run signoff-17, record `runs/route-20.rst`). The block is flat, so the sign-off run times the whole block in each mode and corner from its extracted parasitics. The setup, hold and IR drop figures are estimates, because the SRAMs have typical Liberty only (specification, section Memories). Release 1.0 (route-12) gave the figures in `doc/release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
